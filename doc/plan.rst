@@ -1,0 +1,377 @@
+Nathdwara-PTA specification
+===========================
+
+Nathdwara-PTA is the PCIe tunnel adapter of a USB4 v2 host router. It takes
+256-byte PCIe flits (the 6 FEC bytes already stripped) from the router's switch
+port, checks their CRC, frames them as transport packets for the crossbar and
+keeps a copy of each until the far adapter acknowledges it. In the other
+direction it checks the packets that arrive from the crossbar, holds each flit
+until its checks pass and delivers the flits in order to the switch port. The
+router places two copies of the block, one per USB4 port, so the block is a hard
+macro with its own LEF, Liberty and GDS.
+
+The block is one flat level, ``pta``, closed in ASAP7 at 1.0 GHz (SS, 0.63 V,
+100 C) in three modes on one netlist and one layout: func_g4, func_g3 and
+scan_shift. It has about 50,000 cells and eight SRAM macros. Ports and registers
+are listed in the interface specification (Nathdwara-PTA interface, all
+sections). This document gives the formats, the link protocol, the rate change,
+the resets, the units, the floorplan and the clocking.
+
+Throughput is one flit every 8 core cycles in each direction, so 250 Gb/s of
+flits in Gen4 mode (1.0 GHz core clock) and 125 Gb/s in Gen3 mode (500 MHz).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - clk_g4
+     - 1.0 ns
+     - router clock generator
+     - core domain in Gen4 mode, through the rate mux
+   * - clk_g3
+     - 2.0 ns
+     - router clock generator, asynchronous to clk_g4
+     - core domain in Gen3 mode, through the rate mux
+   * - clk_pcie
+     - 1.0 ns
+     - switch port, asynchronous to the core
+     - switch-port side of both crossing FIFOs
+   * - clk_apb
+     - 10 ns
+     - system fabric, asynchronous
+     - APB4 slave
+   * - scan_clk
+     - 10 ns
+     - tester
+     - every register in scan shift
+
+The core clock (``clk_core``) is the output of a glitch-free rate mux. Each mux
+side has a two-flop synchronizer on its own source clock and raises its enable
+only after the other side's enable has dropped. Each side gates its clock with
+an integrated clock gate, whose latch lets the enable change only while that
+clock is low. scan_clk enters through a third clock gate enabled by test_mode,
+which also forces both functional enables low, and one OR3 cell combines the
+three gated clocks. clk_pcie and clk_apb pass through a test mux at their pins,
+and so do the clocks of the rate mux's own synchronizers.
+
+The narrowest pulse that the mux can give is the high phase of clk_g4 (500 ps),
+because each side's gate opens and closes only while its own clock is low. The
+requirement is that no pulse on ``clk_core`` is shorter than 450 ps.
+
+In func_g4 and func_g3, test_mode and scan_en are 0. In func_g4 the core domain
+is timed as clk_g4 and in func_g3 as clk_g3, each propagated through the mux.
+In scan_shift test_mode and scan_en are 1 and only scan_clk is defined.
+
+Data formats
+------------
+
+Flit
+~~~~
+
+A flit is 250 bytes, carried in 8 beats of 32 bytes. Byte ``32b+i`` of the flit
+is in ``data[8i+7:8i]`` of beat ``b``. Beat 7 carries bytes 224 to 249 and six
+zero bytes (250 to 255).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 235
+     - transaction layer payload, carried unchanged
+   * - 236
+     - sequence number bits 7 to 0
+   * - 237
+     - bits 1 and 0 are sequence number bits 9 and 8, bits 7 to 2 are carried unchanged
+   * - 238 to 241
+     - other link-layer bytes, carried unchanged
+   * - 242 to 249
+     - flit CRC, most significant byte first
+   * - 250 to 255
+     - zero
+
+The flit CRC is a CRC-64 with the ECMA-182 generator polynomial
+(0x42F0E1EBA9EA3693), an initial value of all ones, no reflection and no final
+inversion. It covers bytes 0 to 241 in order, each byte most significant bit
+first. Because the CRC is appended most significant byte first and the pad bytes
+are zero, the CRC computed over all 256 bytes of a good flit, with the same
+initial value, is zero. Both CRC checks of the block use this property, so no
+byte needs masking.
+
+Transport packet
+~~~~~~~~~~~~~~~~
+
+A flit packet is 8 beats of 32 bytes, with ``tp_*_sop`` on beat 0. Packet bytes
+0 to 3 are the header, packet byte ``j+4`` is flit byte ``j`` (j = 0 to 249),
+and packet bytes 254 and 255 are zero. A control packet and a resync request
+are one beat: the header in bytes 0 to 3 and zero in bytes 4 to 31.
+
+The header is the 32-bit word in ``data[31:0]`` of beat 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 1:0
+     - kind
+     - 0 flit, 1 flit with ingress error, 2 control, 3 resync request
+   * - 3:2
+     - ack code
+     - 0 none, 1 ACK, 2 NAK, 3 resync echo
+   * - 13:4
+     - sequence
+     - flit kinds: the flit's sequence number; resync request: the sequence
+       number of the next new flit; control: zero
+   * - 23:14
+     - ack sequence
+     - ACK: last committed flit; NAK: the expected flit; echo: the echoed
+       number; none: zero
+   * - 31:24
+     - HEC
+     - CRC-8 of bits 23:0
+
+The HEC is a CRC-8 with the polynomial x^8 + x^2 + x + 1 (0x07), initial value
+zero, computed over header bytes 0, 1 and 2 (bits 7:0, 15:8, 23:16) in that
+order, each most significant bit first, and then XORed with 0x55.
+
+A packet whose HEC is wrong is dropped whole: the receiver discards beats until
+the next ``sop``. A header with ack code 3 on a packet that is not a resync
+request is legal. A kind or ack code never changes meaning with the rate.
+
+Link protocol
+-------------
+
+The link between two adapters is go-back-N with a window of 32 flits and
+10-bit sequence numbers. Sequence arithmetic is modulo 1024. A number ``s`` is
+ahead of the expected number ``E`` when ``(s - E) mod 1024`` is 1 to 511, and
+behind it when ``(E - s) mod 1024`` is 1 to 512.
+
+Ingress framing
+~~~~~~~~~~~~~~~
+
+- A flit is a beat with ``pcie_rx_sof`` followed by seven beats without it.
+  Beats before the first ``sof`` after any reset are discarded. A ``sof`` that
+  arrives before the current flit is complete cuts that flit, which is dropped
+  and counted (ING_CUT), and starts a new one.
+- The framer checks the CRC of every complete flit. The framer keeps the
+  expected sequence number, which has no value after a core reset.
+- A flit with a good CRC whose number equals the expected one is sent as kind 0.
+- A flit with a good CRC whose number differs from the expected one, or the
+  first good flit after a core reset, starts a resync (below). A differing
+  number is counted (ING_SEQ_DISC). The expected number becomes the flit's
+  number plus one.
+- A flit with a bad CRC is counted (ING_CRC_ERR) and sent as kind 1 with the
+  expected number, which then advances, because the number inside the flit
+  cannot be trusted. While the expected number has no value, a flit with a bad
+  CRC is counted and dropped.
+- A packet starts only when its whole flit has arrived and been checked, so the
+  header carries the real verdict, and a flit that is cut never starts a packet.
+
+Transmit scheduling
+~~~~~~~~~~~~~~~~~~~
+
+At every packet boundary the scheduler picks, in this order:
+
+1. a resync request, when one is due;
+2. the next beat of a replay, when a replay is running;
+3. the next new flit, when the replay buffer has a free slot and no resync is
+   pending;
+4. a control packet, when an ACK, NAK or echo is due and no flit goes out.
+
+A packet starts only when the transport credit counter covers its whole length
+(8 beats or 1), and its beats then go out on consecutive cycles. Every header is
+built at send time with the current ack field and a fresh HEC. A NAK or an echo
+that is due goes in the next header. An ACK that is due rides in the next flit
+header, or goes as a control packet when it has been due for 16 cycles with no
+flit sent.
+
+Replay buffer
+~~~~~~~~~~~~~
+
+Each flit sent is kept in the replay buffer (32 slots, slot = sequence mod 32)
+until an ACK or NAK covers it. ACK ``a`` acknowledges every outstanding flit up
+to and including ``a``. NAK ``n`` acknowledges every outstanding flit before
+``n`` and starts a replay from ``n``. An ACK or NAK whose number lies outside
+the outstanding window (and, for a NAK, is not the next new number) is ignored.
+A NAK that arrives during a packet takes effect at the end of that packet. A
+NAK during a replay restarts the replay from its number. A replay sends every
+outstanding flit from its start number in order, each with its original kind
+and number, and new flits follow it.
+
+The replay timer counts core cycles while at least one flit is outstanding. It
+restarts when an ACK or NAK frees a flit and when a replay starts. When it
+reaches the value of REPLAY_TIMEOUT, a replay of every outstanding flit starts
+and TX_TIMEOUT counts. A REPLAY_TIMEOUT of zero stops the timer.
+
+The first replayed beat leaves on ``tp_tx`` at most 8 core cycles after the NAK
+beat is on ``tp_rx``, when the output is idle and credited.
+
+Receiving
+~~~~~~~~~
+
+Every packet with a good HEC delivers its ack field to the transmit side, even
+when its flit is dropped. The receiver keeps the expected number ``E``, which
+has no value after a core reset and takes the number of the first flit that
+arrives with a good HEC.
+
+- A flit numbered ``E`` with a good CRC, or of kind 1, is committed and ``E``
+  advances. A kind 1 flit is counted (EG_INGRESS_FLAG).
+- A flit numbered ``E`` with a bad CRC (EG_CRC_ERR), or a flit ahead of ``E``
+  (EG_SEQ_ERR), is dropped. The receiver sends one NAK ``E`` and then drops every
+  flit until ``E`` arrives. The next commit allows a new NAK.
+- A flit behind ``E`` is a duplicate (EG_DUP). It is dropped and an ACK is sent
+  again.
+- A resync request numbered ``r`` sets ``E`` to ``r``, clears the NAK state and
+  makes an echo of ``r`` due. A request that moves a valid ``E`` is counted
+  (EG_RESYNC).
+- An ACK of ``E - 1`` is due after every commit and every duplicate.
+
+Committed flits are held in the hold buffer (16 flits) and delivered to the
+switch port in order, without the header and with bytes 250 to 255 zero.
+
+Resync
+~~~~~~
+
+A resync moves the far receiver's expected number to a new value without
+letting a lost or corrupted packet drop or repeat flits.
+
+1. The framer marks the flit that needs a resync. It waits at the head of the
+   new-flit queue until the replay buffer is empty.
+2. The transmitter then sends a resync request with the flit's number ``r``,
+   and repeats it every REPLAY_TIMEOUT cycles until a header arrives with ack
+   code 3 and ack sequence ``r``. While it waits, it ignores every ACK and NAK.
+3. The flit then goes out as an ordinary kind 0 flit numbered ``r``.
+
+The first flit after a core reset always starts a resync. Flits lost or
+repeated across a core reset show at the far end as a resync that moves ``E``,
+and are left to the PCIe link layer.
+
+Transport credits
+~~~~~~~~~~~~~~~~~
+
+Credits count beats. After reset both ends hold zero credits. Each receiver
+returns one credit a cycle at most, up to the size of its buffer (128 beats for
+the hold buffer), and returns a beat's credit when the beat's storage is freed:
+a control or resync beat at once, a flit's 8 beats when the flit is delivered or
+dropped. ``tp_tx_credit`` adds one beat to the transmit counter, and every beat
+sent takes one.
+
+After its own reset release, the adapter takes credits and packets at once but
+sends no beat or credit for 32 core cycles. The crossbar must do the same, and
+the two resets must be released within 16 core cycles of each other, so that no
+credit reaches a counter that is still in reset.
+
+Rate change
+-----------
+
+``rate_sel`` (1 selects Gen4) is synchronized into the core domain. When it
+differs from the current rate, the rate controller runs this sequence, counting
+core cycles from the cycle ``d`` in which it sees the change:
+
+1. From ``d`` no packet starts and ``tp_rx_credit`` stays low. The packet in
+   progress ends, by ``d + 8``.
+2. ``tp_rx`` beats and ``tp_tx_credit`` are still taken until ``d + 24``, and
+   ignored from then on.
+3. At ``d + 64`` the mux is switched to the new clock. It stops the old clock
+   on a low phase and starts the new one on a low phase.
+4. Eight cycles of the new clock later, ``tp_rate_gen4`` shows the new rate and
+   traffic resumes.
+
+The crossbar must stop its own strobes (``tp_rx_valid``, ``tp_tx_credit``)
+within 8 cycles after ``rate_sel`` changes, change its clock between 32 and 60
+cycles after ``rate_sel`` changes, and resume only when ``tp_rate_gen4`` equals
+``rate_sel``. All these cycles are of the old rate. ``rate_sel`` must stay
+stable until ``tp_rate_gen4`` equals it. Because ``d`` is at most 3 cycles after
+the change, the adapter's strobes have stopped by cycle 12, it stops taking
+inputs by cycle 27 and switches after cycle 64, so no strobe crosses while the
+two ends run on different clocks.
+
+After ``rst_core_n`` the mux selects clk_g4 and ``tp_rate_gen4`` is 1. When the
+synchronized ``rate_sel`` is 0, the controller runs the sequence at once. No
+strobe is driven until ``tp_rate_gen4`` equals the synchronized ``rate_sel``.
+
+Resets
+------
+
+Each domain has an asynchronous active-low reset (``rst_core_n``,
+``rst_pcie_n``, ``rst_apb_n``), synchronized with asynchronous assertion and
+synchronous release. Datapath registers have no reset. Control registers take
+the synchronized reset synchronously. Only the reset synchronizers and the rate
+mux use asynchronous resets, and test_mode bypasses every reset synchronizer.
+
+Either of ``rst_core_n`` and ``rst_pcie_n`` resets both crossing FIFOs, on both
+sides, and each side is released in its own clock. A side's ready and valid
+stay low while it is in reset, so no port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_core_n``
+     - A link restart. Framer, replay buffer, scheduler, receiver, registers and
+       counters are cleared, and both FIFOs are flushed. The first flit after it
+       starts a resync, and the receiver takes its expected number from the
+       first flit with a good HEC. A flit cut on ``pcie_tx`` is completed with
+       zero beats, which fail the CRC. The crossbar's credit state for this port
+       must be reset with ``rst_core_n``.
+   * - ``rst_pcie_n``
+     - Both FIFOs are flushed. A flit cut on ``pcie_rx`` is dropped and counted
+       (ING_CUT). After the release, ``pcie_tx`` delivery restarts at a flit
+       boundary. The link and its sequence numbers carry on.
+   * - ``rst_apb_n``
+     - The APB slave is cleared. The registers keep their values, because they
+       live in the core domain.
+
+The switch port therefore only ever receives whole flits that start with
+``sof``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Rate mux and controller
+     - pta_rate_mux, pta_rate_ctrl
+     - glitch-free clock selection, quiesce sequence, ``tp_rate_gen4``
+   * - Crossing FIFOs
+     - pta_cdc_fifo (two instances)
+     - flop FIFO of DEPTH entries of 257 bits (beat and ``sof``)
+   * - Switch-port output
+     - pta_pcie_tx_port
+     - registered ``pcie_tx`` stage, completes a cut flit with zero beats
+   * - CRC engine
+     - pta_crc64 (two instances)
+     - pipelined CRC-64 over 256-bit beats
+   * - Ingress framer
+     - pta_ingress
+     - CRC and sequence check, realignment, flit store
+   * - Replay buffer
+     - pta_replay
+     - 32 flit slots in four 256x64 SRAMs, ACK, NAK and timer
+   * - Transmit scheduler
+     - pta_tx
+     - replay, control and new packets, header build, credits
+   * - Egress deframer
+     - pta_egress
+     - HEC, sequence and CRC checks, hold buffer, ACK and NAK requests
+   * - Registers
+     - pta_apb, pta_counters
+     - APB4 slave, control, status and error counters
+   * - Wrappers
+     - pta_sram_256x64, pta_rf_128x64, pta_icg, pta_sync, pta_reset_sync,
+       pta_clk_test_mux
+     - macros, clock gates, synchronizers
