@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and once more by a second reading of the plan. Every
+finding that could be shown with a concrete case is listed here with its fix and
+the test or run that covers it. Rows R1 to R11 come from the first review and
+S1 to S4 from the second. The last column names the testbench run (by its
+plusargs), the assertion or the flow run, and says whether it has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - With a three-beat delay line the header left before the flit's sequence
+       number (beat 7) existed, so the first flit after reset or a jump was
+       numbered wrongly, and a valid gap or ``rst_pcie_n`` mid-flit left a short
+       packet on ``tp_tx``.
+     - The framer stores a whole flit (eight-beat delay line) before its header
+       leaves, so the header carries the real number and the real CRC verdict.
+     - ``+test=errors`` (jump 17 to 600, valid gaps) and ``+test=resets``
+       (``rst_pcie_n`` at each beat); the scoreboard checks each header against
+       the flit's bytes and rejects a short packet.
+   * - R2
+     - high
+     - The crossing FIFO loaded its write slot every cycle. When full, that slot
+       is the oldest unread entry, so a read-side pause of 3 or more cycles lost
+       one beat and repeated another.
+     - The slot is loaded only while the FIFO is not full, from a per-slice copy
+       of that status.
+     - ``+test=backpressure`` (``tp_tx_credit`` at 0 and ``pcie_tx_ready`` low
+       for 20 cycles); assertion in pta_cdc_fifo that an unread slot is never
+       loaded.
+   * - R3
+     - high
+     - New beats were written to the single-port replay SRAMs at the ``tp_tx``
+       stage while replay reads happened two cycles earlier, so a NAK during
+       beats 5 to 7 of a new packet made a read and a write collide.
+     - New-beat writes and replay reads share one SRAM access stage two cycles
+       before ``tp_tx``.
+     - ``+test=replay`` (NAK and timer expiry at each beat of a new packet);
+       assertion in pta_sram_256x64 that no cycle reads and writes.
+   * - R4
+     - medium
+     - The egress FIFO's writer read the hold register file one or two cycles
+       before the FIFO write, so DEPTH 6 gave 9.3 to 10.7 cycles per flit.
+       DEPTH 5 fails both FIFOs at the worst phase.
+     - A registered prefetch stage that counts beats in flight decouples the
+       writer. DEPTH 5 is ruled out, and the workload decides between 6 and 7.
+     - ``+test=workload`` and the two phase-offset workload runs, each at most
+       8.0 cycles per flit both ways.
+   * - R5
+     - medium
+     - Only the Gen4 throughput had a goal, so a Gen3 result of 10 cycles per
+       flit would have passed.
+     - Goals on the Gen3 figures, at most 8.0.
+     - ``+test=g3_workload``; the sign-off goals check both figures.
+   * - R6
+     - high
+     - Credits kept arriving while the crossbar's clock and ours changed at
+       different times, so pulses were counted twice or missed, and 40 switches
+       lost more credits than the hold buffer holds.
+     - The adapter takes inputs for a fixed window after it stops its own
+       strobes and ignores them after that until the new rate shows on
+       ``tp_rate_gen4``. The crossbar contract bounds when it stops and when it
+       changes clock. S2 tightened the window.
+     - ``+test=rate_switch`` (40 switches each way, the crossbar model changing
+       clock at a random point of its window, credits counted after each
+       switch).
+   * - R7
+     - high
+     - ``rst_core_n`` alone lost the receive sequence and the replay contents
+       while the far end was not reset, so the link stalled for ever.
+     - A core reset is a link restart. The first flit after it starts a resync,
+       the receiver takes its number from the first flit with a good HEC, and
+       the crossbar's credit state is reset with ``rst_core_n``.
+     - ``+test=resets`` (``rst_core_n`` at many points against a far end that
+       is not reset).
+   * - R8
+     - high
+     - A reset of one side flushed the egress FIFO mid-flit, so the switch port
+       saw beats without ``sof`` or a cut flit followed by a new ``sof``.
+     - After a core-side reset the PCIe side completes a cut flit with zero
+       beats, which fail the CRC. After ``rst_pcie_n`` delivery restarts at a
+       flit boundary.
+     - ``+test=resets`` (each reset alone at each beat of an outgoing flit).
+   * - R9
+     - high
+     - Case analysis that held the live ICG enable at 1 left every core
+       register and macro clock pin unclocked in OpenSTA.
+     - Case analysis sets only the idle side's enable to 0.
+     - check_setup in the flow in each functional mode, and the sign-off early
+       run on the placed design.
+   * - R10
+     - medium
+     - Port buffer, ICG, OR and a separate test mux ahead of the tree cost about
+       195 ps in RVT at SS, so insertion landed at 390 to 455 ps against 380.
+     - scan_clk enters through a third ICG into an OR3, replacing the test mux.
+       Root cells are large and low threshold, with a budget of 100 ps to the
+       trunk and 280 ps for trunk and tree.
+     - The project's insertion and skew script on the first clock tree, at SS
+       in both functional modes.
+   * - R11
+     - medium
+     - The limits allow 100,000 cells, so synthesis could reach 150,000, and
+       name no crossing for ``rate_sel``.
+     - No change to the limits. The planned size is held by the first-synthesis
+       count and the DEPTH choice, and every asynchronous input is listed in the
+       project's sign-off configuration.
+     - The first-synthesis cell count in the run table, and the crossings check
+       of every sign-off run.
+   * - S1
+     - high
+     - A resync flag carried by a flit is lost with that flit. Flits 95 to 100
+       then look like duplicates, are ACKed and freed, and six flits are lost
+       without a NAK. Clearing the flag on replay makes a lost first copy
+       unrecoverable instead.
+     - The resync is a handshake: with the replay buffer empty, a one-beat
+       resync request carries the new number and repeats until the far end
+       echoes it, ACKs and NAKs are ignored meanwhile, and flits carry no flag.
+     - ``+test=resync`` (request with a corrupted HEC, ACKs lost across a
+       resync); the link model of the protocol model check.
+   * - S2
+     - high
+     - The adapter kept sending the packet in progress and its credits for about
+       ten cycles after ``rate_sel`` changed, while the contract allowed the
+       crossbar to change its clock at cycle 5.
+     - The crossbar changes its clock between 32 and 60 cycles after
+       ``rate_sel``. The adapter's strobes stop by cycle 12, it ignores inputs
+       from cycle 27 and switches after cycle 64.
+     - ``+test=rate_switch`` with the crossbar's change drawn over its whole
+       window.
+   * - S3
+     - high
+     - Per-slice copies of the FIFO full status taken from duplicated
+       synchronizer flops can disagree after metastability, so one slice misses
+       a load and a beat keeps stale bits.
+     - One synchronizer per pointer bit. All slice copies and ready are
+       registered from one common next-state signal after the second flop.
+       DEPTH 7 covers the added cycle.
+     - Unit test of pta_cdc_fifo at equal clocks and every phase, and the
+       workload runs at three phases.
+   * - S4
+     - high
+     - When the two ends leave reset in different cycles, the first credits
+       reach a counter that is still in reset and are lost for good.
+     - Each end takes credits at once after its release but sends no beat or
+       credit for 32 cycles. The releases must lie within 16 cycles of each
+       other.
+     - ``+test=resync`` (releases up to 16 cycles apart, credits counted).
