@@ -1,0 +1,3 @@
+rtl/pta_sync.sv
+rtl/pta_cdc_fifo.sv
+tests/unit/fifo_tb.sv
