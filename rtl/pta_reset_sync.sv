@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and release on the second clock edge.
+module pta_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic sync_meta;
+  logic sync_out;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      sync_meta <= 1'b0;
+      sync_out  <= 1'b0;
+    end else begin
+      sync_meta <= 1'b1;
+      sync_out  <= sync_meta;
+    end
+  end
+
+  // Scan drives the reset straight from the pin
+  assign rst_n_out = test_mode ? rst_n_in : sync_out;
+
+endmodule
