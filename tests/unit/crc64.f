@@ -1,0 +1,2 @@
+rtl/pta_crc64.sv
+tests/unit/crc64_tb.sv
