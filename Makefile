@@ -1,0 +1,111 @@
+.PHONY: all
+all: place
+
+# ============================================================================
+# PHYSICAL FLOW
+# OpenROAD-flow-scripts runs the layout with the project's hooks in flow/.
+# The tools behind each step are set in tools/flow.mk. A stage is redone when
+# the content of its inputs changes, because its key file holds a hash of
+# them and is rewritten only when that hash differs.
+# ============================================================================
+
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_BUILD  := $(CURDIR)/build/flow
+RTL_SOURCES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+FLOW_SDC    ?= $(CURDIR)/constraints/flow.sdc
+
+include tools/flow.mk
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pta/base
+FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/pta/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/pta/base
+STAMPS       = $(FLOW_BUILD)/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
+  RTL_SOURCES="$(RTL_SOURCES)" FLOW_SDC=$(FLOW_SDC) \
+  NUM_CORES=$(FLOW_THREADS) $(LAYOUT_TOOL) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Project scripts run in the flow's environment, with its results folders.
+FLOW_ENV = RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_BUILD=$(FLOW_BUILD) \
+  FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+# $(1) stage, $(2) files whose content the stage reads
+define content_key
+$(STAMPS)/$(1).key: FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo '$(RTL_SOURCES) $(FLOW_SDC)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(eval $(call content_key,synth,$(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_INPUTS) flow/core_size.tcl))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	$(call run_synthesis,$(FLOW_BUILD)/synth/pta.v,$(FLOW_BUILD)/synth,$(FLOW_BUILD)/synth/synth.log)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_BUILD)/synth/pta.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(FLOW_ENV) $(LAYOUT_RUN) flow/core_size.tcl > $(FLOW_BUILD)/synth/core_size.log 2>&1
+	touch $@
+
+.PHONY: synth
+synth: $(STAMPS)/synth.done
+	@cat $(FLOW_BUILD)/synth/results.txt $(FLOW_BUILD)/core_area.mk
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+  flow/short_rows.tcl flow/pdn.tcl flow/supply_check.tcl
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.done
+$(eval $(call content_key,floorplan,$(FLOW_BUILD)/synth/pta.v $(FLOW_SDC) $(FLOW_BUILD)/core_area.mk $(FLOORPLAN_INPUTS)))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	$(ORFS) do-floorplan
+	touch $@
+
+.PHONY: floorplan
+floorplan: $(STAMPS)/floorplan.done
+
+# GLOBAL PLACEMENT (with scan stitching)
+$(STAMPS)/global_place.key: $(STAMPS)/floorplan.done
+$(eval $(call content_key,global_place,$(STAMPS)/floorplan.key flow/scan_stitch.tcl))
+
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# RESIZING, DETAILED PLACEMENT AND REPAIR
+$(STAMPS)/place.key: $(STAMPS)/global_place.done
+$(eval $(call content_key,place,$(STAMPS)/global_place.key flow/place_repair.tcl))
+
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place > /dev/null
+	touch $@
+
+.PHONY: place
+place: $(STAMPS)/place.done
+	@cat $(FLOW_REPORTS)/place_summary.txt
+
+# CI: THROUGH GLOBAL PLACEMENT
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply.
+.PHONY: ci-flow
+ci-flow: $(STAMPS)/global_place.done
+	rm -f $(FLOW_LOGS)/ci_checks.log
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_DB=3_3_place_gp.odb > /dev/null
+	@sh flow/ci_verdict.sh $(FLOW_LOGS)/ci_checks.log
+
+.PHONY: flow-versions
+flow-versions:
+	@$(TOOL_VERSIONS)
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)

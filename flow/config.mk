@@ -1,0 +1,67 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR      = $(PROJECT_ROOT)/flow
+export FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+
+export DESIGN_NAME     = pta
+export DESIGN_NICKNAME = pta
+export PLATFORM        = asap7
+
+# LIBRARIES
+# RVT comes first, so flops, ties and clock buffers default to it.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fakeregfile.*|fakeram.*
+
+# The platform list is set again here because the platform file overwrites
+# it. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# SYNTHESIS
+export VERILOG_FILES       = $(RTL_SOURCES)
+export SDC_FILE            = $(FLOW_SDC)
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pta.v
+
+# FLOORPLAN
+# The outline follows the synthesized netlist: see core_size.tcl.
+-include $(FLOW_BUILD)/core_area.mk
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/short_rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/supply_check.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export MIN_ROUTING_LAYER     = M1
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M6
+export IO_PLACER_V           = M5
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
+export PLACE_DENSITY    = 0.62
+export SCAN_CHAIN_COUNT = 10
+export SCAN_CHAIN_FILE  = $(FLOW_BUILD)/scan_chains.txt
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 20
+export TNS_END_PERCENT    = 100
+
+# RUN
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1

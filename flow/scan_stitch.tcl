@@ -1,0 +1,312 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# FIRST PLACEMENT
+# The pins are fixed at the floorplan, so the flow skips its placement
+# without ports. Chains are ordered on a rough placement made here.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  global_placement -skip_io -density $::env(PLACE_DENSITY)
+}
+
+# CLOCK DOMAINS
+# A clock pin is traced back through buffers, gates and test muxes. The
+# core clock comes out of the OR3 at the end of the rate mux.
+set ::port_domain {clk_pcie pcie clk_apb apb clk_g4 source clk_g3 source scan_clk scan}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_inputs { inst } {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc clock_domain { iterm { depth 0 } } {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 40} {
+    return unknown
+  }
+  if {[$net getName] eq "clk_core"} {
+    return core
+  }
+  foreach bterm [$net getBTerms] {
+    set name [$bterm getName]
+    if {[dict exists $::port_domain $name]} {
+      return [dict get $::port_domain $name]
+    }
+    return other
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return unknown
+  }
+  set inst [$driver getInst]
+  set master_name [[$inst getMaster] getName]
+  if {[string match OR3* $master_name]} {
+    return core
+  }
+  if {[string match ICG* $master_name]} {
+    return [clock_domain [$inst findITerm CLK] [expr {$depth + 1}]]
+  }
+  set found {}
+  foreach input [signal_inputs $inst] {
+    lappend found [clock_domain $input [expr {$depth + 1}]]
+  }
+  foreach domain {core pcie apb source scan} {
+    if {$domain in $found} {
+      return $domain
+    }
+  }
+  return unknown
+}
+
+# Where the data of a flop comes from, through buffers and inverters
+proc data_source { iterm { depth 0 } } {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 20} {
+    return {none {}}
+  }
+  foreach bterm [$net getBTerms] {
+    return [list port [$bterm getName]]
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return {none {}}
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return {macro {}}
+  }
+  if {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
+    return [list flop $inst]
+  }
+  set inputs [signal_inputs $inst]
+  if {[llength $inputs] == 1} {
+    return [data_source [lindex $inputs 0] [expr {$depth + 1}]]
+  }
+  return {logic {}}
+}
+
+# FLOPS BY DOMAIN
+# Flops with an asynchronous reset (reset synchronizers, rate mux) stay out
+# of the chains: in every test mode test_mode bypasses the reset
+# synchronizers and holds both mux enables low, so nothing downstream
+# observes them, and a mux in front would add a gate on the reset path.
+set asynchronous_ports {rate_sel rst_core_n rst_pcie_n rst_apb_n}
+set domains {core pcie apb}
+foreach domain $domains {
+  set flops($domain) {}
+}
+set excluded {}
+set first_stages {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* $master_name]} {
+    continue
+  }
+  if {![string match SDFH* $master_name]} {
+    lappend excluded [list [$inst getName] $master_name "no scan twin (asynchronous reset or other kind)"]
+    continue
+  }
+  set domain [clock_domain [$inst findITerm CLK]]
+  if {$domain ni $domains} {
+    lappend excluded [list [$inst getName] $master_name "clocked by $domain, outside the three chain domains"]
+    continue
+  }
+  lassign [data_source [$inst findITerm D]] kind source
+  if {$kind eq "flop" && [clock_domain [$source findITerm CLK]] ne $domain} {
+    dict set first_stages [$inst getName] 1
+  } elseif {$kind eq "port" && $source in $asynchronous_ports} {
+    dict set first_stages [$inst getName] 1
+  }
+  lappend flops($domain) $inst
+}
+
+# CHAINS PER DOMAIN
+# Ten chains are shared out in proportion to the flop counts, at least one
+# to each domain (largest remainder).
+set chain_count $::env(SCAN_CHAIN_COUNT)
+set total 0
+foreach domain $domains {
+  incr total [llength $flops($domain)]
+}
+set given 0
+set remainders {}
+foreach domain $domains {
+  set share [expr {double([llength $flops($domain)]) * $chain_count / $total}]
+  set chains($domain) [expr {max(1, int($share))}]
+  incr given $chains($domain)
+  lappend remainders [list $domain [expr {$share - int($share)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= $chain_count} {
+    break
+  }
+  incr chains([lindex $entry 0])
+  incr given
+}
+if {$given != $chain_count} {
+  error "chains shared out: $given of $chain_count"
+}
+
+# ORDER BY LOCATION
+# A domain is cut into vertical strips of equal flop count, one for each
+# chain, and each strip is walked in bands of 20 rows, west to east and back.
+set band [expr {20 * 270}]
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set orders {}
+foreach domain $domains {
+  set placed {}
+  foreach inst $flops($domain) {
+    lassign [centre $inst] x y
+    lappend placed [list $inst $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set count [llength $placed]
+  for {set strip 0} {$strip < $chains($domain)} {incr strip} {
+    set first [expr {$strip * $count / $chains($domain)}]
+    set last [expr {($strip + 1) * $count / $chains($domain) - 1}]
+    set keyed {}
+    foreach entry [lrange $placed $first $last] {
+      lassign $entry inst x y
+      set row_band [expr {$y / $band}]
+      set along [expr {$row_band % 2 ? -$x : $x}]
+      lappend keyed [list $inst $row_band $along]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set order [lmap entry $keyed { lindex $entry 0 }]
+
+    # No chain may end on the first stage of a synchronizer, so the last
+    # flop that is not one moves to the end.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      if {![dict exists $first_stages [[lindex $order $index] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "chain in $domain holds only synchronizer first stages"
+    }
+    set tail [lindex $order $index]
+    set order [concat [lreplace $order $index $index] [list $tail]]
+    lappend orders [list $domain $order]
+  }
+}
+
+# STITCH
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# The chain file lists each chain from scan_in to scan_out, with instance
+# names as the netlist spells them (without the database's escapes).
+set chain_file [open $::env(SCAN_CHAIN_FILE) w]
+puts $chain_file "chain\tposition\tdomain\tinstance"
+set chain 0
+foreach entry $orders {
+  lassign $entry domain order
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "ports scan_in\[$chain\] and scan_out\[$chain\] are needed"
+  }
+
+  set previous [$scan_in getNet]
+  set position 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]__scan_qn"]
+      $output connect $previous
+    }
+    puts $chain_file "$chain\t$position\t$domain\t[string map {\\ {}} [$inst getName]]"
+    incr position
+  }
+
+  # The RTL ties scan_out low: its tie cell goes, and a buffer on the last
+  # flop drives the port.
+  set out_net [$scan_out getNet]
+  set tie [driver_of $out_net]
+  if {$tie ne "NULL"} {
+    set tie_inst [$tie getInst]
+    $tie disconnect
+    set still_used 0
+    foreach iterm [$tie_inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set still_used 1
+      }
+    }
+    if {!$still_used} {
+      odb::dbInst_destroy $tie_inst
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_driver_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  set tail_box [[lindex $order end] getBBox]
+  $buffer setLocation [$tail_box xMin] [$tail_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr chain
+}
+close $chain_file
+
+set excluded_file [open [file rootname $::env(SCAN_CHAIN_FILE)]_excluded.txt w]
+puts $excluded_file "instance\tcell\treason"
+foreach entry $excluded {
+  lassign $entry name cell reason
+  puts $excluded_file "[string map {\\ {}} $name]\t$cell\t$reason"
+}
+close $excluded_file
+
+# CLOCK GATES IN SHIFT
+# A gate behind the mux or a test mux whose test enable is tied low would
+# stop the shift clock, so its test enable follows scan_en.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[clock_domain [$inst findITerm CLK]] ni $domains} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr opened
+}
+
+foreach domain $domains {
+  puts "Scan domain $domain: [llength $flops($domain)] flops in $chains($domain) chains"
+}
+puts "Scan: [llength $excluded] flops outside the chains, [dict size $first_stages] synchronizer first stages, $opened clock gates opened by scan_en"
