@@ -1,0 +1,75 @@
+// Core-domain registers: identification, replay timeout, status and error counters.
+module pta_counters (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  input  logic [3:0]  reg_strb,
+  output logic [31:0] reg_rdata,
+  output logic        reg_error,
+  input  logic [12:0] events,
+  input  logic [31:0] status,
+  output logic [15:0] replay_timeout
+);
+
+  localparam logic [31:0] ID_VALUE       = 32'h5054_4101;
+  localparam logic [15:0] TIMEOUT_RESET  = 16'h0200;
+  localparam int          COUNTERS       = 13;
+  localparam int          FIRST_COUNTER  = 4;    // word address of ING_CRC_ERR (0x010)
+
+  logic [9:0]  word;
+  logic        write_access;
+  logic [15:0] count [COUNTERS];
+
+  assign word = reg_addr[11:2];
+  assign write_access = reg_valid && reg_write && (reg_strb != 4'b0000);
+
+  // REPLAY TIMEOUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_timeout <= TIMEOUT_RESET;
+    end else if (write_access && word == 10'd1) begin
+      if (reg_strb[0])
+        replay_timeout[7:0] <= reg_wdata[7:0];
+      if (reg_strb[1])
+        replay_timeout[15:8] <= reg_wdata[15:8];
+    end
+  end
+
+  // ERROR COUNTERS
+  // A clear in the cycle of an event leaves 1, so the event is kept
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic clear;
+
+    assign clear = write_access && (word == 10'(FIRST_COUNTER + i));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        count[i] <= '0;
+      else if (clear)
+        count[i] <= {15'd0, events[i]};
+      else if (events[i] && count[i] != 16'hFFFF)
+        count[i] <= count[i] + 16'd1;
+    end
+  end
+
+  // READ
+  always_comb begin
+    reg_rdata = '0;
+    reg_error = 1'b0;
+    case (word)
+      10'd0: reg_rdata = ID_VALUE;
+      10'd1: reg_rdata = {16'd0, replay_timeout};
+      10'd2: reg_rdata = status;
+      default: begin
+        if (word >= 10'(FIRST_COUNTER) && word < 10'(FIRST_COUNTER + COUNTERS))
+          reg_rdata = {16'd0, count[4'(word - 10'(FIRST_COUNTER))]};
+        else
+          reg_error = 1'b1;
+      end
+    endcase
+  end
+
+endmodule
