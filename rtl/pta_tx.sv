@@ -1,0 +1,424 @@
+// Transmit scheduler: picks resync requests, replays, new flits and control packets, and builds every header at send time.
+module pta_tx (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         tp_tx_valid,
+  output logic         tp_tx_sop,
+  output logic [255:0] tp_tx_data,
+  input  logic         tp_tx_credit,
+  input  logic         input_enable,
+  input  logic         strobe_enable,
+  output logic         tx_idle,
+  input  logic [15:0]  replay_timeout,
+  output logic [5:0]   outstanding,
+  output logic         resync_pending,
+  output logic         event_nak,
+  output logic         event_replay,
+  output logic         event_timeout,
+  input  logic         rx_ack_valid,
+  input  logic         rx_nak_valid,
+  input  logic         rx_echo_valid,
+  input  logic [9:0]   rx_ack_seq,
+  input  logic         ack_due,
+  input  logic [9:0]   ack_seq,
+  input  logic         nak_due,
+  input  logic [9:0]   nak_seq,
+  input  logic         echo_due,
+  input  logic [9:0]   echo_seq,
+  output logic         ack_taken,
+  output logic         nak_taken,
+  output logic         echo_taken,
+  input  logic         flit_valid,
+  input  logic         flit_resync,
+  input  logic [9:0]   flit_seq,
+  input  logic         flit_error,
+  output logic         flit_take,
+  output logic         next_read,
+  output logic         next_write,
+  output logic [4:0]   next_slot,
+  output logic [2:0]   next_beat,
+  input  logic [255:0] beat_data,
+  output logic         kind_write,
+  output logic [4:0]   kind_write_slot,
+  output logic         kind_write_error,
+  output logic [4:0]   kind_read_slot,
+  input  logic         kind_read_error
+);
+
+  localparam int SLICES = 4;
+
+  localparam logic [1:0] KIND_FLIT    = 2'd0;
+  localparam logic [1:0] KIND_CONTROL = 2'd2;
+  localparam logic [1:0] KIND_RESYNC  = 2'd3;
+
+  localparam logic [1:0] CODE_NONE = 2'd0;
+  localparam logic [1:0] CODE_ACK  = 2'd1;
+  localparam logic [1:0] CODE_NAK  = 2'd2;
+  localparam logic [1:0] CODE_ECHO = 2'd3;
+
+  typedef struct packed {
+    logic       valid;
+    logic       sop;
+    logic       body;      // carries flit bytes
+    logic       fresh;     // beat of a new flit
+    logic [1:0] kind;      // final for control packets and replays
+    logic [4:0] slot;
+    logic [9:0] number;
+    logic [1:0] ack_code;
+    logic [9:0] ack_seq;
+  } beat_t;
+
+  function automatic logic [7:0] header_check(input logic [23:0] header);
+    logic [7:0] check;
+    logic       feedback;
+    check = 8'd0;
+    for (int b = 0; b < 3; b++)
+      for (int q = 7; q >= 0; q--) begin
+        feedback = check[7] ^ header[8*b + q];
+        check    = {check[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+      end
+    return check ^ 8'h55;
+  endfunction
+
+  // WINDOW
+  // Outstanding flits are oldest to oldest + count - 1, each in slot number mod 32.
+  logic [9:0] oldest;
+  logic [5:0] count;
+  logic [9:0] ack_distance;
+  logic       ack_ok;
+  logic       nak_ok;
+  logic [5:0] nak_left;                          // flits a NAK replays
+
+  assign ack_distance = rx_ack_seq - oldest;
+  assign ack_ok   = rx_ack_valid & ~resync_pending & (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] < count);
+  assign nak_ok   = rx_nak_valid & ~resync_pending & (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] <= count);
+  assign nak_left = count - ack_distance[5:0];
+
+  assign outstanding = count;
+
+  // REPLAY TIMER
+  logic [15:0] timer;
+  logic        timing;
+  logic        expire;
+
+  assign timing = resync_pending | (count != 6'd0);
+  assign expire = timing & (replay_timeout != 16'd0) & (timer >= replay_timeout) & ~ack_ok & ~nak_ok;
+
+  // PICK
+  // A NAK takes effect in its own cycle at a packet boundary, which gives the
+  // six-cycle NAK path. A timer expiry blocks the pick for one cycle instead.
+  logic       boundary;
+  logic [2:0] remaining;                         // beats still to issue after this cycle
+  logic [7:0] credit;
+  logic [5:0] replay_left;
+  logic [9:0] replay_number;
+  logic       replay_from_nak;
+  logic [5:0] pick_left;
+  logic [9:0] pick_number;
+  logic       resync_echoed;
+  logic       repeat_due;
+  logic [9:0] resync_number;
+  logic [4:0] ack_age;
+  logic       control_due;
+
+  assign boundary        = (remaining == 3'd0) & strobe_enable & ~expire;
+  assign replay_from_nak = nak_ok & (nak_left != 6'd0);
+  assign pick_left       = nak_ok ? nak_left : replay_left;
+  assign pick_number     = nak_ok ? rx_ack_seq : replay_number;
+  assign control_due     = echo_due | nak_due | (ack_due & ack_age[4]);
+
+  logic want_resync;
+  logic want_replay;
+  logic want_new;
+  logic want_control;
+  logic credit_flit;
+  logic credit_beat;
+  logic start_resync;
+  logic start_replay;
+  logic start_new;
+  logic start_control;
+  logic start;
+
+  assign want_resync  = flit_valid & flit_resync & ~resync_echoed & (count == 6'd0) & (~resync_pending | repeat_due);
+  assign want_replay  = (pick_left != 6'd0);
+  assign want_new     = flit_valid & (~flit_resync | resync_echoed) & ~count[5];
+  assign want_control = control_due;
+  assign credit_flit  = (credit >= 8'd8);
+  assign credit_beat  = (credit != 8'd0);
+
+  assign start_resync  = boundary & want_resync & credit_beat;
+  assign start_replay  = boundary & ~want_resync & want_replay & credit_flit;
+  assign start_new     = boundary & ~want_resync & ~want_replay & want_new & credit_flit;
+  assign start_control = boundary & ~want_resync & ~want_replay & ~want_new & want_control & credit_beat;
+  assign start         = start_resync | start_replay | start_new | start_control;
+
+  assign flit_take = start_new;
+
+  // Echo before NAK before ACK, one code a header
+  logic [1:0] code;
+  logic [9:0] code_seq;
+
+  always_comb begin
+    if (echo_due) begin
+      code     = CODE_ECHO;
+      code_seq = echo_seq;
+    end else if (nak_due) begin
+      code     = CODE_NAK;
+      code_seq = nak_seq;
+    end else if (ack_due) begin
+      code     = CODE_ACK;
+      code_seq = ack_seq;
+    end else begin
+      code     = CODE_NONE;
+      code_seq = 10'd0;
+    end
+  end
+
+  assign echo_taken = start & (code == CODE_ECHO);
+  assign nak_taken  = start & (code == CODE_NAK);
+  assign ack_taken  = start & (code == CODE_ACK);
+
+  // ACCESS STAGE
+  beat_t access;
+  beat_t access_next;
+  logic  access_read;
+  logic  access_write;
+
+  always_comb begin
+    access_next       = access;
+    access_next.valid = 1'b0;
+    access_next.sop   = 1'b0;
+    if (start) begin
+      access_next.valid    = 1'b1;
+      access_next.sop      = 1'b1;
+      access_next.body     = start_replay | start_new;
+      access_next.fresh    = start_new;
+      access_next.kind     = start_resync ? KIND_RESYNC : start_control ? KIND_CONTROL : KIND_FLIT;
+      access_next.slot     = start_new ? flit_seq[4:0] : pick_number[4:0];
+      access_next.number   = start_new | start_resync ? flit_seq : start_replay ? pick_number : 10'd0;
+      access_next.ack_code = code;
+      access_next.ack_seq  = code_seq;
+    end else if (remaining != 3'd0) begin
+      access_next.valid = 1'b1;
+    end
+  end
+
+  logic [2:0] beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access       <= '0;
+      access_read  <= 1'b0;
+      access_write <= 1'b0;
+      remaining    <= 3'd0;
+      beat         <= 3'd0;
+    end else begin
+      access       <= access_next;
+      access_read  <= next_read;
+      access_write <= next_write;
+      beat         <= next_beat;
+      if (start)
+        remaining <= (start_replay | start_new) ? 3'd7 : 3'd0;
+      else if (remaining != 3'd0)
+        remaining <= remaining - 3'd1;
+    end
+  end
+
+  assign next_read  = start ? start_replay : (remaining != 3'd0) & access_read;
+  assign next_write = start ? start_new : (remaining != 3'd0) & access_write;
+  assign next_slot  = access_next.slot;
+
+  always_comb begin
+    if (start)
+      next_beat = 3'd0;
+    else
+      next_beat = beat + 3'd1;
+  end
+
+  assign kind_read_slot = access.slot;
+
+  // SRAM AND READ REGISTER STAGES
+  beat_t delay_beat;
+  beat_t read_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_beat <= '0;
+      read_beat  <= '0;
+    end else begin
+      delay_beat      <= access;
+      delay_beat.kind <= (access.body & ~access.fresh) ? {1'b0, kind_read_error} : access.kind;
+      read_beat       <= delay_beat;
+    end
+  end
+
+  // The verdict of a new flit is final by the time its first beat is here
+  logic        header_start;
+  logic [1:0]  header_kind;
+  logic [23:0] header;
+
+  assign header_start = read_beat.valid & read_beat.sop;
+  assign header_kind  = read_beat.fresh ? {1'b0, flit_error} : read_beat.kind;
+  assign header       = {read_beat.ack_seq, read_beat.number, read_beat.ack_code, header_kind};
+
+  assign kind_write       = header_start & read_beat.fresh;
+  assign kind_write_slot  = read_beat.slot;
+  assign kind_write_error = flit_error;
+
+  // OUTPUT REGISTER
+  // Each slice has its own copy of the data enable and header select.
+  logic [SLICES-1:0] body_enable;
+  logic              header_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      body_enable   <= '0;
+      header_select <= 1'b0;
+      tp_tx_valid   <= 1'b0;
+      tp_tx_sop     <= 1'b0;
+    end else begin
+      body_enable   <= {SLICES{delay_beat.valid & delay_beat.body}};
+      header_select <= delay_beat.valid & delay_beat.sop;
+      tp_tx_valid   <= read_beat.valid;
+      tp_tx_sop     <= header_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tp_tx_data[31:0] <= header_select ? {header_check(header), header}
+                        : (body_enable[0] ? beat_data[31:0] : 32'd0);
+    tp_tx_data[63:32] <= body_enable[0] ? beat_data[63:32] : 32'd0;
+    for (int s = 1; s < SLICES; s++)
+      tp_tx_data[64*s +: 64] <= body_enable[s] ? beat_data[64*s +: 64] : 64'd0;
+  end
+
+  assign tx_idle = ~access.valid & ~delay_beat.valid & ~read_beat.valid & ~tp_tx_valid;
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit <= 8'd0;
+    else
+      credit <= credit + {7'd0, tp_tx_credit & input_enable}
+                - (start_replay | start_new ? 8'd8 : {7'd0, start});
+  end
+
+  // ACK AGE
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ack_age <= 5'd0;
+    else if (!ack_due || ack_taken)
+      ack_age <= 5'd0;
+    else if (!ack_age[4])
+      ack_age <= ack_age + 5'd1;
+  end
+
+  // WINDOW AND REPLAY STATE
+  logic [5:0] freed;
+  logic [5:0] left_after;
+  logic [9:0] number_after;
+
+  assign freed = ack_ok ? ack_distance[5:0] + 6'd1 : nak_ok ? ack_distance[5:0] : 6'd0;
+
+  // A replay never sends a flit that an ACK has just freed
+  always_comb begin
+    left_after   = start_replay ? pick_left - 6'd1 : pick_left;
+    number_after = start_replay ? pick_number + 10'd1 : pick_number;
+    if (ack_ok && left_after > count - freed) begin
+      left_after   = count - freed;
+      number_after = rx_ack_seq + 10'd1;
+    end
+    if (expire && !resync_pending) begin
+      left_after   = count;
+      number_after = oldest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest        <= 10'd0;
+      count         <= 6'd0;
+      replay_left   <= 6'd0;
+      replay_number <= 10'd0;
+    end else begin
+      if (start_new && count == freed)
+        oldest <= flit_seq;
+      else
+        oldest <= oldest + {4'd0, freed};
+      count         <= count - freed + {5'd0, start_new};
+      replay_left   <= left_after;
+      replay_number <= number_after;
+    end
+  end
+
+  // RESYNC HANDSHAKE
+  logic echo_match;
+
+  assign echo_match = rx_echo_valid & resync_pending & (rx_ack_seq == resync_number);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resync_pending <= 1'b0;
+      resync_echoed  <= 1'b0;
+      repeat_due     <= 1'b0;
+      resync_number  <= 10'd0;
+    end else begin
+      if (start_resync) begin
+        resync_pending <= 1'b1;
+        resync_number  <= flit_seq;
+        repeat_due     <= 1'b0;
+      end else if (echo_match) begin
+        resync_pending <= 1'b0;
+        resync_echoed  <= 1'b1;
+        repeat_due     <= 1'b0;
+      end else if (expire && resync_pending) begin
+        repeat_due <= 1'b1;
+      end
+      if (start_new)
+        resync_echoed <= 1'b0;
+    end
+  end
+
+  // TIMER
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      timer <= 16'd0;
+    else if (!timing || expire || start_resync || freed != 6'd0 || replay_from_nak)
+      timer <= 16'd0;
+    else
+      timer <= timer + 16'd1;
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_nak     <= 1'b0;
+      event_replay  <= 1'b0;
+      event_timeout <= 1'b0;
+    end else begin
+      event_nak     <= nak_ok;
+      event_replay  <= replay_from_nak | (expire & ~resync_pending);
+      event_timeout <= expire & ~resync_pending;
+    end
+  end
+
+  // ASSERTIONS
+  credit_covers : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(tp_tx_credit && input_enable && credit == 8'hFF));
+
+  window_size : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    count <= 6'd32);
+
+  numbers_follow_on : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (start_new && count != freed) |-> (flit_seq == oldest + {4'd0, count}));
+
+  one_ack_code : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0({rx_ack_valid, rx_nak_valid, rx_echo_valid}));
+
+  start_at_boundary : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    start |-> (remaining == 3'd0));
+
+  beats_back_to_back : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (remaining != 3'd0) |=> (access.valid && !access.sop));
+
+endmodule
