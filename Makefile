@@ -60,7 +60,7 @@ synth: $(STAMPS)/synth.done
 	@cat $(FLOW_BUILD)/synth/results.txt $(FLOW_BUILD)/core_area.mk
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/short_rows.tcl flow/pdn.tcl flow/supply_check.tcl
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done
 $(eval $(call content_key,floorplan,$(FLOW_BUILD)/synth/pta.v $(FLOW_SDC) $(FLOW_BUILD)/core_area.mk $(FLOORPLAN_INPUTS)))
@@ -101,6 +101,39 @@ ci-flow: $(STAMPS)/global_place.done
 	rm -f $(FLOW_LOGS)/ci_checks.log
 	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_DB=3_3_place_gp.odb > /dev/null
 	@sh flow/ci_verdict.sh $(FLOW_LOGS)/ci_checks.log
+
+# The same checks on constraints with one line that names nothing, where
+# they must fail
+.PHONY: ci-flow-bad
+ci-flow-bad: $(STAMPS)/global_place.done
+	cat $(FLOW_SDC) tests/cases/ci_flow/unmatched_constraint.sdc > $(FLOW_BUILD)/unmatched.sdc
+	rm -f $(FLOW_LOGS)/ci_checks_bad.log
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_bad CHECK_DB=3_3_place_gp.odb \
+	  FLOW_SDC=$(FLOW_BUILD)/unmatched.sdc > /dev/null
+	@if sh flow/ci_verdict.sh $(FLOW_LOGS)/ci_checks_bad.log; then \
+	  echo "ci-flow passed a constraint that names nothing"; exit 1; fi
+	@echo "ci-flow failed on the unmatched constraint, as it must"
+
+# FLOORPLAN AND SCAN CHECK
+# Holds the placed DEF to the plan. The check is also run once on a DEF with
+# one macro flipped (tests/cases/check_floorplan), where it must fail.
+CHECK_FLOORPLAN = CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
+  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan
+check-floorplan: $(STAMPS)/place.done
+	@CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(CHECK_FLOORPLAN) > $(FLOW_REPORTS)/check_floorplan.txt 2>&1; \
+	  status=$$?; grep '^ok\|^FAIL\|CHECK' $(FLOW_REPORTS)/check_floorplan.txt; \
+	  grep -q '^FLOORPLAN CHECK PASSED' $(FLOW_REPORTS)/check_floorplan.txt && exit $$status; exit 1
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(STAMPS)/place.done
+	sh tests/cases/check_floorplan/macro_flipped.sh $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/macro_flipped.def
+	@if CHECK_DEF=$(FLOW_BUILD)/macro_flipped.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/macro_flipped.log 2>&1; then \
+	  echo "check-floorplan passed a DEF with a flipped macro"; exit 1; fi
+	@grep '^FAIL' $(FLOW_BUILD)/macro_flipped.log
+	@grep -q '^FAIL: macro .*fakeram_256x64.* is R0, the plan has MY' $(FLOW_BUILD)/macro_flipped.log
+	@echo "check-floorplan failed on the flipped macro, as it must"
 
 .PHONY: flow-versions
 flow-versions:

@@ -35,6 +35,7 @@ export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pta.v
 # FLOORPLAN
 # The outline follows the synthesized netlist: see core_size.tcl.
 -include $(FLOW_BUILD)/core_area.mk
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dont_use.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

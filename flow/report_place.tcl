@@ -57,3 +57,6 @@ close $out
 report_checks -path_delay max -corner slow -group_path_count 1 -format end > $::env(REPORTS_DIR)/place_worst_by_clock.txt
 report_checks -path_delay max -corner slow -fields {slew cap fanout} > $::env(REPORTS_DIR)/place_worst_path.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/place_electrical.txt
+
+# DEF for the floorplan check, the picture and the early sign-off run
+write_def $::env(RESULTS_DIR)/3_place.def

@@ -1,0 +1,3 @@
+# The floorplan step repairs timing without reading the list of barred
+# cells, so the list is set before it.
+set_dont_use $::env(DONT_USE_CELLS)

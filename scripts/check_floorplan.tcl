@@ -1,0 +1,372 @@
+# Holds a placed DEF and the flow settings to the floorplan and scan plan.
+# Environment: CHECK_DEF, CHECK_CHAINS, CHECK_CONFIG, FLOW_HOME.
+set failures 0
+proc fail { message } {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+proc pass { message } {
+  puts "ok: $message"
+}
+
+foreach name {CHECK_DEF CHECK_CHAINS CHECK_CONFIG FLOW_HOME} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FAIL: $name is not set or names no file"
+    puts "FLOORPLAN CHECK FAILED"
+    exit 1
+  }
+}
+
+# FLOW SETTINGS
+set settings {}
+set file [open $::env(CHECK_CONFIG)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+    dict set settings $key $value
+  }
+}
+close $file
+foreach {key wanted} {MIN_ROUTING_LAYER M1 MAX_ROUTING_LAYER M7 SCAN_CHAIN_COUNT 10} {
+  if {![dict exists $settings $key]} {
+    fail "$key is not set in the flow settings"
+  } elseif {[dict get $settings $key] ne $wanted} {
+    fail "$key is [dict get $settings $key], the plan has $wanted"
+  } else {
+    pass "$key = $wanted"
+  }
+}
+
+# DESIGN
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+             fakeram_256x64 fakeregfile_128x64} {
+  read_lef $platform/$lef.lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um { value } {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# UTILIZATION
+# The core is sized for 52% (cells and macros over the core) from the scan
+# netlist. Taps, repair and buffers may add up to eight points by placement.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+if {$utilization < 51.0 || $utilization > 60.0} {
+  fail [format "utilization %.1f%% lies outside 51%% to 60%%" $utilization]
+} else {
+  pass [format "utilization %.1f%%" $utilization]
+}
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - 2.0) > 0.01} {
+  fail [format "outline is %.3f:1, not 2:1 with the south edge long" $ratio]
+} else {
+  pass [format "outline %.1f x %.1f um" [um [$die dx]] [um [$die dy]]]
+}
+
+# MACROS
+# Four fakeram_256x64 mirrored (pins east) and four fakeregfile_128x64
+# unmirrored, all against the north edge of the core, each with a 2 um halo.
+set wanted_orient {fakeram_256x64 MY fakeregfile_128x64 R0}
+set macros {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+  if {![dict exists $wanted_orient $master_name]} {
+    fail "macro [$inst getName] is a $master_name, which the plan has not"
+    continue
+  }
+  if {[$inst getOrient] ne [dict get $wanted_orient $master_name]} {
+    fail "macro [$inst getName] ($master_name) is [$inst getOrient], the plan has [dict get $wanted_orient $master_name]"
+  }
+  if {[$core yMax] - [$box yMax] > 0.1 * $dbu || [$box yMax] > [$core yMax]} {
+    fail "macro [$inst getName] is not against the north edge of the core"
+  }
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    fail "macro [$inst getName] has no halo"
+  } elseif {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) < 2 * $dbu} {
+    fail "macro [$inst getName] has a halo under 2 um"
+  }
+}
+foreach master_name [dict keys $wanted_orient] {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      incr count
+    }
+  }
+  if {$count != 4} {
+    fail "$count instances of $master_name, the plan has 4"
+  }
+}
+pass "[llength $macros] macros looked at"
+
+# CHANNEL BLOCKAGES
+# Every gap between two neighbouring macros of the band holds a soft
+# placement blockage, except the centre gap, which is left to the APB logic.
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macros [lsort -integer -index 0 $macros]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set gaps 0
+for {set index 0} {$index < [llength $macros] - 1} {incr index} {
+  lassign [lindex $macros $index] ax0 ay0 ax1 ay1 name_a
+  lassign [lindex $macros [expr {$index + 1}]] bx0 by0 bx1 by1 name_b
+  if {$ax1 <= $centre && $bx0 >= $centre} {
+    continue
+  }
+  incr gaps
+  set covered 0
+  foreach box $soft {
+    lassign $box x0 y0 x1 y1
+    if {$x0 >= $ax1 && $x1 <= $bx0 && $x1 - $x0 >= $bx0 - $ax1 - 4 * $dbu - 1} {
+      set covered 1
+    }
+  }
+  if {!$covered && $bx0 - $ax1 > 4 * $dbu} {
+    fail "no soft blockage between $name_a and $name_b"
+  }
+}
+pass "$gaps macro gaps looked at, [llength $soft] soft blockages"
+
+# PINS
+# Each port on its edge, on M5 or M7; on the north and south edges the
+# layers alternate pin by pin, and the south edge follows the byte lanes.
+proc pin_of { bterm } {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+set edge_pins {south {} north {} west {} east {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pin [pin_of $bterm]
+  if {$pin eq ""} {
+    fail "port $name has no pin"
+    continue
+  }
+  lassign $pin layer x y
+  if {$layer ni {M5 M7}} {
+    fail "port $name is on $layer"
+  }
+  set distances [list south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}] \
+                      west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  if {[string match pcie_* $name] || [string match tp_* $name]} {
+    set wanted south
+  } elseif {[string match apb_* $name]} {
+    set wanted north
+  } else {
+    set wanted west
+  }
+  if {$side ne $wanted} {
+    fail "port $name is on the $side edge, the plan has $wanted"
+  }
+  dict lappend edge_pins $side [list $x $name $layer]
+}
+foreach side {south north} {
+  set previous {}
+  foreach pin [lsort -integer -index 0 [dict get $edge_pins $side]] {
+    lassign $pin x name layer
+    if {$layer eq $previous} {
+      fail "$side edge: $name is on $layer like the pin west of it"
+    }
+    set previous $layer
+  }
+}
+set south_order {}
+for {set lane 0} {$lane < 32} {incr lane} {
+  foreach bus {pcie_rx_data tp_tx_data tp_rx_data pcie_tx_data} {
+    for {set bit [expr {8 * $lane}]} {$bit < 8 * $lane + 8} {incr bit} {
+      lappend south_order "$bus\[$bit\]"
+    }
+  }
+}
+set found [lmap pin [lsort -integer -index 0 [dict get $edge_pins south]] { lindex $pin 1 }]
+if {[lrange $found 0 1023] ne $south_order} {
+  fail "south edge data pins are not in byte-lane order"
+} elseif {[llength $found] != 1037} {
+  fail "south edge holds [llength $found] pins, the plan has 1037"
+} else {
+  pass "south edge: 1024 data pins by byte lane, then 13 sidebands"
+}
+pass "pins looked at on every edge"
+
+# SCAN CHAINS
+# Ten chains, each connected as the chain file lists it and clocked from
+# one root; every scan flop of the design is in exactly one chain.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+# Whether a net is fed from the target net through buffers or pairs of
+# inverters alone, as port buffering and repair leave them
+proc fed_from { net target } {
+  set inverted 0
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {$net eq $target} {
+      return [expr {!$inverted}]
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master_name]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master_name] && ![string match HB* $master_name]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# The roots of a clock pin: the OR3 at the end of the rate mux, or the clock
+# ports reached through buffers, gates and test muxes, scan_clk aside.
+proc clock_roots { iterm { depth 0 } } {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 40} {
+    return none
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return none
+  }
+  set inst [$driver getInst]
+  set master_name [[$inst getMaster] getName]
+  if {[string match OR3* $master_name]} {
+    return [$inst getName]
+  }
+  if {[string match ICG* $master_name]} {
+    return [clock_roots [$inst findITerm CLK] [expr {$depth + 1}]]
+  }
+  set roots {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend roots {*}[clock_roots $input [expr {$depth + 1}]]
+    }
+  }
+  return [lsort -unique [lsearch -all -inline -not -regexp $roots {^(scan_clk|test_mode)$}]]
+}
+
+set chains {}
+set file [open $::env(CHECK_CHAINS)]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line "\t"] chain position domain name
+  dict lappend chains $chain $name
+}
+close $file
+if {[dict size $chains] != 10} {
+  fail "[dict size $chains] chains in the chain file, the plan has 10"
+}
+set in_chains 0
+dict for {chain names} $chains {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    fail "chain $chain has no scan_in or scan_out port"
+    continue
+  }
+  set previous [$scan_in getNet]
+  set roots {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "chain $chain: $name is not in the design"
+      break
+    }
+    if {![fed_from [[$inst findITerm SI] getNet] $previous]} {
+      fail "chain $chain: the scan input of $name is not on the net before it"
+      break
+    }
+    set previous [[$inst findITerm QN] getNet]
+    dict set roots [clock_roots [$inst findITerm CLK]] 1
+    incr in_chains
+  }
+  set reaches [fed_from [$scan_out getNet] $previous]
+  if {!$reaches} {
+    fail "chain $chain: scan_out\[$chain\] is not driven from the last flop"
+  }
+  if {[dict size $roots] != 1} {
+    fail "chain $chain: clocked from [dict size $roots] roots ([dict keys $roots])"
+  } else {
+    pass "chain $chain: [llength $names] flops, clock root [dict keys $roots]"
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$scan_flops != $in_chains} {
+  fail "$scan_flops scan flops in the design, $in_chains in the chains"
+}
+
+# ROUTING LAYERS
+# No pin, wire or via of any net above M7, read from the DEF text.
+set file [open $::env(CHECK_DEF)]
+set text [read $file]
+close $file
+set high 0
+foreach section {PINS NETS SPECIALNETS} {
+  if {[regexp "\n$section \\d+ ;(.*?)\nEND $section" $text -> body]} {
+    incr high [regexp -all {\m(M8|M9|V7|V8|Pad)\M} $body]
+  }
+}
+if {$high > 0} {
+  fail "$high shapes above M7 in the DEF"
+} else {
+  pass "no pin or wire above M7"
+}
+
+if {$failures == 0} {
+  puts "FLOORPLAN CHECK PASSED"
+} else {
+  puts "FLOORPLAN CHECK FAILED: $failures"
+  exit 1
+}
