@@ -58,6 +58,17 @@ export PLACE_DENSITY    = 0.62
 export SCAN_CHAIN_COUNT = 10
 export SCAN_CHAIN_FILE  = $(FLOW_BUILD)/scan_chains.txt
 
+# CLOCK TREE
+# Repair waits for POST_CTS_TCL, which joins the macros to the tree and reads
+# the constraints again with the tree built.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PTA_SDC                = $(FLOW_SDC)
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_SL -max_skew 60
+
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 20
