@@ -44,6 +44,7 @@ define run_synthesis
 	SYNTH_TOP=pta \
 	SYNTH_SOURCES="$(RTL_SOURCES)" \
 	SYNTH_SDC="$(FLOW_SDC)" \
+	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_REPORTS="$(2)" \
 	SYNTH_NETLIST="$(1)" \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(3) 2>&1 || { tail -20 $(3); exit 1; }

@@ -32,7 +32,7 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8 -not_behind_gates
 # DESIGN
 set_flatten_separator /
 read_rtl -top $::env(SYNTH_TOP) -ignore_assertions {*}$::env(SYNTH_SOURCES)
-read_sdc $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -effort high
 
