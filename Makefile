@@ -93,6 +93,17 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 place: $(STAMPS)/place.done
 	@cat $(FLOW_REPORTS)/place_summary.txt
 
+# CLOCK TREE
+$(STAMPS)/cts.key: $(STAMPS)/place.done
+$(eval $(call content_key,cts,$(STAMPS)/place.key flow/config.mk flow/cts_setup.tcl flow/cts_repair.tcl))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
+	$(ORFS) do-cts
+	touch $@
+
+.PHONY: cts
+cts: $(STAMPS)/cts.done
+
 # CI: THROUGH GLOBAL PLACEMENT
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply.
