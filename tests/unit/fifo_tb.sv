@@ -181,6 +181,7 @@ module tb;
   real rate;
   real worst_rate;
   int  worst_phase;
+  real worst_offset_rate;    // phases whose edges never meet
 
   initial begin
     repeat (3) @(posedge wr_clk);
@@ -188,6 +189,7 @@ module tb;
 
     // Throughput by phase
     worst_rate = 2.0;
+    worst_offset_rate = 2.0;
     for (int phase = 0; phase < 1000; phase += 50) begin
       measure_phase(phase, rate);
       $display("FIFO DEPTH %0d phase %0d ps: %.3f beats a cycle", DEPTH, phase, rate);
@@ -195,12 +197,17 @@ module tb;
         worst_rate  = rate;
         worst_phase = phase;
       end
+      if (phase != 0 && rate < worst_offset_rate)
+        worst_offset_rate = rate;
     end
     for (int phase = 1; phase < 1000; phase += 998) begin
       measure_phase(phase, rate);
       $display("FIFO DEPTH %0d phase %0d ps: %.3f beats a cycle", DEPTH, phase, rate);
+      if (rate < worst_offset_rate)
+        worst_offset_rate = rate;
     end
-    $display("FIGURE fifo_depth%0d_worst_beats_per_cycle %.3f (phase %0d ps)", DEPTH, worst_rate, worst_phase);
+    $display("FIGURE fifo_depth%0d_beats_per_cycle_edges_apart %.3f", DEPTH, worst_offset_rate);
+    $display("FIGURE fifo_depth%0d_beats_per_cycle_edges_together %.3f", DEPTH, worst_rate);
 
     // Reader stalls of 20 cycles under full traffic
     read_mode = 2;
