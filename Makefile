@@ -153,3 +153,10 @@ flow-versions:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# UNIT TESTBENCHES
+# Synchronizers, wrappers, crossing FIFO, rate mux, APB path and switch-port
+# stage, each in the simulator over three seeds and in Verilator.
+.PHONY: unit
+unit:
+	tools/run_unit.sh
