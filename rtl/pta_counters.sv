@@ -63,13 +63,14 @@ module pta_counters (
       10'd0: reg_rdata = ID_VALUE;
       10'd1: reg_rdata = {16'd0, replay_timeout};
       10'd2: reg_rdata = status;
-      default: begin
-        if (word >= 10'(FIRST_COUNTER) && word < 10'(FIRST_COUNTER + COUNTERS))
-          reg_rdata = {16'd0, count[4'(word - 10'(FIRST_COUNTER))]};
-        else
-          reg_error = 1'b1;
-      end
+      default: reg_error = 1'b1;
     endcase
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (word == 10'(FIRST_COUNTER + i)) begin
+        reg_rdata = {16'd0, count[i]};
+        reg_error = 1'b0;
+      end
+    end
   end
 
 endmodule
