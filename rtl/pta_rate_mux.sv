@@ -75,17 +75,17 @@ module pta_rate_mux (
 
   always_ff @(posedge g3_register_clk or negedge rst_n) begin
     if (!rst_n) begin
-      g3_select_meta <= 1'b0;
-      g3_select_sync <= 1'b0;
+      g3_select_meta <= 1'b1;
+      g3_select_sync <= 1'b1;
       g3_other_meta  <= 1'b1;
       g3_other_sync  <= 1'b1;
       g3_enable      <= 1'b0;
     end else begin
-      g3_select_meta <= ~sel_gen4;
+      g3_select_meta <= sel_gen4;
       g3_select_sync <= g3_select_meta;
       g3_other_meta  <= g4_enable;
       g3_other_sync  <= g3_other_meta;
-      g3_enable      <= g3_select_sync & ~g3_other_sync;
+      g3_enable      <= ~g3_select_sync & ~g3_other_sync;
     end
   end
 
