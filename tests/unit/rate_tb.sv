@@ -9,6 +9,7 @@ module tb;
   logic scan_clk = 1'b0;
   logic rst_core_n = 1'b0;
   logic rate_sel   = 1'b1;
+  logic test_mode  = 1'b0;
   logic clk_core;
   logic core_rst_n;
   logic sel_gen4;
@@ -61,7 +62,7 @@ module tb;
     .clk_g3    (clk_g3),
     .scan_clk  (scan_clk),
     .rst_n     (rst_core_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .sel_gen4  (sel_gen4),
     .clk_core  (clk_core)
   );
@@ -128,7 +129,9 @@ module tb;
   always @(posedge clk_core) begin
     edge_from_g4 = u_rate_mux.g4_gated_clk;
     #1;
-    if (core_rst_n !== 1'b1) begin
+    if (test_mode) begin
+      in_sequence = 1'b0;
+    end else if (core_rst_n !== 1'b1) begin
       since_release = 0;
       in_sequence   = 1'b0;
       if (rst_core_n === 1'b1 && !edge_from_g4)
@@ -251,6 +254,26 @@ module tb;
         rate_sel = ~rate_sel;
         wait_for_rate();
       end
+    end
+
+    // Scan mode: clk_core follows scan_clk whichever rate is selected
+    pulses_checked = 1'b0;
+    for (int mode = 0; mode < 2; mode++) begin
+      rate_sel = mode[0];
+      wait_for_rate();
+      @(negedge scan_clk);
+      test_mode = 1'b1;
+      repeat (3) @(posedge scan_clk);
+      for (int i = 0; i < 40; i++) begin
+        @(scan_clk or clk_g4 or clk_g3);
+        #1;
+        if (clk_core !== scan_clk)
+          fail("clk_core does not follow scan_clk in test mode");
+      end
+      @(negedge scan_clk);
+      test_mode = 1'b0;
+      pulse_reset(5000);
+      wait_for_rate();
     end
 
     $display("FIGURE rate_switches_to_gen3 %0d", to_gen3);
