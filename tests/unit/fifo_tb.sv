@@ -182,6 +182,7 @@ module tb;
   real worst_rate;
   int  worst_phase;
   real worst_offset_rate;    // phases whose edges never meet
+  int  drift_start;
 
   initial begin
     repeat (3) @(posedge wr_clk);
@@ -208,6 +209,24 @@ module tb;
     end
     $display("FIGURE fifo_depth%0d_beats_per_cycle_edges_apart %.3f", DEPTH, worst_offset_rate);
     $display("FIGURE fifo_depth%0d_beats_per_cycle_edges_together %.3f", DEPTH, worst_rate);
+
+    // One clock 0.1% slower, so the phase drifts through every value, edges together included.
+    // The figure is beats per cycle of the slower clock.
+    for (int slow = 0; slow < 2; slow++) begin
+      drain();
+      assert_resets();
+      rd_period = (slow == 0) ? 1001 : 1000;
+      wr_period = (slow == 0) ? 1000 : 1001;
+      release_resets(2, 2);
+      write_mode = 0;
+      repeat (100) @(posedge rd_clk);
+      drift_start = read_count;
+      repeat (8000) @(posedge rd_clk);
+      rate = real'(read_count - drift_start) / 8000.0 * ((slow == 0) ? 1.0 : 1001.0 / 1000.0);
+      $display("FIGURE fifo_depth%0d_beats_per_cycle_%s_slower %.4f", DEPTH, (slow == 0) ? "read" : "write", rate);
+    end
+    rd_period = 1000;
+    wr_period = 1000;
 
     // Reader stalls of 20 cycles under full traffic
     read_mode = 2;
