@@ -223,7 +223,7 @@ module tb;
       drift_start = read_count;
       repeat (8000) @(posedge rd_clk);
       rate = real'(read_count - drift_start) / 8000.0 * ((slow == 0) ? 1.0 : 1001.0 / 1000.0);
-      $display("FIGURE fifo_depth%0d_beats_per_cycle_%s_slower %.4f", DEPTH, (slow == 0) ? "read" : "write", rate);
+      $display("FIGURE fifo_depth%0d_beats_per_cycle_%0s_slower %.4f", DEPTH, (slow == 0) ? "read" : "write", rate);
     end
     rd_period = 1000;
     wr_period = 1000;
