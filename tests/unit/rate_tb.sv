@@ -113,6 +113,26 @@ module tb;
       beats_left <= 8;
   end
 
+  // Reference copy of the controller's rate_sel synchronizer, equal to it in a simulation without delays
+  logic rate_sel_meta;
+  logic rate_sel_sync;
+
+  always @(posedge clk_core) begin
+    if (core_rst_n !== 1'b1) begin
+      rate_sel_meta <= 1'b0;
+      rate_sel_sync <= 1'b0;
+    end else begin
+      rate_sel_meta <= rate_sel;
+      rate_sel_sync <= rate_sel_meta;
+    end
+  end
+
+  // Source of each clk_core edge, by the time of the last clk_g4 rise
+  realtime g4_rise = -1;
+
+  always @(posedge clk_g4)
+    g4_rise = $realtime;
+
   // SEQUENCE CHECK
   // Each cycle is checked just after the clk_core edge that starts it.
   int  since_release = 0;
@@ -127,7 +147,7 @@ module tb;
   bit  expect_strobe;
 
   always @(posedge clk_core) begin
-    edge_from_g4 = u_rate_mux.g4_gated_clk;
+    edge_from_g4 = (g4_rise == $realtime);
     #1;
     if (test_mode) begin
       in_sequence = 1'b0;
@@ -137,7 +157,7 @@ module tb;
       if (rst_core_n === 1'b1 && !edge_from_g4)
         fail("core clock is not clk_g4 after reset");
     end else begin
-      if (!in_sequence && since_release >= 2 && u_rate_ctrl.rate_sel_sync != rate_gen4) begin
+      if (!in_sequence && since_release >= 2 && rate_sel_sync != rate_gen4) begin
         in_sequence = 1'b1;
         step        = 0;
         old_rate    = rate_gen4;
@@ -176,7 +196,7 @@ module tb;
             fail($sformatf("%0d old clock edges after the switch", old_edges));
           if (rate_gen4 !== !old_rate || switch_done !== 1'b1 || switching !== 1'b0 || input_enable !== 1'b1)
             fail("rate not shown 8 new clock cycles after the switch");
-          if (strobe_enable !== (u_rate_ctrl.rate_sel_sync == rate_gen4))
+          if (strobe_enable !== (rate_sel_sync == rate_gen4))
             fail("strobe_enable wrong as the rate is shown");
           if (rate_gen4)
             to_gen4++;
@@ -184,7 +204,7 @@ module tb;
             to_gen3++;
           in_sequence = 1'b0;
           // rate_sel moved during the change, so the next change starts here
-          if (u_rate_ctrl.rate_sel_sync != rate_gen4) begin
+          if (rate_sel_sync != rate_gen4) begin
             in_sequence = 1'b1;
             step        = 0;
             old_rate    = rate_gen4;
@@ -196,7 +216,7 @@ module tb;
       end
 
       if (!in_sequence) begin
-        expect_strobe = (since_release >= 32) && (u_rate_ctrl.rate_sel_sync == rate_gen4);
+        expect_strobe = (since_release >= 32) && (rate_sel_sync == rate_gen4);
         if (strobe_enable !== expect_strobe)
           fail($sformatf("strobe_enable %b, %0d cycles after reset", strobe_enable, since_release));
         if (input_enable !== 1'b1)
