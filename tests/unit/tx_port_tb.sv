@@ -104,6 +104,7 @@ module tb;
 
   // SWITCH-PORT CHECKER
   int  flits_seen = 0;
+  int  beats_seen = 0;
   int  cut_flits = 0;
   int  lost_flits = 0;
   int  rx_beat = 0;           // beats of the current flit received
@@ -150,6 +151,7 @@ module tb;
           fail($sformatf("beat %0d of flit %0d is wrong", rx_beat, rx_flit));
         end
         rx_beat = (rx_beat + 1) % 8;
+        beats_seen++;
         if (rx_beat == 0)
           flits_seen++;
       end
@@ -167,8 +169,17 @@ module tb;
     rst_core_n = 1'b1;
     rst_pcie_n = 1'b1;
 
+    // Full rate with the switch port always ready
     ready_percent = 100;
-    #200000;
+    #100000;
+    begin
+      int start_beats;
+      start_beats = beats_seen;
+      #200000;
+      $display("FIGURE tx_port_beats_per_cycle %.3f", real'(beats_seen - start_beats) / 200.0);
+      if (beats_seen - start_beats < 200)
+        fail("switch-port output below one beat a cycle");
+    end
     ready_percent = 70;
     write_percent = 90;
     #200000;
