@@ -61,15 +61,17 @@ module pta_ingress (
   logic verdict_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       verdict_known <= 1'b0;
-      verdict_ok    <= 1'b1;
-    end else if (crc_valid) begin
+    else if (crc_valid)
       verdict_known <= 1'b1;
-      verdict_ok    <= crc_ok;
-    end else if (pop && !sof && in_flit && in_count == 3'd7) begin
+    else if (pop && !sof && in_flit && in_count == 3'd7)
       verdict_known <= 1'b0;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (crc_valid)
+      verdict_ok <= crc_ok;
   end
 
   assign flit_error = ~verdict_ok;

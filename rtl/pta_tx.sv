@@ -45,8 +45,6 @@ module pta_tx (
   input  logic         kind_read_error
 );
 
-  localparam int SLICES = 4;
-
   localparam logic [1:0] KIND_FLIT    = 2'd0;
   localparam logic [1:0] KIND_CONTROL = 2'd2;
   localparam logic [1:0] KIND_RESYNC  = 2'd3;
@@ -82,6 +80,8 @@ module pta_tx (
 
   // WINDOW
   // Outstanding flits are oldest to oldest + count - 1, each in slot number mod 32.
+  // The window is empty during a resync, so only a NAK of the next number needs
+  // to be ignored there.
   logic [9:0] oldest;
   logic [5:0] count;
   logic [9:0] ack_distance;
@@ -90,7 +90,7 @@ module pta_tx (
   logic [5:0] nak_left;                          // flits a NAK replays
 
   assign ack_distance = rx_ack_seq - oldest;
-  assign ack_ok   = rx_ack_valid & ~resync_pending & (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] < count);
+  assign ack_ok   = rx_ack_valid & (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] < count);
   assign nak_ok   = rx_nak_valid & ~resync_pending & (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] <= count);
   assign nak_left = count - ack_distance[5:0];
 
@@ -102,7 +102,8 @@ module pta_tx (
   logic        expire;
 
   assign timing = resync_pending | (count != 6'd0);
-  assign expire = timing & (replay_timeout != 16'd0) & (timer >= replay_timeout) & ~ack_ok & ~nak_ok;
+  // Expiry falls REPLAY_TIMEOUT cycles after the cycle of the restart
+  assign expire = timing & (replay_timeout != 16'd0) & (timer >= replay_timeout - 16'd1) & ~ack_ok & ~nak_ok;
 
   // PICK
   // A NAK takes effect in its own cycle at a packet boundary, which gives the
@@ -266,30 +267,22 @@ module pta_tx (
   assign kind_write_error = flit_error;
 
   // OUTPUT REGISTER
-  // Each slice has its own copy of the data enable and header select.
-  logic [SLICES-1:0] body_enable;
-  logic              header_select;
-
+  // Beats that carry no flit bytes arrive here as zero, because the framer
+  // drives zero while it is not read and the read register then takes its
+  // delayed copy, so only the header needs a select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      body_enable   <= '0;
-      header_select <= 1'b0;
-      tp_tx_valid   <= 1'b0;
-      tp_tx_sop     <= 1'b0;
+      tp_tx_valid <= 1'b0;
+      tp_tx_sop   <= 1'b0;
     end else begin
-      body_enable   <= {SLICES{delay_beat.valid & delay_beat.body}};
-      header_select <= delay_beat.valid & delay_beat.sop;
-      tp_tx_valid   <= read_beat.valid;
-      tp_tx_sop     <= header_start;
+      tp_tx_valid <= read_beat.valid;
+      tp_tx_sop   <= header_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    tp_tx_data[31:0] <= header_select ? {header_check(header), header}
-                        : (body_enable[0] ? beat_data[31:0] : 32'd0);
-    tp_tx_data[63:32] <= body_enable[0] ? beat_data[63:32] : 32'd0;
-    for (int s = 1; s < SLICES; s++)
-      tp_tx_data[64*s +: 64] <= body_enable[s] ? beat_data[64*s +: 64] : 64'd0;
+    tp_tx_data[31:0]   <= header_start ? {header_check(header), header} : beat_data[31:0];
+    tp_tx_data[255:32] <= beat_data[255:32];
   end
 
   assign tx_idle = ~access.valid & ~delay_beat.valid & ~read_beat.valid & ~tp_tx_valid;
@@ -328,7 +321,7 @@ module pta_tx (
       left_after   = count - freed;
       number_after = rx_ack_seq + 10'd1;
     end
-    if (expire && !resync_pending) begin
+    if (expire) begin
       left_after   = count;
       number_after = oldest;
     end
@@ -406,6 +399,9 @@ module pta_tx (
   credit_covers : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(tp_tx_credit && input_enable && credit == 8'hFF));
 
+  empty_during_resync : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    resync_pending |-> (count == 6'd0));
+
   window_size : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count <= 6'd32);
 
@@ -417,6 +413,9 @@ module pta_tx (
 
   start_at_boundary : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start |-> (remaining == 3'd0));
+
+  zero_without_body : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (read_beat.valid && read_beat.body) || (beat_data == '0));
 
   beats_back_to_back : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (remaining != 3'd0) |=> (access.valid && !access.sop));

@@ -1,0 +1,7 @@
+models/fakeram_256x64.v
+rtl/pta_sram_256x64.sv
+rtl/pta_crc64.sv
+rtl/pta_ingress.sv
+rtl/pta_replay.sv
+rtl/pta_tx.sv
+tests/unit/tx_tb.sv

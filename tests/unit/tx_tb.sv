@@ -1,0 +1,889 @@
+// Unit testbench of the transmit direction: framer, replay buffer and scheduler against a far-end receiver model.
+`timescale 1ps/1ps
+module tb;
+
+  localparam logic [63:0] POLY = 64'h42F0_E1EB_A9EA_3693;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #500 clk = ~clk;
+
+  // DEVICE UNDER TEST
+  logic         fifo_valid = 1'b0;
+  logic         fifo_ready;
+  logic [256:0] fifo_data = '0;
+  logic         flit_valid;
+  logic         flit_resync;
+  logic [9:0]   flit_seq;
+  logic         flit_take;
+  logic         flit_error;
+  logic [255:0] flit_data;
+  logic         event_crc_err;
+  logic         event_seq_disc;
+  logic         event_cut;
+  logic         next_read;
+  logic         next_write;
+  logic [4:0]   next_slot;
+  logic [2:0]   next_beat;
+  logic [255:0] beat_data;
+  logic         kind_write;
+  logic [4:0]   kind_write_slot;
+  logic         kind_write_error;
+  logic [4:0]   kind_read_slot;
+  logic         kind_read_error;
+  logic         tp_tx_valid;
+  logic         tp_tx_sop;
+  logic [255:0] tp_tx_data;
+  logic         tp_tx_credit = 1'b0;
+  logic         input_enable = 1'b1;
+  logic         strobe_enable = 1'b1;
+  logic         tx_idle;
+  logic [15:0]  replay_timeout = 16'd300;
+  logic [5:0]   outstanding;
+  logic         resync_pending;
+  logic         event_nak;
+  logic         event_replay;
+  logic         event_timeout;
+  logic         rx_ack_valid = 1'b0;
+  logic         rx_nak_valid = 1'b0;
+  logic         rx_echo_valid = 1'b0;
+  logic [9:0]   rx_ack_seq = '0;
+  logic         ack_due = 1'b0;
+  logic [9:0]   ack_seq = '0;
+  logic         nak_due = 1'b0;
+  logic [9:0]   nak_seq = '0;
+  logic         echo_due = 1'b0;
+  logic [9:0]   echo_seq = '0;
+  logic         ack_taken;
+  logic         nak_taken;
+  logic         echo_taken;
+
+  pta_ingress u_ingress (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fifo_valid     (fifo_valid),
+    .fifo_ready     (fifo_ready),
+    .fifo_data      (fifo_data),
+    .flit_valid     (flit_valid),
+    .flit_resync    (flit_resync),
+    .flit_seq       (flit_seq),
+    .flit_take      (flit_take),
+    .flit_error     (flit_error),
+    .flit_data      (flit_data),
+    .event_crc_err  (event_crc_err),
+    .event_seq_disc (event_seq_disc),
+    .event_cut      (event_cut)
+  );
+
+  pta_replay u_replay (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .next_read        (next_read),
+    .next_write       (next_write),
+    .next_slot        (next_slot),
+    .next_beat        (next_beat),
+    .write_data       (flit_data),
+    .beat_data        (beat_data),
+    .kind_write       (kind_write),
+    .kind_write_slot  (kind_write_slot),
+    .kind_write_error (kind_write_error),
+    .kind_read_slot   (kind_read_slot),
+    .kind_read_error  (kind_read_error)
+  );
+
+  pta_tx u_tx (.*);
+
+  // CYCLE COUNT
+  // Inputs change on the falling edge; monitors on the rising edge see the
+  // cycle that ends there under the same count.
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // REFERENCE FUNCTIONS
+  function automatic logic [63:0] crc_byte(input logic [63:0] remainder, input logic [7:0] value);
+    logic feedback;
+    for (int q = 7; q >= 0; q--) begin
+      feedback  = remainder[63] ^ value[q];
+      remainder = {remainder[62:0], 1'b0} ^ (feedback ? POLY : 64'd0);
+    end
+    return remainder;
+  endfunction
+
+  function automatic logic [7:0] header_check(input logic [23:0] header);
+    logic [7:0] check;
+    logic       feedback;
+    check = 8'd0;
+    for (int b = 0; b < 3; b++)
+      for (int q = 7; q >= 0; q--) begin
+        feedback = check[7] ^ header[8*b + q];
+        check    = {check[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+      end
+    return check ^ 8'h55;
+  endfunction
+
+  // Flit bytes 0 to 249 of a packet, with the pad zero, give a zero remainder when good
+  function automatic bit packet_crc_good(input logic [2047:0] packet);
+    logic [63:0] remainder;
+    remainder = '1;
+    for (int j = 0; j < 256; j++)
+      remainder = crc_byte(remainder, (j < 250) ? packet[8*(j + 4) +: 8] : 8'd0);
+    return remainder == 64'd0;
+  endfunction
+
+  // FRAMING MODEL
+  typedef struct {
+    logic [9:0]    number;
+    bit            error;
+    bit            resync;
+    logic [2047:0] packet;    // packet bytes with the header bytes zero
+  } framed_t;
+
+  framed_t      framed [$];      // framed and not yet committed by the far end
+  framed_t      committed [$];   // the last ones committed, which replays may still repeat
+  logic [256:0] input_beats [$];
+  bit           model_expected_valid = 1'b0;
+  logic [9:0]   model_expected = '0;
+  int           model_crc_err = 0;
+  int           model_seq_disc = 0;
+  int           model_cut = 0;
+  int           model_flits = 0;
+  bit           in_flit = 1'b0;
+
+  localparam int GOOD = 0;
+  localparam int FLIP_BIT = 1;
+  localparam int FLIP_NUMBER = 2;
+  localparam int FLIP_PAD = 3;
+
+  task automatic push_flit(input logic [9:0] seq, input int fault, input int cut_after);
+    logic [7:0]    flit [256];
+    logic [63:0]   remainder;
+    logic [2047:0] packet;
+    framed_t       entry;
+    int            flip;
+    bit            good;
+    good = (fault == GOOD);
+    remainder = '1;
+    for (int j = 0; j < 242; j++) begin
+      flit[j] = 8'($urandom);
+      if (j == 236)
+        flit[j] = seq[7:0];
+      if (j == 237)
+        flit[j] = {flit[j][7:2], seq[9:8]};
+      remainder = crc_byte(remainder, flit[j]);
+    end
+    for (int j = 0; j < 8; j++)
+      flit[242 + j] = remainder[63 - 8*j -: 8];
+    for (int j = 250; j < 256; j++)
+      flit[j] = 8'd0;
+    case (fault)
+      FLIP_BIT: flip = $urandom_range(2047);
+      FLIP_NUMBER: flip = 8 * 236 + $urandom_range(9);
+      FLIP_PAD: flip = 8 * 250 + $urandom_range(47);
+      default: flip = -1;
+    endcase
+    if (flip >= 0)
+      flit[flip / 8][flip % 8] = ~flit[flip / 8][flip % 8];
+    if (in_flit)
+      model_cut++;
+    for (int k = 0; k < 8 && k < cut_after; k++) begin
+      logic [255:0] beat;
+      for (int i = 0; i < 32; i++)
+        beat[8*i +: 8] = flit[32*k + i];
+      input_beats.push_back({k == 0, beat});
+    end
+    if (cut_after < 8) begin
+      in_flit = 1'b1;
+      return;
+    end
+    in_flit = 1'b0;
+    model_flits++;
+
+    packet = '0;
+    for (int j = 0; j < 250; j++)
+      packet[8*(j + 4) +: 8] = flit[j];
+    entry.packet = packet;
+    entry.error  = !good;
+    entry.resync = 1'b0;
+    if (good && model_expected_valid && seq == model_expected) begin
+      entry.number = seq;
+    end else if (good) begin
+      if (model_expected_valid)
+        model_seq_disc++;
+      entry.number = seq;
+      entry.resync = 1'b1;
+      model_expected_valid = 1'b1;
+    end else begin
+      model_crc_err++;
+      if (!model_expected_valid)
+        return;
+      entry.number = model_expected;
+    end
+    model_expected = entry.number + 10'd1;
+    framed.push_back(entry);
+  endtask
+
+  // Junk beats without sof outside a flit are discarded without a count
+  task automatic push_junk();
+    input_beats.push_back({1'b0, {8{$urandom}}});
+  endtask
+
+  // SWITCH-PORT SIDE
+  int  gap_percent = 0;
+  bit  accepted = 1'b0;
+
+  always @(posedge clk)
+    accepted <= fifo_valid & fifo_ready;
+
+  always @(negedge clk) begin
+    if (!fifo_valid || accepted) begin
+      if (input_beats.size() != 0 && $urandom_range(99) >= gap_percent) begin
+        fifo_valid = 1'b1;
+        fifo_data  = input_beats.pop_front();
+      end else begin
+        fifo_valid = 1'b0;
+        fifo_data  = {1'b0, {8{$urandom}}};
+      end
+    end
+  end
+
+  // LOCAL ACK REQUESTS
+  // Levels held until taken, as the receive side holds them.
+  int  due_percent = 0;
+  bit  taken_ack = 1'b0;
+  bit  taken_nak = 1'b0;
+  bit  taken_echo = 1'b0;
+
+  always @(posedge clk) begin
+    taken_ack  <= ack_taken;
+    taken_nak  <= nak_taken;
+    taken_echo <= echo_taken;
+  end
+
+  always @(negedge clk) begin
+    if (taken_ack)
+      ack_due = 1'b0;
+    if (taken_nak)
+      nak_due = 1'b0;
+    if (taken_echo)
+      echo_due = 1'b0;
+    if (!ack_due && $urandom_range(999) < due_percent) begin
+      ack_due = 1'b1;
+      ack_seq = 10'($urandom);
+    end
+    if (!nak_due && $urandom_range(999) < due_percent / 4) begin
+      nak_due = 1'b1;
+      nak_seq = 10'($urandom);
+    end
+    if (!echo_due && $urandom_range(999) < due_percent / 8) begin
+      echo_due = 1'b1;
+      echo_seq = 10'($urandom);
+    end
+  end
+
+  // FAR END
+  int         reverse_percent = 30;
+  int         loss_percent = 0;
+  int         corrupt_percent = 0;
+  bit         far_valid = 1'b0;
+  logic [9:0] far_expected = '0;
+  bit         far_nak_sent = 1'b0;
+  bit         far_ack_due = 1'b0;
+  bit         far_nak_due = 1'b0;
+  logic [9:0] far_nak_seq = '0;
+  bit         far_echo_due = 1'b0;
+  logic [9:0] far_echo_seq = '0;
+  int         far_commits = 0;
+  int         far_dups = 0;
+  int         far_naks = 0;
+  int         credit_pool = 128;        // beats the far end can still accept credit for
+  int         credit_return = 0;
+  int         credit_granted = 0;
+  int         spurious_credits = 0;
+  int         credit_percent = 100;
+
+  always @(negedge clk) begin
+    tp_tx_credit = 1'b0;
+    if (!input_enable) begin
+      tp_tx_credit = ($urandom_range(3) == 0);
+      spurious_credits += tp_tx_credit;
+    end else if (credit_pool + credit_return > 0 && rst_n && $urandom_range(99) < credit_percent) begin
+      tp_tx_credit = 1'b1;
+      if (credit_pool > 0)
+        credit_pool--;
+      else
+        credit_return--;
+    end
+  end
+
+  bit         inject_nak = 1'b0;
+  int         bogus_permille = 0;
+  bit         bogus_sent = 1'b0;
+  logic [9:0] inject_seq;
+
+  always @(negedge clk) begin
+    rx_ack_valid  = 1'b0;
+    rx_nak_valid  = 1'b0;
+    rx_echo_valid = 1'b0;
+    bogus_sent    = 1'b0;
+    if (inject_nak) begin
+      rx_nak_valid = 1'b1;
+      rx_ack_seq   = inject_seq;
+      inject_nak   = 1'b0;
+    end else if (rst_n && $urandom_range(999) < bogus_permille) begin
+      // Replies that must be ignored: a stale echo, an ACK of the next new
+      // number and, during a resync, a NAK of it
+      bogus_sent = 1'b1;
+      case ($urandom_range(2))
+        0: begin
+          rx_echo_valid = 1'b1;
+          rx_ack_seq    = u_tx.resync_number + 10'($urandom_range(1, 1000));
+        end
+        1: begin
+          rx_ack_valid = 1'b1;
+          rx_ack_seq   = u_tx.oldest + 10'(u_tx.count);
+        end
+        default: begin
+          rx_nak_valid = resync_pending;
+          rx_ack_seq   = u_tx.oldest;
+        end
+      endcase
+    end else if (rst_n && $urandom_range(99) < reverse_percent) begin
+      bit lost;
+      lost = ($urandom_range(99) < loss_percent);
+      if (far_echo_due) begin
+        rx_echo_valid = !lost;
+        rx_ack_seq    = far_echo_seq;
+        far_echo_due  = 1'b0;
+      end else if (far_nak_due) begin
+        rx_nak_valid = !lost;
+        rx_ack_seq   = far_nak_seq;
+        far_nak_due  = 1'b0;
+      end else if (far_ack_due) begin
+        rx_ack_valid = !lost;
+        rx_ack_seq   = far_expected - 10'd1;
+        far_ack_due  = 1'b0;
+      end
+    end
+  end
+
+  function automatic bit ahead(input logic [9:0] number, input logic [9:0] expected);
+    logic [9:0] distance;
+    distance = number - expected;
+    return distance >= 10'd1 && distance <= 10'd511;
+  endfunction
+
+  task automatic far_receive(input logic [31:0] header, input logic [2047:0] packet);
+    logic [1:0] kind;
+    logic [9:0] number;
+    kind   = header[1:0];
+    number = header[13:4];
+    if (header[31:24] != header_check(header[23:0]))
+      return;
+    if (kind == 2'd3) begin
+      far_valid    = 1'b1;
+      far_expected = number;
+      far_nak_sent = 1'b0;
+      far_echo_due = 1'b1;
+      far_echo_seq = number;
+      return;
+    end
+    if (kind == 2'd2)
+      return;
+    if (!far_valid) begin
+      fail("flit before any resync request");
+      far_valid    = 1'b1;
+      far_expected = number;
+    end
+    if (number == far_expected) begin
+      if (kind == 2'd1 || packet_crc_good(packet)) begin
+        if (framed.size() == 0) begin
+          fail($sformatf("flit %0d committed with none framed", number));
+        end else begin
+          if (framed[0].number != number || framed[0].error != kind[0] || framed[0].packet[2047:32] != packet[2047:32])
+            fail($sformatf("flit %0d committed, %0d framed next", number, framed[0].number));
+          committed.push_back(framed.pop_front());
+          if (committed.size() > 64)
+            void'(committed.pop_front());
+        end
+        far_commits++;
+        far_expected = far_expected + 10'd1;
+        far_nak_sent = 1'b0;
+        far_ack_due  = 1'b1;
+      end else if (!far_nak_sent) begin
+        far_nak_due  = 1'b1;
+        far_nak_seq  = far_expected;
+        far_nak_sent = 1'b1;
+        far_naks++;
+      end
+    end else if (ahead(number, far_expected)) begin
+      if (!far_nak_sent) begin
+        far_nak_due  = 1'b1;
+        far_nak_seq  = far_expected;
+        far_nak_sent = 1'b1;
+        far_naks++;
+      end
+    end else begin
+      far_dups++;
+      far_ack_due = 1'b1;
+    end
+  endtask
+
+  // OUTPUT CHECKS
+  // A packet is decided four cycles before its first beat leaves, so the ack
+  // field and credits are checked against that cycle.
+  localparam int LATENCY = 4;
+
+  logic [1:0]    due_code  [int];
+  logic [9:0]    due_seq   [int];
+  bit            due_taken [int];
+  bit            strobe_at [int];
+  int            granted_at [int];
+  int            beats_started = 0;
+  int            packet_beats = 0;
+  int            packet_length = 0;
+  logic [31:0]   packet_header;
+  logic [2047:0] packet_data;
+  int            packets = 0;
+  int            flit_packets = 0;
+  int            replayed_packets = 0;
+  int            control_packets = 0;
+  int            resync_requests = 0;
+  int            new_flit_sops [$];
+  int            nak_due_at = -1;
+  logic [9:0]    nak_number;
+  int            nak_checks = 0;
+  logic [9:0]    highest_sent = '0;
+  bit            any_sent = 1'b0;
+  int            ack_wait = 0;
+  int            ack_rise = 0;
+  bit            ack_was_due = 1'b0;
+  bit            ack_heard = 1'b0;      // an ACK or NAK has reached the scheduler
+  logic [9:0]    ack_heard_seq;         // the last number it acknowledged
+  int            rise_at [int];
+  bit            heard_at [int];
+  logic [9:0]    heard_seq_at [int];
+
+  always @(posedge clk) begin
+    logic [1:0] code;
+    logic [9:0] seq;
+    if (echo_due) begin
+      code = 2'd3;
+      seq  = echo_seq;
+    end else if (nak_due) begin
+      code = 2'd2;
+      seq  = nak_seq;
+    end else if (ack_due) begin
+      code = 2'd1;
+      seq  = ack_seq;
+    end else begin
+      code = 2'd0;
+      seq  = 10'd0;
+    end
+    if (ack_due && (!ack_was_due || taken_ack))
+      ack_rise = cycle;
+    ack_was_due = ack_due;
+    rise_at[cycle] = ack_rise;
+    heard_at[cycle]     = ack_heard;
+    heard_seq_at[cycle] = ack_heard_seq;
+    if (rx_ack_valid && !bogus_sent) begin
+      ack_heard     = 1'b1;
+      ack_heard_seq = rx_ack_seq;
+    end
+    if (rx_nak_valid) begin
+      ack_heard     = 1'b1;
+      ack_heard_seq = rx_ack_seq - 10'd1;
+    end
+    if (rx_echo_valid)
+      ack_heard = 1'b0;
+    due_code[cycle]   = code;
+    due_seq[cycle]    = seq;
+    due_taken[cycle]  = ack_taken | nak_taken | echo_taken;
+    strobe_at[cycle]  = strobe_enable;
+    granted_at[cycle] = credit_granted + (tp_tx_credit & input_enable);
+    credit_granted    = granted_at[cycle];
+    if (due_code.exists(cycle - 64)) begin
+      due_code.delete(cycle - 64);
+      due_seq.delete(cycle - 64);
+      due_taken.delete(cycle - 64);
+      heard_at.delete(cycle - 64);
+      rise_at.delete(cycle - 64);
+      heard_seq_at.delete(cycle - 64);
+      strobe_at.delete(cycle - 64);
+      granted_at.delete(cycle - 64);
+    end
+    if ((ack_taken + nak_taken + echo_taken) > 1)
+      fail("two codes taken at once");
+    if ((ack_taken && code != 2'd1) || (nak_taken && code != 2'd2) || (echo_taken && code != 2'd3))
+      fail("taken code is not the one of highest priority");
+  end
+
+  // An ACK due for 16 cycles goes out within a packet length when credit allows
+  always @(posedge clk) begin
+    if (ack_due && !ack_taken && strobe_enable && u_tx.credit >= 8)
+      ack_wait++;
+    else
+      ack_wait = 0;
+    if (ack_wait > 16 + 8 + LATENCY)
+      fail("ACK due too long without a header");
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && cycle > LATENCY + 1) begin
+      if (!tp_tx_valid && (tp_tx_sop !== 1'b0 || tp_tx_data !== '0))
+        fail("sop or data while valid is low");
+      if (tp_tx_valid && packet_beats != 0 && packet_beats < packet_length && tp_tx_sop)
+        fail("sop inside a packet");
+      if (!tp_tx_valid && packet_beats != 0 && packet_beats < packet_length)
+        fail("gap inside a packet");
+      if (tp_tx_valid && tp_tx_sop) begin
+        int decided;
+        decided       = cycle - LATENCY;
+        packet_header = tp_tx_data[31:0];
+        packet_length = (tp_tx_data[1:0] >= 2'd2) ? 1 : 8;
+        packet_beats  = 0;
+        packet_data   = '0;
+        packets++;
+        if (tp_tx_data[31:24] != header_check(tp_tx_data[23:0]))
+          fail("header check wrong");
+        if (tp_tx_data[3:2] != due_code[decided] || tp_tx_data[23:14] != due_seq[decided])
+          fail($sformatf("ack field %0d/%0d, due %0d/%0d", tp_tx_data[3:2], tp_tx_data[23:14],
+                         due_code[decided], due_seq[decided]));
+        if ((tp_tx_data[3:2] != 2'd0) != due_taken[decided])
+          fail("taken pulse does not match the header");
+        if (!strobe_at[decided])
+          fail("packet started while strobes were disabled");
+        if (granted_at[decided - 1] - beats_started < packet_length)
+          fail("packet started without credit");
+        beats_started += packet_length;
+        if (tp_tx_data[1:0] == 2'd2 && tp_tx_data[3:2] == 2'd1 && decided - rise_at[decided] < 16)
+          fail("ACK sent as a control packet before it was due for 16 cycles");
+        if (tp_tx_data[1:0] < 2'd2 && heard_at[decided] && !ahead(tp_tx_data[13:4], heard_seq_at[decided])
+            && 10'(heard_seq_at[decided] - tp_tx_data[13:4]) < 10'd64)
+          fail($sformatf("flit %0d sent after it was acknowledged", tp_tx_data[13:4]));
+        if (nak_due_at == cycle) begin
+          if (tp_tx_data[1:0] >= 2'd2 || tp_tx_data[13:4] != nak_number)
+            fail("NAK not followed by its replay in time");
+          nak_checks++;
+          nak_due_at = -1;
+        end
+      end else if (nak_due_at == cycle) begin
+        fail("NAK not followed by a replay in time");
+        nak_due_at = -1;
+      end
+      if (tp_tx_valid) begin
+        packet_data[256*packet_beats +: 256] = tp_tx_data;
+        packet_beats++;
+        if (packet_beats == packet_length)
+          check_packet();
+      end
+    end
+  end
+
+  // Idle and credited with flits to replay: the replay leaves four cycles after the NAK
+  always @(posedge clk) begin
+    if (rst_n && rx_nak_valid && tx_idle && strobe_enable && !resync_pending && u_tx.credit >= 8
+        && 10'(rx_ack_seq - u_tx.oldest) < 10'(u_tx.count)) begin
+      nak_due_at = cycle + LATENCY;
+      nak_number = rx_ack_seq;
+    end
+  end
+
+  int corrupt_header = 0;
+  int corrupt_body = 0;
+  int dropped = 0;
+
+  task automatic check_packet();
+    logic [1:0] kind;
+    logic [9:0] number;
+    int         index;
+    kind   = packet_header[1:0];
+    number = packet_header[13:4];
+    if (kind >= 2'd2) begin
+      if (packet_data[255:32] != '0)
+        fail("control beat with data");
+      if (kind == 2'd2 && number != 10'd0)
+        fail("control packet with a number");
+      if (kind == 2'd3) begin
+        resync_requests++;
+        last_request = number;
+        echo_good_at = -1;
+        if (framed.size() == 0 || !framed[0].resync || framed[0].number != number)
+          fail($sformatf("resync request %0d not for the next framed flit", number));
+      end else begin
+        control_packets++;
+      end
+    end else begin
+      flit_packets++;
+      if (packet_data[2047:2032] != '0)
+        fail("packet bytes 254 and 255 not zero");
+      begin
+        framed_t entry;
+        bit      found;
+        found = 1'b0;
+        foreach (committed[i])
+          if (committed[i].number == number) begin
+            entry = committed[i];
+            found = 1'b1;
+          end
+        foreach (framed[i])
+          if (!found && framed[i].number == number) begin
+            entry = framed[i];
+            found = 1'b1;
+          end
+        if (found && entry.resync && number == last_request && !(echo_good_at >= 0 && echo_good_at < cycle - 7 - LATENCY))
+          fail($sformatf("flit %0d sent before the echo of its resync", number));
+        if (!found) begin
+          fail($sformatf("flit %0d sent but not framed", number));
+        end else begin
+          if (entry.packet[2047:32] != packet_data[2047:32])
+            fail($sformatf("flit %0d bytes differ", number));
+          if (entry.error != kind[0])
+            fail($sformatf("flit %0d kind %0d", number, kind));
+        end
+      end
+      if (any_sent && ahead(number, highest_sent) || !any_sent) begin
+        highest_sent = number;
+        any_sent     = 1'b1;
+        new_flit_sops.push_back(cycle - 7);
+      end else begin
+        replayed_packets++;
+      end
+    end
+
+    // Faults on the link, seen by the far end only
+    if ($urandom_range(99) < corrupt_percent) begin
+      case ($urandom_range(2))
+        0: begin
+          packet_header[$urandom_range(31)] ^= 1'b1;
+          corrupt_header++;
+        end
+        1: begin
+          if (kind == 2'd0) begin
+            packet_data[32 + $urandom_range(1999)] ^= 1'b1;
+            corrupt_body++;
+          end
+        end
+        default: begin
+          dropped++;
+          credit_return += packet_length;
+          return;
+        end
+      endcase
+    end
+    credit_return += packet_length;
+    far_receive(packet_header, packet_data);
+  endtask
+
+  // EVENT COUNTS
+  int count_crc_err = 0;
+  int count_seq_disc = 0;
+  int count_cut = 0;
+  int count_nak = 0;
+  int count_replay = 0;
+  int count_timeout = 0;
+
+  int timeouts [$];
+  int naks_in_window = 0;
+  int echo_good_at = -1;
+  logic [9:0] last_request = '0;
+
+  always @(posedge clk) begin
+    if (rx_nak_valid && !resync_pending && 10'(rx_ack_seq - u_tx.oldest) <= 10'(u_tx.count))
+      naks_in_window++;
+    if (rx_echo_valid && resync_pending && rx_ack_seq == last_request)
+      echo_good_at = cycle;
+  end
+
+  always @(posedge clk) begin
+    if (event_timeout)
+      timeouts.push_back(cycle);
+    count_crc_err  += event_crc_err;
+    count_seq_disc += event_seq_disc;
+    count_cut      += event_cut;
+    count_nak      += event_nak;
+    count_replay   += event_replay;
+    count_timeout  += event_timeout;
+  end
+
+  // TRAFFIC
+  logic [9:0] next_number = 10'd40;
+
+  task automatic traffic(input int flits, input bit faults);
+    for (int n = 0; n < flits; n++) begin
+      int choice;
+      choice = faults ? $urandom_range(99) : 99;
+      if (choice < 3) begin
+        push_flit(next_number, 1 + $urandom_range(2), 8);
+        next_number++;
+      end else if (choice < 5) begin
+        next_number = next_number + 10'($urandom_range(2, 60));
+        push_flit(next_number, GOOD, 8);
+        next_number++;
+      end else if (choice < 7) begin
+        push_flit(next_number, GOOD, $urandom_range(1, 7));
+        push_flit(next_number, GOOD, 8);
+        next_number++;
+      end else if (choice < 8) begin
+        push_junk();
+        push_flit(next_number, GOOD, 8);
+        next_number++;
+      end else begin
+        push_flit(next_number, GOOD, 8);
+        next_number++;
+      end
+      while (input_beats.size() > 64)
+        @(negedge clk);
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while ((input_beats.size() != 0 || framed.size() != 0 || outstanding != 0 || !tx_idle) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("not drained: %0d framed, %0d outstanding", framed.size(), outstanding));
+  endtask
+
+  initial begin
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    // Junk and a cut flit before the first whole one
+    push_junk();
+    push_flit(next_number, GOOD, 3);
+    push_flit(next_number, GOOD, 8);
+    next_number++;
+
+    // Throughput with no faults
+    traffic(200, 1'b0);
+    drain(5000);
+    if (new_flit_sops.size() >= 180) begin
+      real per_flit;
+      per_flit = real'(new_flit_sops[180] - new_flit_sops[20]) / 160.0;
+      $display("FIGURE unit_tx_cycles_per_flit %.3f", per_flit);
+      if (per_flit > 8.0)
+        fail($sformatf("%.3f cycles a flit", per_flit));
+    end else begin
+      fail("too few flits for the throughput figure");
+    end
+
+    // Scarce credit
+    credit_percent = 12;
+    due_percent    = 50;
+    traffic(60, 1'b1);
+    drain(20000);
+    credit_percent = 100;
+
+    // Faults on both sides
+    gap_percent     = 20;
+    due_percent     = 20;
+    corrupt_percent = 4;
+    loss_percent    = 10;
+    reverse_percent = 20;
+    bogus_permille  = 5;
+    fork
+      traffic(1500, 1'b1);
+      begin
+        repeat (40) begin
+          repeat ($urandom_range(200, 600)) @(negedge clk);
+          if ($urandom_range(1) == 1) begin
+            strobe_enable = 1'b0;
+            repeat ($urandom_range(5, 40)) @(negedge clk);
+            strobe_enable = 1'b1;
+          end else begin
+            input_enable = 1'b0;
+            repeat ($urandom_range(5, 40)) @(negedge clk);
+            input_enable = 1'b1;
+          end
+        end
+      end
+    join
+    gap_percent     = 0;
+    bogus_permille  = 0;
+    corrupt_percent = 0;
+    loss_percent    = 0;
+    due_percent     = 0;
+    drain(20000);
+
+    // NAK with the output idle: hold the far end's replies, then NAK the oldest
+    reverse_percent = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      traffic(3 + trial, 1'b0);
+      while (input_beats.size() != 0 || outstanding != 6'(3 + trial) || !tx_idle)
+        @(negedge clk);
+      repeat (trial * 3) @(negedge clk);
+      inject_seq = u_tx.oldest + 10'(trial % 2);
+      inject_nak = 1'b1;
+      repeat (30) @(negedge clk);
+      reverse_percent = 30;
+      drain(5000);
+      reverse_percent = 0;
+    end
+    reverse_percent = 30;
+
+    // Timer expiry with all replies lost, then a stopped timer
+    loss_percent   = 100;
+    replay_timeout = 16'd150;
+    traffic(5, 1'b0);
+    timeouts.delete();
+    repeat (1000) @(negedge clk);
+    if (timeouts.size() < 5)
+      fail($sformatf("%0d expiries in 1000 cycles", timeouts.size()));
+    for (int i = 1; i < timeouts.size(); i++)
+      if (timeouts[i] - timeouts[i-1] != 150)
+        fail($sformatf("expiries %0d cycles apart", timeouts[i] - timeouts[i-1]));
+    replay_timeout = 16'd0;
+    repeat (10) @(negedge clk);
+    timeouts.delete();
+    repeat (66000) @(negedge clk);
+    if (timeouts.size() != 0)
+      fail("expiry with the timer stopped");
+    replay_timeout = 16'd300;
+    loss_percent   = 0;
+    drain(5000);
+
+    repeat (20) @(negedge clk);
+    if (count_crc_err != model_crc_err)
+      fail($sformatf("%0d CRC errors counted, %0d made", count_crc_err, model_crc_err));
+    if (count_seq_disc != model_seq_disc)
+      fail($sformatf("%0d discontinuities counted, %0d made", count_seq_disc, model_seq_disc));
+    if (count_cut != model_cut)
+      fail($sformatf("%0d cuts counted, %0d made", count_cut, model_cut));
+    if (count_nak != naks_in_window || count_nak == 0)
+      fail($sformatf("%0d NAKs counted, %0d in the window", count_nak, naks_in_window));
+    if (nak_checks < 4)
+      fail($sformatf("NAK latency checked %0d times", nak_checks));
+    if (count_timeout == 0)
+      fail("no timer expiry seen");
+
+    $display("transmit path: %0d flits framed, %0d committed, %0d packets (%0d flit, %0d replayed, %0d control, %0d resync)",
+             model_flits, far_commits, packets, flit_packets, replayed_packets, control_packets, resync_requests);
+    $display("faults: %0d headers and %0d bodies corrupted, %0d packets lost, %0d NAKs, %0d replays, %0d timeouts, %0d duplicates",
+             corrupt_header, corrupt_body, dropped, count_nak, count_replay, count_timeout, far_dups);
+    $display("ingress events: %0d CRC, %0d discontinuities, %0d cuts; %0d NAK latency checks; %0d errors",
+             count_crc_err, count_seq_disc, count_cut, nak_checks, errors);
+    if (errors == 0)
+      $display("1 passed, 0 failed");
+    else
+      $fatal(1, "0 passed, 1 failed");
+    $finish;
+  end
+
+  initial begin
+    #(400_000_000);
+    $fatal(1, "0 passed, 1 failed: time limit");
+  end
+
+endmodule
