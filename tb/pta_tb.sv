@@ -1,0 +1,1197 @@
+// Top-level testbench of the PCIe tunnel adapter, one test per +test= run.
+module pta_tb;
+  import pta_ref_pkg::*;
+  import pta_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real SKEW = 0.1;
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID              = 12'h000;
+  localparam bit [11:0] REG_REPLAY_TIMEOUT  = 12'h004;
+  localparam bit [11:0] REG_STATUS          = 12'h008;
+  localparam bit [11:0] REG_ING_CRC_ERR     = 12'h010;
+  localparam bit [11:0] REG_ING_SEQ_DISC    = 12'h014;
+  localparam bit [11:0] REG_ING_CUT         = 12'h018;
+  localparam bit [11:0] REG_TX_NAK          = 12'h01C;
+  localparam bit [11:0] REG_TX_REPLAY       = 12'h020;
+  localparam bit [11:0] REG_TX_TIMEOUT      = 12'h024;
+  localparam bit [11:0] REG_EG_HEC_ERR      = 12'h028;
+  localparam bit [11:0] REG_EG_CRC_ERR      = 12'h02C;
+  localparam bit [11:0] REG_EG_SEQ_ERR      = 12'h030;
+  localparam bit [11:0] REG_EG_DUP          = 12'h034;
+  localparam bit [11:0] REG_EG_INGRESS_FLAG = 12'h038;
+  localparam bit [11:0] REG_EG_RESYNC       = 12'h03C;
+  localparam bit [11:0] REG_RATE_SWITCH     = 12'h040;
+
+  localparam bit [31:0] ID_VALUE            = 32'h50544101;
+  localparam bit [31:0] TIMEOUT_RESET       = 32'h00000200;
+
+  // CLOCKS
+  real  g4_period = 1.0;
+  real  phase_ns  = 0.0;
+  logic clk_g4    = 1'b0;
+  logic clk_g3    = 1'b0;
+  logic clk_pcie  = 1'b0;
+  logic clk_apb   = 1'b0;
+  logic scan_clk  = 1'b0;
+
+  // PINS
+  logic         rst_core_n  = 1'b0;
+  logic         rst_pcie_n  = 1'b0;
+  logic         rst_apb_n   = 1'b0;
+  logic         xbar_rst_n  = 1'b0;
+  logic         rate_sel    = 1'b1;
+  logic         test_mode   = 1'b0;
+  logic         scan_en     = 1'b0;
+  logic [9:0]   scan_in     = '0;
+  wire  [9:0]   scan_out;
+
+  wire          pcie_rx_valid;
+  wire          pcie_rx_sof;
+  wire  [255:0] pcie_rx_data;
+  wire          pcie_rx_ready;
+  wire          pcie_tx_valid;
+  wire          pcie_tx_sof;
+  wire  [255:0] pcie_tx_data;
+  wire          pcie_tx_ready;
+  wire          tp_tx_valid;
+  wire          tp_tx_sop;
+  wire  [255:0] tp_tx_data;
+  wire          tp_tx_credit;
+  wire          tp_rx_valid;
+  wire          tp_rx_sop;
+  wire  [255:0] tp_rx_data;
+  wire          tp_rx_credit;
+  wire          tp_rate_gen4;
+
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [3:0]   apb_pstrb   = '0;
+  logic [2:0]   apb_pprot   = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+
+  // DESIGN
+  pta dut (
+    .clk_g4        (clk_g4),
+    .clk_g3        (clk_g3),
+    .clk_pcie      (clk_pcie),
+    .clk_apb       (clk_apb),
+    .scan_clk      (scan_clk),
+    .rst_core_n    (rst_core_n),
+    .rst_pcie_n    (rst_pcie_n),
+    .rst_apb_n     (rst_apb_n),
+    .rate_sel      (rate_sel),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .pcie_rx_valid (pcie_rx_valid),
+    .pcie_rx_sof   (pcie_rx_sof),
+    .pcie_rx_data  (pcie_rx_data),
+    .pcie_rx_ready (pcie_rx_ready),
+    .pcie_tx_valid (pcie_tx_valid),
+    .pcie_tx_sof   (pcie_tx_sof),
+    .pcie_tx_data  (pcie_tx_data),
+    .pcie_tx_ready (pcie_tx_ready),
+    .tp_tx_valid   (tp_tx_valid),
+    .tp_tx_sop     (tp_tx_sop),
+    .tp_tx_data    (tp_tx_data),
+    .tp_tx_credit  (tp_tx_credit),
+    .tp_rx_valid   (tp_rx_valid),
+    .tp_rx_sop     (tp_rx_sop),
+    .tp_rx_data    (tp_rx_data),
+    .tp_rx_credit  (tp_rx_credit),
+    .tp_rate_gen4  (tp_rate_gen4),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pprot     (apb_pprot),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr)
+  );
+
+  // MODELS
+  pta_tb_far_end u_far (
+    .clk_g4       (clk_g4),
+    .clk_g3       (clk_g3),
+    .rate_sel     (rate_sel),
+    .xbar_rst_n   (xbar_rst_n),
+    .dut_rst_n    (rst_core_n),
+    .tp_tx_valid  (tp_tx_valid),
+    .tp_tx_sop    (tp_tx_sop),
+    .tp_tx_data   (tp_tx_data),
+    .tp_rx_credit (tp_rx_credit),
+    .tp_rate_gen4 (tp_rate_gen4),
+    .tp_tx_credit (tp_tx_credit),
+    .tp_rx_valid  (tp_rx_valid),
+    .tp_rx_sop    (tp_rx_sop),
+    .tp_rx_data   (tp_rx_data)
+  );
+
+  pta_tb_switch_port u_port (
+    .clk_pcie      (clk_pcie),
+    .rst_pcie_n    (rst_pcie_n),
+    .rst_core_n    (rst_core_n),
+    .pcie_rx_valid (pcie_rx_valid),
+    .pcie_rx_sof   (pcie_rx_sof),
+    .pcie_rx_data  (pcie_rx_data),
+    .pcie_rx_ready (pcie_rx_ready),
+    .pcie_tx_valid (pcie_tx_valid),
+    .pcie_tx_sof   (pcie_tx_sof),
+    .pcie_tx_data  (pcie_tx_data),
+    .pcie_tx_ready (pcie_tx_ready)
+  );
+
+  initial begin
+    int phase_ps;
+    void'($value$plusargs("period_ns=%f", g4_period));
+    if ($value$plusargs("phase_ps=%d", phase_ps))
+      phase_ns = phase_ps / 1000.0;
+    fork
+      forever #(g4_period / 2.0) clk_g4 = ~clk_g4;
+      begin
+        #(0.13);
+        forever #(1.0) clk_g3 = ~clk_g3;
+      end
+      begin
+        #(phase_ns);
+        forever #(0.5) clk_pcie = ~clk_pcie;
+      end
+      begin
+        #(0.29);
+        forever #(5.0) clk_apb = ~clk_apb;
+      end
+    join_none
+  end
+
+  // APB PORT RULES
+  bit apb_checks = 1'b0;
+  int apb_reset_cycles = 0;
+
+  always @(posedge clk_apb) begin
+    #(SKEW);
+    if (!rst_apb_n) begin
+      apb_reset_cycles++;
+      if (apb_checks && apb_reset_cycles > 2 && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready high %0d cycles into rst_apb_n", apb_reset_cycles));
+    end else begin
+      apb_reset_cycles = 0;
+    end
+  end
+
+  // APB MASTER
+  // With first set, the setup phase is driven at once, so that the first
+  // clk_apb edge after the caller's reset release already sees it.
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            input bit [3:0] strobe, output bit [31:0] rdata, output bit slverr,
+                            input bit first = 1'b0);
+    int waited = 0;
+    bit ready;
+    if (!first) begin
+      @(posedge clk_apb);
+      #(SKEW);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : $urandom;
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = 3'($urandom_range(7, 0));
+    @(posedge clk_apb);
+    #(SKEW);
+    apb_penable = 1'b1;
+    forever begin
+      ready = apb_pready;
+      rdata = apb_prdata;
+      slverr = apb_pslverr;
+      @(posedge clk_apb);
+      #(SKEW);
+      if (ready === 1'b1)
+        break;
+      if (++waited > 300) begin
+        fail($sformatf("APB access to %h never ended", address));
+        break;
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] data);
+    bit slverr;
+    apb_access(1'b0, address, '0, '0, data, slverr);
+    if (slverr)
+      fail($sformatf("APB read of %h ended with pslverr", address));
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data,
+                           input bit [3:0] strobe = 4'hF);
+    bit [31:0] unused;
+    bit slverr;
+    apb_access(1'b1, address, data, strobe, unused, slverr);
+    if (slverr)
+      fail($sformatf("APB write of %h ended with pslverr", address));
+  endtask
+
+  task automatic reg_check(input bit [11:0] address, input bit [31:0] expected,
+                           input bit [31:0] mask = '1, input string what = "");
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %h%s reads %h, expected %h (mask %h)", address, what, data,
+                     expected, mask));
+  endtask
+
+  function automatic string reg_name(bit [11:0] address);
+    case (address)
+      REG_ING_CRC_ERR:     return "ING_CRC_ERR";
+      REG_ING_SEQ_DISC:    return "ING_SEQ_DISC";
+      REG_ING_CUT:         return "ING_CUT";
+      REG_TX_NAK:          return "TX_NAK";
+      REG_TX_REPLAY:       return "TX_REPLAY";
+      REG_TX_TIMEOUT:      return "TX_TIMEOUT";
+      REG_EG_HEC_ERR:      return "EG_HEC_ERR";
+      REG_EG_CRC_ERR:      return "EG_CRC_ERR";
+      REG_EG_SEQ_ERR:      return "EG_SEQ_ERR";
+      REG_EG_DUP:          return "EG_DUP";
+      REG_EG_INGRESS_FLAG: return "EG_INGRESS_FLAG";
+      REG_EG_RESYNC:       return "EG_RESYNC";
+      REG_RATE_SWITCH:     return "RATE_SWITCH";
+      default:             return $sformatf("%h", address);
+    endcase
+  endfunction
+
+  task automatic counter_check(input bit [11:0] address, input int low, input int high);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (int'(data) < low || int'(data) > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", reg_name(address), data, low, high));
+    else
+      note($sformatf("%s = %0d", reg_name(address), data));
+  endtask
+
+  // RUN CONTROL
+  string test = "workload";
+
+  task automatic finish_run();
+    note($sformatf("ingress: %0d sent, %0d committed at the far end, %0d lost across resyncs",
+                   u_port.src_index, u_far.far_commits, u_far.sb_lost));
+    note($sformatf("egress: %0d sent, %0d delivered, %0d lost, %0d repeated, %0d cut by reset",
+                   u_far.next_index, u_port.snk_flits, u_port.eg_lost, u_port.eg_repeated,
+                   u_port.eg_cut));
+    note($sformatf("tp_tx: %0d new flits, %0d replayed, %0d control, %0d resync requests",
+                   u_far.tx_new_flits, u_far.tx_replayed, u_far.tx_controls, u_far.tx_resyncs));
+    if (errors > 0) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(800_000);
+    fail("watchdog: the run did not end in 800 us");
+    finish_run();
+  end
+
+  // RESETS AND TRAFFIC
+  task automatic start(input bit gen4_rate);
+    rate_sel = gen4_rate;
+    u_port.src_seq = 10'($urandom_range(1023, 0));
+    u_far.next_seq = 10'($urandom_range(1023, 0));
+    u_far.base_seq = u_far.next_seq;
+    #(100);
+    u_far.checks_on = 1'b1;
+    u_port.checks_on = 1'b1;
+    apb_checks = 1'b1;
+    #(100);
+    rst_apb_n = 1'b1;
+    rst_pcie_n = 1'b1;
+    rst_core_n = 1'b1;
+    xbar_rst_n = 1'b1;
+    #(200);
+  endtask
+
+  task automatic send(input int ingress, input int egress);
+    u_port.src_limit += ingress;
+    u_far.far_limit += egress;
+  endtask
+
+  task automatic traffic_on();
+    u_port.src_limit = 1 << 30;
+    u_far.far_limit = 1 << 30;
+  endtask
+
+  task automatic traffic_off();
+    u_port.src_limit = u_port.src_index;
+    u_far.far_limit = u_far.next_index;
+  endtask
+
+  task automatic wait_delivered(input int timeout_ns, input string what);
+    int waited = 0;
+    while (u_far.sb_next < u_port.src_limit || u_port.eg_next < u_far.far_limit) begin
+      #(10);
+      waited += 10;
+      if (waited > timeout_ns) begin
+        fail($sformatf("%s: %0d of %0d ingress and %0d of %0d egress flits delivered", what,
+                       u_far.sb_next, u_port.src_limit, u_port.eg_next, u_far.far_limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain(input int timeout_ns, input string what);
+    int waited = 0;
+    wait_delivered(timeout_ns, what);
+    while (u_far.outstanding != 0 || u_far.dut_idle < 64 || u_far.far_idle < 64) begin
+      #(10);
+      waited += 10;
+      if (waited > timeout_ns) begin
+        fail($sformatf("%s: link not idle, %0d far flits unacknowledged", what, u_far.outstanding));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_progress(input int flits, input int timeout_ns, input string what);
+    longint ingress = u_far.far_commits;
+    longint egress = u_port.snk_flits;
+    int waited = 0;
+    while (u_far.far_commits < ingress + flits || u_port.snk_flits < egress + flits) begin
+      #(10);
+      waited += 10;
+      if (waited > timeout_ns) begin
+        fail($sformatf("%s: only %0d ingress and %0d egress flits in %0d ns", what,
+                       u_far.far_commits - ingress, u_port.snk_flits - egress, timeout_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_new_flits(input int flits, input int timeout_ns, input string what);
+    longint start_count = u_far.tx_new_flits;
+    int waited = 0;
+    while (u_far.tx_new_flits < start_count + flits) begin
+      #(1);
+      waited++;
+      if (waited > timeout_ns) begin
+        fail($sformatf("%s: no new flits on tp_tx", what));
+        return;
+      end
+    end
+  endtask
+
+  // Holds the reset for hold_ns, releases it just after a clock edge and, when
+  // asked, starts an APB read of ID in the first clk_apb cycle after the release.
+  task automatic core_reset(input int hold_ns, input bit access);
+    bit [31:0] data;
+    bit slverr;
+    rst_core_n = 1'b0;
+    xbar_rst_n = 1'b0;
+    #(hold_ns);
+    @(posedge clk_g4);
+    #(0.3);
+    rst_core_n = 1'b1;
+    xbar_rst_n = 1'b1;
+    if (access) begin
+      apb_access(1'b0, REG_ID, '0, '0, data, slverr, 1'b1);
+      if (slverr ? data != 0 : data != ID_VALUE)
+        fail($sformatf("ID read just after rst_core_n: %h, pslverr %b", data, slverr));
+    end
+  endtask
+
+  task automatic pcie_reset(input int hold_ns, input bit access);
+    bit [31:0] data;
+    bit slverr;
+    rst_pcie_n = 1'b0;
+    #(hold_ns);
+    @(posedge clk_pcie);
+    #(0.3);
+    rst_pcie_n = 1'b1;
+    if (access) begin
+      apb_access(1'b0, REG_ID, '0, '0, data, slverr, 1'b1);
+      if (slverr || data != ID_VALUE)
+        fail($sformatf("ID read just after rst_pcie_n: %h, pslverr %b", data, slverr));
+    end
+  endtask
+
+  task automatic apb_reset(input int hold_ns, input bit access);
+    bit [31:0] data;
+    bit slverr;
+    rst_apb_n = 1'b0;
+    #(hold_ns);
+    @(posedge clk_apb);
+    #(0.3);
+    rst_apb_n = 1'b1;
+    if (access) begin
+      apb_access(1'b0, REG_ID, '0, '0, data, slverr, 1'b1);
+      if (slverr || data != ID_VALUE)
+        fail($sformatf("ID read just after rst_apb_n: %h, pslverr %b", data, slverr));
+    end
+  endtask
+
+  // CREDIT AUDIT
+  // New far flits and tp_tx credits stop until both ends are idle. The
+  // adapter must then hold fewer than 8 credits by our count, and after a
+  // top-up to exactly 8 it must send one more flit, so any credit it lost or
+  // gained shows. On the receive side it must have returned all 128.
+  task automatic credit_audit(input string where);
+    int waited = 0;
+    int held;
+    if (u_port.src_limit < u_port.src_index + 24)
+      u_port.src_limit = u_port.src_index + 24;
+    u_far.pause_flits = 1'b1;
+    u_far.credit_stall = 1'b1;
+    while (u_far.dut_idle < 64 || u_far.far_idle < 64 || u_far.send_left != 0) begin
+      #(10);
+      waited += 10;
+      if (waited > 20_000) begin
+        fail($sformatf("%s: transport never idle for the credit audit", where));
+        break;
+      end
+    end
+
+    held = u_far.tx_credit_held;
+    if (held >= 8) begin
+      fail($sformatf("%s: adapter idle with %0d tp_tx credits and flits waiting", where, held));
+    end else begin
+      u_far.credit_budget = 8 - held;
+      u_far.credit_stall = 1'b0;
+      waited = 0;
+      while (u_far.tx_credit_held != 0 || u_far.credit_budget != 0 || u_far.dut_idle < 16) begin
+        #(10);
+        waited += 10;
+        if (waited > 2_000) begin
+          fail($sformatf("%s: adapter holds %0d of our credits and does not send", where,
+                         u_far.tx_credit_held));
+          break;
+        end
+      end
+    end
+
+    waited = 0;
+    while (u_far.rx_credit != 128) begin
+      #(10);
+      waited += 10;
+      if (waited > 2_000) begin
+        fail($sformatf("%s: %0d of 128 tp_rx credits returned", where, u_far.rx_credit));
+        break;
+      end
+    end
+    u_far.credit_budget = -1;
+    u_far.credit_stall = 1'b0;
+    u_far.pause_flits = 1'b0;
+  endtask
+
+  task automatic check_clean_counters();
+    counter_check(REG_ING_CRC_ERR, 0, 0);
+    counter_check(REG_ING_SEQ_DISC, 0, 0);
+    counter_check(REG_ING_CUT, 0, 0);
+    counter_check(REG_TX_NAK, 0, 0);
+    counter_check(REG_TX_REPLAY, 0, 0);
+    counter_check(REG_TX_TIMEOUT, 0, 0);
+    counter_check(REG_EG_HEC_ERR, 0, 0);
+    counter_check(REG_EG_CRC_ERR, 0, 0);
+    counter_check(REG_EG_SEQ_ERR, 0, 0);
+    counter_check(REG_EG_DUP, 0, 0);
+    counter_check(REG_EG_INGRESS_FLAG, 0, 0);
+  endtask
+
+  task automatic check_lossless(input string what);
+    if (u_far.sb_lost != 0 || u_port.eg_lost != 0 || u_port.eg_repeated != 0 || u_port.eg_cut != 0)
+      fail($sformatf("%s: flits lost or repeated without a reset", what));
+  endtask
+
+  // REPLAY ORDER
+  // After a NAK or a timer expiry at cycle after, at most lead packets may
+  // still start. The replay must then send start, start+1 and so on up to the
+  // highest new number sent before it, and new flits follow.
+  task automatic check_replay(input longint after, input bit [9:0] start, input int lead,
+                              input int latest, input string what);
+    int first = -1;
+    int replay_at = -1;
+    bit [9:0] hi;
+    bit [9:0] expected;
+    int k;
+
+    for (int i = 0; i < u_far.flit_cycle.size(); i++)
+      if (u_far.flit_cycle[i] > after) begin
+        first = i;
+        break;
+      end
+    if (first < 0) begin
+      fail($sformatf("%s: no flit after the event", what));
+      return;
+    end
+    for (int i = first; i < u_far.flit_cycle.size() && i <= first + lead; i++)
+      if (u_far.flit_seq_log[i] == start && !u_far.flit_new_log[i]) begin
+        replay_at = i;
+        break;
+      end
+    if (replay_at < 0) begin
+      fail($sformatf("%s: replay from %0d did not start within %0d packets", what, start, lead + 1));
+      return;
+    end
+    if (u_far.flit_cycle[replay_at] > after + latest)
+      fail($sformatf("%s: replay started %0d cycles after the event", what,
+                     u_far.flit_cycle[replay_at] - after));
+
+    k = replay_at;
+    while (k > 0 && !u_far.flit_new_log[k])
+      k--;
+    hi = u_far.flit_seq_log[k];
+    expected = start;
+    for (k = replay_at; k < u_far.flit_cycle.size(); k++) begin
+      if (u_far.flit_seq_log[k] != expected) begin
+        fail($sformatf("%s: replay sent %0d where %0d was due", what, u_far.flit_seq_log[k],
+                       expected));
+        return;
+      end
+      if (expected == seq_add(hi, 1))
+        break;
+      expected = seq_add(expected, 1);
+    end
+    note($sformatf("%s: replay %0d to %0d, started %0d cycles after the event", what, start, hi,
+                   u_far.flit_cycle[replay_at] - after));
+  endtask
+
+  task automatic force_packet(input bit [1:0] code, input int back, input bit [9:0] ack_seq,
+                              input int after_sop);
+    u_far.force_code = code;
+    u_far.force_back = back;
+    u_far.force_ack_seq = ack_seq;
+    u_far.force_after_sop = after_sop;
+    u_far.force_at = after_sop >= 0 ? 64'h7FFF_FFFF_FFFF_FFFF : 0;
+    u_far.force_pending = 1'b1;
+    for (int waited = 0; u_far.force_pending; waited++) begin
+      #(1);
+      if (waited > 2_000) begin
+        fail("forced control packet never sent");
+        u_far.force_pending = 1'b0;
+      end
+    end
+  endtask
+
+  // THROUGHPUT
+  task automatic measure(input string prefix, input real core_period);
+    localparam int FIRST = 40;
+    localparam int COUNT = 1024;
+    real ingress;
+    real egress;
+    if (u_far.new_flit_cycle.size() <= FIRST + COUNT || u_port.flit_time.size() <= FIRST + COUNT) begin
+      fail($sformatf("too few flits to measure: %0d ingress, %0d egress",
+                     u_far.new_flit_cycle.size(), u_port.flit_time.size()));
+      return;
+    end
+    ingress = real'(u_far.new_flit_cycle[FIRST + COUNT] - u_far.new_flit_cycle[FIRST]) / COUNT;
+    egress = (u_port.flit_time[FIRST + COUNT] - u_port.flit_time[FIRST]) / COUNT / core_period;
+    $display("FIGURE %singress_cycles_per_flit %0.3f", prefix, ingress);
+    $display("FIGURE %segress_cycles_per_flit %0.3f", prefix, egress);
+    if (ingress > 8.0005)
+      fail($sformatf("ingress %0.3f cycles per flit, limit 8.0", ingress));
+    if (egress > 8.0005)
+      fail($sformatf("egress %0.3f cycles per flit, limit 8.0", egress));
+  endtask
+
+  // TESTS
+  task automatic test_workload(input bit gen4_rate, input string prefix);
+    int ready_pct = 100;
+    start(gen4_rate);
+    if ($value$plusargs("ready_pct=%d", ready_pct))
+      u_port.ready_pct = ready_pct;
+    send(1100, 1100);
+    wait_delivered(gen4_rate ? 40_000 : 80_000, "workload");
+    measure(prefix, gen4_rate ? g4_period : 2.0);
+    u_port.ready_pct = 100;
+    drain(5_000, "workload drain");
+    check_lossless("workload");
+    check_clean_counters();
+    reg_check(REG_STATUS, {12'd0, u_far.next_seq, 6'd0, 4'b1000 | 4'(gen4_rate)}, 32'hFFFFF,
+              " (STATUS idle)");
+  endtask
+
+  task automatic test_nak_latency();
+    int worst = 0;
+    int latency;
+    bit [9:0] first;
+    start(1'b1);
+    reg_write(REG_REPLAY_TIMEOUT, 0);
+    u_far.suppress_ack = 1'b1;
+    send(16, 0);
+    while (u_far.sb_next < 16 || u_far.dut_idle < 40 || u_far.credit_return != 0)
+      #(10);
+    first = seq_add(u_far.e_seq, -16);
+    for (int trial = 0; trial < 4; trial++) begin
+      force_packet(ACK_NAK, -1, seq_add(first, 2 * trial), -1);
+      #(400);
+      latency = int'(u_far.first_sop_after_force - u_far.force_cycle);
+      check_replay(u_far.force_cycle, seq_add(first, 2 * trial), 0, 8, $sformatf("NAK %0d", trial));
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE nak_replay_cycles %0d", worst);
+    if (worst > 8)
+      fail($sformatf("NAK to first replayed beat %0d cycles, limit 8", worst));
+    u_far.suppress_ack = 1'b0;
+    drain(5_000, "NAK drain");
+    counter_check(REG_TX_NAK, 4, 4);
+    counter_check(REG_TX_REPLAY, 4, 4);
+    counter_check(REG_TX_TIMEOUT, 0, 0);
+  endtask
+
+  task automatic test_errors();
+    bit [9:0] base;
+    longint naks;
+    longint replays;
+    longint hec_errors;
+    start(1'b1);
+    reg_write(REG_REPLAY_TIMEOUT, 200);
+
+    // Flit CRC errors, a jump from 17 to 600, a gap of two, one bad egress flit
+    u_port.src_seq = 10'd10;
+    u_port.jump_to[8] = 10'd600;
+    u_port.jump_to[70] = 10'd600 + 10'd62 + 10'd2;
+    u_port.bad_at[20] = 1'b1;
+    u_port.bad_at[45] = 1'b1;
+    u_far.bad_flit_index = 30;
+    send(100, 60);
+    wait_delivered(20_000, "flit errors");
+
+    // Valid gaps both ways and pcie_tx backpressure
+    u_port.src_gap_pct = 30;
+    u_far.rx_gap_pct = 30;
+    u_port.ready_pct = 70;
+    send(40, 40);
+    wait_delivered(20_000, "valid gaps");
+    u_port.src_gap_pct = 0;
+    u_far.rx_gap_pct = 0;
+    u_port.ready_pct = 100;
+    drain(5_000, "after gaps");
+
+    // Header check error on a flit to the adapter
+    u_far.inj_rx_hec = 1;
+    u_far.inj_rx_hec_code = -1;
+    u_far.inj_rx_hec_flit = 1'b1;
+    send(20, 20);
+    wait_delivered(20_000, "HEC error");
+    drain(5_000, "after HEC error");
+
+    // Transport CRC error, NAKed exactly once
+    naks = u_far.tx_naks;
+    u_far.inj_rx_flit = 1;
+    u_far.inj_rx_flit_beat = 5;
+    send(20, 20);
+    wait_delivered(20_000, "CRC error");
+    drain(5_000, "after CRC error");
+    if (u_far.tx_naks - naks != 1)
+      fail($sformatf("transport CRC error NAKed %0d times", u_far.tx_naks - naks));
+
+    // Lost ACKs: every ACK broken until the replay timer resends
+    replays = u_far.tx_replayed;
+    u_far.inj_rx_hec = 1_000_000;
+    u_far.inj_rx_hec_code = ACK_ACK;
+    u_far.inj_rx_hec_flit = 1'b0;
+    send(8, 0);
+    for (int waited = 0; u_far.tx_replayed == replays && waited < 5_000; waited += 10)
+      #(10);
+    if (u_far.tx_replayed == replays)
+      fail("lost ACKs: no replay by the timer");
+    u_far.inj_rx_hec = 0;
+    drain(10_000, "after lost ACKs");
+
+    // Lost NAK: a broken flit to the far end, and the NAK for it broken too
+    hec_errors = u_far.rx_hec_injected;
+    u_far.inj_tx_flit = 1;
+    u_far.inj_tx_flit_beat = 2;
+    u_far.inj_rx_hec = 1;
+    u_far.inj_rx_hec_code = ACK_NAK;
+    send(8, 0);
+    wait_delivered(10_000, "lost NAK");
+    drain(10_000, "after lost NAK");
+    if (u_far.rx_hec_injected != hec_errors + 1)
+      fail("lost NAK: the NAK was never sent");
+
+    // Lost NAK riding a flit header
+    hec_errors = u_far.rx_hec_injected;
+    u_far.inj_tx_flit = 1;
+    u_far.inj_tx_flit_beat = 6;
+    u_far.inj_rx_hec = 1;
+    u_far.inj_rx_hec_code = ACK_NAK;
+    send(12, 12);
+    wait_delivered(10_000, "lost NAK in a flit");
+    drain(10_000, "after lost NAK in a flit");
+    u_far.inj_rx_hec = 0;
+
+    check_lossless("errors");
+    if (u_far.far_ingress_flag != 2)
+      fail($sformatf("far end took %0d kind 1 flits, expected 2", u_far.far_ingress_flag));
+    if (u_far.far_resync_moved != 2)
+      fail($sformatf("far end saw %0d resyncs move its number, expected 2", u_far.far_resync_moved));
+    counter_check(REG_ING_CRC_ERR, 2, 2);
+    counter_check(REG_ING_SEQ_DISC, 2, 2);
+    counter_check(REG_ING_CUT, 0, 0);
+    counter_check(REG_EG_HEC_ERR, int'(u_far.rx_hec_injected), int'(u_far.rx_hec_injected));
+    counter_check(REG_EG_CRC_ERR, 1, 1);
+    counter_check(REG_EG_INGRESS_FLAG, 1, 1);
+    counter_check(REG_EG_RESYNC, 0, 0);
+    counter_check(REG_TX_TIMEOUT, 2, 1000);
+    counter_check(REG_TX_NAK, 1, 1000);
+    counter_check(REG_TX_REPLAY, 3, 1000);
+    counter_check(REG_EG_SEQ_ERR, 1, 1000);
+  endtask
+
+  task automatic test_replay();
+    bit [31:0] status;
+    bit [9:0] start_seq;
+    longint after;
+    longint replays;
+    start(1'b1);
+    reg_write(REG_REPLAY_TIMEOUT, 0);
+    u_port.src_limit = 1 << 30;
+    wait_new_flits(8, 2_000, "replay start");
+
+    // NAK at each beat of a new packet
+    for (int k = 0; k < 10; k++) begin
+      u_far.suppress_ack = 1'b1;
+      wait_new_flits(5, 500, "NAK sweep");
+      force_packet(ACK_NAK, 3, '0, k);
+      after = u_far.force_cycle;
+      start_seq = u_far.force_sent_seq;
+      #(400);
+      check_replay(after, start_seq, 2, 16, $sformatf("NAK at beat %0d", k));
+      u_far.suppress_ack = 1'b0;
+      #(200);
+    end
+
+    // Timer expiry at each beat of a new packet
+    reg_write(REG_REPLAY_TIMEOUT, 100);
+    for (int k = 0; k < 10; k++) begin
+      u_far.suppress_ack = 1'b1;
+      wait_new_flits(2, 500, "timer sweep");
+      replays = u_far.tx_replayed;
+      force_packet(ACK_ACK, 1, '0, k);
+      after = u_far.force_cycle;
+      start_seq = seq_add(u_far.force_sent_seq, 1);
+      for (int waited = 0; u_far.tx_replayed == replays && waited < 1_000; waited++)
+        #(1);
+      #(300);
+      check_replay(after, start_seq, 16, 200, $sformatf("timer after ACK at beat %0d", k));
+      u_far.suppress_ack = 1'b0;
+      #(200);
+    end
+    counter_check(REG_TX_TIMEOUT, 10, 1000);
+
+    // NAK during a replay
+    reg_write(REG_REPLAY_TIMEOUT, 0);
+    u_far.suppress_ack = 1'b1;
+    wait_new_flits(12, 1_000, "NAK during replay");
+    replays = u_far.tx_replayed;
+    force_packet(ACK_NAK, 10, '0, -1);
+    start_seq = u_far.force_sent_seq;
+    for (int waited = 0; u_far.tx_replayed < replays + 1 && waited < 500; waited++)
+      #(1);
+    force_packet(ACK_NAK, -1, seq_add(start_seq, 5), -1);
+    after = u_far.force_cycle;
+    #(400);
+    check_replay(after, seq_add(start_seq, 5), 2, 16, "NAK during a replay");
+    u_far.suppress_ack = 1'b0;
+    #(300);
+
+    // Replay window full
+    u_far.suppress_ack = 1'b1;
+    for (int waited = 0; u_far.dut_idle < 200 && waited < 5_000; waited += 10)
+      #(10);
+    reg_read(REG_STATUS, status);
+    if (status[9:4] != 6'd32)
+      fail($sformatf("window full: STATUS shows %0d outstanding flits", status[9:4]));
+    force_packet(ACK_NAK, -1, seq_add(u_far.mon_hi, -31), -1);
+    after = u_far.force_cycle;
+    #(600);
+    check_replay(after, seq_add(u_far.mon_hi, -31), 0, 16, "NAK with the window full");
+    u_far.suppress_ack = 1'b0;
+
+    traffic_off();
+    drain(10_000, "replay drain");
+    if (u_far.sb_lost != 0)
+      fail("replay: ingress flits lost");
+    counter_check(REG_TX_NAK, 12, 1000);
+  endtask
+
+  task automatic test_rate_switch();
+    start(1'b1);
+    traffic_on();
+    wait_progress(10, 5_000, "rate start");
+    for (int i = 0; i < 80; i++) begin
+      #($urandom_range(600, 100) + 0.37);
+      rate_sel = ~rate_sel;
+      for (int waited = 0; u_far.switches < i + 1 || tp_rate_gen4 !== rate_sel; waited += 10) begin
+        #(10);
+        if (waited > 5_000) begin
+          fail($sformatf("rate switch %0d to Gen%0d never completed", i, rate_sel ? 4 : 3));
+          break;
+        end
+      end
+      wait_progress(2, 10_000, $sformatf("after rate switch %0d", i));
+      credit_audit($sformatf("rate switch %0d", i));
+    end
+    traffic_off();
+    drain(20_000, "rate drain");
+    check_lossless("rate switch");
+    counter_check(REG_RATE_SWITCH, 80, 80);
+    check_clean_counters();
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] cut_before;
+    bit [31:0] cut_after;
+    start(1'b1);
+    traffic_on();
+    wait_progress(20, 5_000, "reset start");
+
+    // Core resets at many points against a far end that keeps its state
+    for (int i = 0; i < 20; i++) begin
+      #($urandom_range(1500, 200));
+      @(posedge clk_g4);
+      #(0.3);
+      core_reset($urandom_range(40, 5), 1'b1);
+      wait_progress(10, 30_000, $sformatf("core reset %0d", i));
+    end
+    credit_audit("after core resets");
+
+    // Each reset at each beat of an outgoing flit
+    for (int which = 0; which < 3; which++) begin
+      for (int k = 0; k < 8; k++) begin
+        int waited = 0;
+        do begin
+          @(posedge clk_pcie);
+          #(0.2);
+          waited++;
+        end while (!(u_port.snk_beat == k && pcie_tx_valid === 1'b1) && waited < 10_000);
+        case (which)
+          0: core_reset($urandom_range(20, 3), 1'b1);
+          1: pcie_reset($urandom_range(20, 3), 1'b1);
+          default: apb_reset($urandom_range(60, 20), 1'b1);
+        endcase
+        wait_progress(6, 30_000, $sformatf("reset %0d at pcie_tx beat %0d", which, k));
+      end
+    end
+
+    // rst_pcie_n at each beat of an incoming flit
+    reg_read(REG_ING_CUT, cut_before);
+    for (int k = 1; k < 8; k++) begin
+      int waited = 0;
+      do begin
+        @(posedge clk_pcie);
+        #(0.2);
+        waited++;
+      end while (!(u_port.src_active && u_port.src_beat == k && pcie_rx_valid === 1'b1)
+                 && waited < 10_000);
+      pcie_reset($urandom_range(20, 3), 1'b0);
+      wait_progress(6, 30_000, $sformatf("rst_pcie_n at pcie_rx beat %0d", k));
+    end
+    reg_read(REG_ING_CUT, cut_after);
+    if (cut_after - cut_before < 1 || cut_after - cut_before > 7)
+      fail($sformatf("ING_CUT rose by %0d over 7 cut flits", cut_after - cut_before));
+
+    credit_audit("after all resets");
+    traffic_off();
+    drain(20_000, "reset drain");
+    note($sformatf("far end saw %0d resyncs move its number", u_far.far_resync_moved));
+  endtask
+
+  task automatic test_apb();
+    bit [31:0] data;
+    bit [31:0] count_before;
+    bit slverr;
+    int result[$];
+    bit [11:0] unmapped[6] = '{12'h00C, 12'h044, 12'h048, 12'h100, 12'h800, 12'hFFC};
+
+    start(1'b1);
+
+    // Reset values
+    reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_REPLAY_TIMEOUT, TIMEOUT_RESET);
+    reg_check(REG_STATUS, 32'h1);
+    for (bit [11:0] a = REG_ING_CRC_ERR; a <= REG_RATE_SWITCH; a += 4)
+      reg_check(a, 0, '1, " (reset value)");
+    reg_check(12'h003, ID_VALUE, '1, " (low address bits ignored)");
+
+    // REPLAY_TIMEOUT and byte strobes
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_1234);
+    reg_check(REG_REPLAY_TIMEOUT, 32'h0000_1234);
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_AB00, 4'b0010);
+    reg_check(REG_REPLAY_TIMEOUT, 32'h0000_AB34, 32'hFFFF);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0000, 4'b0000);
+    reg_check(REG_REPLAY_TIMEOUT, 32'h0000_AB34, 32'hFFFF, " (write without strobes)");
+    reg_write(REG_REPLAY_TIMEOUT, TIMEOUT_RESET);
+
+    // Read-only registers ignore writes without an error
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID, ID_VALUE);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_STATUS, 32'h1);
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], '0, '0, data, slverr);
+      if (!slverr || data != 0)
+        fail($sformatf("read of unmapped %h: %h, pslverr %b", unmapped[i], data, slverr));
+      apb_access(1'b1, unmapped[i], 32'h1, 4'hF, data, slverr);
+      if (!slverr)
+        fail($sformatf("write of unmapped %h ended without pslverr", unmapped[i]));
+    end
+    reg_check(REG_REPLAY_TIMEOUT, TIMEOUT_RESET, '1, " (after unmapped writes)");
+
+    // STATUS with the link up and idle
+    send(40, 40);
+    drain(20_000, "apb traffic");
+    reg_check(REG_STATUS, {12'd0, u_far.next_seq, 6'd0, 4'b1001}, '1, " (link idle)");
+
+    // Saturation: 65540 one-beat packets with a broken header check
+    u_far.bad_hec_left = 65540;
+    while (u_far.bad_hec_left > 0)
+      #(100);
+    #(200);
+    reg_check(REG_EG_HEC_ERR, 32'hFFFF, '1, " (saturated)");
+    reg_check(REG_EG_HEC_ERR, 32'hFFFF, '1, " (read again)");
+    reg_write(REG_EG_HEC_ERR, 32'h0, 4'b0000);
+    reg_check(REG_EG_HEC_ERR, 32'hFFFF, '1, " (write without strobes)");
+    reg_write(REG_EG_HEC_ERR, 32'h0, 4'b0100);
+    reg_check(REG_EG_HEC_ERR, 32'h0, '1, " (cleared)");
+
+    // Clear meeting an increment: one event placed at each offset from the
+    // write. It must count either before the clear (0) or after it (1), and
+    // the outcome may only change once over the sweep.
+    for (int offset = 0; offset < 80; offset++) begin
+      u_far.bad_hec_left = 3;
+      #(50);
+      @(posedge clk_apb);
+      #(SKEW);
+      fork
+        apb_access(1'b1, REG_EG_HEC_ERR, 32'h0, 4'hF, data, slverr, 1'b1);
+        begin
+          #(offset);
+          u_far.bad_hec_left = 1;
+        end
+      join
+      #(50);
+      reg_read(REG_EG_HEC_ERR, data);
+      result.push_back(data);
+      if (data > 1)
+        fail($sformatf("clear with an event %0d ns after the write start left %0d", offset, data));
+    end
+    if (result[0] != 0 || result[$] != 1)
+      fail($sformatf("clear sweep: %0d at the start, %0d at the end", result[0], result[$]));
+    for (int i = 1; i < result.size(); i++)
+      if (result[i] < result[i-1])
+        fail($sformatf("clear sweep not monotonic at %0d ns", i));
+
+    // Read meeting an increment returns the count before or after it
+    result.delete();
+    reg_write(REG_EG_HEC_ERR, 32'h0);
+    for (int offset = 0; offset < 32; offset++) begin
+      reg_read(REG_EG_HEC_ERR, count_before);
+      @(posedge clk_apb);
+      #(SKEW);
+      fork
+        apb_access(1'b0, REG_EG_HEC_ERR, '0, '0, data, slverr, 1'b1);
+        begin
+          #(offset);
+          u_far.bad_hec_left = 1;
+        end
+      join
+      #(50);
+      if (data != count_before && data != count_before + 1)
+        fail($sformatf("read with an event at %0d ns: %0d, count before %0d", offset, data, count_before));
+    end
+
+    // Access during a core reset
+    rst_core_n = 1'b0;
+    xbar_rst_n = 1'b0;
+    #(100);
+    apb_access(1'b0, REG_ID, '0, '0, data, slverr);
+    if (!slverr || data != 0)
+      fail($sformatf("ID read in core reset: %h, pslverr %b", data, slverr));
+    apb_access(1'b1, REG_REPLAY_TIMEOUT, 32'h77, 4'hF, data, slverr);
+    if (!slverr)
+      fail("REPLAY_TIMEOUT write in core reset ended without pslverr");
+    @(posedge clk_g4);
+    #(0.3);
+    rst_core_n = 1'b1;
+    xbar_rst_n = 1'b1;
+    apb_access(1'b0, REG_ID, '0, '0, data, slverr, 1'b1);
+    if (slverr ? data != 0 : data != ID_VALUE)
+      fail($sformatf("ID read just after rst_core_n: %h, pslverr %b", data, slverr));
+    #(200);
+    reg_check(REG_REPLAY_TIMEOUT, TIMEOUT_RESET, '1, " (after core reset)");
+    reg_check(REG_EG_HEC_ERR, 0, '1, " (after core reset)");
+
+    // Access in the first cycle after each of the other resets
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0321);
+    pcie_reset(30, 1'b1);
+    apb_reset(50, 1'b1);
+    reg_check(REG_REPLAY_TIMEOUT, 32'h0000_0321, '1, " (kept through rst_apb_n)");
+    send(20, 20);
+    drain(20_000, "apb end");
+  endtask
+
+  task automatic test_backpressure();
+    start(1'b1);
+    traffic_on();
+    wait_progress(10, 5_000, "backpressure start");
+
+    for (int i = 0; i < 10; i++) begin
+      #($urandom_range(300, 60) + 0.3);
+      u_far.credit_stall = 1'b1;
+      #(20);
+      u_far.credit_stall = 1'b0;
+      #($urandom_range(300, 60) + 0.4);
+      u_port.ready_hold = 1'b1;
+      #(20);
+      u_port.ready_hold = 1'b0;
+    end
+
+    // Starvation of each side
+    u_far.credit_stall = 1'b1;
+    #(600);
+    u_far.credit_stall = 1'b0;
+    wait_progress(10, 5_000, "after credit starvation");
+    u_port.ready_hold = 1'b1;
+    #(600);
+    u_port.ready_hold = 1'b0;
+    wait_progress(10, 5_000, "after pcie_tx starvation");
+
+    // Random backpressure and gaps
+    u_port.ready_pct = 50;
+    u_port.src_gap_pct = 20;
+    u_far.rx_gap_pct = 20;
+    #(3_000);
+    u_port.ready_pct = 100;
+    u_port.src_gap_pct = 0;
+    u_far.rx_gap_pct = 0;
+
+    credit_audit("backpressure");
+    traffic_off();
+    drain(20_000, "backpressure drain");
+    check_lossless("backpressure");
+    check_clean_counters();
+  endtask
+
+  task automatic test_resync();
+    longint requests;
+    longint replays;
+    int offsets[5] = '{-16, -9, 0, 5, 16};
+    start(1'b1);
+    reg_write(REG_REPLAY_TIMEOUT, 150);
+    u_far.far_timeout = 200;
+    send(10, 10);
+    wait_delivered(10_000, "resync start");
+
+    // A resync request with a broken header check is repeated
+    requests = u_far.far_resync_req;
+    u_port.jump_to[30] = seq_add(u_port.src_seq, 20 + 100);
+    u_far.inj_tx_hec = 1;
+    u_far.inj_tx_hec_kind = KIND_RESYNC;
+    send(50, 30);
+    wait_delivered(20_000, "broken resync request");
+    drain(10_000, "after broken resync request");
+    if (u_far.inj_tx_hec != 0 || u_far.far_resync_req != requests + 1)
+      fail($sformatf("broken resync request: %0d requests taken, expected 1",
+                     u_far.far_resync_req - requests));
+
+    // ACKs lost while the adapter waits to resync, then the echo lost
+    requests = u_far.far_resync_req;
+    replays = u_far.tx_replayed;
+    u_port.jump_to[u_port.src_index + 6] = seq_add(u_port.src_seq, 6 + 300);
+    u_far.inj_rx_hec = 1_000_000;
+    u_far.inj_rx_hec_code = ACK_ACK;
+    send(30, 0);
+    for (int waited = 0; u_far.tx_replayed == replays && waited < 10_000; waited += 10)
+      #(10);
+    if (u_far.tx_replayed == replays)
+      fail("ACKs lost before a resync: no replay by the timer");
+    u_far.inj_rx_hec = 1;
+    u_far.inj_rx_hec_code = ACK_ECHO;
+    wait_delivered(20_000, "lost ACKs and echo");
+    drain(10_000, "after lost ACKs and echo");
+    if (u_far.far_resync_req < requests + 2)
+      fail("lost echo: the resync request was not repeated");
+    u_far.inj_rx_hec = 0;
+    if (u_far.sb_lost != 0)
+      fail($sformatf("resync: %0d ingress flits lost", u_far.sb_lost));
+
+    // Both ends reset, released up to 16 cycles apart
+    traffic_on();
+    foreach (offsets[i]) begin
+      wait_progress(10, 10_000, "before paired reset");
+      @(posedge clk_g4);
+      #(0.3);
+      rst_core_n = 1'b0;
+      xbar_rst_n = 1'b0;
+      u_far.link_reset = 1'b1;
+      #(20);
+      @(posedge clk_g4);
+      #(0.3);
+      if (offsets[i] >= 0) begin
+        rst_core_n = 1'b1;
+        #(offsets[i]);
+        xbar_rst_n = 1'b1;
+        u_far.link_reset = 1'b0;
+      end else begin
+        xbar_rst_n = 1'b1;
+        u_far.link_reset = 1'b0;
+        #(-offsets[i]);
+        rst_core_n = 1'b1;
+      end
+      u_port.allow_jump = 1'b1;
+      wait_progress(10, 20_000, $sformatf("paired reset %0d apart", offsets[i]));
+      credit_audit($sformatf("paired reset %0d apart", offsets[i]));
+    end
+    traffic_off();
+    drain(20_000, "resync drain");
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    $timeformat(-9, 1, " ns", 10);
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (self_test() != 0)
+      fail("reference model self test");
+    note($sformatf("test %s", test));
+    case (test)
+      "workload":    test_workload(1'b1, "");
+      "phase":       test_workload(1'b1, "");
+      "gen3":        test_workload(1'b0, "g3_");
+      "nak_latency": test_nak_latency();
+      "errors":      test_errors();
+      "replay":      test_replay();
+      "rate_switch": test_rate_switch();
+      "resets":      test_resets();
+      "apb":         test_apb();
+      "backpressure": test_backpressure();
+      "resync":      test_resync();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+package pta_tb_pkg;
+  import pta_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // RESULTS
+  int errors = 0;
+  int error_limit = 30;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit)
+      $display("ERROR %0t: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0t: %s", $realtime, message);
+  endfunction
+
+  // FLITS AS SENT
+  // Ingress flits are logged by the switch-port source, egress flits by the far
+  // end. Scoreboards look flits up by the index in bytes 0 to 3.
+  localparam bit [7:0] INGRESS_STREAM = 8'h1A;
+  localparam bit [7:0] EGRESS_STREAM  = 8'hE9;
+
+  flit_t    ingress_log[int];
+  bit [9:0] ingress_seq[int];
+  bit       ingress_bad[int];
+
+  flit_t    egress_log[int];
+  bit       egress_bad[int];
+
+endpackage
