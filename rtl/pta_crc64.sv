@@ -58,7 +58,11 @@ module pta_crc64 (
   logic        slice_first;
   logic        slice_last;
 
-  for (genvar s = 0; s < 4; s++) begin : g_slice
+  // The start value's term rides in slice 0, which keeps it out of the loop
+  always_ff @(posedge clk)
+    partial[0] <= slice_term(0, in_data[63:0]) ^ (in_first ? FIRST_TERM : 64'd0);
+
+  for (genvar s = 1; s < 4; s++) begin : g_slice
     always_ff @(posedge clk)
       partial[s] <= slice_term(s, in_data[64*s +: 64]);
   end
@@ -81,7 +85,7 @@ module pta_crc64 (
 
   always_ff @(posedge clk) begin
     if (slice_valid)
-      remainder <= (slice_first ? FIRST_TERM : state_term(remainder))
+      remainder <= (slice_first ? 64'd0 : state_term(remainder))
                    ^ partial[0] ^ partial[1] ^ partial[2] ^ partial[3];
   end
 

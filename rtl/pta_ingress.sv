@@ -83,7 +83,7 @@ module pta_ingress (
   logic [2:0]   read_index;
   logic [255:0] read_data;
   logic [31:0]  carry;                           // bytes 28 to 31 of the previous beat
-  logic [7:0]   open;                            // slots that may be written this cycle
+  logic [7:0]   open;                            // slots that may be written this cycle, registered
   logic         advance;
 
   assign advance    = read_valid & open[read_index];
@@ -121,7 +121,6 @@ module pta_ingress (
     return result;
   endfunction
 
-  assign open = open_slots(waiting, reading, read_slot);
 
   // SEQUENCE CHECK
   // A flit whose number follows on is offered as soon as its last beat is in
@@ -133,21 +132,24 @@ module pta_ingress (
   logic [9:0] classified_seq;
   logic       last_in_read;
   logic       candidate;
-  logic [9:0] candidate_seq;
   logic [9:0] stored_seq;
+  logic       read_follows;
+  logic       stored_follows;
   logic       follows;
   logic       sort;
 
   assign last_in_read  = read_valid & (read_index == 3'd7) & ~fill_full & (fill == 3'd7) & open[7];
   assign candidate     = last_in_read | (waiting & ~classified);
-  assign candidate_seq = last_in_read ? {read_data[105:104], read_data[103:96]} : stored_seq;
-  assign follows       = candidate & expected_valid & (candidate_seq == expected);
+  assign read_follows   = ({read_data[105:104], read_data[103:96]} == expected);
+  assign stored_follows = (stored_seq == expected);
+  assign follows        = candidate & expected_valid & (last_in_read ? read_follows : stored_follows);
   assign sort          = waiting & ~classified & ~follows & verdict_known;
 
   assign flit_valid  = follows | classified;
   assign flit_resync = classified & classified_resync;
   assign flit_seq    = classified ? classified_seq : expected;
 
+  logic [7:0] open_next;
   logic fill_next_full;
   logic taken_next;
   logic reading_next;
@@ -174,14 +176,18 @@ module pta_ingress (
     end
   end
 
+  assign open_next = open_slots(fill_next_full & ~taken_next, reading_next, read_slot_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      open      <= 8'hFF;
       fill_full <= 1'b0;
       fill      <= 3'd0;
       taken     <= 1'b1;
       reading   <= 1'b0;
       read_slot <= 3'd0;
     end else begin
+      open      <= open_next;
       fill_full <= fill_next_full;
       taken     <= taken_next;
       reading   <= reading_next;
@@ -245,10 +251,8 @@ module pta_ingress (
 
   assign write_data = {read_data[223:0], carry};
 
-  logic [7:0] open_next;
   logic       read_valid_next;
 
-  assign open_next       = open_slots(fill_next_full & ~taken_next, reading_next, read_slot_next);
   assign read_valid_next = fifo_ready ? (pop & keep) : read_valid;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
@@ -304,7 +308,7 @@ module pta_ingress (
     end
 
     slice_copies_agree : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      (slice_open[s] == open) && (slice_valid[s] == read_valid) && (slice_index[s] == 8'd1 << read_index)
+      (slice_open[s] == open) && (open == open_slots(waiting, reading, read_slot)) && (slice_valid[s] == read_valid) && (slice_index[s] == 8'd1 << read_index)
       && (slice_select[s] == (reading ? 8'd1 << read_slot : 8'd0)));
   end
 

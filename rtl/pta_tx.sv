@@ -79,20 +79,26 @@ module pta_tx (
   endfunction
 
   // WINDOW
-  // Outstanding flits are oldest to oldest + count - 1, each in slot number mod 32.
-  // The window is empty during a resync, so only a NAK of the next number needs
-  // to be ignored there.
+  // Outstanding flits are oldest to next_number - 1, each in slot number mod 32.
+  // Both ends are kept so that every window sum is one subtraction from an
+  // input. The window is empty during a resync, so only a NAK of the next
+  // number needs to be ignored there.
   logic [9:0] oldest;
+  logic [9:0] next_number;
   logic [5:0] count;
-  logic [9:0] ack_distance;
+  logic [9:0] ack_distance;                      // from the oldest flit
+  logic [5:0] ack_remaining;                     // to the next new flit
   logic       ack_ok;
   logic       nak_ok;
   logic [5:0] nak_left;                          // flits a NAK replays
+  logic       frees;
 
-  assign ack_distance = rx_ack_seq - oldest;
+  assign ack_distance  = rx_ack_seq - oldest;
+  assign ack_remaining = next_number[5:0] - rx_ack_seq[5:0];
   assign ack_ok   = rx_ack_valid & (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] < count);
   assign nak_ok   = rx_nak_valid & ~resync_pending & (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] <= count);
-  assign nak_left = count - ack_distance[5:0];
+  assign nak_left = ack_remaining;
+  assign frees    = ack_ok | (nak_ok & (ack_distance[5:0] != 6'd0));
 
   assign outstanding = count;
 
@@ -102,8 +108,9 @@ module pta_tx (
   logic        expire;
 
   assign timing = resync_pending | (count != 6'd0);
-  // Expiry falls REPLAY_TIMEOUT cycles after the cycle of the restart
-  assign expire = timing & (replay_timeout != 16'd0) & (timer >= replay_timeout - 16'd1) & ~ack_ok & ~nak_ok;
+  // The timer counts down from REPLAY_TIMEOUT, so the limit stays out of the
+  // compare; it expires REPLAY_TIMEOUT cycles after the cycle of the restart.
+  assign expire = timing & (timer == 16'd1) & (replay_timeout != 16'd0) & ~ack_ok & ~nak_ok;
 
   // PICK
   // A NAK takes effect in its own cycle at a packet boundary, which gives the
@@ -307,18 +314,18 @@ module pta_tx (
   end
 
   // WINDOW AND REPLAY STATE
-  logic [5:0] freed;
+  logic [5:0] count_left;                        // after this cycle's ACK or NAK
   logic [5:0] left_after;
   logic [9:0] number_after;
 
-  assign freed = ack_ok ? ack_distance[5:0] + 6'd1 : nak_ok ? ack_distance[5:0] : 6'd0;
+  assign count_left = ack_ok ? ack_remaining - 6'd1 : nak_ok ? nak_left : count;
 
   // A replay never sends a flit that an ACK has just freed
   always_comb begin
     left_after   = start_replay ? pick_left - 6'd1 : pick_left;
     number_after = start_replay ? pick_number + 10'd1 : pick_number;
-    if (ack_ok && left_after > count - freed) begin
-      left_after   = count - freed;
+    if (ack_ok && left_after >= ack_remaining) begin
+      left_after   = ack_remaining - 6'd1;
       number_after = rx_ack_seq + 10'd1;
     end
     if (expire) begin
@@ -330,15 +337,20 @@ module pta_tx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest        <= 10'd0;
+      next_number   <= 10'd0;
       count         <= 6'd0;
       replay_left   <= 6'd0;
       replay_number <= 10'd0;
     end else begin
-      if (start_new && count == freed)
+      if (start_new && count_left == 6'd0)
         oldest <= flit_seq;
-      else
-        oldest <= oldest + {4'd0, freed};
-      count         <= count - freed + {5'd0, start_new};
+      else if (ack_ok)
+        oldest <= rx_ack_seq + 10'd1;
+      else if (nak_ok)
+        oldest <= rx_ack_seq;
+      if (start_new)
+        next_number <= flit_seq + 10'd1;
+      count         <= count_left + {5'd0, start_new};
       replay_left   <= left_after;
       replay_number <= number_after;
     end
@@ -373,13 +385,14 @@ module pta_tx (
   end
 
   // TIMER
+  // A stopped timer rests at zero and takes up a new limit at once.
   always_ff @(posedge clk) begin
     if (!rst_n)
       timer <= 16'd0;
-    else if (!timing || expire || start_resync || freed != 6'd0 || replay_from_nak)
-      timer <= 16'd0;
+    else if (!timing || expire || start_resync || frees || replay_from_nak || timer == 16'd0)
+      timer <= replay_timeout;
     else
-      timer <= timer + 16'd1;
+      timer <= timer - 16'd1;
   end
 
   // EVENTS
@@ -406,7 +419,10 @@ module pta_tx (
     count <= 6'd32);
 
   numbers_follow_on : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (start_new && count != freed) |-> (flit_seq == oldest + {4'd0, count}));
+    (start_new && count_left != 6'd0) |-> (flit_seq == next_number));
+
+  window_ends_agree : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    next_number == oldest + {4'd0, count});
 
   one_ack_code : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({rx_ack_valid, rx_nak_valid, rx_echo_valid}));
