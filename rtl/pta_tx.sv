@@ -320,11 +320,17 @@ module pta_tx (
 
   assign count_left = ack_ok ? ack_remaining - 6'd1 : nak_ok ? nak_left : count;
 
-  // A replay never sends a flit that an ACK has just freed
+  // A replay never sends a flit that an ACK has just freed. ACK and NAK come
+  // from one header, so an ACK always meets the registered replay state, and
+  // both outcomes of this cycle's pick are compared ahead of it.
+  logic ack_clamp;
+
+  assign ack_clamp = ack_ok & (start_replay ? (replay_left > ack_remaining) : (replay_left >= ack_remaining));
+
   always_comb begin
     left_after   = start_replay ? pick_left - 6'd1 : pick_left;
     number_after = start_replay ? pick_number + 10'd1 : pick_number;
-    if (ack_ok && left_after >= ack_remaining) begin
+    if (ack_clamp) begin
       left_after   = ack_remaining - 6'd1;
       number_after = rx_ack_seq + 10'd1;
     end
@@ -342,7 +348,9 @@ module pta_tx (
       replay_left   <= 6'd0;
       replay_number <= 10'd0;
     end else begin
-      if (start_new && count_left == 6'd0)
+      // With flits still out, a new flit follows on and an ACK or NAK already
+      // gives the same oldest number, so only an empty window takes it
+      if (start_new && count == 6'd0)
         oldest <= flit_seq;
       else if (ack_ok)
         oldest <= rx_ack_seq + 10'd1;

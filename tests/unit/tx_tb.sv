@@ -793,23 +793,9 @@ module tb;
     loss_percent    = 10;
     reverse_percent = 20;
     bogus_permille  = 5;
-    fork
-      traffic(1500, 1'b1);
-      begin
-        repeat (40) begin
-          repeat ($urandom_range(200, 600)) @(negedge clk);
-          if ($urandom_range(1) == 1) begin
-            strobe_enable = 1'b0;
-            repeat ($urandom_range(5, 40)) @(negedge clk);
-            strobe_enable = 1'b1;
-          end else begin
-            input_enable = 1'b0;
-            repeat ($urandom_range(5, 40)) @(negedge clk);
-            input_enable = 1'b1;
-          end
-        end
-      end
-    join
+    fault_phase = 1'b1;
+    traffic(1500, 1'b1);
+    fault_phase = 1'b0;
     gap_percent     = 0;
     bogus_permille  = 0;
     corrupt_percent = 0;
@@ -879,6 +865,26 @@ module tb;
     else
       $fatal(1, "0 passed, 1 failed");
     $finish;
+  end
+
+  // Strobe and input pauses, as a rate change makes them
+  bit fault_phase = 1'b0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (fault_phase && $urandom_range(399) == 0) begin
+        if ($urandom_range(1) == 1) begin
+          strobe_enable = 1'b0;
+          repeat ($urandom_range(5, 40)) @(negedge clk);
+          strobe_enable = 1'b1;
+        end else begin
+          input_enable = 1'b0;
+          repeat ($urandom_range(5, 40)) @(negedge clk);
+          input_enable = 1'b1;
+        end
+      end
+    end
   end
 
   initial begin
