@@ -1,0 +1,138 @@
+# CLOCKS
+create_clock -name clk_g4 -period 1000 [get_ports clk_g4]
+create_clock -name clk_g3 -period 2000 [get_ports clk_g3]
+create_clock -name clk_pcie -period 1000 [get_ports clk_pcie]
+create_clock -name clk_apb -period 10000 [get_ports clk_apb]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks {clk_g4 clk_pcie}]
+set_clock_uncertainty -setup 60 [get_clocks clk_g3]
+set_clock_uncertainty -setup 300 [get_clocks {clk_apb scan_clk}]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# One netlist and one tree serve Gen4, Gen3 and shift, so every clock is
+# defined and test_mode and scan_en stay free. Shift paths then get hold
+# repair, and the core registers are timed at both rates.
+
+# The rate mux passes clk_g4 or clk_g3 to the core tree, never both. Without
+# this group the core would also be timed from one rate to the other, with no
+# common clock path, and hold repair for those false paths would slow Gen4.
+set_clock_groups -physically_exclusive -group clk_g4 -group clk_g3
+
+# test_mode hands every tree over to scan_clk at the test muxes and the scan
+# gate, so scan_clk never clocks a register together with a functional clock.
+set_clock_groups -physically_exclusive -group scan_clk -group {clk_g4 clk_g3 clk_pcie clk_apb}
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports -filter "direction == output" {pcie_* apb_* scan_out*}]
+set_load 10 [get_ports -filter "direction == output" tp_*]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The replay SRAMs and hold register files have a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+# PCIe flit stream
+set pcie_clock [at_mean_arrival clk_pcie]
+set pcie_inputs [get_ports -filter "direction == input" pcie_*]
+set pcie_outputs [get_ports -filter "direction == output" pcie_*]
+set_input_delay {*}$pcie_clock -max 400 $pcie_inputs
+set_input_delay {*}$pcie_clock -min 30 $pcie_inputs
+set_output_delay {*}$pcie_clock -max 400 $pcie_outputs
+set_output_delay {*}$pcie_clock -min 0 $pcie_outputs
+
+# Transport stream, at both rates
+set gen4_clock [at_mean_arrival clk_g4]
+set gen3_clock [at_mean_arrival clk_g3]
+set tp_inputs [get_ports -filter "direction == input" tp_*]
+set tp_outputs [get_ports -filter "direction == output" tp_*]
+set_input_delay {*}$gen4_clock -max 550 $tp_inputs
+set_input_delay {*}$gen4_clock -min 30 $tp_inputs
+set_output_delay {*}$gen4_clock -max 550 $tp_outputs
+set_output_delay {*}$gen4_clock -min 0 $tp_outputs
+set_input_delay {*}$gen3_clock -max 1100 -add_delay $tp_inputs
+set_input_delay {*}$gen3_clock -min 30 -add_delay $tp_inputs
+set_output_delay {*}$gen3_clock -max 1100 -add_delay $tp_outputs
+set_output_delay {*}$gen3_clock -min 0 -add_delay $tp_outputs
+
+# APB4. Address, write data and strobes only reach the core domain, where
+# sign-off bounds them as held data. Here they are timed against scan_clk
+# alone, with the other functional inputs.
+set apb_clock [at_mean_arrival clk_apb]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pprot*}]
+set apb_held [get_ports {apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb_clock -max 4500 $apb_inputs
+set_input_delay {*}$apb_clock -min 30 $apb_inputs
+set_output_delay {*}$apb_clock -max 4500 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# Scan and the tester's view of the functional ports
+set scan_clock [at_mean_arrival scan_clk]
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$scan_clock -max 4500 $scan_inputs
+set_input_delay {*}$scan_clock -min 30 $scan_inputs
+set_output_delay {*}$scan_clock -max 4500 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+set_input_delay {*}$scan_clock -max 4500 -add_delay [concat $pcie_inputs $tp_inputs $apb_inputs $apb_held]
+set_input_delay {*}$scan_clock -min 30 -add_delay [concat $pcie_inputs $tp_inputs $apb_inputs $apb_held]
+set_output_delay {*}$scan_clock -max 4500 -add_delay [concat $pcie_outputs $tp_outputs $apb_outputs]
+set_output_delay {*}$scan_clock -min 0 -add_delay [concat $pcie_outputs $tp_outputs $apb_outputs]
+
+# ASYNCHRONOUS INPUTS
+# The flow counts an endpoint as constrained only when its start has a clock,
+# so the asynchronous inputs get a zero delay on scan_clk, which the tester
+# drives them against. In functional timing the bounds below are what counts.
+set async_inputs [get_ports {rate_sel rst_core_n rst_pcie_n rst_apb_n}]
+set_input_delay 0 -clock scan_clk $async_inputs
+
+# rate_sel only enters the rate controller's synchronizer. The bound keeps the
+# wire to its first stage short, and hold has no meaning for an asynchronous pin.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rate_sel]
+set_false_path -hold -from [get_ports rate_sel]
+
+# Each reset asserts its synchronizers and the rate mux asynchronously and is
+# released through two flops, so only the delay to those flops is bounded.
+# The path through the synchronizers' test bypass is timed against scan_clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_pcie_n rst_apb_n}] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports {rst_core_n rst_pcie_n rst_apb_n}] -to [all_registers -async_pins]
+
+# CROSSINGS: CLK_PCIE AND CORE
+# Write pointer of the ingress FIFO and read pointer of the egress FIFO into
+# the core. One bit changes a step, so one period of the faster clock bounds
+# the skew between bits to less than a capture period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pcie] -to [get_pins {u_ingress_fifo/u_wr_pointer_sync/sync_meta*/D u_egress_fifo/u_rd_pointer_sync/sync_meta*/D}]
+set_false_path -hold -from [get_clocks clk_pcie] -to [get_pins {u_ingress_fifo/u_wr_pointer_sync/sync_meta*/D u_egress_fifo/u_rd_pointer_sync/sync_meta*/D}]
+
+# Read pointer of the ingress FIFO and write pointer of the egress FIFO into
+# clk_pcie, bounded for the same reason.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_g4 clk_g3}] -to [get_pins {u_ingress_fifo/u_rd_pointer_sync/sync_meta*/D u_egress_fifo/u_wr_pointer_sync/sync_meta*/D}]
+set_false_path -hold -from [get_clocks {clk_g4 clk_g3}] -to [get_pins {u_ingress_fifo/u_rd_pointer_sync/sync_meta*/D u_egress_fifo/u_wr_pointer_sync/sync_meta*/D}]
+
+# FIFO entries are read at least two reader cycles after the pointer that
+# covers them was written, so a bound of one period keeps the data settled.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_ingress_fifo/*entry*] -to [get_clocks {clk_g4 clk_g3}]
+set_false_path -hold -from [get_cells u_ingress_fifo/*entry*] -to [get_clocks {clk_g4 clk_g3}]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_egress_fifo/*entry*] -to [get_clocks clk_pcie]
+set_false_path -hold -from [get_cells u_egress_fifo/*entry*] -to [get_clocks clk_pcie]
+
+# CROSSINGS: CLK_APB AND CORE
+# Four-phase request and acknowledge, each through a two-flop synchronizer,
+# and the core reset into the APB side's reset synchronizer.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_pins u_apb/u_request_sync/sync_meta*/D]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_pins u_apb/u_request_sync/sync_meta*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_g4 clk_g3}] -to [get_pins u_apb/u_acknowledge_sync/sync_meta*/D]
+set_false_path -hold -from [get_clocks {clk_g4 clk_g3}] -to [get_pins u_apb/u_acknowledge_sync/sync_meta*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_g4 clk_g3}] -to [get_cells u_apb/u_core_active_sync/*]
+set_false_path -hold -from [get_clocks {clk_g4 clk_g3}] -to [get_cells u_apb/u_core_active_sync/*]
+
+# The core's answer is held from the acknowledge until the next request, and
+# the APB side takes it once the acknowledge is synchronized.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb/answer_*] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_cells u_apb/answer_*] -to [get_clocks clk_apb]

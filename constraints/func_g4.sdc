@@ -1,0 +1,139 @@
+# CLOCKS
+create_clock -name clk_g4 -period 1000 [get_ports clk_g4]
+create_clock -name clk_g3 -period 2000 [get_ports clk_g3]
+create_clock -name clk_pcie -period 1000 [get_ports clk_pcie]
+create_clock -name clk_apb -period 10000 [get_ports clk_apb]
+
+set_clock_uncertainty -setup 30 [get_clocks {clk_g4 clk_pcie}]
+set_clock_uncertainty -setup 60 [get_clocks clk_g3]
+set_clock_uncertainty -setup 300 [get_clocks clk_apb]
+set_clock_uncertainty -hold 10 [get_clocks {clk_g4 clk_g3 clk_pcie clk_apb}]
+
+# MODE
+# Gen4 is selected, so the Gen3 gate of the rate mux is closed. The live Gen4
+# enable stays free: OpenSTA passes no rising edge through a gate whose enable
+# is held at 1, which would leave the core registers and macros unclocked.
+set_case_analysis 0 [get_pins u_rate_mux/u_g3_icg/u_cell/ENA]
+
+# Test mode and scan shift are off in functional operation, and the tester
+# clock is held low.
+set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports -filter "direction == output" {pcie_* apb_* scan_out*}]
+set_load 10 [get_ports -filter "direction == output" tp_*]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The replay SRAMs and hold register files have a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+# PCIe flit stream
+set pcie_clock [at_mean_arrival clk_pcie]
+set pcie_inputs [get_ports -filter "direction == input" pcie_*]
+set pcie_outputs [get_ports -filter "direction == output" pcie_*]
+set_input_delay {*}$pcie_clock -max 400 $pcie_inputs
+set_input_delay {*}$pcie_clock -min 30 $pcie_inputs
+set_output_delay {*}$pcie_clock -max 400 $pcie_outputs
+set_output_delay {*}$pcie_clock -min 0 $pcie_outputs
+
+# Transport stream
+set core_clock [at_mean_arrival clk_g4]
+set tp_inputs [get_ports -filter "direction == input" tp_*]
+set tp_outputs [get_ports -filter "direction == output" tp_*]
+set_input_delay {*}$core_clock -max 550 $tp_inputs
+set_input_delay {*}$core_clock -min 30 $tp_inputs
+set_output_delay {*}$core_clock -max 550 $tp_outputs
+set_output_delay {*}$core_clock -min 0 $tp_outputs
+
+# APB4. Address, write data and strobes only reach the core domain and are
+# bounded below as held data.
+set apb_clock [at_mean_arrival clk_apb]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pprot*}]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb_clock -max 4500 $apb_inputs
+set_input_delay {*}$apb_clock -min 30 $apb_inputs
+set_output_delay {*}$apb_clock -max 4500 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# ASYNCHRONOUS INPUTS
+# rate_sel only enters the rate controller's synchronizer. The bound keeps the
+# wire to its first stage short, and hold has no meaning for an asynchronous pin.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rate_sel]
+set_false_path -hold -from [get_ports rate_sel]
+
+# Each reset asserts its synchronizers and the rate mux asynchronously and is
+# released through two flops, so only the delay to those flops is bounded.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_pcie_n rst_apb_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_pcie_n rst_apb_n}]
+
+# SCAN PORTS
+# scan_en is 0, so no register takes its scan input. The scan flops' Liberty
+# times SI whatever SE holds, so the inputs are held at 0 to drop those checks.
+set_case_analysis 0 [get_ports scan_in*]
+
+# Only the tester samples scan_out, in shift. Here each port is timed against
+# the clock of the chain that ends on it, and the chip gets the whole period.
+# Before the chains are stitched the ports are tied low and get no delay.
+foreach port [get_ports scan_out*] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    foreach clock [get_property $start clocks] {
+      set chain_clock [at_mean_arrival [get_name $clock]]
+      set_output_delay {*}$chain_clock -max 0 $port
+      set_output_delay {*}$chain_clock -min 0 $port
+    }
+  }
+}
+
+# CROSSINGS: CLK_PCIE AND CORE
+# Write pointer of the ingress FIFO and read pointer of the egress FIFO into
+# the core. One bit changes a step, so one period of the faster clock bounds
+# the skew between bits to less than a capture period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pcie] -to [get_pins {u_ingress_fifo/u_wr_pointer_sync/sync_meta*/D u_egress_fifo/u_rd_pointer_sync/sync_meta*/D}]
+set_false_path -hold -from [get_clocks clk_pcie] -to [get_pins {u_ingress_fifo/u_wr_pointer_sync/sync_meta*/D u_egress_fifo/u_rd_pointer_sync/sync_meta*/D}]
+
+# Read pointer of the ingress FIFO and write pointer of the egress FIFO into
+# clk_pcie, bounded for the same reason.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_g4] -to [get_pins {u_ingress_fifo/u_rd_pointer_sync/sync_meta*/D u_egress_fifo/u_wr_pointer_sync/sync_meta*/D}]
+set_false_path -hold -from [get_clocks clk_g4] -to [get_pins {u_ingress_fifo/u_rd_pointer_sync/sync_meta*/D u_egress_fifo/u_wr_pointer_sync/sync_meta*/D}]
+
+# FIFO entries are read at least two reader cycles after the pointer that
+# covers them was written, so a bound of one period keeps the data settled.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_ingress_fifo/*entry*] -to [get_clocks clk_g4]
+set_false_path -hold -from [get_cells u_ingress_fifo/*entry*] -to [get_clocks clk_g4]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_egress_fifo/*entry*] -to [get_clocks clk_pcie]
+set_false_path -hold -from [get_cells u_egress_fifo/*entry*] -to [get_clocks clk_pcie]
+
+# CROSSINGS: CLK_APB AND CORE
+# Four-phase request and acknowledge, each through a two-flop synchronizer,
+# and the core reset into the APB side's reset synchronizer.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_pins u_apb/u_request_sync/sync_meta*/D]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_pins u_apb/u_request_sync/sync_meta*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_g4] -to [get_pins u_apb/u_acknowledge_sync/sync_meta*/D]
+set_false_path -hold -from [get_clocks clk_g4] -to [get_pins u_apb/u_acknowledge_sync/sync_meta*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_g4] -to [get_cells u_apb/u_core_active_sync/*]
+set_false_path -hold -from [get_clocks clk_g4] -to [get_cells u_apb/u_core_active_sync/*]
+
+# The master holds address, write data and strobes for the whole access, and
+# the core copies them two core cycles after the request is synchronized.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
+set_false_path -hold -from [get_ports {apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
+
+# The core's answer is held from the acknowledge until the next request, and
+# the APB side takes it once the acknowledge is synchronized.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb/answer_*] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_cells u_apb/answer_*] -to [get_clocks clk_apb]
+
+# CROSSINGS: RATE MUX
+# Each side's synchronizers take the select from the core and the other
+# side's enable. Both are levels that stay put for many cycles.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_g3] -to [get_pins u_rate_mux/g4_*_meta*/D]
+set_false_path -hold -from [get_clocks clk_g3] -to [get_pins u_rate_mux/g4_*_meta*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_g4] -to [get_pins u_rate_mux/g3_*_meta*/D]
+set_false_path -hold -from [get_clocks clk_g4] -to [get_pins u_rate_mux/g3_*_meta*/D]

@@ -1,0 +1,224 @@
+Timing constraints
+==================
+
+The block is timed flat at SS (0.63 V, 100 C) and FF in three modes on one
+netlist and one clock tree. Each mode has its own SDC in ``constraints/``, and
+the layout flow reads a fourth, ``flow.sdc``, that holds all three at once.
+Times in the SDCs are in ps and loads in fF. The limits of the sign-off
+configuration are in ns.
+
+Clocks
+------
+
+Every clock is named after its port and is asynchronous to every other one.
+The core domain has no clock of its own: it is timed as clk_g4 or clk_g3,
+propagated through the rate mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+     - Modes
+   * - clk_g4
+     - 1000
+     - 30
+     - 10
+     - func_g4, func_g3
+   * - clk_g3
+     - 2000
+     - 60
+     - 10
+     - func_g4, func_g3
+   * - clk_pcie
+     - 1000
+     - 30
+     - 10
+     - func_g4, func_g3
+   * - clk_apb
+     - 10000
+     - 300
+     - 10
+     - func_g4, func_g3
+   * - scan_clk
+     - 10000
+     - 300
+     - 10
+     - scan_shift
+
+Cells and nets carry a derate of 5% early and late. The replay SRAMs and the
+hold register files have a typical Liberty view only, so their cell delays
+carry 10%, and every figure that rests on them is an estimate.
+
+Modes
+-----
+
+In func_g4 the Gen3 clock gate of the rate mux is closed by case analysis on
+``u_rate_mux/u_g3_icg/u_cell/ENA``, and in func_g3 the Gen4 gate on
+``u_rate_mux/u_g4_icg/u_cell/ENA``. The live enable is left free. OpenSTA passes
+no rising edge through an ICGx1 whose enable is held at 1, so holding the live
+side would leave every core register and all twelve macro clock pins
+unclocked. Both functional modes define all four functional clocks, since the
+idle side's synchronizers in the rate mux still run on their own clock.
+test_mode, scan_en and scan_clk are 0.
+
+In scan_shift only scan_clk is defined, and test_mode and scan_en are held at 1
+on their ports. The scan clock gate of the rate mux has test_mode as its
+enable, so OpenSTA sees that enable held at 1 and passes no rising edge into
+the core tree. We hold the port and not the gate's pin, because every other
+user of test_mode (the test muxes, the reset bypasses and the forced-low
+functional enables) must see the mode. Sign-off times a gate with a held enable
+itself, so the core registers are timed in shift there. In our own OpenSTA
+sessions the core's shift paths are timed with ``flow.sdc`` instead, where
+test_mode is free. The tester holds the functional clocks low and the resets
+released during shift, which scan_shift states by case analysis.
+
+Budgets
+-------
+
+Port delays count from the mean clock arrival at the registers. The sign-off
+procedure ``at_mean_arrival`` picks the reference register once the tree is
+built. Drivers are BUFx2_ASAP7_75t_R on every input, clocks included. Loads
+are 4 fF on PCIe, APB and scan outputs and 10 fF on transport outputs, which
+cross the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Window
+   * - PCIe input to its first register
+     - 1000 - 400 - 30 = 570 ps, less setup
+   * - Register to PCIe output
+     - 1000 - 400 - 30 = 570 ps, less clock-to-output
+   * - Transport input or output, Gen4
+     - 1000 - 550 - 30 = 420 ps
+   * - Transport input or output, Gen3
+     - 2000 - 1100 - 60 = 840 ps
+   * - APB input or output
+     - 10000 - 4500 - 300 = 5200 ps
+   * - Core register to register, Gen4
+     - 1000 - 30 = 970 ps
+   * - Core register to register, Gen3
+     - 2000 - 60 = 1940 ps
+   * - Scan shift, register to register
+     - 10000 - 300 = 9700 ps
+   * - Scan and functional ports in shift
+     - 10000 - 4500 - 300 = 5200 ps
+   * - Crossing or asynchronous input to its first register
+     - 1000 ps, clock latency ignored
+   * - Hold at every register
+     - 10 ps uncertainty, minimum input delay 30 ps, minimum output delay 0
+
+The late derate takes 5% of each window, so the Gen4 transport window leaves
+about 400 ps of nominal logic and wire, and a core path about 925 ps. Port
+registers may also sit up to 30 ps from the mean arrival (5% of the period
+for the 1 ns clocks), which comes out of the same window.
+
+The tester runs scan_clk at 100 MHz from outside the block, as the system
+fabric runs clk_apb, so shift takes the APB budget of 4.5 ns each way. In shift
+the tester also drives and samples the functional ports, with the same budget.
+
+In the functional modes scan_out is sampled by nobody, but every output must
+be timed. Each scan_out is timed against the clock of the chain that ends on
+it, with an output delay of 0, so the chip gets the whole period. The SDC finds
+that clock from the netlist, so it follows the stitching.
+
+Exceptions
+----------
+
+Every crossing between clocks and every asynchronous input is bounded by
+``set_max_delay -ignore_clock_latency`` of 1000 ps, the limit of the
+specification, with ``set_false_path -hold`` beside it. The bound is one
+period of the fastest clock, so bits that cross together arrive within less
+than one capture period of each other, and held data settles before the
+synchronized control that qualifies it. The sign-off modes have no clock
+group and no full false path between clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - Idle side's ICG enable at 0
+     - func_g4, func_g3
+     - Selects the rate. The live enable stays free (above).
+   * - test_mode, scan_en and scan_clk at 0
+     - func_g4, func_g3
+     - Functional operation.
+   * - scan_in at 0
+     - func_g4, func_g3
+     - scan_en is 0, so no register takes SI, but the scan flops' Liberty times
+       SI whatever SE holds.
+   * - rate_sel bounded, no hold check
+     - all
+     - Asynchronous input to the rate controller's synchronizer.
+   * - rst_core_n, rst_pcie_n, rst_apb_n bounded, no hold check
+     - func_g4, func_g3
+     - Asynchronous assertion into the reset synchronizers (the FIFO ones take
+       both resets) and the rate mux, released through two flops.
+   * - FIFO pointers into ``sync_meta`` of ``u_wr_pointer_sync`` and
+       ``u_rd_pointer_sync``
+     - func_g4, func_g3
+     - One bit changes a step (Johnson code), so the bound keeps the skew
+       between bits under one capture period.
+   * - FIFO entries to the reading clock
+     - func_g4, func_g3
+     - An entry is read at least two reader cycles after the pointer that
+       covers it was written.
+   * - APB request and acknowledge, core reset into the APB side
+     - func_g4, func_g3
+     - Four-phase handshake through two-flop synchronizers.
+   * - ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb`` bounded
+     - func_g4, func_g3
+     - Only the core domain reads them. The master holds them for the whole
+       access, and the core copies them after its synchronized request rises,
+       so they are bounded like held data and not timed against clk_apb.
+   * - ``u_apb/answer_*`` to clk_apb
+     - func_g4, func_g3
+     - Held from the acknowledge to the next request, taken once the
+       acknowledge is synchronized.
+   * - Into ``g4_*_meta`` and ``g3_*_meta`` of the rate mux
+     - func_g4, func_g3
+     - Each side synchronizes the core's select and the other side's enable.
+       In each mode the side that runs on the core's clock takes the select
+       as an ordinary path.
+   * - test_mode and scan_en at 1, functional clocks at 0, resets at 1
+     - scan_shift
+     - Shift as the tester runs it.
+
+No multicycle path and no false path inside one clock is used.
+
+Layout flow
+-----------
+
+One netlist and one tree must close both rates and shift, so ``flow.sdc``
+defines all five clocks and leaves test_mode and scan_en free. scan_clk then
+reaches every register through the test muxes and the scan gate, and the
+shift paths get hold repair. The port budgets, loads and derates are those of
+the modes, and the transport ports carry both rates' delays.
+
+Two clock groups tell the flow what the muxes guarantee:
+
+- clk_g4 and clk_g3 are physically exclusive. The rate mux puts one of them
+  on ``clk_core`` at a time. Without the group the flow would also time every
+  core path from one rate to the other, with no common clock path, and repair
+  hold on those false paths with buffers that slow Gen4. With it, a core path
+  is timed at each rate with the tree below the OR3 common to launch and
+  capture, so the hold that Gen3 needs is the hold that Gen4 needs. The rate
+  mux's own crossings between the two clocks are left to the sign-off modes,
+  which bound them.
+- scan_clk is physically exclusive with the four functional clocks, since
+  test_mode hands every tree over at the test muxes and the scan gate.
+
+The flow counts an endpoint as constrained only when its start has a clock,
+so the asynchronous inputs get a zero input delay on scan_clk, which the
+tester drives them against. Their 1000 ps bounds then apply as in the modes.
+Two bounds of the modes are not seen by the flow: the rate mux's crossings
+between clk_g4 and clk_g3, which the group hides and which stay inside the
+mux at the west end, and the APB address and data ports into the core, which
+the flow times against scan_clk only. Both paths are short by placement, and
+sign-off checks them in every mode.
