@@ -1,10 +1,11 @@
 // Top-level testbench of the PCIe tunnel adapter, one test per +test= run.
 module pta_tb;
-  import pta_ref_pkg::*;
-  import pta_tb_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
+
+  import pta_ref_pkg::*;
+  import pta_tb_pkg::*;
 
   localparam real SKEW = 0.1;
 
@@ -521,9 +522,11 @@ module pta_tb;
   // REPLAY ORDER
   // After a NAK or a timer expiry at cycle after, at most lead packets may
   // still start. The replay must then send start, start+1 and so on up to the
-  // highest new number sent before it, and new flits follow.
+  // highest new number sent before it. With then_new, new flits follow;
+  // without it, only the first 12 are checked, because a replay timer shorter
+  // than the replay may restart it.
   task automatic check_replay(input longint after, input bit [9:0] start, input int lead,
-                              input int latest, input string what);
+                              input int latest, input string what, input bit then_new = 1'b1);
     int first = -1;
     int replay_at = -1;
     bit [9:0] hi;
@@ -563,7 +566,7 @@ module pta_tb;
                        expected));
         return;
       end
-      if (expected == seq_add(hi, 1))
+      if (expected == seq_add(hi, then_new ? 1 : 0) || (!then_new && k - replay_at == 11))
         break;
       expected = seq_add(expected, 1);
     end
@@ -751,7 +754,8 @@ module pta_tb;
     counter_check(REG_EG_INGRESS_FLAG, 1, 1);
     counter_check(REG_EG_RESYNC, 0, 0);
     counter_check(REG_TX_TIMEOUT, 2, 1000);
-    counter_check(REG_TX_NAK, 1, 1000);
+    counter_check(REG_TX_NAK, int'(u_far.far_naks_sent - u_far.rx_naks_broken),
+                  int'(u_far.far_naks_sent - u_far.rx_naks_broken));
     counter_check(REG_TX_REPLAY, 3, 1000);
     counter_check(REG_EG_SEQ_ERR, 1, 1000);
   endtask
@@ -791,7 +795,7 @@ module pta_tb;
       for (int waited = 0; u_far.tx_replayed == replays && waited < 1_000; waited++)
         #(1);
       #(300);
-      check_replay(after, start_seq, 16, 200, $sformatf("timer after ACK at beat %0d", k));
+      check_replay(after, start_seq, 16, 200, $sformatf("timer after ACK at beat %0d", k), 1'b0);
       u_far.suppress_ack = 1'b0;
       #(200);
     end
@@ -1053,6 +1057,7 @@ module pta_tb;
 
   task automatic test_backpressure();
     start(1'b1);
+    u_far.far_timeout = 2000;
     traffic_on();
     wait_progress(10, 5_000, "backpressure start");
 

@@ -62,6 +62,8 @@ module pta_tb_far_end
   int       inj_tx_hec       = 0;    // header check on tp_tx, packets of this kind
   bit [1:0] inj_tx_hec_kind  = KIND_RESYNC;
 
+  bit      trace = 1'b0;            // +trace prints every packet
+
   // CROSSBAR STATE
   bit     gen4            = 1'b1;    // clock the crossbar samples on
   longint cycle           = 0;
@@ -132,6 +134,7 @@ module pta_tb_far_end
   longint   far_naks_sent  = 0;
   longint   far_echoes_sent = 0;
   longint   rx_hec_injected = 0;
+  longint   rx_naks_broken = 0;
   longint   rx_crc_injected = 0;
 
   // FAR RECEIVER
@@ -162,6 +165,7 @@ module pta_tb_far_end
   longint   sb_lost        = 0;
 
   initial begin
+    trace = $test$plusargs("trace");
     for (int s = 0; s < 1024; s++) begin
       seen_index[s] = -1;
       seen_kind[s] = 2'd0;
@@ -229,6 +233,7 @@ module pta_tb_far_end
 
     if (link_reset) begin
       outstanding = 0;
+      base_seq = next_seq;
       replaying = 1'b0;
       timer = 0;
       resync_pending = 1'b1;
@@ -358,6 +363,9 @@ module pta_tb_far_end
     flit_t packet = mon_packet;
 
     tx_packets++;
+    if (trace)
+      $display("TRACE %0d adapter kind %0d seq %0d ack %0d/%0d index %0d", mon_sop_cycle, h.kind,
+               h.seq, h.ack_code, h.ack_seq, flit_index(packet_flit(mon_packet)));
     if (!header_ok(h))
       fail($sformatf("cycle %0d: adapter header %h has a bad HEC", cycle, h));
     if (h.ack_code == ACK_NONE && h.ack_seq != 0)
@@ -752,11 +760,16 @@ module pta_tb_far_end
     end
 
     send_packet = make_packet(h, flit);
+    if (trace)
+      $display("TRACE %0d far kind %0d seq %0d ack %0d/%0d index %0d credit %0d", cycle, kind,
+               seq, code, code_seq, flit_index(flit), rx_credit);
     if (inj_rx_hec > 0 && !is_junk && (inj_rx_hec_code < 0 || code == inj_rx_hec_code)
         && (!inj_rx_hec_flit || beats == 8)) begin
       send_packet[26] = ~send_packet[26];
       inj_rx_hec--;
       rx_hec_injected++;
+      if (code == ACK_NAK)
+        rx_naks_broken++;
       note($sformatf("cycle %0d: header check of far packet kind %0d code %0d seq %0d broken",
                      cycle, kind, code, code_seq));
     end else if (inj_rx_flit > 0 && beats == 8 && kind == KIND_FLIT) begin

@@ -1,8 +1,9 @@
 package pta_tb_pkg;
-  import pta_ref_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
+
+  import pta_ref_pkg::*;
 
   // RESULTS
   int errors = 0;
