@@ -9,7 +9,7 @@ module pta_ingress (
   output logic         flit_resync,        // it needs the resync handshake first
   output logic [9:0]   flit_seq,           // number it is sent with
   input  logic         flit_take,
-  output logic         flit_error,         // kind 1, final from the third cycle after flit_take
+  output logic         flit_error,         // kind 1, final from the second cycle after flit_take
   output logic [255:0] flit_data,          // beat k of the taken flit, k + 1 cycles after flit_take
   output logic         event_crc_err,
   output logic         event_seq_disc,
@@ -74,7 +74,9 @@ module pta_ingress (
       verdict_ok <= crc_ok;
   end
 
-  assign flit_error = ~verdict_ok;
+  // A flit taken as its last beat waits in the read register gets its verdict
+  // two cycles later at the latest, straight from the CRC engine
+  assign flit_error = crc_valid ? ~crc_ok : ~verdict_ok;
 
   // READ REGISTER
   // Beat k of a flit is written into slot k of the store once that slot has
@@ -320,6 +322,6 @@ module pta_ingress (
     flit_take |-> (flit_valid && (!reading || read_slot == 3'd7)));
 
   verdict_before_kind : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(flit_take, 3) |-> verdict_known);
+    $past(flit_take, 2) |-> (verdict_known || crc_valid));
 
 endmodule

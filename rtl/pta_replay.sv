@@ -7,7 +7,7 @@ module pta_replay (
   input  logic [4:0]   next_slot,
   input  logic [2:0]   next_beat,
   input  logic [255:0] write_data,         // new beat, in the access cycle
-  output logic [255:0] beat_data,          // the beat accessed two cycles earlier
+  output logic [255:0] beat_data,          // the beat accessed in the previous cycle
   input  logic         kind_write,
   input  logic [4:0]   kind_write_slot,
   input  logic         kind_write_error,
@@ -33,7 +33,7 @@ module pta_replay (
   // SRAM LANES
   // SRAM i holds bytes 8i to 8i+7 of every beat; slot s is at addresses 8s to 8s+7.
   // A new beat takes the delay register while the SRAM read of a replayed beat
-  // is in flight, so both reach the read register two cycles after the access.
+  // is in flight, so both reach the output register one cycle after the access.
   logic [SLICES-1:0] sram_read;                  // one copy a lane
   logic [SLICES-1:0] sram_write;
   logic [7:0]        sram_address [SLICES];
@@ -56,10 +56,10 @@ module pta_replay (
       end
     end
 
-    always_ff @(posedge clk) begin
-      delayed[64*s +: 64]   <= write_data[64*s +: 64];
-      beat_data[64*s +: 64] <= read_late[s] ? sram_rdata[s] : delayed[64*s +: 64];
-    end
+    always_ff @(posedge clk)
+      delayed[64*s +: 64] <= write_data[64*s +: 64];
+
+    assign beat_data[64*s +: 64] = read_late[s] ? sram_rdata[s] : delayed[64*s +: 64];
   end
 
   pta_sram_256x64 u_sram_0 (

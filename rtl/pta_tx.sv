@@ -107,14 +107,16 @@ module pta_tx (
   logic        timing;
   logic        expire;
 
-  assign timing = resync_pending | (count != 6'd0);
+  // The timer rests while a replay is being sent, so a replay longer than
+  // REPLAY_TIMEOUT still completes before the next one starts.
+  assign timing = (resync_pending | (count != 6'd0)) & (replay_left == 6'd0);
   // The timer counts down from REPLAY_TIMEOUT, so the limit stays out of the
   // compare; it expires REPLAY_TIMEOUT cycles after the cycle of the restart.
   assign expire = timing & (timer == 16'd1) & (replay_timeout != 16'd0) & ~ack_ok & ~nak_ok;
 
   // PICK
   // A NAK takes effect in its own cycle at a packet boundary, which gives the
-  // six-cycle NAK path. A timer expiry blocks the pick for one cycle instead.
+  // five-cycle NAK path. A timer expiry blocks the pick for one cycle instead.
   logic       boundary;
   logic [2:0] remaining;                         // beats still to issue after this cycle
   logic [7:0] credit;
@@ -245,18 +247,15 @@ module pta_tx (
 
   assign kind_read_slot = access.slot;
 
-  // SRAM AND READ REGISTER STAGES
-  beat_t delay_beat;
-  beat_t read_beat;
+  // SRAM STAGE
+  beat_t sram_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delay_beat <= '0;
-      read_beat  <= '0;
+      sram_beat <= '0;
     end else begin
-      delay_beat      <= access;
-      delay_beat.kind <= (access.body & ~access.fresh) ? {1'b0, kind_read_error} : access.kind;
-      read_beat       <= delay_beat;
+      sram_beat      <= access;
+      sram_beat.kind <= (access.body & ~access.fresh) ? {1'b0, kind_read_error} : access.kind;
     end
   end
 
@@ -265,24 +264,24 @@ module pta_tx (
   logic [1:0]  header_kind;
   logic [23:0] header;
 
-  assign header_start = read_beat.valid & read_beat.sop;
-  assign header_kind  = read_beat.fresh ? {1'b0, flit_error} : read_beat.kind;
-  assign header       = {read_beat.ack_seq, read_beat.number, read_beat.ack_code, header_kind};
+  assign header_start = sram_beat.valid & sram_beat.sop;
+  assign header_kind  = sram_beat.fresh ? {1'b0, flit_error} : sram_beat.kind;
+  assign header       = {sram_beat.ack_seq, sram_beat.number, sram_beat.ack_code, header_kind};
 
-  assign kind_write       = header_start & read_beat.fresh;
-  assign kind_write_slot  = read_beat.slot;
+  assign kind_write       = header_start & sram_beat.fresh;
+  assign kind_write_slot  = sram_beat.slot;
   assign kind_write_error = flit_error;
 
   // OUTPUT REGISTER
   // Beats that carry no flit bytes arrive here as zero, because the framer
-  // drives zero while it is not read and the read register then takes its
+  // drives zero while it is not read and the replay buffer then passes its
   // delayed copy, so only the header needs a select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tp_tx_valid <= 1'b0;
       tp_tx_sop   <= 1'b0;
     end else begin
-      tp_tx_valid <= read_beat.valid;
+      tp_tx_valid <= sram_beat.valid;
       tp_tx_sop   <= header_start;
     end
   end
@@ -292,7 +291,7 @@ module pta_tx (
     tp_tx_data[255:32] <= beat_data[255:32];
   end
 
-  assign tx_idle = ~access.valid & ~delay_beat.valid & ~read_beat.valid & ~tp_tx_valid;
+  assign tx_idle = ~access.valid & ~sram_beat.valid & ~tp_tx_valid;
 
   // CREDITS
   always_ff @(posedge clk) begin
@@ -439,7 +438,7 @@ module pta_tx (
     start |-> (remaining == 3'd0));
 
   zero_without_body : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (read_beat.valid && read_beat.body) || (beat_data == '0));
+    (sram_beat.valid && sram_beat.body) || (beat_data == '0));
 
   beats_back_to_back : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (remaining != 3'd0) |=> (access.valid && !access.sop));

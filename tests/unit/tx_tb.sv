@@ -438,9 +438,9 @@ module tb;
   endtask
 
   // OUTPUT CHECKS
-  // A packet is decided four cycles before its first beat leaves, so the ack
+  // A packet is decided three cycles before its first beat leaves, so the ack
   // field and credits are checked against that cycle.
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 3;
 
   logic [1:0]    due_code  [int];
   logic [9:0]    due_seq   [int];
@@ -588,7 +588,7 @@ module tb;
     end
   end
 
-  // Idle and credited with flits to replay: the replay leaves four cycles after the NAK
+  // Idle and credited with flits to replay: the replay leaves three cycles after the NAK
   always @(posedge clk) begin
     if (rst_n && rx_nak_valid && tx_idle && strobe_enable && !resync_pending && u_tx.credit >= 8
         && 10'(rx_ack_seq - u_tx.oldest) < 10'(u_tx.count)) begin
@@ -827,9 +827,11 @@ module tb;
     repeat (1000) @(negedge clk);
     if (timeouts.size() < 5)
       fail($sformatf("%0d expiries in 1000 cycles", timeouts.size()));
+    // Each expiry replays every outstanding flit, 8 cycles apart, and the
+    // timer starts again after the last one
     for (int i = 1; i < timeouts.size(); i++)
-      if (timeouts[i] - timeouts[i-1] != 150)
-        fail($sformatf("expiries %0d cycles apart", timeouts[i] - timeouts[i-1]));
+      if (timeouts[i] - timeouts[i-1] != 150 + 8 * (outstanding - 1) + 1)
+        fail($sformatf("expiries %0d cycles apart with %0d flits out", timeouts[i] - timeouts[i-1], outstanding));
     replay_timeout = 16'd0;
     repeat (10) @(negedge clk);
     timeouts.delete();
