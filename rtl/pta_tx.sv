@@ -92,6 +92,8 @@ module pta_tx (
   logic       nak_ok;
   logic [5:0] nak_left;                          // flits a NAK replays
   logic       frees;
+  logic [5:0] replay_left;                       // flits still to replay
+  logic [9:0] replay_number;                     // the next one of them
 
   assign ack_distance  = rx_ack_seq - oldest;
   assign ack_remaining = next_number[5:0] - rx_ack_seq[5:0];
@@ -110,6 +112,7 @@ module pta_tx (
   // The timer rests while a replay is being sent, so a replay longer than
   // REPLAY_TIMEOUT still completes before the next one starts.
   assign timing = (resync_pending | (count != 6'd0)) & (replay_left == 6'd0);
+
   // The timer counts down from REPLAY_TIMEOUT, so the limit stays out of the
   // compare; it expires REPLAY_TIMEOUT cycles after the cycle of the restart.
   assign expire = timing & (timer == 16'd1) & (replay_timeout != 16'd0) & ~ack_ok & ~nak_ok;
@@ -120,8 +123,6 @@ module pta_tx (
   logic       boundary;
   logic [2:0] remaining;                         // beats still to issue after this cycle
   logic [7:0] credit;
-  logic [5:0] replay_left;
-  logic [9:0] replay_number;
   logic       replay_from_nak;
   logic [5:0] pick_left;
   logic [9:0] pick_number;
