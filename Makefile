@@ -93,6 +93,18 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 place: $(STAMPS)/place.done
 	@cat $(FLOW_REPORTS)/place_summary.txt
 
+# Placed timing under each functional mode's own constraints
+MODE_SDCS = $(wildcard $(CURDIR)/constraints/func_g4.sdc $(CURDIR)/constraints/func_g3.sdc)
+
+.PHONY: place-modes
+place-modes: $(STAMPS)/place.done
+	@for sdc in $(MODE_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_mode.tcl RUN_LOG_NAME_STEM=report_$$mode \
+	    MODE_SDC=$$sdc MODE_NAME=$$mode > /dev/null || exit 1; \
+	  head -2 $(FLOW_REPORTS)/place_$$mode.txt; \
+	done
+
 # CLOCK TREE
 $(STAMPS)/cts.key: $(STAMPS)/place.done
 $(eval $(call content_key,cts,$(STAMPS)/place.key flow/config.mk flow/cts_setup.tcl flow/cts_repair.tcl))
@@ -103,6 +115,28 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key
 
 .PHONY: cts
 cts: $(STAMPS)/cts.done
+
+# ROUTING
+$(STAMPS)/route.key: $(STAMPS)/cts.done
+$(eval $(call content_key,route,$(STAMPS)/cts.key flow/config.mk))
+
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	$(ORFS) do-route
+	touch $@
+
+.PHONY: route
+route: $(STAMPS)/route.done
+
+# FINAL REPORT AND GDS
+$(STAMPS)/gds.key: $(STAMPS)/route.done
+$(eval $(call content_key,gds,$(STAMPS)/route.key flow/config.mk))
+
+$(STAMPS)/gds.done: $(STAMPS)/gds.key
+	$(ORFS) do-finish do-gds
+	touch $@
+
+.PHONY: gds
+gds: $(STAMPS)/gds.done
 
 # CI: THROUGH GLOBAL PLACEMENT
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an

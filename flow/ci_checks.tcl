@@ -88,6 +88,9 @@ if {$open_supplies > 0} {
 }
 
 puts "Macros checked: [llength $macros]"
+
+# DEF of the global placement for the early sign-off run
+write_def [file rootname $::env(RESULTS_DIR)/$::env(CHECK_DB)].def
 if {$failures == 0} {
   puts "CI CHECKS PASSED"
 } else {

@@ -71,7 +71,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
 # RUN

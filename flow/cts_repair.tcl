@@ -77,7 +77,10 @@ read_sdc $::env(PTA_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
+
+# The macros' inputs need about five hold buffers each at the fast corner,
+# more than the default cap on hold buffers allows.
+repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

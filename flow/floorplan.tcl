@@ -21,20 +21,31 @@ proc size_of { name } {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# place_macro moves a macro onto the routing tracks, which can lift it past
-# the core edge; it is then lowered step by step until it fits.
-proc place_flush { name x orientation } {
+# Macro pins sit on M4 at one edge, so every macro goes on the 48 nm grid of
+# the M4 tracks. A mirrored SRAM also has its pin column centred on an M5
+# track. A register file goes on the 144 nm grid that the M3 and M5 tracks
+# share, 136 nm past a grid point: at the other offsets tried on the
+# development stub the router left 40 to 300 end-of-line and spacing faults
+# between each register file's pins and its own M4 supply rails. Macros
+# stand flush with the north edge of the core. Pairs on the west side round
+# east and those on the east side round west, so no macro leaves the core.
+proc place_on_tracks { name x orientation rounding } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set core_top [[$block getCoreArea] yMax]
-  set inst [$block findInst $name]
-  set y [expr {$core_top / double($dbu) - [lindex [size_of $name] 1]}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  while {[[$inst getBBox] yMax] > $core_top} {
-    set y [expr {$y - 0.012}]
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+  lassign [size_of $name] width height
+  set pitch 0.048
+  set y [expr {floor(($core_top - $height) / $pitch) * $pitch}]
+  if {$orientation eq "MY"} {
+    set steps [expr {($x + $width - 0.024) / $pitch}]
+    set steps [expr {$rounding eq "ceil" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    set x [expr {0.024 + $steps * $pitch - $width}]
+  } else {
+    set steps [expr {($x - 0.136) / 0.144}]
+    set steps [expr {$rounding eq "ceil" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    set x [expr {0.136 + $steps * 0.144}]
   }
+  place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
 }
 
 # MACROS BY SLICE
@@ -64,11 +75,13 @@ for {set slice 0} {$slice < 4} {incr slice} {
 
   if {$slice < 2} {
     set x [expr {$core_x0 + $slice * $slice_width}]
+    set rounding ceil
   } else {
     set x [expr {$core_x0 + ($slice + 1) * $slice_width - $pair_width}]
+    set rounding floor
   }
-  place_flush $ram $x MY
-  place_flush $regfile [expr {$x + $ram_width + $channel}] R0
+  place_on_tracks $ram $x MY $rounding
+  place_on_tracks $regfile [expr {$x + $ram_width + $channel}] R0 $rounding
 }
 
 # HALOS AND CHANNEL BLOCKAGES

@@ -71,17 +71,23 @@ place_row $north north $north_start $north_pitch
 
 # WEST EDGE
 # Pins stand on the vertical layers at the die edge, centred on the edge
-# and one by one, so no track search moves them to another side.
+# and one by one, so no track search moves them to another side. Each has
+# the second width of its layer's width table and is centred on a track, so
+# the router can land a via on an inner track, whose cover then stays
+# inside the die.
+set west_size(M5) {0.12 0.192}
+set west_size(M7) {0.16 0.192}
 set west {clk_g4 clk_g3 clk_pcie clk_apb scan_clk rst_core_n rst_pcie_n rst_apb_n rate_sel test_mode scan_en}
 lappend west {*}[port_names "scan_in\[*\]"] {*}[port_names "scan_out\[*\]"]
 
-set west_pitch 0.864
-set y [expr {($die_height - [llength $west] * $west_pitch) / 2}]
+# On the M6 tracks (offset 0.016, pitch 0.064), 14 tracks apart
+set west_pitch 0.896
+set y [expr {0.016 + round(($die_height - [llength $west] * $west_pitch) / 2 / 0.064) * 0.064}]
 set index 0
 foreach name $west {
   set layer [expr {$index % 2 ? "M7" : "M5"}]
-  lassign $::pin_size($layer) width length
-  place_pin -pin_name $name -layer $layer -location [list [on_track $layer [expr {$width / 2}]] $y] -pin_size $::pin_size($layer)
+  lassign $west_size($layer) width length
+  place_pin -pin_name $name -layer $layer -location [list [expr {$width / 2}] $y] -pin_size $west_size($layer)
   set y [expr {$y + $west_pitch}]
   incr index
 }
