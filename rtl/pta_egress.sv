@@ -36,7 +36,8 @@ module pta_egress (
 
   localparam int SLOTS = 16;
   localparam int SLICES = 4;
-  localparam int VERDICT_DELAY = 5;   // packet beat 7 in the input register to the CRC verdict
+  localparam int VERDICT_DELAY = 5;
+  localparam int PREFETCH = 3;                    // entries ahead of the FIFO   // packet beat 7 in the input register to the CRC verdict
   localparam logic [7:0] CREDITS = 8'd128;
 
   // Header check: CRC-8 (x^8 + x^2 + x + 1) over bytes 0 to 2, most significant bit first, then XOR 0x55
@@ -468,67 +469,100 @@ module pta_egress (
   end
 
   // DELIVERY
-  // Reads run ahead of the prefetch register without waiting for fifo_ready. A beat
-  // that the FIFO refuses is read again, and the reads behind it are discarded, so
-  // no beat waits in a skid buffer and the slot reuse loop of the FIFO is not stretched.
-  logic [2:0] accept_beat;                        // next beat the FIFO takes
-  logic [4:0] issue_entry;                        // next queue entry to read
-  logic [2:0] issue_beat;
-  logic       transfer;
-  logic       rewind;
-  logic       issue;
-  logic [4:0] next_entry;
-  logic [2:0] next_beat;
-  logic [3:0] next_slot;
-  logic       request_valid;
-  logic       request_sof;
-  logic       fetch_valid;
-  logic       fetch_sof;
-  logic       fifo_sof;
-  logic [255:0] fifo_beat;
+  // Committed beats are read ahead into a three-entry prefetch buffer whenever an
+  // entry is free or leaving. Three entries cover the read loop, so a beat that the
+  // FIFO refuses waits in place and the next one is ready behind it.
+  logic [2:0]          accept_beat;               // next beat the FIFO takes
+  logic [4:0]          issue_entry;               // next queue entry to read
+  logic [2:0]          issue_beat;
+  logic [1:0]          prefetch_count;            // reads in flight and beats held
+  logic [1:0]          fill_index;                // entry of the next read
+  logic                transfer;
+  logic                issue;
+  logic                request_valid;
+  logic [1:0]          request_index;
+  logic                request_sof;
+  logic [PREFETCH-1:0] land;                      // entry the read data goes to
+  logic [PREFETCH-1:0] land_slice [SLICES];       // its load enables, one copy a slice
+  logic                land_sof;
+  logic [PREFETCH-1:0] held;                      // entries holding a beat
+  logic [PREFETCH-1:0] held_sof;
+  logic [PREFETCH-1:0] held_next;
+  logic [PREFETCH-1:0] head;                      // entry shown to the FIFO
+  logic [PREFETCH-1:0] head_next;
+  logic [PREFETCH-1:0] head_slice [SLICES];       // output selects, one copy a slice
+  logic [255:0]        prefetch [PREFETCH];
+  logic [255:0]        fifo_beat;
 
-  assign transfer   = fifo_valid & fifo_ready;
-  assign rewind     = fifo_valid & ~fifo_ready;
-  assign next_entry = rewind ? queue_head : issue_entry;
-  assign next_beat  = rewind ? accept_beat : issue_beat;
-  assign next_slot  = rewind ? queue[queue_head[3:0]] : queue[issue_entry[3:0]];
-  assign issue      = rewind | (issue_entry != queue_tail);
+  assign transfer  = fifo_valid & fifo_ready;
+  assign issue     = (issue_entry != queue_tail) & ((prefetch_count != 2'(PREFETCH)) | transfer);
+  assign head_next = transfer ? {head[PREFETCH-2:0], head[PREFETCH-1]} : head;
+  assign held_next = (held & ~(transfer ? head : '0)) | land;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_entry   <= 5'd0;
-      issue_beat    <= 3'd0;
-      queue_head    <= 5'd0;
-      accept_beat   <= 3'd0;
-      request_valid <= 1'b0;
-      request_sof   <= 1'b0;
-      fetch_valid   <= 1'b0;
-      fetch_sof     <= 1'b0;
-      fifo_valid    <= 1'b0;
-      fifo_sof      <= 1'b0;
-      rf_read       <= '0;
+      issue_entry    <= 5'd0;
+      issue_beat     <= 3'd0;
+      queue_head     <= 5'd0;
+      accept_beat    <= 3'd0;
+      prefetch_count <= 2'd0;
+      fill_index     <= 2'd0;
+      request_valid  <= 1'b0;
+      land           <= '0;
+      held           <= '0;
+      head           <= PREFETCH'(1);
+      fifo_valid     <= 1'b0;
+      rf_read        <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        land_slice[s] <= '0;
+        head_slice[s] <= PREFETCH'(1);
+      end
     end else begin
-      if (issue)
-        {issue_entry, issue_beat} <= {next_entry, next_beat} + 8'd1;
+      if (issue) begin
+        {issue_entry, issue_beat} <= {issue_entry, issue_beat} + 8'd1;
+        fill_index <= (fill_index == 2'(PREFETCH - 1)) ? 2'd0 : fill_index + 2'd1;
+      end
       if (transfer)
         {queue_head, accept_beat} <= {queue_head, accept_beat} + 8'd1;
+      prefetch_count <= prefetch_count + 2'(issue) - 2'(transfer);
       request_valid  <= issue;
-      request_sof    <= next_beat == 3'd0;
-      fetch_valid    <= request_valid & ~rewind;
-      fetch_sof      <= request_sof;
-      fifo_valid     <= fetch_valid & ~rewind;
-      fifo_sof       <= fetch_sof;
+      land           <= request_valid ? PREFETCH'(1) << request_index : '0;
+      held           <= held_next;
+      head           <= head_next;
+      fifo_valid     <= (held_next & head_next) != '0;
       rf_read        <= {SLICES{issue}};
+      for (int s = 0; s < SLICES; s++) begin
+        land_slice[s] <= request_valid ? PREFETCH'(1) << request_index : '0;
+        head_slice[s] <= head_next;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    request_index <= fill_index;
+    request_sof   <= issue_beat == 3'd0;
+    land_sof      <= request_sof;
     for (int s = 0; s < SLICES; s++)
-      rf_raddr[s] <= {next_slot, next_beat};
-    fifo_beat <= rf_rdata;
+      rf_raddr[s] <= {queue[issue_entry[3:0]], issue_beat};
+    for (int entry = 0; entry < PREFETCH; entry++) begin
+      if (land[entry])
+        held_sof[entry] <= land_sof;
+      for (int s = 0; s < SLICES; s++) begin
+        if (land_slice[s][entry])
+          prefetch[entry][64 * s +: 64] <= rf_rdata[64 * s +: 64];
+      end
+    end
   end
 
-  assign fifo_data = {fifo_sof, fifo_beat};
+  always_comb begin
+    fifo_beat = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int entry = 0; entry < PREFETCH; entry++)
+        fifo_beat[64 * s +: 64] = fifo_beat[64 * s +: 64] | (prefetch[entry][64 * s +: 64] & {64{head_slice[s][entry]}});
+    end
+  end
+
+  assign fifo_data = {(held_sof & head) != '0, fifo_beat};
 
   assign release_delivered = one_hot(transfer & (accept_beat == 3'd7), queue[queue_head[3:0]]);
 

@@ -457,7 +457,7 @@ module tb;
   end
 
   // SWITCH-PORT SIDE
-  int  ready_mode = 0;                            // 0 always ready, 1 random, 2 long stalls
+  int  ready_mode = 0;                            // 0 always ready, 1 random, 2 long stalls, 3 one in eight
   int  delivered = 0;
   int  delivered_kind1 = 0;
   int  expected_index = 0;
@@ -516,6 +516,7 @@ module tb;
     case (ready_mode)
       0: fifo_ready <= 1'b1;
       1: fifo_ready <= $urandom_range(0, 99) < 70;
+      3: fifo_ready <= (cycle % 8) != 0;
       default: fifo_ready <= ($urandom_range(0, 99) < 97) ? fifo_ready : ~fifo_ready;
     endcase
   end
@@ -671,6 +672,17 @@ module tb;
         $display("FIGURE egress_unit_cycles_per_flit %0.2f", real'(cycle - start_cycle) / 100.0);
       if (delivered >= measured_flits + 100 && cycle - start_cycle > 810)
         fail($sformatf("100 flits took %0d cycles", cycle - start_cycle));
+
+      // A FIFO that refuses one cycle in eight must cost no more than that cycle
+      ready_mode = 3;
+      start_cycle = cycle;
+      measured_flits = delivered;
+      wait (delivered >= measured_flits + 100 || next_new >= flit_total);
+      if (delivered >= measured_flits + 100)
+        $display("FIGURE egress_unit_cycles_per_flit_refused %0.2f", real'(cycle - start_cycle) / 100.0);
+      if (delivered >= measured_flits + 100 && cycle - start_cycle > 925)
+        fail($sformatf("100 flits took %0d cycles with one refusal in eight", cycle - start_cycle));
+      ready_mode = 0;
       error_rate = saved_rate;
       gap_rate = 10;
     end
@@ -683,7 +695,7 @@ module tb;
         while (next_new < flit_total) begin
           repeat ($urandom_range(50, 400))
             @(posedge clk);
-          ready_mode = $urandom_range(0, 2);
+          ready_mode = $urandom_range(0, 3);
           take_rate = ($urandom_range(0, 3) == 0) ? 1 : 25;
           if ($urandom_range(0, 3) == 0) begin
             strobe_enable <= 1'b0;
