@@ -107,3 +107,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+reason = "rate select from the router, asynchronous to every clock, taken by the rate controller's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_rate_mux.*"]
+modes = ["func_g4", "func_g3"]
+reason = "the rate mux takes the raw core reset, since no core clock runs until it has selected clk_g4; at release every flop that the reset holds already has its reset value at its input (sel_gen4 also resets to Gen4), so the release cannot upset it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pcie_n", "rst_apb_n"]
+modes = ["func_g4", "func_g3"]
+reason = "domain resets from outside, asserted asynchronously and released through the reset synchronizers; the crossing FIFOs' synchronizers take both rst_core_n and rst_pcie_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_out"]
+reason = "the synchronized core reset asserts the APB side's reset synchronizer at once, so an access during a core reset ends with an error"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.wr_pointer", "u_ingress_fifo.rd_pointer", "u_egress_fifo.wr_pointer", "u_egress_fifo.rd_pointer"]
+reason = "crossing FIFO pointers in a Johnson code, which changes one bit a step, each through a two-flop synchronizer of the other side's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.g_slice[*].entry", "u_egress_fifo.g_slice[*].entry"]
+reason = "FIFO entries, read through the head slot select only after the synchronized write pointer shows them written, and never loaded while unread"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge"]
+reason = "four-phase request and acknowledge between the APB side and the core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_pwrite", "apb_paddr", "apb_pwdata", "apb_pstrb"]
+modes = ["func_g4", "func_g3"]
+reason = "held by the APB master for the whole access and copied into the core only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_data", "u_apb.answer_error"]
+reason = "the core's answer, held from the acknowledge until the next request and taken by the APB side when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_ctrl.sel_gen4", "u_rate_mux.g4_enable", "u_rate_mux.g3_enable"]
+reason = "the rate mux synchronizes the core's select into each side and each side's enable into the other, so a side opens only after the other has closed"
