@@ -11,7 +11,8 @@ all: place
 
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_BUILD  := $(CURDIR)/build/flow
-RTL_SOURCES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+RTL_FILES   := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+RTL_SOURCES ?= $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
 FLOW_SDC    ?= $(CURDIR)/constraints/flow.sdc
 
 include tools/flow.mk

@@ -24,9 +24,9 @@ proc size_of { name } {
 # Macro pins sit on M4 at one edge, so every macro goes on the 48 nm grid of
 # the M4 tracks. A mirrored SRAM also has its pin column centred on an M5
 # track. A register file goes on the 144 nm grid that the M3 and M5 tracks
-# share, 136 nm past a grid point: at the other offsets tried on the
-# development stub the router left 40 to 300 end-of-line and spacing faults
-# between each register file's pins and its own M4 supply rails. Macros
+# share, 136 nm past a grid point: at the other offsets tried, the router
+# left 40 to 300 end-of-line and spacing faults between each register
+# file's pins and its own M4 supply rails. Macros
 # stand flush with the north edge of the core. Pairs on the west side round
 # east and those on the east side round west, so no macro leaves the core.
 proc place_on_tracks { name x orientation rounding } {

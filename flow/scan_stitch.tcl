@@ -77,32 +77,53 @@ proc clock_domain { iterm { depth 0 } } {
   return unknown
 }
 
-# Where the data of a flop comes from, through buffers and inverters
-proc data_source { iterm { depth 0 } } {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || $depth > 20} {
-    return {none {}}
+proc flop_domain { inst } {
+  set name [$inst getName]
+  if {![dict exists $::flop_domains $name]} {
+    dict set ::flop_domains $name [clock_domain [$inst findITerm CLK]]
   }
-  foreach bterm [$net getBTerms] {
-    return [list port [$bterm getName]]
+  return [dict get $::flop_domains $name]
+}
+set ::flop_domains {}
+
+# What feeds the data of a flop within a few levels of logic: the flops and
+# ports found. A synchronous reset or enable puts a gate in front of a
+# synchronizer's first stage, so the search goes through gates as well.
+proc data_sources { iterm } {
+  set found {}
+  set queue [list [list $iterm 0]]
+  set seen {}
+  while {[llength $queue] && [llength $seen] < 64} {
+    set queue [lassign $queue entry]
+    lassign $entry pin depth
+    set net [$pin getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend found [list port [$bterm getName]]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
+      lappend found [list flop $inst]
+      continue
+    }
+    if {$depth < 4} {
+      foreach input [signal_inputs $inst] {
+        lappend queue [list $input [expr {$depth + 1}]]
+      }
+    }
   }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    return {none {}}
-  }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return {macro {}}
-  }
-  if {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
-    return [list flop $inst]
-  }
-  set inputs [signal_inputs $inst]
-  if {[llength $inputs] == 1} {
-    return [data_source [lindex $inputs 0] [expr {$depth + 1}]]
-  }
-  return {logic {}}
+  return $found
 }
 
 # FLOPS BY DOMAIN
@@ -127,16 +148,17 @@ foreach inst [$block getInsts] {
     lappend excluded [list [$inst getName] $master_name "no scan twin (asynchronous reset or other kind)"]
     continue
   }
-  set domain [clock_domain [$inst findITerm CLK]]
+  set domain [flop_domain $inst]
   if {$domain ni $domains} {
     lappend excluded [list [$inst getName] $master_name "clocked by $domain, outside the three chain domains"]
     continue
   }
-  lassign [data_source [$inst findITerm D]] kind source
-  if {$kind eq "flop" && [clock_domain [$source findITerm CLK]] ne $domain} {
-    dict set first_stages [$inst getName] 1
-  } elseif {$kind eq "port" && $source in $asynchronous_ports} {
-    dict set first_stages [$inst getName] 1
+  foreach source [data_sources [$inst findITerm D]] {
+    lassign $source kind what
+    if {($kind eq "flop" && [flop_domain $what] ne $domain)
+        || ($kind eq "port" && $what in $asynchronous_ports)} {
+      dict set first_stages [$inst getName] 1
+    }
   }
   lappend flops($domain) $inst
 }
@@ -201,7 +223,7 @@ foreach domain $domains {
     set order [lmap entry $keyed { lindex $entry 0 }]
 
     # No chain may end on the first stage of a synchronizer, so the last
-    # flop that is not one moves to the end.
+    # flop that takes nothing from another domain moves to the end.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
       if {![dict exists $first_stages [[lindex $order $index] getName]]} {
         break
@@ -309,4 +331,4 @@ foreach inst [$block getInsts] {
 foreach domain $domains {
   puts "Scan domain $domain: [llength $flops($domain)] flops in $chains($domain) chains"
 }
-puts "Scan: [llength $excluded] flops outside the chains, [dict size $first_stages] synchronizer first stages, $opened clock gates opened by scan_en"
+puts "Scan: [llength $excluded] flops outside the chains, [dict size $first_stages] fed from another domain, $opened clock gates opened by scan_en"
