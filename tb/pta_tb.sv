@@ -296,6 +296,7 @@ module pta_tb;
                    u_port.eg_cut));
     note($sformatf("tp_tx: %0d new flits, %0d replayed, %0d control, %0d resync requests",
                    u_far.tx_new_flits, u_far.tx_replayed, u_far.tx_controls, u_far.tx_resyncs));
+    note($sformatf("pcie_rx_ready low under an offered beat in %0d cycles", u_port.src_stalls));
     if (errors > 0) begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
@@ -1057,7 +1058,8 @@ module pta_tb;
 
   task automatic test_backpressure();
     start(1'b1);
-    u_far.far_timeout = 2000;
+    u_far.far_timeout = 4000;
+    reg_write(REG_REPLAY_TIMEOUT, 4000);
     traffic_on();
     wait_progress(10, 5_000, "backpressure start");
 

@@ -84,6 +84,7 @@ module pta_tb_far_end
   bit     strobes_on      = 1'b1;
   int     switches        = 0;
   bit     switching       = 1'b0;
+  bit     rate_at_edge    = 1'b1;    // rate_sel at the last edge
 
   // MONITOR OF THE ADAPTER OUTPUT
   flit_t    mon_packet    = '0;
@@ -189,6 +190,7 @@ module pta_tb_far_end
         @(posedge clk_g4);
       else
         @(posedge clk_g3);
+      rate_at_edge = rate_sel;
       #(SKEW);
       step();
     end
@@ -254,11 +256,13 @@ module pta_tb_far_end
   task automatic rate_contract();
     if (!xbar_rst_n)
       return;
-    if (rate_phase == 0 && rate_sel != gen4) begin
+    if (rate_phase == 0 && rate_at_edge != gen4) begin
       rate_phase = 1;
       switching = 1'b1;
       rate_count = 0;
-      rate_target = rate_sel;
+      rate_target = rate_at_edge;
+      if (trace)
+        $display("TRACE %0d rate_sel now %b", cycle, rate_at_edge);
       stop_at = $urandom_range(8, 1);
       switch_at = $urandom_range(60, 32);
     end
@@ -271,7 +275,7 @@ module pta_tb_far_end
         rate_phase = 2;
       end
     end else if (rate_phase == 2) begin
-      if (tp_rate_gen4 === gen4 && rate_sel == gen4) begin
+      if (tp_rate_gen4 === gen4 && rate_at_edge == gen4) begin
         if (switching)
           switches++;
         switching = 1'b0;
@@ -350,8 +354,11 @@ module pta_tb_far_end
       fail($sformatf("cycle %0d: tp_tx_data not zero while tp_tx_valid is low", cycle));
     if (gen4 && dut_run <= START_CYCLES && (tp_tx_valid || tp_rx_credit))
       fail($sformatf("cycle %0d: strobe %0d cycles after core reset release", cycle, dut_run));
-    if (rate_phase == 1 && rate_count >= 5 && ((tp_tx_valid && tp_tx_sop) || tp_rx_credit))
-      fail($sformatf("cycle %0d: packet or credit %0d cycles after rate_sel changed", cycle,
+    if (rate_phase == 1 && rate_count >= 5 && tp_tx_valid && tp_tx_sop)
+      fail($sformatf("cycle %0d: packet started %0d cycles after rate_sel changed", cycle,
+                     rate_count));
+    if (rate_phase == 1 && rate_count >= 5 && tp_rx_credit)
+      fail($sformatf("cycle %0d: tp_rx_credit %0d cycles after rate_sel changed", cycle,
                      rate_count));
     if (((rate_phase == 1 && rate_count >= 13) || rate_phase == 2) && (tp_tx_valid || tp_rx_credit))
       fail($sformatf("cycle %0d: strobe during the rate change (phase %0d, cycle %0d)", cycle,
@@ -364,8 +371,9 @@ module pta_tb_far_end
 
     tx_packets++;
     if (trace)
-      $display("TRACE %0d adapter kind %0d seq %0d ack %0d/%0d index %0d", mon_sop_cycle, h.kind,
-               h.seq, h.ack_code, h.ack_seq, flit_index(packet_flit(mon_packet)));
+      $display("TRACE %0d adapter kind %0d seq %0d ack %0d/%0d index %0d credit %0d", mon_sop_cycle,
+               h.kind, h.seq, h.ack_code, h.ack_seq, flit_index(packet_flit(mon_packet)),
+               tx_credit_held);
     if (!header_ok(h))
       fail($sformatf("cycle %0d: adapter header %h has a bad HEC", cycle, h));
     if (h.ack_code == ACK_NONE && h.ack_seq != 0)

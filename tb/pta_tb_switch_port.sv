@@ -43,6 +43,7 @@ module pta_tb_switch_port
   bit       pcie_up_edge   = 1'b0;    // rst_pcie_n at the last edge
   longint   src_flits      = 0;
   longint   src_restarts   = 0;
+  longint   src_stalls     = 0;       // cycles with a beat offered and pcie_rx_ready low
   int       pcie_reset_cycles = 0;
   int       core_reset_cycles = 0;
 
@@ -87,6 +88,8 @@ module pta_tb_switch_port
   task automatic source_step();
     bit [9:0] seq;
 
+    if (src_valid && !ready_seen)
+      src_stalls++;
     if (src_valid && ready_seen && pcie_up_edge) begin
       src_beat++;
       if (src_beat == 8) begin
