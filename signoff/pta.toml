@@ -101,6 +101,14 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]",
+         "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+         "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface ignores apb_pprot and address bits 1:0, and every writable register is 16 bits wide, so write data bits 31:16 are never stored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
