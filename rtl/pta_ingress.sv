@@ -74,8 +74,9 @@ module pta_ingress (
       verdict_ok <= crc_ok;
   end
 
-  // A flit taken as its last beat waits in the read register gets its verdict
-  // two cycles later at the latest, straight from the CRC engine
+  // A flit taken while its last beat waits in the read register has its
+  // verdict two cycles later at the latest, so the engine's output is passed
+  // straight through in the cycle it arrives.
   assign flit_error = crc_valid ? ~crc_ok : ~verdict_ok;
 
   // READ REGISTER
@@ -123,7 +124,6 @@ module pta_ingress (
     return result;
   endfunction
 
-
   // SEQUENCE CHECK
   // A flit whose number follows on is offered as soon as its last beat is in
   // the read register; its CRC verdict is only needed for the header kind.
@@ -140,21 +140,21 @@ module pta_ingress (
   logic       follows;
   logic       sort;
 
-  assign last_in_read  = read_valid & (read_index == 3'd7) & ~fill_full & (fill == 3'd7) & open[7];
-  assign candidate     = last_in_read | (waiting & ~classified);
+  assign last_in_read   = read_valid & (read_index == 3'd7) & ~fill_full & (fill == 3'd7) & open[7];
+  assign candidate      = last_in_read | (waiting & ~classified);
   assign read_follows   = ({read_data[105:104], read_data[103:96]} == expected);
   assign stored_follows = (stored_seq == expected);
   assign follows        = candidate & expected_valid & (last_in_read ? read_follows : stored_follows);
-  assign sort          = waiting & ~classified & ~follows & verdict_known;
+  assign sort           = waiting & ~classified & ~follows & verdict_known;
 
   assign flit_valid  = follows | classified;
   assign flit_resync = classified & classified_resync;
   assign flit_seq    = classified ? classified_seq : expected;
 
   logic [7:0] open_next;
-  logic fill_next_full;
-  logic taken_next;
-  logic reading_next;
+  logic       fill_next_full;
+  logic       taken_next;
+  logic       reading_next;
   logic [2:0] read_slot_next;
 
   always_comb begin
@@ -253,7 +253,7 @@ module pta_ingress (
 
   assign write_data = {read_data[223:0], carry};
 
-  logic       read_valid_next;
+  logic         read_valid_next;
 
   assign read_valid_next = fifo_ready ? (pop & keep) : read_valid;
 
@@ -310,7 +310,8 @@ module pta_ingress (
     end
 
     slice_copies_agree : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      (slice_open[s] == open) && (open == open_slots(waiting, reading, read_slot)) && (slice_valid[s] == read_valid) && (slice_index[s] == 8'd1 << read_index)
+      (slice_open[s] == open) && (open == open_slots(waiting, reading, read_slot))
+      && (slice_valid[s] == read_valid) && (slice_index[s] == 8'd1 << read_index)
       && (slice_select[s] == (reading ? 8'd1 << read_slot : 8'd0)));
   end
 
