@@ -1186,7 +1186,7 @@ module pta_tb;
     note($sformatf("test %s", test));
     case (test)
       "workload":    test_workload(1'b1, "");
-      "phase":       test_workload(1'b1, "");
+      "phase":       test_workload(1'b1, "phase_");
       "gen3":        test_workload(1'b0, "g3_");
       "nak_latency": test_nak_latency();
       "errors":      test_errors();
