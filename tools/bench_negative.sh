@@ -1,0 +1,37 @@
+#!/bin/sh
+# Usage: tools/bench_negative.sh BUILD_DIR
+# Every case in tests/cases/bench must make the top-level testbench fail. An
+# .args file holds plusargs for the bench as committed; a .patch is applied
+# to a copy of tb/ before the bench is built.
+set -e
+root=$(pwd)
+out=$1
+mkdir -p $out
+status=0
+
+expect_fail() {
+  if grep -q "^BENCH FAIL" $2; then
+    echo "$1: fails as it must ($(grep -m1 '^ERROR' $2))"
+  else
+    echo "$1: the bench did not fail"
+    status=1
+  fi
+}
+
+tools/tb_build.sh $out/clean
+for case in tests/cases/bench/*.args; do
+  name=$(basename $case .args)
+  $out/clean/obj/pta_tb $(cat $case) +period_ns=1.0 > $out/$name.log 2>&1 || true
+  expect_fail $name $out/$name.log
+done
+
+for case in tests/cases/bench/*.patch; do
+  name=$(basename $case .patch)
+  rm -rf $out/$name
+  mkdir -p $out/$name
+  cp -r tb $out/$name/
+  (cd $out/$name && patch -p1 -s < $root/$case && $root/tools/tb_build.sh build $root)
+  $out/$name/build/obj/pta_tb +test=errors +period_ns=1.0 > $out/$name.log 2>&1 || true
+  expect_fail $name $out/$name.log
+done
+exit $status
