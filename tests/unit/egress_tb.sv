@@ -244,6 +244,11 @@ module tb;
       int position = $urandom_range(4, 253);
       packet[position] = packet[position] ^ (8'd1 << $urandom_range(0, 7));
     end
+    // Packet bytes 254 and 255 are not part of the flit and must not reach it
+    if (!kind[1] && mode == 0 && $urandom_range(0, 99) < 5) begin
+      packet[254] = 8'($urandom_range(1, 255));
+      packet[255] = 8'($urandom);
+    end
     for (int j = 0; j < 4; j++)
       packet[j] = header[8 * j +: 8];
     if (mode != 1 && code != 2'd0)
