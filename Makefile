@@ -11,8 +11,7 @@ all: place
 
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_BUILD  := $(CURDIR)/build/flow
-RTL_FILES   := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
-RTL_SOURCES ?= $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
+RTL_SOURCES ?= $(addprefix $(CURDIR)/,$(shell cat rtl/files.f))
 FLOW_SDC    ?= $(CURDIR)/constraints/flow.sdc
 
 include tools/flow.mk
@@ -62,7 +61,7 @@ synth: $(STAMPS)/synth.done
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-  flow/short_rows.tcl flow/pdn.tcl flow/supply_check.tcl
+  flow/short_rows.tcl flow/pdn.tcl flow/supply_check.tcl flow/scan_domains.tcl
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done
 $(eval $(call content_key,floorplan,$(FLOW_BUILD)/synth/pta.v $(FLOW_SDC) $(FLOW_BUILD)/core_area.mk $(FLOORPLAN_INPUTS)))
 
