@@ -180,6 +180,14 @@ check-floorplan-bad: $(STAMPS)/place.done
 	@grep -q '^FAIL: macro .*fakeram_256x64.* is R0, the plan has MY' $(FLOW_BUILD)/macro_flipped.log
 	@echo "check-floorplan failed on the flipped macro, as it must"
 
+# LAYOUT PICTURE
+# doc/figures/placed.png is made by this target from the placed DEF.
+.PHONY: picture
+picture: $(STAMPS)/place.done
+	mkdir -p doc/figures
+	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_FILE=$(CURDIR)/doc/figures/placed.png \
+	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
 .PHONY: flow-versions
 flow-versions:
 	@$(TOOL_VERSIONS)

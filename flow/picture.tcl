@@ -1,0 +1,13 @@
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+             fakeram_256x64 fakeregfile_128x64} {
+  read_lef $platform/$lef.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros and pins, without the supply grid
+save_image -width 1000 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_FILE)
