@@ -306,9 +306,16 @@ module pta_tb;
     $finish;
   endtask
 
+  // WATCHDOG
+  // Every test ends in well under half its limit, so a hung design fails fast.
   initial begin
-    #(800_000);
-    fail("watchdog: the run did not end in 800 us");
+    int limit_us = 150;
+    string name = "workload";
+    void'($value$plusargs("test=%s", name));
+    if (name == "apb")
+      limit_us = 300;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not end in %0d us", limit_us));
     finish_run();
   end
 
@@ -862,9 +869,25 @@ module pta_tb;
     check_clean_counters();
   endtask
 
+  // Flits lost across one reset. A core reset may lose the replay window and
+  // the framer's flit on ingress, and the hold buffer, the FIFO and the output
+  // stage on egress. rst_pcie_n loses at most what its FIFOs hold.
+  task automatic check_losses(input string what, input longint ingress_before,
+                              input longint egress_before, input int ingress_max,
+                              input int egress_max);
+    longint ingress = u_far.sb_lost - ingress_before;
+    longint egress = u_port.eg_lost - egress_before;
+    if (ingress > ingress_max || egress > egress_max)
+      fail($sformatf("%s: %0d ingress and %0d egress flits lost, at most %0d and %0d expected", what,
+                     ingress, egress, ingress_max, egress_max));
+  endtask
+
   task automatic test_resets();
     bit [31:0] cut_before;
     bit [31:0] cut_after;
+    longint ingress_lost;
+    longint egress_lost;
+    int limits[3][2] = '{'{35, 18}, '{1, 2}, '{0, 0}};
     start(1'b1);
     traffic_on();
     wait_progress(20, 5_000, "reset start");
@@ -874,8 +897,12 @@ module pta_tb;
       #($urandom_range(1500, 200));
       @(posedge clk_g4);
       #(0.3);
+      ingress_lost = u_far.sb_lost;
+      egress_lost = u_port.eg_lost;
       core_reset($urandom_range(40, 5), 1'b1);
       wait_progress(10, 30_000, $sformatf("core reset %0d", i));
+      check_losses($sformatf("core reset %0d", i), ingress_lost, egress_lost, limits[0][0],
+                   limits[0][1]);
     end
     credit_audit("after core resets");
 
@@ -888,12 +915,16 @@ module pta_tb;
           #(0.2);
           waited++;
         end while (!(u_port.snk_beat == k && pcie_tx_valid === 1'b1) && waited < 10_000);
+        ingress_lost = u_far.sb_lost;
+        egress_lost = u_port.eg_lost;
         case (which)
           0: core_reset($urandom_range(20, 3), 1'b1);
           1: pcie_reset($urandom_range(20, 3), 1'b1);
           default: apb_reset($urandom_range(60, 20), 1'b1);
         endcase
         wait_progress(6, 30_000, $sformatf("reset %0d at pcie_tx beat %0d", which, k));
+        check_losses($sformatf("reset %0d at pcie_tx beat %0d", which, k), ingress_lost,
+                     egress_lost, limits[which][0], limits[which][1]);
       end
     end
 
@@ -907,8 +938,12 @@ module pta_tb;
         waited++;
       end while (!(u_port.src_active && u_port.src_beat == k && pcie_rx_valid === 1'b1)
                  && waited < 10_000);
+      ingress_lost = u_far.sb_lost;
+      egress_lost = u_port.eg_lost;
       pcie_reset($urandom_range(20, 3), 1'b0);
       wait_progress(6, 30_000, $sformatf("rst_pcie_n at pcie_rx beat %0d", k));
+      check_losses($sformatf("rst_pcie_n at pcie_rx beat %0d", k), ingress_lost, egress_lost,
+                   limits[1][0], limits[1][1]);
     end
     reg_read(REG_ING_CUT, cut_after);
     if (cut_after - cut_before < 1 || cut_after - cut_before > 7)
