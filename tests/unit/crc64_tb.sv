@@ -45,12 +45,24 @@ module tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // The engine keeps its remainder in another basis, whose columns it exposes
+  function automatic logic [63:0] from_basis(input logic [63:0] image);
+    logic [63:0] remainder;
+    remainder = '0;
+    for (int i = 0; i < 64; i++)
+      if (image[i] === 1'b1)
+        remainder = remainder ^ dut.BASIS[i];
+      else if (image[i] !== 1'b0)
+        remainder = 'x;
+    return remainder;
+  endfunction
+
   // The remainder register holds a beat's result two cycles after the beat
   always @(posedge clk) begin
     if (remainder_at.size() != 0 && remainder_at[0] == cycle) begin
       void'(remainder_at.pop_front());
-      if (dut.remainder !== expected_remainder[0]) begin
-        $display("ERROR: remainder %h, expected %h at cycle %0d", dut.remainder, expected_remainder[0], cycle);
+      if (from_basis(dut.remainder) !== expected_remainder[0]) begin
+        $display("ERROR: remainder %h, expected %h at cycle %0d", from_basis(dut.remainder), expected_remainder[0], cycle);
         errors++;
       end
       void'(expected_remainder.pop_front());
