@@ -526,9 +526,10 @@ module tb;
       fail("taken code is not the one of highest priority");
   end
 
-  // An ACK due for 16 cycles goes out within a packet length when credit allows
+  // An ACK due for 16 cycles goes out within a packet length when credit
+  // allows; a header that takes a NAK or echo instead starts the count again
   always @(posedge clk) begin
-    if (ack_due && !ack_taken && strobe_enable && u_tx.credit >= 8)
+    if (ack_due && !ack_taken && !nak_taken && !echo_taken && strobe_enable && u_tx.credit >= 8)
       ack_wait++;
     else
       ack_wait = 0;
@@ -544,6 +545,8 @@ module tb;
         fail("sop inside a packet");
       if (!tp_tx_valid && packet_beats != 0 && packet_beats < packet_length)
         fail("gap inside a packet");
+      if (tp_tx_valid && !tp_tx_sop && packet_beats == packet_length)
+        fail("beat outside a packet");
       if (tp_tx_valid && tp_tx_sop) begin
         int decided;
         decided       = cycle - LATENCY;
@@ -760,9 +763,12 @@ module tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    // Junk and a cut flit before the first whole one
+    // Junk, a cut flit and a flit with a bad CRC, dropped for want of an
+    // expected number, before the first good one
     push_junk();
     push_flit(next_number, GOOD, 3);
+    push_flit(next_number, FLIP_BIT, 8);
+    next_number++;
     push_flit(next_number, GOOD, 8);
     next_number++;
 
