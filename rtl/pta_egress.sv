@@ -333,7 +333,7 @@ module pta_egress (
 
   always_ff @(posedge clk) begin
     pipe_kind1[0] <= flit_kind1;
-    pipe_seq[0]   <= start_resync ? header_seq : flit_seq;
+    pipe_seq[0]   <= in_sop ? header_seq : flit_seq;
     pipe_slot[0]  <= flit_slot;
     for (int stage = 1; stage < VERDICT_DELAY; stage++) begin
       pipe_kind1[stage] <= pipe_kind1[stage-1];
@@ -343,14 +343,22 @@ module pta_egress (
   end
 
   // RECEIVER RULES
+  // A flit is placed against E one cycle ahead of its verdict. E cannot move in
+  // that cycle, because no other verdict comes within seven cycles before a flit's.
   logic       verdict_flit;
   logic       verdict_resync;
   logic       verdict_kind1;
   logic [9:0] verdict_seq;
   logic [3:0] verdict_slot;
-  logic [9:0] expected_now;
-  logic [9:0] seq_distance;
-  logic       in_order;
+  logic [9:0] early_seq;
+  logic [9:0] early_expected;
+  logic [9:0] early_distance;
+  logic       verdict_in_order;
+  logic       verdict_ahead;
+  logic       verdict_behind;
+  logic [9:0] verdict_expected;
+  logic [9:0] verdict_expected_next;
+  logic [9:0] verdict_expected_back;
   logic       commit;
   logic       drop_crc;
   logic       drop_ahead;
@@ -365,14 +373,24 @@ module pta_egress (
   assign verdict_slot   = pipe_slot[VERDICT_DELAY-1];
 
   // The first flit after reset sets E
-  assign expected_now = expected_valid ? expected_seq : verdict_seq;
-  assign seq_distance = verdict_seq - expected_now;
-  assign in_order     = seq_distance == 10'd0;
-  assign commit       = verdict_flit & in_order & (crc_ok | verdict_kind1);
-  assign drop_crc     = verdict_flit & in_order & ~crc_ok & ~verdict_kind1;
-  assign drop_ahead   = verdict_flit & ~in_order & ~seq_distance[9];
-  assign duplicate    = verdict_flit & seq_distance[9];
-  assign nak_new      = (drop_crc | drop_ahead) & ~nak_sent;
+  assign early_seq      = pipe_seq[VERDICT_DELAY-2];
+  assign early_expected = expected_valid ? expected_seq : early_seq;
+  assign early_distance = early_seq - early_expected;
+
+  always_ff @(posedge clk) begin
+    verdict_in_order      <= early_distance == 10'd0;
+    verdict_ahead         <= (early_distance != 10'd0) & ~early_distance[9];
+    verdict_behind        <= early_distance[9];
+    verdict_expected      <= early_expected;
+    verdict_expected_next <= early_expected + 10'd1;
+    verdict_expected_back <= early_expected - 10'd1;
+  end
+
+  assign commit     = verdict_flit & verdict_in_order & (crc_ok | verdict_kind1);
+  assign drop_crc   = verdict_flit & verdict_in_order & ~crc_ok & ~verdict_kind1;
+  assign drop_ahead = verdict_flit & verdict_ahead;
+  assign duplicate  = verdict_flit & verdict_behind;
+  assign nak_new    = (drop_crc | drop_ahead) & ~nak_sent;
 
   assign release_verdict = one_hot(verdict_flit & ~commit, verdict_slot);
 
@@ -388,7 +406,7 @@ module pta_egress (
         nak_sent       <= 1'b0;
       end else if (verdict_flit) begin
         expected_valid <= 1'b1;
-        expected_seq   <= commit ? expected_now + 10'd1 : expected_now;
+        expected_seq   <= commit ? verdict_expected_next : verdict_expected;
         nak_sent       <= ~commit & (nak_sent | nak_new);
       end
     end
@@ -412,14 +430,14 @@ module pta_egress (
     end else begin
       if (commit | duplicate) begin
         ack_due <= 1'b1;
-        ack_seq <= commit ? expected_now : expected_now - 10'd1;
+        ack_seq <= commit ? verdict_expected : verdict_expected_back;
       end else if (verdict_resync | ack_taken | ack_covered) begin
         ack_due <= 1'b0;
       end
 
       if (nak_new) begin
         nak_due <= 1'b1;
-        nak_seq <= expected_now;
+        nak_seq <= verdict_expected;
       end else if (verdict_resync | commit | nak_taken) begin
         nak_due <= 1'b0;
       end
@@ -571,6 +589,7 @@ module pta_egress (
   logic [3:0] credit_input;                       // dropped and cut beats at the input
   logic       credit_verdict;
   logic       credit_delivered;
+  logic [4:0] credit_add;                         // the three sources, summed a cycle later
   logic       credit_send;
 
   assign credit_send = strobe_enable & (credit_owed != 8'd0);
@@ -581,9 +600,11 @@ module pta_egress (
       credit_input     <= 4'd0;
       credit_verdict   <= 1'b0;
       credit_delivered <= 1'b0;
+      credit_add       <= 5'd0;
       tp_rx_credit     <= 1'b0;
     end else begin
-      credit_owed      <= credit_owed - {7'd0, credit_send} + {4'd0, credit_input} + {4'd0, credit_verdict, 3'd0} + {4'd0, credit_delivered, 3'd0};
+      credit_owed      <= credit_owed - {7'd0, credit_send} + {3'd0, credit_add};
+      credit_add       <= {1'b0, credit_input} + {1'b0, credit_verdict, 3'd0} + {1'b0, credit_delivered, 3'd0};
       credit_input     <= {3'd0, start_single | start_bad | body_drop} + (cut ? {1'b0, packet_beats} : 4'd0);
       credit_verdict   <= verdict_flit & ~commit;
       credit_delivered <= transfer & (accept_beat == 3'd7);
@@ -597,6 +618,9 @@ module pta_egress (
 
   slot_available : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start_flit |-> (free_slots != '0));
+
+  verdicts_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (verdict_flit | verdict_resync) |=> !verdict_flit);
 
   credits_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_owed <= CREDITS);
