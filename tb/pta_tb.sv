@@ -528,6 +528,8 @@ module pta_tb;
   endtask
 
   // REPLAY ORDER
+  longint replay_delay = 0;
+
   // After a NAK or a timer expiry at cycle after, at most lead packets may
   // still start. The replay must then send start, start+1 and so on up to the
   // highest new number sent before it. With then_new, new flits follow;
@@ -578,8 +580,9 @@ module pta_tb;
         break;
       expected = seq_add(expected, 1);
     end
+    replay_delay = u_far.flit_cycle[replay_at] - after;
     note($sformatf("%s: replay %0d to %0d, started %0d cycles after the event", what, start, hi,
-                   u_far.flit_cycle[replay_at] - after));
+                   replay_delay));
   endtask
 
   task automatic force_packet(input bit [1:0] code, input int back, input bit [9:0] ack_seq,
@@ -713,6 +716,15 @@ module pta_tb;
     if (u_far.tx_naks - naks != 1)
       fail($sformatf("transport CRC error NAKed %0d times", u_far.tx_naks - naks));
 
+    // ACKs of egress flits go as control packets when no ingress flit is due
+    u_far.max_ack_latency = 0;
+    send(0, 20);
+    wait_delivered(10_000, "egress only");
+    drain(5_000, "after egress only");
+    if (u_far.max_ack_latency > 48)
+      fail($sformatf("egress only: an ACK came %0d cycles after its flit", u_far.max_ack_latency));
+    note($sformatf("egress only: ACKs within %0d cycles of their flits", u_far.max_ack_latency));
+
     // Lost ACKs: every ACK broken until the replay timer resends
     replays = u_far.tx_replayed;
     u_far.inj_rx_hec = 1_000_000;
@@ -804,6 +816,9 @@ module pta_tb;
         #(1);
       #(300);
       check_replay(after, start_seq, 16, 200, $sformatf("timer after ACK at beat %0d", k), 1'b0);
+      if (replay_delay < 100 || replay_delay > 100 + 24)
+        fail($sformatf("timer after ACK at beat %0d: replay %0d cycles after the ACK, timer 100",
+                       k, replay_delay));
       u_far.suppress_ack = 1'b0;
       #(200);
     end
@@ -1136,6 +1151,7 @@ module pta_tb;
   endtask
 
   task automatic test_resync();
+    bit [31:0] status;
     longint requests;
     longint replays;
     int offsets[5] = '{-16, -9, 0, 5, 16};
@@ -1156,6 +1172,12 @@ module pta_tb;
     if (u_far.inj_tx_hec != 0 || u_far.far_resync_req != requests + 1)
       fail($sformatf("broken resync request: %0d requests taken, expected 1",
                      u_far.far_resync_req - requests));
+    if (u_far.resync_cycle.size() < 2)
+      fail("broken resync request: not repeated");
+    else if (u_far.resync_cycle[$] - u_far.resync_cycle[$-1] < 148
+             || u_far.resync_cycle[$] - u_far.resync_cycle[$-1] > 150 + 24)
+      fail($sformatf("resync request repeated after %0d cycles, REPLAY_TIMEOUT 150",
+                     u_far.resync_cycle[$] - u_far.resync_cycle[$-1]));
 
     // ACKs lost while the adapter waits to resync, then the echo lost
     requests = u_far.far_resync_req;
@@ -1170,6 +1192,11 @@ module pta_tb;
       fail("ACKs lost before a resync: no replay by the timer");
     u_far.inj_rx_hec = 1;
     u_far.inj_rx_hec_code = ACK_ECHO;
+    for (int waited = 0; u_far.inj_rx_hec != 0 && waited < 5_000; waited++)
+      #(1);
+    reg_read(REG_STATUS, status);
+    if (!status[2])
+      fail($sformatf("STATUS %h does not show the resync waiting for its echo", status));
     wait_delivered(20_000, "lost ACKs and echo");
     drain(10_000, "after lost ACKs and echo");
     if (u_far.far_resync_req < requests + 2)

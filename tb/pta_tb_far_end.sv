@@ -136,6 +136,9 @@ module pta_tb_far_end
   longint   far_echoes_sent = 0;
   longint   rx_hec_injected = 0;
   longint   rx_naks_broken = 0;
+  longint   sent_cycle[1024];        // cycle of the last beat of each far flit
+  longint   max_ack_latency = 0;     // last beat of a far flit to the ACK that frees it
+  longint   resync_cycle[$];         // adapter resync requests
   longint   rx_crc_injected = 0;
 
   // FAR RECEIVER
@@ -171,6 +174,8 @@ module pta_tb_far_end
       seen_index[s] = -1;
       seen_kind[s] = 2'd0;
     end
+    for (int s = 0; s < 1024; s++)
+      sent_cycle[s] = 0;
     for (int s = 0; s < WINDOW; s++) begin
       store[s] = '0;
       store_kind[s] = KIND_FLIT;
@@ -392,6 +397,7 @@ module pta_tb_far_end
       end
       default: begin
         tx_resyncs++;
+        resync_cycle.push_back(mon_sop_cycle);
         if (mon_packet[255:32] != '0)
           fail($sformatf("cycle %0d: resync beat bytes 4 to 31 not zero", cycle));
         mon_hi = seq_add(h.seq, -1);
@@ -581,6 +587,8 @@ module pta_tb_far_end
     if (code == ACK_ACK) begin
       if (in_window(s)) begin
         far_acks_taken++;
+        if (cycle - sent_cycle[s] > max_ack_latency)
+          max_ack_latency = cycle - sent_cycle[s];
         release_flits(((int'(s) - int'(base_seq)) & 1023) + 1);
       end else if (seq_ahead(s, seq_add(next_seq, -1))) begin
         fail($sformatf("cycle %0d: ACK %0d of a flit not yet sent (next %0d)", cycle, s, next_seq));
@@ -651,6 +659,8 @@ module pta_tb_far_end
     tp_rx_data = send_packet[256*send_beat +: 256];
     send_beat++;
     send_left--;
+    if (send_left == 0 && send_beat == 8)
+      sent_cycle[send_packet[13:4]] = cycle;
     far_beats++;
     far_idle = 0;
   endtask
