@@ -22,14 +22,15 @@ module tb;
 
   int errors = 0;
 
-  // Unrelated periods, so every switch meets another phase of the two clocks
+  // Unrelated periods, so every switch meets another phase of the two clocks.
+  // clk_g3 rises at odd and clk_g4 at even picoseconds, so each clk_core edge has one source.
   always #500 clk_g4 = ~clk_g4;
 
   initial begin
     #333;
     forever begin
       clk_g3 = 1'b1;
-      #1006;
+      #1007;
       clk_g3 = 1'b0;
       #1007;
     end
@@ -144,11 +145,13 @@ module tb;
   int  to_gen3       = 0;
   int  to_gen4       = 0;
   bit  edge_from_g4;
+  realtime edge_time;
   bit  expect_strobe;
 
   always @(posedge clk_core) begin
-    edge_from_g4 = (g4_rise == $realtime);
+    edge_time = $realtime;
     #1;
+    edge_from_g4 = (g4_rise == edge_time);
     if (test_mode) begin
       in_sequence = 1'b0;
     end else if (core_rst_n !== 1'b1) begin
@@ -233,7 +236,13 @@ module tb;
   // STIMULUS
   task automatic wait_for_rate();
     int stable = 0;
+    int cycles = 0;
     while (stable < 20) begin
+      cycles++;
+      if (cycles > 5000) begin
+        fail("rate never settled");
+        break;
+      end
       @(posedge clk_core);
       #2;
       if (core_rst_n === 1'b1 && !in_sequence && since_release >= 40 && rate_gen4 === rate_sel)
