@@ -5,6 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${UNIT_BUILD:-$root/build/unit}
 seeds=${UNIT_SEEDS:-"1 2 3"}
+limit=${UNIT_TIME_LIMIT:-600}   # seconds for one build or run, so a hung bench fails
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 kit=(
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -69,7 +70,7 @@ for bench in "${benches[@]}"; do
 
   for seed in $seeds; do
     log=$build/logs/${name}_poppy_$seed.log
-    poppy sim -f "tests/unit/$list" "${extra[@]}" --top tb --seed "$seed" --timescale 1ps/1ps \
+    timeout "$limit" poppy sim -f "tests/unit/$list" "${extra[@]}" --top tb --seed "$seed" --timescale 1ps/1ps \
       -nospecify "${poppy_parameter[@]}" > "$log" 2>&1
     status=$?
     if [ $status -eq 0 ] && grep -q '^1 passed, 0 failed' "$log"; then
@@ -81,10 +82,10 @@ for bench in "${benches[@]}"; do
 
   log=$build/logs/${name}_verilator.log
   objects=$build/${name}_verilator
-  verilator --binary --timing --timescale 1ps/1ps --assert -Wno-fatal -Wno-ZERODLY -Wno-SPECIFYIGN \
+  timeout "$limit" verilator --binary --timing --timescale 1ps/1ps --assert -Wno-fatal -Wno-ZERODLY -Wno-SPECIFYIGN \
     -j 2 --top-module tb "${verilator_parameter[@]}" -Mdir "$objects" -o tb \
     -f "tests/unit/$list" "${extra[@]}" > "$log" 2>&1 \
-    && "$objects/tb" +verilator+seed+1 >> "$log" 2>&1
+    && timeout "$limit" "$objects/tb" +verilator+seed+1 >> "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -q '^1 passed, 0 failed' "$log"; then
     record pass "$name Verilator" "$log"
