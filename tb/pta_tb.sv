@@ -670,6 +670,7 @@ module pta_tb;
   endtask
 
   task automatic test_errors();
+    longint lost;
     bit [9:0] base;
     longint naks;
     longint replays;
@@ -778,6 +779,38 @@ module pta_tb;
                   int'(u_far.far_naks_sent - u_far.rx_naks_broken));
     counter_check(REG_TX_REPLAY, 3, 1000);
     counter_check(REG_EG_SEQ_ERR, 1, 1000);
+
+    // ACKs toward the far end lost: its timer resends flits the adapter
+    // already holds, which it must drop as duplicates and ACK again
+    replays = u_far.far_timeouts;
+    u_far.inj_tx_hec = 1_000_000;
+    u_far.inj_tx_hec_kind = KIND_CONTROL;
+    send(0, 6);
+    for (int waited = 0; u_far.far_timeouts == replays && waited < 5_000; waited += 10)
+      #(10);
+    u_far.inj_tx_hec = 0;
+    wait_delivered(10_000, "lost ACKs toward the far end");
+    drain(10_000, "after lost ACKs toward the far end");
+    if (u_far.far_timeouts == replays)
+      fail("lost ACKs toward the far end: its timer never expired");
+    counter_check(REG_EG_DUP, 1, 1000);
+    check_lossless("lost ACKs toward the far end");
+
+    // A bad flit first after a core reset, while the expected number has no
+    // value: counted and dropped
+    lost = u_far.sb_lost;
+    @(posedge clk_g4);
+    #(0.3);
+    core_reset(20, 1'b0);
+    #(100);
+    u_port.bad_at[u_port.src_index] = 1'b1;
+    send(6, 0);
+    wait_delivered(10_000, "bad flit after a core reset");
+    drain(10_000, "after a bad flit after a core reset");
+    if (u_far.sb_lost - lost != 1)
+      fail($sformatf("bad flit after a core reset: %0d flits lost, expected 1", u_far.sb_lost - lost));
+    counter_check(REG_ING_CRC_ERR, 1, 1);
+    counter_check(REG_ING_SEQ_DISC, 0, 0);
   endtask
 
   task automatic test_replay();
@@ -994,6 +1027,8 @@ module pta_tb;
     reg_check(REG_REPLAY_TIMEOUT, 32'h0000_AB34, 32'hFFFF);
     reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0000, 4'b0000);
     reg_check(REG_REPLAY_TIMEOUT, 32'h0000_AB34, 32'hFFFF, " (write without strobes)");
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_FF56, 4'b0001);
+    reg_check(REG_REPLAY_TIMEOUT, 32'h0000_AB56, 32'hFFFF, " (low byte only)");
     reg_write(REG_REPLAY_TIMEOUT, TIMEOUT_RESET);
 
     // Read-only registers ignore writes without an error
@@ -1096,6 +1131,31 @@ module pta_tb;
     #(200);
     reg_check(REG_REPLAY_TIMEOUT, TIMEOUT_RESET, '1, " (after core reset)");
     reg_check(REG_EG_HEC_ERR, 0, '1, " (after core reset)");
+
+    // A core reset that starts while an access waits for the core. The
+    // access must still end, and reads zero if it ends with pslverr.
+    for (int offset = 0; offset < 60; offset += 7) begin
+      bit write = offset % 2;
+      @(posedge clk_apb);
+      #(SKEW);
+      fork
+        apb_access(write, write ? REG_REPLAY_TIMEOUT : REG_ID, 32'h55, 4'hF, data, slverr, 1'b1);
+        begin
+          #(offset);
+          rst_core_n = 1'b0;
+          xbar_rst_n = 1'b0;
+          #(30);
+          rst_core_n = 1'b1;
+          xbar_rst_n = 1'b1;
+        end
+      join
+      if (!write && (slverr ? data != 0 : data != ID_VALUE))
+        fail($sformatf("ID read with a core reset %0d ns into it: %h, pslverr %b", offset, data,
+                       slverr));
+      #(200);
+      reg_check(REG_ID, ID_VALUE, '1, $sformatf(" (after a core reset %0d ns into an access)",
+                                                offset));
+    end
 
     // Access in the first cycle after each of the other resets
     reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0321);
