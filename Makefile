@@ -162,23 +162,32 @@ ci-flow-bad: $(STAMPS)/global_place.done
 # FLOORPLAN AND SCAN CHECK
 # Holds the placed DEF to the plan. The check is also run once on a DEF with
 # one macro flipped (tests/cases/check_floorplan), where it must fail.
+# CHECK_STAGE=global_place takes the DEF that ci-flow writes instead.
+CHECK_STAGE    ?= place
+CHECK_DEF_FILE  = $(FLOW_RESULTS)/$(if $(filter place,$(CHECK_STAGE)),3_place.def,3_3_place_gp.def)
 CHECK_FLOORPLAN = CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
   FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan
-check-floorplan: $(STAMPS)/place.done
-	@CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(CHECK_FLOORPLAN) > $(FLOW_REPORTS)/check_floorplan.txt 2>&1; \
+check-floorplan: $(STAMPS)/$(CHECK_STAGE).done
+	@CHECK_DEF=$(CHECK_DEF_FILE) $(CHECK_FLOORPLAN) > $(FLOW_REPORTS)/check_floorplan.txt 2>&1; \
 	  status=$$?; grep '^ok\|^FAIL\|CHECK' $(FLOW_REPORTS)/check_floorplan.txt; \
 	  grep -q '^FLOORPLAN CHECK PASSED' $(FLOW_REPORTS)/check_floorplan.txt && exit $$status; exit 1
 
 .PHONY: check-floorplan-bad
-check-floorplan-bad: $(STAMPS)/place.done
-	sh tests/cases/check_floorplan/macro_flipped.sh $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/macro_flipped.def
+check-floorplan-bad: $(STAMPS)/$(CHECK_STAGE).done
+	sh tests/cases/check_floorplan/macro_flipped.sh $(CHECK_DEF_FILE) $(FLOW_BUILD)/macro_flipped.def
 	@if CHECK_DEF=$(FLOW_BUILD)/macro_flipped.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/macro_flipped.log 2>&1; then \
 	  echo "check-floorplan passed a DEF with a flipped macro"; exit 1; fi
 	@grep '^FAIL' $(FLOW_BUILD)/macro_flipped.log
 	@grep -q '^FAIL: macro .*fakeram_256x64.* is R0, the plan has MY' $(FLOW_BUILD)/macro_flipped.log
 	@echo "check-floorplan failed on the flipped macro, as it must"
+
+# CI: the flow through global placement, its checks, the floorplan check on
+# that placement, and both checks seen to fail on their bad inputs
+.PHONY: ci-layout
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad ci-flow-bad CHECK_STAGE=global_place
 
 # LAYOUT PICTURE
 # doc/figures/placed.png is made by this target from the placed DEF.
