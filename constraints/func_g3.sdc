@@ -79,13 +79,14 @@ set_false_path -hold -from [get_ports {rst_core_n rst_pcie_n rst_apb_n}]
 set_case_analysis 0 [get_ports scan_in*]
 
 # Only the tester samples scan_out, in shift. Here each port is timed against
-# the clock of the chain that ends on it, and the chip gets the whole period.
-# Before the chains are stitched the ports are tied low and get no delay.
+# the clock of the chain that ends on it, with 40% of that period outside, as
+# at the PCIe ports. Before the chains are stitched the ports are tied low and
+# get no delay.
 foreach port [get_ports scan_out*] {
   foreach start [get_fanin -to $port -startpoints_only -flat] {
     foreach clock [get_property $start clocks] {
       set chain_clock [at_mean_arrival [get_name $clock]]
-      set_output_delay {*}$chain_clock -max 0 $port
+      set_output_delay {*}$chain_clock -max [expr {0.4 * [get_property $clock period]}] $port
       set_output_delay {*}$chain_clock -min 0 $port
     }
   }

@@ -107,6 +107,8 @@ cross the spine.
      - 10000 - 300 = 9700 ps
    * - Scan and functional ports in shift
      - 10000 - 4500 - 300 = 5200 ps
+   * - Register to scan_out in functional modes
+     - 60% of the chain's period, less uncertainty
    * - Crossing or asynchronous input to its first register
      - 1000 ps, clock latency ignored
    * - Hold at every register
@@ -121,10 +123,10 @@ The tester runs scan_clk at 100 MHz from outside the block, as the system
 fabric runs clk_apb, so shift takes the APB budget of 4.5 ns each way. In shift
 the tester also drives and samples the functional ports, with the same budget.
 
-In the functional modes scan_out is sampled by nobody, but every output must
-be timed. Each scan_out is timed against the clock of the chain that ends on
-it, with an output delay of 0, so the chip gets the whole period. The SDC finds
-that clock from the netlist, so it follows the stitching.
+In the functional modes nobody samples scan_out, but every output must be
+timed. Each scan_out is timed against the clock of the chain that ends on it,
+with 40% of that clock's period outside the block, the share of the PCIe
+ports. The SDC finds that clock in the netlist, so it follows the stitching.
 
 Exceptions
 ----------
