@@ -85,6 +85,22 @@ set_input_delay {*}$scan_clock -min 30 -add_delay [concat $pcie_inputs $tp_input
 set_output_delay {*}$scan_clock -max 4500 -add_delay [concat $pcie_outputs $tp_outputs $apb_outputs]
 set_output_delay {*}$scan_clock -min 0 -add_delay [concat $pcie_outputs $tp_outputs $apb_outputs]
 
+# In functional operation each scan_out is timed against the clock of the
+# chain that ends on it, with 40% of that period outside, as in the sign-off
+# modes. Before the chains are stitched the ports are tied low.
+foreach port [get_ports scan_out*] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    foreach clock [get_property $start clocks] {
+      if {[get_name $clock] eq "scan_clk"} {
+        continue
+      }
+      set chain_clock [at_mean_arrival [get_name $clock]]
+      set_output_delay {*}$chain_clock -max [expr {0.4 * [get_property $clock period]}] -add_delay $port
+      set_output_delay {*}$chain_clock -min 0 -add_delay $port
+    }
+  }
+}
+
 # ASYNCHRONOUS INPUTS
 # The flow counts an endpoint as constrained only when its start has a clock,
 # so the asynchronous inputs get a zero delay on scan_clk, which the tester

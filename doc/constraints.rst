@@ -201,7 +201,9 @@ One netlist and one tree must close both rates and shift, so ``flow.sdc``
 defines all five clocks and leaves test_mode and scan_en free. scan_clk then
 reaches every register through the test muxes and the scan gate, and the
 shift paths get hold repair. The port budgets, loads and derates are those of
-the modes, and the transport ports carry both rates' delays.
+the modes, and the transport ports carry both rates' delays. The ports also
+carry the tester's view of shift, and each scan_out also its chain's
+functional budget.
 
 Two clock groups tell the flow what the muxes guarantee:
 
