@@ -63,17 +63,19 @@ module pta_cdc_fifo #(
   logic [DEPTH-1:0] wr_pointer_synced;
   logic [DEPTH-1:0] rd_select [SLICES];          // head slot, one copy a slice
 
+  // Valid is decoded from the pointer and the synchronizer output with no
+  // register in between, which keeps the slot reuse loop at seven cycles, so
+  // that DEPTH 7 holds one beat a cycle even with both clock edges aligned.
+  assign rd_valid = (rd_pointer != wr_pointer_synced);
   assign rd_pointer_next = (rd_valid && rd_ready) ? advance(rd_pointer) : rd_pointer;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       rd_pointer <= '0;
-      rd_valid   <= 1'b0;
       for (int s = 0; s < SLICES; s++)
         rd_select[s] <= slot_of('0);
     end else begin
       rd_pointer <= rd_pointer_next;
-      rd_valid   <= (rd_pointer_next != wr_pointer_synced);
       for (int s = 0; s < SLICES; s++)
         rd_select[s] <= slot_of(rd_pointer_next);
     end
