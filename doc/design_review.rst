@@ -133,7 +133,7 @@ plusargs), the assertion or the flow run, and says whether it has run.
        ten cycles after ``rate_sel`` changed, while the contract allowed the
        crossbar to change its clock at cycle 5.
      - The crossbar changes its clock between 32 and 60 cycles after
-       ``rate_sel``. The adapter's strobes stop by cycle 12, it ignores inputs
+       ``rate_sel``. The adapter's strobes stop by cycle 13, it ignores inputs
        from cycle 27 and switches after cycle 64.
      - ``+test=rate_switch`` with the crossbar's change drawn over its whole
        window.

@@ -276,8 +276,10 @@ Rate change
 differs from the current rate, the rate controller runs this sequence, counting
 core cycles from the cycle ``d`` in which it sees the change:
 
-1. From ``d`` no packet starts and ``tp_rx_credit`` stays low. The packet in
-   progress ends, by ``d + 8``.
+1. From ``d`` the scheduler picks no new packet, and ``tp_rx_credit`` is low
+   from ``d + 1`` (it leaves a register). A packet picked just before ``d``
+   still starts, because the SRAM stage lies between the pick and ``tp_tx``,
+   and the last packet ends by ``d + 10``.
 2. ``tp_rx`` beats and ``tp_tx_credit`` are still taken until ``d + 24``, and
    ignored from then on.
 3. At ``d + 64`` the mux is switched to the new clock. It stops the old clock
@@ -290,7 +292,7 @@ within 8 cycles after ``rate_sel`` changes, change its clock between 32 and 60
 cycles after ``rate_sel`` changes, and resume only when ``tp_rate_gen4`` equals
 ``rate_sel``. All these cycles are of the old rate. ``rate_sel`` must stay
 stable until ``tp_rate_gen4`` equals it. Because ``d`` is at most 3 cycles after
-the change, the adapter's strobes have stopped by cycle 12, it stops taking
+the change, the adapter's strobes have stopped by cycle 13, it stops taking
 inputs by cycle 27 and switches after cycle 64, so no strobe crosses while the
 two ends run on different clocks.
 
