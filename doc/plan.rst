@@ -184,7 +184,9 @@ At every packet boundary the scheduler picks, in this order:
 2. the next beat of a replay, when a replay is running;
 3. the next new flit, when the replay buffer has a free slot and no resync is
    pending;
-4. a control packet, when an ACK, NAK or echo is due and no flit goes out.
+4. a control packet, when an ACK, NAK or echo is due and no flit is waiting.
+   A flit that waits for credits carries the due field when it leaves, so a
+   control packet never takes the credits that the flit waits for.
 
 A packet starts only when the transport credit counter covers its whole length
 (8 beats or 1), and its beats then go out on consecutive cycles. Every header is
