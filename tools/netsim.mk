@@ -1,0 +1,35 @@
+# NETLIST SIMULATIONS
+# Included by the top Makefile. Runs Poppy on a netlist of the flow, chosen
+# by NETSIM_STAGE: synth, global_place, place or route. The stitched stages
+# are written from their database by laypnr.
+
+NETSIM_STAGE ?= place
+NETSIM_DIR   ?= build/netsim/$(NETSIM_STAGE)
+NETSIM_SEED  ?= 1
+NETSIM       = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) NETSIM_SEED=$(NETSIM_SEED) tools/netsim.sh
+
+.PHONY: netsim netsim-netlist netsim-scan netsim-reset netsim-rate netsim-negative
+
+netsim-netlist:
+	@$(NETSIM) netlist $(NETSIM_STAGE) $(NETSIM_DIR)
+
+netsim-scan: netsim-netlist
+	@$(NETSIM) scan $(NETSIM_DIR)/scan $(NETSIM_DIR)/netlist.v $(NETSIM_DIR)/scan_chains.txt
+
+netsim-reset: netsim-netlist
+	@$(NETSIM) reset $(NETSIM_DIR)/reset $(NETSIM_DIR)/netlist.v
+
+netsim-rate: netsim-netlist
+	@$(NETSIM) rate $(NETSIM_DIR)/rate $(NETSIM_DIR)/netlist.v
+
+# All three checks run, and the target fails if any of them failed
+netsim: netsim-netlist
+	@status=0; \
+	$(NETSIM) scan $(NETSIM_DIR)/scan $(NETSIM_DIR)/netlist.v $(NETSIM_DIR)/scan_chains.txt || status=1; \
+	$(NETSIM) reset $(NETSIM_DIR)/reset $(NETSIM_DIR)/netlist.v || status=1; \
+	$(NETSIM) rate $(NETSIM_DIR)/rate $(NETSIM_DIR)/netlist.v || status=1; \
+	exit $$status
+
+# Each check must fail on its broken netlists in tests/cases/netsim
+netsim-negative: netsim-netlist
+	@$(NETSIM) negative $(NETSIM_DIR) $(wildcard tests/cases/netsim/*.edit)
