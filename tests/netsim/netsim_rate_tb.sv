@@ -1,0 +1,82 @@
+// Rate switch run of the top-level testbench on the netlist, with a pulse monitor on the core clock.
+module netsim_rate_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime MIN_PULSE = 0.45;
+
+  // The bench and its scoreboard run unchanged, with the netlist as dut
+  pta_tb bench ();
+
+  // The mux output net has no name after synthesis, so the monitor taps the
+  // output pin of the OR3 that ends the rate mux.
+  wire clk_core = bench.dut.\u_rate_mux/u_or .Y;
+
+  // PULSE MONITOR
+  // Armed on the first rising edge after rst_core_n is released. Every later
+  // edge closes a high or low phase, which must last 450 ps or more.
+  bit      armed = 1'b0;
+  logic    last_level = 1'bx;
+  realtime last_edge = 0.0;
+  realtime shortest_high = 1.0e9;
+  realtime shortest_low = 1.0e9;
+  realtime longest_high = 0.0;
+  int      high_phases = 0;
+  int      low_phases = 0;
+  int      short_phases = 0;
+  int      unknown_edges = 0;
+
+  always @(clk_core) begin
+    realtime width = $realtime - last_edge;
+    if (!armed) begin
+      armed = bench.rst_core_n === 1'b1 && last_level === 1'b0 && clk_core === 1'b1;
+    end else if ($isunknown(clk_core)) begin
+      if (unknown_edges < 5)
+        $display("clk_core unknown at %t", $realtime);
+      unknown_edges++;
+    end else if (last_level === 1'b1 && clk_core === 1'b0) begin
+      high_phases++;
+      shortest_high = width < shortest_high ? width : shortest_high;
+      longest_high = width > longest_high ? width : longest_high;
+      if (width < MIN_PULSE) begin
+        if (short_phases < 5)
+          $display("clk_core high for %0.3f ns, ending at %t", width, $realtime);
+        short_phases++;
+      end
+    end else if (last_level === 1'b0 && clk_core === 1'b1) begin
+      low_phases++;
+      shortest_low = width < shortest_low ? width : shortest_low;
+      if (width < MIN_PULSE) begin
+        if (short_phases < 5)
+          $display("clk_core low for %0.3f ns, ending at %t", width, $realtime);
+        short_phases++;
+      end
+    end
+    last_level = clk_core;
+    last_edge = $realtime;
+  end
+
+  // SWITCHES SEEN
+  int to_gen3 = 0;
+  int to_gen4 = 0;
+
+  always @(bench.tp_rate_gen4) begin
+    if (armed && bench.tp_rate_gen4 === 1'b0)
+      to_gen3++;
+    if (armed && bench.tp_rate_gen4 === 1'b1)
+      to_gen4++;
+  end
+
+  final begin
+    $display("PULSES high %0d low %0d shortest_high_ps %0.0f shortest_low_ps %0.0f longest_high_ps %0.0f short %0d unknown %0d",
+             high_phases, low_phases, shortest_high * 1000.0, shortest_low * 1000.0, longest_high * 1000.0,
+             short_phases, unknown_edges);
+    $display("SWITCHES to_gen3 %0d to_gen4 %0d", to_gen3, to_gen4);
+    if (armed && high_phases > 0 && short_phases == 0 && unknown_edges == 0 && to_gen3 >= 40 && to_gen4 >= 40)
+      $display("NETSIM PULSE PASS");
+    else
+      $display("NETSIM PULSE FAIL");
+  end
+
+endmodule
