@@ -211,3 +211,9 @@ clean-flow:
 .PHONY: unit
 unit:
 	tools/run_unit.sh
+
+# NETLIST SIMULATIONS
+# Scan shift through every chain, unknown outputs after each reset and the
+# rate switch run, on the netlist of NETSIM_STAGE (synth, global_place, place
+# or route), each with its broken netlists under make netsim-negative.
+include tools/netsim.mk
