@@ -60,7 +60,7 @@ simulate() {
   dir=$1
   top=$2
   shift 2
-  python3 tests/netsim/netlist.py aliases $dir/aliases.v $netlist $cells/asap7sc7p5t_*.v > $dir/aliases.log \
+  python3 tests/netsim/netlist.py aliases $dir/aliases.v $netlist $cells/asap7sc7p5t_*.v $cells/empty.v > $dir/aliases.log \
     || fail "cell aliases not written: $(cat $dir/aliases.log)"
   {
     for f in $cells/asap7sc7p5t_*.v $cells/empty.v $dir/aliases.v; do echo "-v $f"; done
