@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-MODEL = re.compile(r"^\s*module\s+(\w+)_ASAP7_75t_R\s*\((.*?)\)\s*;(.*?)^\s*endmodule", re.S | re.M)
+MODEL = re.compile(r"^\s*module\s+(\w+)_ASAP7_75t_R\s*(?:\((.*?)\))?\s*;(.*?)^\s*endmodule", re.S | re.M)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.M)
 IDENTIFIER = r"(?:\\\S+\s|[A-Za-z_][\w$]*)"
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(" + IDENTIFIER + r")\s*\((.*?)\)\s*;", re.S | re.M)
@@ -19,7 +19,7 @@ def read_models(paths):
             text = model.read()
         for match in MODEL.finditer(text):
             cell, ports, body = match.groups()
-            ports = [port.strip() for port in ports.split(",") if port.strip()]
+            ports = [port.strip() for port in (ports or "").split(",") if port.strip()]
             directions = {}
             for kind, names in DECLARATION.findall(body):
                 for name in names.split(","):
@@ -100,6 +100,9 @@ def command_aliases(arguments):
         ports = cells[cell]
         names = ", ".join(port for port, _ in ports)
         connections = ", ".join(f".{port}({port})" for port, _ in ports)
+        if not ports:
+            lines += [f"module {cell}_ASAP7_75t_{threshold};", "endmodule", ""]
+            continue
         lines.append(f"module {cell}_ASAP7_75t_{threshold} ({names});")
         lines += [f"  {direction} {port};" for port, direction in ports]
         lines.append(f"  {cell}_ASAP7_75t_R rvt ({connections});")
@@ -121,6 +124,9 @@ def command_trace(arguments):
     chains = read_chains(arguments.chains)
 
     failures = 0
+    traced = open(arguments.traced, "w") if arguments.traced else None
+    if traced:
+        traced.write("chain\tposition\tdomain\tinstance\n")
     report = open(arguments.output, "w")
     report.write("chain\tlength\tinverters\tbuffers\texpected_length\tverdict\n")
     for chain in range(arguments.count):
@@ -152,6 +158,8 @@ def command_trace(arguments):
                 problem = f"chain broken at {name}"
                 break
         flops.reverse()
+        if traced:
+            traced.writelines(f"{chain}\t{position}\t-\t{name}\n" for position, name in enumerate(flops))
         expected = [instance for _, instance in chains.get(chain, [])]
         if problem is None and flops != expected:
             for position, (found, wanted) in enumerate(zip(flops, expected)):
@@ -164,6 +172,8 @@ def command_trace(arguments):
         failures += problem is not None
         report.write(f"{chain}\t{len(flops)}\t{inverters}\t{buffers}\t{len(expected)}\t{verdict}\n")
     report.close()
+    if traced:
+        traced.close()
     with open(arguments.output) as result:
         print(result.read(), end="")
     if failures:
@@ -252,6 +262,7 @@ def main():
     aliases.add_argument("models", nargs="+")
     trace = commands.add_parser("trace")
     trace.add_argument("--count", type=int, default=10)
+    trace.add_argument("--traced", help="write the chains as found, in the chain file's format")
     trace.add_argument("netlist")
     trace.add_argument("chains")
     trace.add_argument("output")
