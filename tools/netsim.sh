@@ -160,7 +160,7 @@ case $command in
     mkdir -p $dir
     sources=tests/netsim/netsim_reset_tb.sv
     simulate $dir netsim_reset_tb
-    grep -h 'released at\|^UNKNOWN\|^SAMPLES' $dir/sim.log
+    grep -h 'released at\|^UNKNOWN\|^SAMPLES\|^SETTLE' $dir/sim.log
     grep -q '^RESET X PASS' $dir/sim.log || fail "unknown outputs after reset, see $dir/sim.log"
     echo "RESET X PASS"
     ;;
