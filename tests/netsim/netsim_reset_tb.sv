@@ -112,22 +112,30 @@ module netsim_reset_tb;
 
   // SAMPLER
   // Every 100 ps while checking is on. Checking stops while any reset is
-  // held and for SETTLE after its release.
+  // held and for SETTLE after its release. During SETTLE the last unknown
+  // sample of each output is kept, to show how soon the outputs settle.
   bit      checking = 1'b0;
+  bit      settling = 1'b0;
+  realtime released = 0.0;
   longint  samples = 0;
   int      unknown [OUTPUTS];
   realtime first_unknown [OUTPUTS];
+  realtime settle_time [OUTPUTS];
 
   initial begin
-    for (int i = 0; i < OUTPUTS; i++)
+    for (int i = 0; i < OUTPUTS; i++) begin
       unknown[i] = 0;
+      settle_time[i] = 0.0;
+    end
     forever begin
       #0.1;
-      if (checking) begin
+      if (checking)
         samples++;
-        for (int i = 0; i < OUTPUTS - 1; i++)
-          if ($isunknown(watched[i]))
-            note_unknown(i);
+      for (int i = 0; i < OUTPUTS - 1; i++) begin
+        if (checking && $isunknown(watched[i]))
+          note_unknown(i);
+        if (settling && $isunknown(watched[i]) && $realtime - released > settle_time[i])
+          settle_time[i] = $realtime - released;
       end
     end
   end
@@ -172,7 +180,10 @@ module netsim_reset_tb;
 
   // One window of checking with a read, a write and a read back
   task automatic window();
+    released = $realtime;
+    settling = 1'b1;
     #(SETTLE);
+    settling = 1'b0;
     checking = 1'b1;
     apb_access(1'b0, 12'h000, 32'h0);
     apb_access(1'b1, 12'h004, 32'h0000_0300);
@@ -216,7 +227,6 @@ module netsim_reset_tb;
     #50;
     rst_core_n = 1'b1;
     $display("rst_core_n alone with rate_sel low released at %t", $realtime);
-    #(SETTLE);
     window();
 
     finish_run();
@@ -224,6 +234,13 @@ module netsim_reset_tb;
 
   task automatic finish_run();
     int failures = 0;
+    realtime worst = 0.0;
+    for (int i = 0; i < OUTPUTS - 1; i++) begin
+      if (settle_time[i] > 0.0)
+        $display("SETTLED %s %0.1f ns after a release", NAMES[i], settle_time[i]);
+      worst = settle_time[i] > worst ? settle_time[i] : worst;
+    end
+    $display("SETTLE_WORST %0.1f ns of %0.1f ns allowed", worst, SETTLE);
     for (int i = 0; i < OUTPUTS; i++) begin
       if (unknown[i] != 0) begin
         $display("UNKNOWN %s in %0d samples, first at %t", NAMES[i], unknown[i], first_unknown[i]);
