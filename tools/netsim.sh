@@ -132,10 +132,12 @@ case $command in
       > $dir/trace.log 2>&1 || trace=1
     [ -s $dir/trace.txt ] || fail "chain trace did not run, see $dir/trace.log"
     # The flops have QN outputs alone, so a chain inverts once a flop, and
-    # once more for each inverter that the layout put between two flops.
+    # once more for each inverter that the layout put between two flops. A
+    # chain that the trace could not follow to scan_in counts its flops alone.
     awk -F'\t' 'NR > 1 {
+        inverted = $6 ~ /^FAIL (net|chain broken)/ ? $5 % 2 : ($5 + $3 - $2) % 2
         length_list = length_list sep $5
-        inverted_list = inverted_list sep (($5 + $3 - $2) % 2)
+        inverted_list = inverted_list sep inverted
         sep = ", "
         count++
       }
