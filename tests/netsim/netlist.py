@@ -141,10 +141,10 @@ def command_trace(arguments):
             name, pin = driven[0]
             cell, pins, _ = netlist.instances[name]
             kind = base_cell(cell)
-            if kind.startswith("BUF") and pin == "Y":
+            if kind.startswith(("BUF", "HB")) and pin == "Y":
                 buffers += 1
                 net = pins.get("A")
-            elif kind.startswith("INV") and pin == "Y":
+            elif kind.startswith(("INV", "CKINV")) and pin == "Y":
                 inverters += 1
                 net = pins.get("A")
             elif kind.startswith("SDFH") and pin == "QN":
