@@ -1,8 +1,9 @@
 Timing constraints
 ==================
 
-The block is timed flat at SS (0.63 V, 100 C) and FF in three modes on one
-netlist and one clock tree. Each mode has its own SDC in ``constraints/``, and
+The block is timed flat in three modes on one netlist and one clock tree, at
+the slow, typical and fast corners. The budgets below are set at the slow
+corner (SS, 0.63 V, 100 C). Each mode has its own SDC in ``constraints/``, and
 the layout flow reads a fourth, ``flow.sdc``, that holds all three at once.
 Times in the SDCs are in ps and loads in fF. The limits of the sign-off
 configuration are in ns.
@@ -116,7 +117,7 @@ cross the spine.
 
 The late derate takes 5% of each window, so the Gen4 transport window leaves
 about 400 ps of nominal logic and wire, and a core path about 925 ps. Port
-registers may also sit up to 30 ps from the mean arrival (5% of the period
+registers may also sit up to 50 ps from the mean arrival (5% of the period
 for the 1 ns clocks), which comes out of the same window.
 
 The tester runs scan_clk at 100 MHz from outside the block, as the system
@@ -225,4 +226,4 @@ Two bounds of the modes are not seen by the flow: the rate mux's crossings
 between clk_g4 and clk_g3, which the group hides and which stay inside the
 mux at the west end, and the APB address and data ports into the core, which
 the flow times against scan_clk only. Both paths are short by placement, and
-sign-off checks them in every mode.
+sign-off checks them in both functional modes.
