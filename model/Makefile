@@ -1,0 +1,61 @@
+BUILD ?= ../build/model
+RUMUR ?= rumur
+CC ?= cc
+THREADS ?= 2
+TIMEOUT ?= 300
+
+RUMUR_FLAGS = --threads $(THREADS) --counterexample-trace diff
+CFLAGS = -O2 -mcx16
+
+.PHONY: all check tool mutant pta_link
+
+all: check
+
+check: pta_link
+
+tool:
+	@command -v $(RUMUR) >/dev/null || { echo "$(RUMUR) not found, install the Debian package rumur"; exit 1; }
+	@mkdir -p $(BUILD)
+
+# CLEAN RUNS
+# A run passes only when the verifier exits 0 and reports no error, so a
+# time-out or a crash fails.
+define clean_run
+	$(RUMUR) $(RUMUR_FLAGS) -o $(BUILD)/$(1).c $(1).m
+	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+	timeout $(TIMEOUT) $(BUILD)/$(1) > $(BUILD)/$(1).txt 2>&1 || { tail -40 $(BUILD)/$(1).txt; echo "$(1): FAILED"; exit 1; }
+	grep -q "No error found" $(BUILD)/$(1).txt || { echo "$(1): no verdict"; exit 1; }
+	grep "states, " $(BUILD)/$(1).txt
+	@echo "$(1): PASS"
+endef
+
+pta_link: tool
+	$(call clean_run,pta_link)
+
+# PLANTED FAULTS
+# Each fault is switched on through the model's BUG constant and must end
+# in the named error. A run that finds nothing, or another error, fails.
+# One thread keeps the search order, and so the first error, repeatable.
+define planted
+	sed 's/^  BUG: 0; /  BUG: $(2); /' $(1).m > $(BUILD)/$(1)_bug$(2).m
+	$(RUMUR) --threads 1 --counterexample-trace diff -o $(BUILD)/$(1)_bug$(2).c $(BUILD)/$(1)_bug$(2).m
+	$(CC) $(CFLAGS) -o $(BUILD)/$(1)_bug$(2) $(BUILD)/$(1)_bug$(2).c -lpthread
+	! timeout $(TIMEOUT) $(BUILD)/$(1)_bug$(2) > $(BUILD)/$(1)_bug$(2).txt 2>&1
+	grep -q "$(3)" $(BUILD)/$(1)_bug$(2).txt || { tail -20 $(BUILD)/$(1)_bug$(2).txt; echo "$(1) bug $(2): wrong verdict"; exit 1; }
+	grep -m1 -A1 "error trace for\|property .* violated" $(BUILD)/$(1)_bug$(2).txt
+	@echo "$(1) bug $(2): caught, trace in $(BUILD)/$(1)_bug$(2).txt"
+endef
+
+# link faults: 1 an ACK frees one slot too many, 2 the flit follows the
+# resync request without waiting for the echo, 3 a replay reads the newest
+# slot, 4 no replay timer, 5 the receiver ACKs its expected number, 6 no
+# recovery from a NAK outside the window, 7 no wait before the first request
+# after a core reset
+mutant: tool
+	$(call planted,pta_link,1,slot freed before its flit was delivered)
+	$(call planted,pta_link,2,slot freed before its flit was delivered)
+	$(call planted,pta_link,3,flit lost or repeated without a counted resync)
+	$(call planted,pta_link,4,deadlock)
+	$(call planted,pta_link,5,acknowledge of a number never sent)
+	$(call planted,pta_link,6,liveness property)
+	$(call planted,pta_link,7,acknowledge of a number never sent)
