@@ -1,0 +1,314 @@
+Netlist simulations
+===================
+
+Three checks run the flow's netlists in the simulator, in four states from an
+unknown start and without cell delays (the cell models' specify blocks are
+off). The kit has Verilog models of its RVT cells only, so a wrapper file
+generated under ``build/netsim/`` maps every LVT and SLVT cell that the netlist
+uses (104 to 108 on the current netlists) onto the RVT model of the same name, and
+the kit's empty modules stand in for taps, fillers and decaps.
+
+- ``make netsim-scan`` shifts patterns through all ten chains in scan_shift
+  (test_mode and scan_en high, scan_clk at 100 MHz).
+- ``make netsim-reset`` drives every input to a known value, applies and
+  releases each domain's reset and samples the control and scan outputs.
+- ``make netsim-rate`` runs the top-level testbench's ``rate_switch`` test on
+  the netlist, with a monitor on the rate mux output.
+- ``make netsim`` runs all three, and ``make netsim-negative`` runs each check
+  on its broken netlists, where it must fail.
+
+``NETSIM_STAGE`` picks the netlist: ``synth`` takes the synthesized netlist,
+and ``global_place``, ``place`` and ``route`` write one from that stage's
+database. The chain file is copied together with the database, so that a flow
+run cannot change one of them between the two reads.
+
+Netlists
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database or file
+     - Cells
+     - Checks run
+   * - synth
+     - synthesized netlist, 06:20
+     - 40,884 and 8 macros
+     - reset and rate (``scan_out`` is tied low before stitching)
+   * - place
+     - ``3_place.odb``, 06:21, and the chain file of the same run
+     - 45,334, 3,502 taps and 8 macros
+     - all three, and the broken netlists
+   * - global_place
+     - ``3_3_place_gp.odb`` of the same run
+     - 45,342, 3,502 taps and 8 macros
+     - all three, and the broken netlists
+   * - route
+     - ``6_final.odb``, 05:53, of an earlier flow run
+     - 50,160 with fillers
+     - rate, and a shift against its own traced chains
+
+The routed database came from a flow run before the current synthesis, and
+its chains differ from the current chain file in every chain (1,136 or 1,137
+flops in the core chains where the file has 1,142 or 1,143), so the scan
+check fails on it, as it must. The three checks are to be run again on
+``route`` once the flow has rebuilt it from the current netlist.
+
+Scan shift
+----------
+
+Each chain is traced in the netlist from ``scan_out`` back to ``scan_in``
+through buffers, inverters and the QN to SI links, and the order found must
+equal the chain file. The bench then shifts zeros until each chain is full, a
+single walking one, alternating bits for one chain length and a scrambled
+tail, 3,669 edges in all. Before every edge after the first full chain it
+compares ``scan_out`` with the bit that went in exactly one chain length
+earlier. Every flop has a QN output only, so a chain inverts once per flop
+and once per inverter that the layout added between two flops.
+
+.. list-table:: place, ``SCAN SHIFT PASS``
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+     - Inverters between flops
+     - Inverted
+     - Walking one seen after
+     - Cycles compared
+   * - 0 to 5
+     - core
+     - 1,142 each
+     - 4, 136, 48, 160, 34, 58
+     - no
+     - 1,142 edges
+     - 2,528 each
+   * - 6
+     - core
+     - 1,143
+     - 60
+     - yes
+     - 1,143 edges
+     - 2,527
+   * - 7, 8
+     - pcie
+     - 1,080 each
+     - 38, 30
+     - no
+     - 1,080 edges
+     - 2,590 each
+   * - 9
+     - apb
+     - 37
+     - 2
+     - yes
+     - 37 edges
+     - 3,633
+
+No compared cycle was wrong or unknown, and global_place gave the same
+result. The first run on the placed netlist failed in chain 7, where
+placement repair had put a CKINVDCx20 on the scan path. The trace knew only
+INV and BUF cells, so it stopped after 592 flops and the bench expected the
+wrong polarity in every cycle. The trace now follows clock inverters and hold
+buffers as well, and a chain that it cannot follow to ``scan_in`` counts one
+inversion a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain 7 on the placed netlist
+     - Traced flops
+     - Wrong cycles
+     - Walking one seen after
+   * - before
+     - 592
+     - 2,590 of 2,590
+     - never
+   * - after
+     - 1,080
+     - 0
+     - 1,080 edges
+
+The routed netlist of the earlier run, with its clock tree and hold buffers,
+also shifted cleanly against the chains traced from it (37 to 1,137 flops a
+chain), so the delta cycles through the tree's buffers cause no race in a
+zero-delay shift.
+
+Unknown outputs after reset
+---------------------------
+
+All inputs are known from time zero, with the three resets asserted. They are
+released together at 100 ns, and then ``rst_core_n``, ``rst_pcie_n``,
+``rst_apb_n`` and ``rst_core_n`` with ``rate_sel`` low (a Gen3 start) are
+each applied alone for 50 ns and released. After each release the outputs are
+sampled every 100 ps. Sampling counts from 100 ns after the release (10
+clk_apb and 100 core cycles) to the end of a 600 ns window with four APB
+accesses, and ``apb_prdata`` must also be known when ``apb_pready`` ends a
+read. The outputs are ``pcie_rx_ready``, ``pcie_tx_valid``, ``pcie_tx_sof``,
+``tp_tx_valid``, ``tp_tx_sop``, ``tp_rx_credit``, ``tp_rate_gen4``,
+``apb_pready``, ``apb_pslverr`` and ``scan_out[9:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Samples
+     - Unknown outputs
+     - Verdict
+   * - synth
+     - 43,963
+     - none
+     - ``RESET X PASS``
+   * - place
+     - 43,963
+     - ``scan_out[5]`` and ``scan_out[6]`` in every sample, ``scan_out[2]``
+       and ``scan_out[3]`` until the first APB access (276 and 286 samples)
+     - ``FAIL``
+
+No control output was unknown at any sample after any release on either
+netlist, the 100 ns before checking starts included. The miss is in the
+scan outputs of the stitched netlist. In functional mode a scan output shows
+the QN of its chain's last flop, and four chains end on registers that idle
+inputs leave unknown:
+
+- chain 5 on ``u_egress/rf_raddr[3][3]`` and chain 6 on
+  ``u_egress/rf_waddr[3][4]``, hold buffer address bits that are loaded every
+  cycle from the slot queue and the slot register, which have no reset and
+  hold no value until the first flit arrives,
+- chain 2 on ``u_apb/reg_addr[9]`` and chain 3 on ``u_apb/answer_data[13]``,
+  which the first APB access loads.
+
+A fix is to let the stitcher end each chain on a flop that its domain's reset
+clears, as it already moves a synchronizer's first stage away from the end.
+Until then the miss stands in the pending list as ``netsim_reset_x``.
+
+Rate switch
+-----------
+
+The bench instantiates the top-level testbench unchanged, with the netlist as
+its design, so the ``rate_switch`` test and its scoreboards run as they do on
+the RTL: 80 switches (40 each way) at random points under traffic, a credit
+audit after each, and a final drain with the loss, repeat and order checks and
+``RATE_SWITCH = 80``. The mux output net has no name after synthesis, so the
+monitor taps the output pin of the OR3 that ends the rate mux
+(``u_rate_mux/u_or``). From the first rising edge after the core reset it
+measures every high and low phase, each of which must last 450 ps or more, and
+it counts the changes of ``tp_rate_gen4``.
+
+.. list-table:: seed 1
+   :header-rows: 1
+
+   * - Netlist
+     - Switches to Gen3 and Gen4
+     - Flits in and out
+     - Lost, repeated, out of order
+     - Phases (high)
+     - Shortest high and low
+     - Verdict
+   * - synth
+     - 40 and 40
+     - 3,246 and 3,223
+     - 0
+     - 42,181
+     - 500 ps and 500 ps
+     - pass
+   * - place
+     - 40 and 40
+     - 3,246 and 3,223
+     - 0
+     - 42,181
+     - 500 ps and 500 ps
+     - pass
+   * - route, earlier run
+     - 40 and 40
+     - 3,248 and 3,225
+     - 0
+     - 44,291
+     - 500 ps and 500 ps
+     - pass
+
+Seeds 2 and 3 on the placed netlist and seeds 2 to 5 on global_place also
+passed, with 2,969 to 3,083 flits each way and the same shortest phases.
+
+What a zero-delay run shows and what it does not:
+
+- It shows that the gates of the mux, as synthesized and placed, switch in the
+  right order. No phase was shorter than 500 ps over 80 switches, so no gate
+  opened before the other side's had closed and no latch let its enable
+  change in a high phase, either of which would have cut or merged a pulse.
+- It shows that the quiesce sequence and the scoreboards hold on the netlist.
+- It does not show pulse widths that cell delays change. Rise and fall delays
+  of the clock gates and the OR3 differ, and so do the paths of clk_g4 and
+  clk_g3 to the OR3, so a real phase can be shorter than the source clock's
+  (475 ps in the trial below). A hazard that needs unequal delays to show,
+  such as two gated clocks crossing at the OR3, is not shown either. The pulse
+  requirement is therefore not yet shown on a timed netlist, and the pending
+  list carries ``netsim_rate_switch_delays``.
+
+Delay-annotated trial
+---------------------
+
+An SDF was written with ``write_sdf`` from the earlier run's routed database
+and its SPEF, at the slow corner (SS, 0.63 V, 100 C), and the rate switch
+bench was run once on that netlist with the delays and without timing
+checks. For this the LVT and SLVT cells need renamed copies of the RVT models,
+since a wrapper would hold no specify block, and these were made under
+``build/netsim/sdf/``. The simulator annotated all 50,160 cells, and the run
+took 2 minutes.
+
+The run failed in the testbench. The testbench drives and samples the ports
+100 ps after the clock edge at the pin, while the core clock reached the
+``tp_tx_valid`` register 192 ps after the clk_g4 pin edge. Inputs therefore
+reach their registers close to the capture edge, and some can be taken a
+cycle early, which is the likely reason why the link never came up (209
+resync requests, no flit committed). We did not trace the failure further.
+The run ended at the 150 us watchdog after 14 switches. The mux output itself behaved: over
+112,684 high phases the shortest high phase was 525 ps and the shortest low
+phase 475 ps, above 450 ps. A timed run therefore works with the installed
+tools, but needs a testbench whose port timing follows the clock insertion
+delay. It is not part of ``make netsim``.
+
+Broken netlists
+---------------
+
+``make netsim-negative`` applies each case's edits to the stage's netlist and
+runs the named check, which must fail with the expected line. Run on place and
+on global_place, with the same result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Check
+     - How it failed
+   * - scan_cut
+     - chain 3 position 500 shifts from position 399
+     - scan
+     - ``CHAIN 3`` walking one after 1,042 edges, 52 cycles wrong, and the
+       trace differs from the chain file
+   * - scan_reorder
+     - positions 500 and 501 of chain 3 swapped
+     - scan
+     - the shift passes (same length), and the trace finds the wrong flop at
+       position 500
+   * - x_source
+     - D of the ``rate_gen4`` register left undriven
+     - reset
+     - ``tp_rate_gen4`` unknown in 37,363 samples, and ``tp_rx_credit``, the
+       APB outputs and seven scan outputs after it
+   * - mux_glitch
+     - clk_g3 joined to the OR3 without its clock gate
+     - rate
+     - low phases of 130 ps from 201 ns on (25,479 short phases), while the
+       testbench itself passed
+
+Not run
+-------
+
+- The three checks on a routed netlist of the current flow run, which does not
+  exist yet.
+- A passing delay-annotated run, for the reason above.
+- Capture cycles and any pattern beyond shift. Only the chains' shift path is
+  simulated.
