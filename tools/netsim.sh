@@ -31,6 +31,7 @@ netlist() {
       [ -f $flow_build/synth/pta.v ] || fail "no synthesized netlist $flow_build/synth/pta.v"
       cp $flow_build/synth/pta.v $dir/netlist.v
       echo "netlist $flow_build/synth/pta.v $(date -r $flow_build/synth/pta.v '+%F %T')" > $dir/source.txt
+      cat $dir/source.txt
       return ;;
     global_place) database=3_3_place_gp.odb ;;
     place) database=3_place.odb ;;
@@ -46,7 +47,7 @@ netlist() {
     echo "chains $flow_build/scan_chains.txt $(date -r $flow_build/scan_chains.txt '+%F %T')"
   } > $dir/source.txt
   printf 'read_db %s\nwrite_verilog %s\n' $dir/design.odb $dir/netlist.v > $dir/write_netlist.tcl
-  laypnr -exit -no_init -threads $threads $dir/write_netlist.tcl > $dir/write_netlist.log 2>&1 \
+  timeout 600 laypnr -exit -no_init -threads $threads $dir/write_netlist.tcl > $dir/write_netlist.log 2>&1 \
     || fail "netlist not written, see $dir/write_netlist.log"
   [ -s $dir/netlist.v ] || fail "empty netlist $dir/netlist.v"
   rm -f $dir/design.odb
