@@ -1,8 +1,11 @@
 set block [ord::get_db_block]
 
 # MACROS ON THE REGISTER TREE
-# Each macro clock pin joins the leaf net of its former clock that has the
-# nearest driver, so it is clocked with the registers around it.
+# Each macro gets a leaf buffer of its own, a copy of the leaf buffer of its
+# former clock that stands nearest, fed from the same net. The macro is then
+# clocked with the registers around it, and its clock pins load no leaf of
+# the registers: hung on one directly, they slowed its edges past the
+# 60 ps clock slew limit at 134 register pins.
 proc leaf_nets { net_name } {
   set block [ord::get_db_block]
   set leaves {}
@@ -27,7 +30,7 @@ proc leaf_nets { net_name } {
             lappend queue [$output getNet]
           }
         }
-      } elseif {[$master isSequential]} {
+      } elseif {[$master isSequential] && ![$master isBlock]} {
         incr registers
       }
     }
@@ -38,35 +41,45 @@ proc leaf_nets { net_name } {
   return $leaves
 }
 
+set macro_leaves {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin net_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   lassign [$iterm getAvgXY] found x y
-  set best NULL
-  set best_distance 0
-  foreach net [leaf_nets $net_name] {
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
+
+  if {![dict exists $macro_leaves $inst_name]} {
+    set best NULL
+    set best_distance 0
+    foreach net [leaf_nets $net_name] {
+      foreach candidate [$net getITerms] {
+        if {![$candidate isOutputSignal]} {
+          continue
+        }
+        set box [[$candidate getInst] getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+          set best [$candidate getInst]
+          set best_distance $distance
+        }
       }
     }
-    if {$driver eq "NULL"} {
-      continue
+    if {$best eq "NULL" || [$best findITerm A] eq "NULL"} {
+      error "no leaf buffer found under $net_name for $inst_name/$pin"
     }
-    set box [[$driver getInst] getBBox]
-    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+
+    set index [dict size $macro_leaves]
+    set buffer [odb::dbInst_create $block [$best getMaster] "macro_clock_buffer_$index"]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set leaf [odb::dbNet_create $block "macro_clock_$index"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set macro_leaves $inst_name $leaf
+    puts "$inst_name: [$buffer getName] ([[$best getMaster] getName]) beside [$best getName]"
   }
-  if {$best eq "NULL"} {
-    error "no register tree found under $net_name for $inst_name/$pin"
-  }
-  $iterm connect $best
-  puts "$inst_name/$pin joins [$best getName]"
+  $iterm connect [dict get $macro_leaves $inst_name]
 }
 
 # TIMING WITH THE TREE
