@@ -7,11 +7,11 @@ TIMEOUT ?= 300
 RUMUR_FLAGS = --threads $(THREADS) --counterexample-trace diff
 CFLAGS = -O2 -mcx16
 
-.PHONY: all check tool mutant pta_link
+.PHONY: all check tool mutant pta_link pta_replay_pipe
 
 all: check
 
-check: pta_link
+check: pta_link pta_replay_pipe
 
 tool:
 	@command -v $(RUMUR) >/dev/null || { echo "$(RUMUR) not found, install the Debian package rumur"; exit 1; }
@@ -32,6 +32,9 @@ endef
 pta_link: tool
 	$(call clean_run,pta_link)
 
+pta_replay_pipe: tool
+	$(call clean_run,pta_replay_pipe)
+
 # PLANTED FAULTS
 # Each fault is switched on through the model's BUG constant and must end
 # in the named error. A run that finds nothing, or another error, fails.
@@ -51,6 +54,9 @@ endef
 # slot, 4 no replay timer, 5 the receiver ACKs its expected number, 6 no
 # recovery from a NAK outside the window, 7 no wait before the first request
 # after a core reset
+# pipeline faults: 1 new beats written at the tp_tx stage, 2 credits taken
+# per beat at tp_tx, 3 a replay does not skip a slot freed by an ACK, 4 a NAK
+# starts the replay in the middle of a new packet
 mutant: tool
 	$(call planted,pta_link,1,slot freed before its flit was delivered)
 	$(call planted,pta_link,2,slot freed before its flit was delivered)
@@ -59,3 +65,7 @@ mutant: tool
 	$(call planted,pta_link,5,acknowledge of a number never sent)
 	$(call planted,pta_link,6,liveness property)
 	$(call planted,pta_link,7,acknowledge of a number never sent)
+	$(call planted,pta_replay_pipe,1,SRAM read and write in one cycle)
+	$(call planted,pta_replay_pipe,2,beat sent without credit)
+	$(call planted,pta_replay_pipe,3,replay of a freed slot)
+	$(call planted,pta_replay_pipe,4,replayed beat differs from the original)
