@@ -19,7 +19,22 @@ module pta_reset_sync (
     end
   end
 
-  // Scan drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : sync_out;
+  // Scan drives the reset straight from the pin. The bypass is built from kit
+  // cells because synthesis otherwise folds a consensus term into one complex
+  // gate, and the raw reset then reaches the registers past the synchronizer.
+  logic func_mode;
+
+  INVx1_ASAP7_75t_R u_inv (
+    .A (test_mode),
+    .Y (func_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_cell (
+    .A1 (sync_out),
+    .A2 (func_mode),
+    .B1 (rst_n_in),
+    .B2 (test_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
