@@ -45,15 +45,14 @@ Netlists
      - 45,342, 3,502 taps and 8 macros
      - all three, and the broken netlists
    * - route
-     - ``6_final.odb``, 05:53, of an earlier flow run
-     - 50,160 with fillers
-     - rate, and a shift against its own traced chains
+     - ``6_final.odb``, 06:24, of the same run
+     - 49,878, 65,350 taps, fillers and decaps, and 8 macros
+     - all three, and the broken netlists
 
-The routed database came from a flow run before the current synthesis, and
-its chains differ from the current chain file in every chain (1,136 or 1,137
-flops in the core chains where the file has 1,142 or 1,143), so the scan
-check fails on it, as it must. The three checks are to be run again on
-``route`` once the flow has rebuilt it from the current netlist.
+A routed database of an earlier flow run (05:53) was also run before the
+current one existed. Its chains differ from the current chain file in every
+chain (1,136 or 1,137 flops in the core chains where the file has 1,142 or
+1,143), so the scan check failed on it, as it must.
 
 Scan shift
 ----------
@@ -106,8 +105,10 @@ and once per inverter that the layout added between two flops.
      - 37 edges
      - 3,633
 
-No compared cycle was wrong or unknown, and global_place gave the same
-result. The first run on the placed netlist failed in chain 7, where
+No compared cycle was wrong or unknown, and global_place and route gave the
+same result. On the routed netlist the clock tree and hold buffers put 2 to
+505 buffers into a chain, and the delta cycles through the tree's buffers
+caused no race in the zero-delay shift. The first run on the placed netlist failed in chain 7, where
 placement repair had put a CKINVDCx20 on the scan path. The trace knew only
 INV and BUF cells, so it stopped after 592 flops and the bench expected the
 wrong polarity in every cycle. The trace now follows clock inverters and hold
@@ -129,11 +130,6 @@ inversion a flop.
      - 1,080
      - 0
      - 1,080 edges
-
-The routed netlist of the earlier run, with its clock tree and hold buffers,
-also shifted cleanly against the chains traced from it (37 to 1,137 flops a
-chain), so the delta cycles through the tree's buffers cause no race in a
-zero-delay shift.
 
 Unknown outputs after reset
 ---------------------------
@@ -160,13 +156,13 @@ read. The outputs are ``pcie_rx_ready``, ``pcie_tx_valid``, ``pcie_tx_sof``,
      - 43,963
      - none
      - ``RESET X PASS``
-   * - place
+   * - place, route
      - 43,963
      - ``scan_out[5]`` and ``scan_out[6]`` in every sample, ``scan_out[2]``
        and ``scan_out[3]`` until the first APB access (276 and 286 samples)
      - ``FAIL``
 
-No control output was unknown at any sample after any release on either
+No control output was unknown at any sample after any release on any
 netlist, the 100 ns before checking starts included. The miss is in the
 scan outputs of the stitched netlist. In functional mode a scan output shows
 the QN of its chain's last flop, and four chains end on registers that idle
@@ -220,11 +216,11 @@ it counts the changes of ``tp_rate_gen4``.
      - 42,181
      - 500 ps and 500 ps
      - pass
-   * - route, earlier run
+   * - route
      - 40 and 40
-     - 3,248 and 3,225
+     - 3,246 and 3,223
      - 0
-     - 44,291
+     - 42,181
      - 500 ps and 500 ps
      - pass
 
@@ -241,7 +237,7 @@ What a zero-delay run shows and what it does not:
 - It does not show pulse widths that cell delays change. Rise and fall delays
   of the clock gates and the OR3 differ, and so do the paths of clk_g4 and
   clk_g3 to the OR3, so a real phase can be shorter than the source clock's
-  (475 ps in the trial below). A hazard that needs unequal delays to show,
+  (474 ps in the trial below). A hazard that needs unequal delays to show,
   such as two gated clocks crossing at the OR3, is not shown either. The pulse
   requirement is therefore not yet shown on a timed netlist, and the pending
   list carries ``netsim_rate_switch_delays``.
@@ -249,32 +245,58 @@ What a zero-delay run shows and what it does not:
 Delay-annotated trial
 ---------------------
 
-An SDF was written with ``write_sdf`` from the earlier run's routed database
-and its SPEF, at the slow corner (SS, 0.63 V, 100 C), and the rate switch
-bench was run once on that netlist with the delays and without timing
-checks. For this the LVT and SLVT cells need renamed copies of the RVT models,
-since a wrapper would hold no specify block, and these were made under
-``build/netsim/sdf/``. The simulator annotated all 50,160 cells, and the run
-took 2 minutes.
+An SDF was written with ``write_sdf`` from the routed database and its SPEF,
+at the slow corner (SS, 0.63 V, 100 C), and the rate switch bench was run on
+that netlist with the delays and without timing checks. For this the LVT and
+SLVT cells need renamed copies of the RVT models, since a wrapper would hold no
+specify block, and these were made under ``build/netsim/sdf/``. The simulator
+annotated every cell. These runs are not part of ``make netsim``.
 
-The run failed in the testbench. The testbench drives and samples the ports
-100 ps after the clock edge at the pin, while the core clock reached the
-``tp_tx_valid`` register 192 ps after the clk_g4 pin edge. Inputs therefore
-reach their registers close to the capture edge, and some can be taken a
-cycle early, which is the likely reason why the link never came up (209
-resync requests, no flit committed). We did not trace the failure further.
-The run ended at the 150 us watchdog after 14 switches. The mux output itself behaved: over
-112,684 high phases the shortest high phase was 525 ps and the shortest low
-phase 475 ps, above 450 ps. A timed run therefore works with the installed
-tools, but needs a testbench whose port timing follows the clock insertion
-delay. It is not part of ``make netsim``.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Switches
+     - Flits
+     - Shortest high and low
+     - Testbench
+   * - earlier routed netlist, SDF as written
+     - 14 (watchdog at 150 us)
+     - none committed, 209 resync requests
+     - 525 ps and 475 ps
+     - fail
+   * - current routed netlist, 300 ps added on every input port
+     - 80 (40 each way)
+     - 3,308 of 3,308 egress, 2,513 of 3,216 ingress (702 lost across resyncs)
+     - 526 ps and 474 ps
+     - fail, 13 errors
+
+The testbench drives and samples the ports 100 ps after the clock edge at the
+pin, which suits a netlist without delays. In the first run the core clock
+reached the ``tp_tx_valid`` register 192 ps after the clk_g4 pin edge, so the
+inputs reached their registers close to the capture edge. In the second run
+the inputs were held back by 300 ps in the SDF, standing for the input delay
+that the interface allows, and the link ran. The testbench then failed on its
+own view of the outputs, which change after 100 ps. Its switch-port model
+takes ``pcie_rx_ready`` at 100 ps after the edge as the ready of the cycle
+before, so it lost count of accepted beats (ING_CUT 44, ING_SEQ_DISC 702), and
+its check that no packet starts 5 or more cycles after ``rate_sel`` changes
+saw the netlist's packets one cycle late (9 errors). We did not trace the
+failures further.
+
+Over 68,233 high phases and all 80 switches the mux output kept every phase
+at 474 ps or more, above 450 ps, at the slow corner. A timed run therefore
+works with the installed tools, and it needs a testbench whose port timing
+follows the clock insertion delay (inputs driven after it, outputs read just
+before the next edge) before its scoreboard can be believed. The pulse figure
+is measured at the mux output only, not at the leaves of the tree.
 
 Broken netlists
 ---------------
 
 ``make netsim-negative`` applies each case's edits to the stage's netlist and
-runs the named check, which must fail with the expected line. Run on place and
-on global_place, with the same result:
+runs the named check, which must fail with the expected line. Run on
+global_place, place and route, with the same result:
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +329,7 @@ on global_place, with the same result:
 Not run
 -------
 
-- The three checks on a routed netlist of the current flow run, which does not
-  exist yet.
-- A passing delay-annotated run, for the reason above.
+- A delay-annotated run with a passing testbench, for the reason above, and
+  any delay-annotated scan or reset run.
 - Capture cycles and any pattern beyond shift. Only the chains' shift path is
   simulated.
