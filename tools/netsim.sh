@@ -92,6 +92,7 @@ case $command in
   negative)
     base=$1
     shift
+    [ $# -ge 1 ] || fail "no broken netlists given"
     failures=0
     for edits in "$@"; do
       name=$(basename $edits .edit)
@@ -183,6 +184,6 @@ case $command in
     ;;
 
   *)
-    fail "usage: tools/netsim.sh netlist|edit|scan|reset|rate ..."
+    fail "usage: tools/netsim.sh netlist|scan|reset|rate|negative ..."
     ;;
 esac
