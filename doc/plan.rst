@@ -379,3 +379,211 @@ Units
      - pta_sram_256x64, pta_rf_128x64, pta_icg, pta_sync, pta_reset_sync,
        pta_clk_test_mux
      - macros, clock gates, synchronizers
+
+Protocol model check
+--------------------
+
+The link protocol and the replay pipeline are checked with two Murphi models in
+``model/``, run by ``make model`` (the rumur checker, two threads, its C compiled
+with ``-O2 -mcx16``). ``make -C model mutant`` plants each fault listed below in
+turn and fails unless the named error is found. A run that ends without a
+verdict, times out or crashes fails.
+
+The link model (``pta_link.m``) holds two adapters, one sending flits and one
+receiving them, joined by an in-order transport of two packets each way. Any
+packet can be lost (a bad HEC drops it whole) and any flit can fail its CRC on
+its own. It has the framer's expected number, the replay buffer, the replay
+timer as a timeout that may fire at any moment, the resync request and echo,
+the receiver's expected number with its NAK state, and a core reset of either
+end with the other end left running. The switch port can renumber its flits
+once, one number forward or back. The model checks:
+
+- ownership: a slot is freed only after its flit was delivered, or while the
+  receiver is restarting;
+- data and order: every delivered flit is the next one from the switch port,
+  unless a resync that moved the expected number (EG_RESYNC) or a receiver
+  restart came first;
+- unexpected messages: no ACK or NAK carries a number that was never sent, and
+  a NAK outside the window comes only after a receiver reset;
+- progress: deadlock detection, and a liveness property that a delivery is
+  always reachable.
+
+The pipeline model (``pta_replay_pipe.m``) is cycle by cycle. It has the SRAM
+address register, the SRAM read data (or the new beat beside it), the read
+register and the tp_tx register, the NAK path (tp_rx register, header decode,
+replay start at the next packet boundary), the transmit credit counter, the
+replay pointer and ACKs of the oldest flit. New beats are written and replayed
+beats read in the address stage only. It checks that no cycle both reads and
+writes the SRAM, that a replayed beat equals the one written, that packets leave
+whole and new flits in order, that no beat leaves without credit, that no
+replay starts on a freed slot, and that the first replayed beat is on tp_tx at
+most 6 cycles after a NAK that meets an idle, credited output.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Sizes
+     - States
+     - Run time
+   * - pta_link
+     - window 2, 8 numbers, 2 packets each way, 1 renumbering, 1 core reset
+       of each end
+     - 3,480,777
+     - 151 s
+   * - pta_replay_pipe
+     - 3 beats a packet, 3 slots, 6 numbers, 6 credits
+     - 371,338
+     - 15 s
+
+Both pass, and the whole ``make -C model check`` takes under three minutes.
+The twelve planted faults take about six minutes on one thread each, most of it
+in the two liveness faults (2.4 and 2.5 million states, about 160 s each). The
+link model uses eight numbers because with four, a stale ACK
+after a receiver reset aliases to a number ahead of the window, which 1024
+numbers and a window of 32 never do. Each state is turned so that the switch
+port's number lies in the first window, which keeps every slot and removes
+states that differ only by that turn. The checker's own fields (flit
+identities and restart flags) are marked in the model.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The other traffic direction. ACK, NAK and echo travel as their own packets,
+  so the choice of which header carries them is not checked.
+- Flits of kind 1, the 16-cycle ACK limit, REPLAY_TIMEOUT values, the rate
+  change and the hold buffer (a commit counts as a delivery).
+- More than one renumbering and one core reset of each end in a run. Unbounded
+  resets with 8 numbers let lost flits wrap the numbering, which 1024 numbers
+  do not allow in practice.
+- In a run where the switch port renumbers and either end is reset, a lost flit
+  can take the number that the receiver expects, so no resync counts it. Such
+  runs are held to the ownership and progress checks only.
+- In the pipeline model, NAKs name the oldest flit or the one after it, ACKs
+  free only the oldest, a flit is either wholly in the ingress delay line or
+  absent, and headers are not built.
+
+Rules we had to decide
+~~~~~~~~~~~~~~~~~~~~~~
+
+The models follow these rules, which the RTL and the testbench must share.
+
+- ACK and NAK numbers are taken at send time: an ACK carries ``E - 1`` and a NAK
+  carries ``E``.
+- When several fields are due, the echo goes first, then the NAK, then the ACK.
+  A NAK also settles a due ACK.
+- A commit clears a NAK that is due but not yet sent.
+- A resync request clears the NAK lock and any NAK not yet sent. A second
+  request before the echo leaves replaces the due echo's number.
+- An echo that arrives while no resync waits, or with another number, is
+  ignored.
+- A NAK numbered with the next new flit frees every outstanding flit and stops
+  a running replay.
+- An ACK that frees the flit at the replay pointer moves the pointer to the
+  oldest flit still outstanding, so a freed slot is never replayed. A replay
+  packet that has started finishes from its slot, which cannot be rewritten
+  before the access stage moves on.
+- The replay timer runs while a resync waits for the buffer to empty, and not
+  while the request waits for its echo, because the buffer is then empty.
+- A receiver with no expected number takes it from the first flit with a good
+  HEC and then handles that flit as numbered ``E``, so a bad CRC gives NAK
+  ``E``.
+- A packet's whole length is taken from the credit counter when the packet is
+  picked in the access stage. Taking credits beat by beat at tp_tx lets a
+  second packet start on credits that the beats in the pipeline still need.
+- A NAK that reaches the access stage during a packet waits in the replay
+  start register, and a newer NAK replaces it.
+- After a receiver reset, delivery can repeat or skip flits until two flits are
+  delivered in order. This is the link restart of the Resets section, and
+  such losses are not counted.
+
+Three rules were added because the model found the specification unsafe
+without them:
+
+- A NAK whose number is neither outstanding nor the next new number can only
+  come from a receiver that restarted behind the window, and no replay can
+  serve it. The transmitter drops every outstanding flit, and its next flit
+  starts a resync as after a core reset.
+- The receiver's NAK lock is released when REPLAY_TIMEOUT core cycles pass
+  without a commit, so the next flit ahead of ``E`` or with a bad CRC makes a
+  new NAK.
+- After a core reset, the first resync request leaves no earlier than
+  REPLAY_TIMEOUT core cycles after the release, and REPLAY_TIMEOUT must exceed
+  the round trip of the link. Every packet in flight and every echo already
+  due has then arrived.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Faults of the specification:
+
+- Receiver restart behind the window. Flits ``n`` and ``n+1`` are committed
+  and ACK ``n+1`` is on its way back. The replay timer resends ``n``, the
+  receiver is reset and takes ``E = n`` from the replayed flit (delivering it
+  twice), and ACK ``n+1`` then frees both flits. The receiver NAKs ``n+1``, the
+  transmitter ignores a NAK outside its window, every later flit is ahead of
+  ``E``, and the link stalls for ever. Bench test: reset the bench's far-end
+  receiver after it has ACKed two flits while the adapter replays on its
+  timer, with that ACK delivered after the reset. The adapter must send a
+  resync and traffic must resume.
+- Lost NAK behind the window. With only the first rule above, a lost NAK
+  leaves the receiver locked while every flit is dropped. Bench test: after a
+  restart of the adapter's receiver, drop its first NAK. The NAK must be sent
+  again after REPLAY_TIMEOUT cycles.
+- Stale echo after a sender reset. The adapter repeats a resync request,
+  takes the first echo, sends flit ``r`` and is reset. The switch port sends
+  ``r`` again, and the far end's second echo of ``r`` answers the new request
+  before the far end has seen it. The following ACK then names a flit never
+  sent, and the transmitter can free a flit that was never delivered. Bench
+test: reset the
+  adapter just after an echo while a second echo of the same number is held
+  in the far-end model. The first request after the reset must wait
+  REPLAY_TIMEOUT cycles, and the scoreboard must see no uncounted loss.
+
+Planted faults, each found with the error named in ``model/Makefile``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model and fault
+     - Error found
+     - Bench test
+   * - link 1: an ACK frees one slot too many
+     - slot freed before delivery
+     - STATUS outstanding count against the scoreboard after every ACK
+   * - link 2: the flit follows the request without waiting for the echo
+     - slot freed before delivery
+     - drop the first resync request, and no flit may leave before an echo
+   * - link 3: a replay reads the newest slot
+     - flit lost or repeated
+     - compare every replayed flit with the original, byte for byte
+   * - link 4: no replay timer
+     - deadlock
+     - drop the only NAK, and the replay must start on the timer
+   * - link 5: the receiver ACKs ``E`` instead of ``E - 1``
+     - ACK of a number never sent
+     - check every ACK field on tp_tx against the committed flits
+   * - link 6: no recovery from a NAK outside the window
+     - liveness
+     - as the receiver restart case above
+   * - link 7: no wait before the first request after a reset
+     - ACK of a number never sent
+     - as the stale echo case above
+   * - link 8: the NAK lock never expires
+     - liveness
+     - as the lost NAK case above
+   * - pipeline 1: new beats written at the tp_tx stage
+     - SRAM read and write in one cycle
+     - NAK at each beat of a new packet, with the SRAM wrapper assertion
+   * - pipeline 2: credits taken beat by beat at tp_tx
+     - beat sent without credit
+     - tp_tx_credit given exactly 8 beats at a time under back-to-back packets
+   * - pipeline 3: a replay does not skip a slot freed by an ACK
+     - replay of a freed slot
+     - ACK during a replay that frees the flit at the replay pointer
+   * - pipeline 4: a NAK starts the replay inside a new packet
+     - replayed beat differs
+     - NAK on each beat of a new packet, and every packet on tp_tx whole

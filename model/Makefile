@@ -53,7 +53,7 @@ endef
 # resync request without waiting for the echo, 3 a replay reads the newest
 # slot, 4 no replay timer, 5 the receiver ACKs its expected number, 6 no
 # recovery from a NAK outside the window, 7 no wait before the first request
-# after a core reset
+# after a core reset, 8 the NAK lock never expires
 # pipeline faults: 1 new beats written at the tp_tx stage, 2 credits taken
 # per beat at tp_tx, 3 a replay does not skip a slot freed by an ACK, 4 a NAK
 # starts the replay in the middle of a new packet
@@ -65,6 +65,7 @@ mutant: tool
 	$(call planted,pta_link,5,acknowledge of a number never sent)
 	$(call planted,pta_link,6,liveness property)
 	$(call planted,pta_link,7,acknowledge of a number never sent)
+	$(call planted,pta_link,8,liveness property)
 	$(call planted,pta_replay_pipe,1,SRAM read and write in one cycle)
 	$(call planted,pta_replay_pipe,2,beat sent without credit)
 	$(call planted,pta_replay_pipe,3,replay of a freed slot)

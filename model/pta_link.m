@@ -595,7 +595,7 @@ begin
 end;
 
 rule "receiver NAK lock expires"
-  rx_nak = NAK_SENT & BUG != 6
+  rx_nak = NAK_SENT & BUG != 8
 ==>
 begin
   check_delivered := false;
