@@ -538,9 +538,8 @@ Faults of the specification:
   ``r`` again, and the far end's second echo of ``r`` answers the new request
   before the far end has seen it. The following ACK then names a flit never
   sent, and the transmitter can free a flit that was never delivered. Bench
-test: reset the
-  adapter just after an echo while a second echo of the same number is held
-  in the far-end model. The first request after the reset must wait
+  test: reset the adapter just after an echo while a second echo of the same
+  number is held in the far-end model. The first request after the reset must wait
   REPLAY_TIMEOUT cycles, and the scoreboard must see no uncounted loss.
 
 Planted faults, each found with the error named in ``model/Makefile``:
