@@ -60,7 +60,7 @@ var
   check_last_new: seq_t;
   check_wait: 1..8;          -- cycles since a NAK met an idle, credited output
 
--- HELPERS
+-- SEQUENCE ARITHMETIC
 function seq_add(a: seq_t; b: 0..SEQ): seq_t;
 begin
   return (a + b) % SEQ;
