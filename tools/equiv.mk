@@ -1,0 +1,32 @@
+# EQUIVALENCE
+# Included by the top Makefile after the flow's variables. The proof takes
+# the netlist of the global placement that ci-flow builds.
+
+EQUIV_BUILD  = $(CURDIR)/build/equiv
+EQUIV_DB    ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+EQUIV_CHECK  = EQUIV_LAYOUT="$(LAYOUT_RUN)" EQUIV_SYNTH="$(SYNTH_EXE)" EQUIV_THREADS=$(FLOW_THREADS) \
+  EQUIV_LIBS="$(strip $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS))" EQUIV_SOURCES="$(RTL_SOURCES)" \
+  tools/eqcheck.sh
+
+# Synthesis as the flow runs it, again, for the stages that guide the proof
+$(EQUIV_BUILD)/stages.done: SYNTH_SCRIPT = tools/equiv_synth.tcl
+$(EQUIV_BUILD)/stages.done: export EQUIV_STAGES = $(EQUIV_BUILD)/in/stages
+$(EQUIV_BUILD)/stages.done: $(STAMPS)/synth.key tools/equiv_synth.tcl
+	rm -rf $(EQUIV_STAGES)
+	mkdir -p $(EQUIV_STAGES)
+	$(call run_synthesis,$(EQUIV_BUILD)/synth/pta.v,$(EQUIV_BUILD)/synth,$(EQUIV_BUILD)/synth/synth.log)
+	@cmp -s $(EQUIV_BUILD)/synth/pta.v $(FLOW_BUILD)/synth/pta.v \
+	  || echo "note: this netlist differs from the flow's, so the stages guide the proof less"
+	touch $@
+
+.PHONY: equiv equiv-bad
+equiv: $(EQUIV_BUILD)/stages.done $(STAMPS)/global_place.done
+	@$(EQUIV_CHECK) $(EQUIV_DB) $(EQUIV_BUILD)
+
+# The same proof on a netlist with one gate changed must end as not equal
+# (exit 1), not as no answer.
+equiv-bad: $(EQUIV_BUILD)/stages.done $(STAMPS)/global_place.done
+	@$(EQUIV_CHECK) $(EQUIV_DB) $(EQUIV_BUILD) tests/cases/equiv/changed_gate.sh; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "equivalence failed on the changed gate, as it must"; \
+	  else echo "equivalence gave exit $$status on the changed gate, not 1"; exit 1; fi
