@@ -11,7 +11,7 @@ EQUIV_CHECK  = EQUIV_LAYOUT="$(LAYOUT_RUN)" EQUIV_SYNTH="$(SYNTH_EXE)" EQUIV_THR
 # Synthesis as the flow runs it, again, for the stages that guide the proof
 $(EQUIV_BUILD)/stages.done: SYNTH_SCRIPT = tools/equiv_synth.tcl
 $(EQUIV_BUILD)/stages.done: export EQUIV_STAGES = $(EQUIV_BUILD)/in/stages
-$(EQUIV_BUILD)/stages.done: $(STAMPS)/synth.key tools/equiv_synth.tcl
+$(EQUIV_BUILD)/stages.done: $(STAMPS)/synth.done tools/equiv_synth.tcl
 	rm -rf $(EQUIV_STAGES)
 	mkdir -p $(EQUIV_STAGES)
 	$(call run_synthesis,$(EQUIV_BUILD)/synth/pta.v,$(EQUIV_BUILD)/synth,$(EQUIV_BUILD)/synth/synth.log)
