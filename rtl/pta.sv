@@ -308,6 +308,7 @@ module pta (
     .tp_rx_data         (tp_rx_data),
     .input_enable       (input_enable),
     .strobe_enable      (strobe_enable),
+    .replay_timeout     (replay_timeout),
     .tp_rx_credit       (tp_rx_credit),
     .fifo_valid         (egress_fifo_valid),
     .fifo_ready         (egress_fifo_ready),

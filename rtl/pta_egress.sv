@@ -7,6 +7,7 @@ module pta_egress (
   input  logic [255:0] tp_rx_data,
   input  logic         input_enable,
   input  logic         strobe_enable,
+  input  logic [15:0]  replay_timeout,
   output logic         tp_rx_credit,
   output logic         fifo_valid,
   input  logic         fifo_ready,
@@ -364,7 +365,10 @@ module pta_egress (
   logic       drop_ahead;
   logic       duplicate;
   logic       nak_new;
-  logic       nak_sent;                           // NAK of E sent, flits dropped until E commits
+  logic       nak_sent;                           // NAK of E made, no other until E commits or the lock expires
+  logic [15:0] lock_timer;
+  logic       lock_low;                           // timer at one or at rest
+  logic       lock_expire;
 
   assign verdict_flit   = pipe_flit[VERDICT_DELAY-1];
   assign verdict_resync = pipe_resync[VERDICT_DELAY-1];
@@ -390,7 +394,7 @@ module pta_egress (
   assign drop_crc   = verdict_flit & verdict_in_order & ~crc_ok & ~verdict_kind1;
   assign drop_ahead = verdict_flit & verdict_ahead;
   assign duplicate  = verdict_flit & verdict_behind;
-  assign nak_new    = (drop_crc | drop_ahead) & ~nak_sent;
+  assign nak_new    = (drop_crc | drop_ahead) & (~nak_sent | lock_expire);
 
   assign release_verdict = one_hot(verdict_flit & ~commit, verdict_slot);
 
@@ -398,17 +402,36 @@ module pta_egress (
     if (!rst_n) begin
       expected_valid <= 1'b0;
       expected_seq   <= 10'd0;
-      nak_sent       <= 1'b0;
     end else begin
       if (verdict_resync) begin
         expected_valid <= 1'b1;
         expected_seq   <= verdict_seq;
-        nak_sent       <= 1'b0;
       end else if (verdict_flit) begin
         expected_valid <= 1'b1;
         expected_seq   <= commit ? verdict_expected_next : verdict_expected;
-        nak_sent       <= ~commit & (nak_sent | nak_new);
       end
+    end
+  end
+
+  // NAK LOCK
+  // The lock is released REPLAY_TIMEOUT cycles after it was taken, so a lost
+  // NAK is made again. A timer at zero stays there and never releases it.
+  assign lock_low    = (lock_timer[15:1] == 15'd0);
+  assign lock_expire = nak_sent & lock_low & lock_timer[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nak_sent   <= 1'b0;
+      lock_timer <= 16'd0;
+    end else begin
+      if (verdict_resync || commit)
+        nak_sent <= 1'b0;
+      else
+        nak_sent <= nak_new | (nak_sent & ~lock_expire);
+      if (!nak_sent || lock_low)
+        lock_timer <= replay_timeout;
+      else
+        lock_timer <= lock_timer - 16'd1;
     end
   end
 

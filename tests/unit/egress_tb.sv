@@ -25,6 +25,7 @@ module tb;
   logic [255:0] tp_rx_data = '0;
   logic         input_enable = 1'b1;
   logic         strobe_enable = 1'b1;
+  logic [15:0]  replay_timeout = 16'd400;
   logic         tp_rx_credit;
   logic         fifo_valid;
   logic         fifo_ready = 1'b1;
@@ -539,6 +540,8 @@ module tb;
   logic [9:0] ack_seq_before = '0;
   logic [9:0] expected_seq_before = '0;
   bit         nak_since_commit = 1'b0;
+  longint     nak_at = 0;
+  int         nak_count = 0;
   bit         covered_check = 1'b0;
 
   always @(posedge clk) begin
@@ -578,9 +581,11 @@ module tb;
       if (nak_due && !nak_due_before) begin
         if (nak_seq != expected_seq)
           fail($sformatf("NAK %0d with E at %0d", nak_seq, expected_seq));
-        if (nak_since_commit)
-          fail($sformatf("second NAK of %0d", nak_seq));
+        if (nak_since_commit && (replay_timeout == 16'd0 || cycle - nak_at < longint'(replay_timeout)))
+          fail($sformatf("second NAK of %0d after %0d cycles", nak_seq, cycle - nak_at));
         nak_since_commit = 1'b1;
+        nak_at = cycle;
+        nak_count++;
       end
       if (ack_due && (!ack_due_before || ack_seq != ack_seq_before) && ack_seq != expected_seq - 10'd1)
         fail($sformatf("ACK %0d with E at %0d", ack_seq, expected_seq));
@@ -633,6 +638,35 @@ module tb;
       fail("beats taken while input_enable was low");
   endtask
 
+  // NAK lock: after NAK E, flits ahead of E make no NAK until REPLAY_TIMEOUT
+  // cycles have passed without a commit, and never with the timer stopped
+  task automatic nak_lock(input logic [15:0] limit);
+    int naks_before;
+    replay_timeout = limit;
+    send_packet(2'd3, 10'd100, 0, 0);
+    repeat (20)
+      @(posedge clk);
+    naks_before = nak_count;
+    send_packet(2'd0, 10'd101, 0, 0);
+    repeat (40)
+      @(posedge clk);
+    if (nak_count != naks_before + 1)
+      fail($sformatf("%0d NAKs for a flit ahead of E", nak_count - naks_before));
+    send_packet(2'd0, 10'd102, 0, 0);
+    repeat (40)
+      @(posedge clk);
+    if (nak_count != naks_before + 1)
+      fail("NAK made again inside the lock time");
+    repeat (int'(limit) + 300)
+      @(posedge clk);
+    send_packet(2'd0, 10'd103, 0, 0);
+    repeat (40)
+      @(posedge clk);
+    if (nak_count != naks_before + ((limit == 16'd0) ? 1 : 2))
+      fail($sformatf("%0d NAKs after the lock time of %0d cycles, expected %0d", nak_count - naks_before, limit,
+                     (limit == 16'd0) ? 1 : 2));
+  endtask
+
   initial begin
     longint start_cycle;
     int measured_flits;
@@ -659,6 +693,19 @@ module tb;
     if (far_credits != CREDITS)
       fail($sformatf("%0d credits after reset, expected %0d", far_credits, CREDITS));
     ignored_input();
+
+    nak_lock(16'd200);
+    nak_lock(16'd0);
+    replay_timeout = 16'd400;
+    repeat (LINK_DELAY + 20)
+      @(posedge clk);
+    messages.delete();
+    model_valid = 1'b0;
+    reset_dut(4);
+    repeat (180)
+      @(posedge clk);
+    if (far_credits != CREDITS)
+      fail($sformatf("%0d credits after the NAK lock cases, expected %0d", far_credits, CREDITS));
 
     // Clean stream at full rate for the throughput figure
     fork
