@@ -437,11 +437,8 @@ module pta_egress (
 
   // ACK, NAK AND ECHO REQUESTS
   // A resync clears the ACK and NAK due, because a number of the old E could
-  // fall inside the far end's new window.
-  logic ack_covered;
-
-  assign ack_covered = nak_taken & (ack_seq + 10'd1 == nak_seq);
-
+  // fall inside the far end's new window. A due ACK is always E - 1 and a due
+  // NAK always E, so a NAK that leaves settles the ACK.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_due  <= 1'b0;
@@ -454,7 +451,7 @@ module pta_egress (
       if (commit | duplicate) begin
         ack_due <= 1'b1;
         ack_seq <= commit ? verdict_expected : verdict_expected_back;
-      end else if (verdict_resync | ack_taken | ack_covered) begin
+      end else if (verdict_resync | ack_taken | nak_taken) begin
         ack_due <= 1'b0;
       end
 
