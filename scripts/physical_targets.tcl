@@ -41,7 +41,6 @@ foreach lib $::env(PHYSICAL_LIBS) {
 }
 read_db $::env(PHYSICAL_DB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(PHYSICAL_SPEF)] && $::env(PHYSICAL_SPEF) ne ""} {
   read_spef $::env(PHYSICAL_SPEF)
@@ -160,7 +159,7 @@ proc judge_tree {mode domain pins insertion_target skew_target} {
     judge 0 "$domain clock $mode" "[llength $times] of [llength $pins]" "every sink timed"
     return
   }
-  lassign [lindex $times 0] earliest first_pin
+  set earliest [lindex $times 0 0]
   lassign [lindex $times end] latest last_pin
   if {$insertion_target ne ""} {
     judge [expr {$latest <= $insertion_target}] "$domain insertion delay $mode" \
