@@ -74,6 +74,10 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
+# Repair may otherwise remove the buffer that placement put on a port, and
+# sign-off wants a buffer between every switching port and the logic.
+export SKIP_BUFFER_REMOVAL = 1
+
 # RUN
 export NUM_CORES           = 8
 export SKIP_REPORT_METRICS = 1
