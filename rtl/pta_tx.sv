@@ -89,7 +89,9 @@ module pta_tx (
   logic [9:0] ack_distance;                      // from the oldest flit
   logic [5:0] ack_remaining;                     // to the next new flit
   logic       ack_ok;
+  logic       nak_reach;                         // outstanding or the next new number
   logic       nak_ok;
+  logic       nak_outside;
   logic [5:0] nak_left;                          // flits a NAK replays
   logic       frees;
   logic [5:0] replay_left;                       // flits still to replay
@@ -98,7 +100,13 @@ module pta_tx (
   assign ack_distance  = rx_ack_seq - oldest;
   assign ack_remaining = next_number[5:0] - rx_ack_seq[5:0];
   assign ack_ok   = rx_ack_valid & (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] < count);
-  assign nak_ok   = rx_nak_valid & ~resync_pending & (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] <= count);
+  assign nak_reach = (ack_distance[9:6] == 4'd0) & (ack_distance[5:0] <= count);
+  assign nak_ok    = rx_nak_valid & ~resync_pending & nak_reach;
+
+  // Only a far receiver that restarted behind the window can NAK a flit that
+  // has been freed. No replay can serve it, so every outstanding flit is
+  // dropped and the next flit starts a resync.
+  assign nak_outside = rx_nak_valid & ~resync_pending & ~nak_reach;
   assign nak_left = ack_remaining;
   assign frees    = ack_ok | (nak_ok & (ack_distance[5:0] != 6'd0));
 
@@ -106,16 +114,19 @@ module pta_tx (
 
   // REPLAY TIMER
   logic [15:0] timer;
+  logic        timer_stopped;
   logic        timing;
   logic        expire;
+  logic        reset_wait;                       // no resync request yet after reset
 
   // The timer rests while a replay is being sent, so a replay longer than
   // REPLAY_TIMEOUT still completes before the next one starts.
-  assign timing = (resync_pending | (count != 6'd0)) & (replay_left == 6'd0);
+  assign timer_stopped = (replay_timeout == 16'd0);
+  assign timing        = (resync_pending | reset_wait | (count != 6'd0)) & (replay_left == 6'd0);
 
   // The timer counts down from REPLAY_TIMEOUT, so the limit stays out of the
   // compare; it expires REPLAY_TIMEOUT cycles after the cycle of the restart.
-  assign expire = timing & (timer == 16'd1) & (replay_timeout != 16'd0) & ~ack_ok & ~nak_ok;
+  assign expire = timing & (timer == 16'd1) & ~timer_stopped & ~ack_ok & ~nak_ok;
 
   // PICK
   // A NAK takes effect in its own cycle at a packet boundary, which gives the
@@ -138,6 +149,8 @@ module pta_tx (
   assign pick_number     = nak_ok ? rx_ack_seq : replay_number;
   assign control_due     = echo_due | nak_due | (ack_due & ack_age[4]);
 
+  logic resync_forced;                           // set by a NAK outside the window
+  logic needs_resync;
   logic want_resync;
   logic want_replay;
   logic want_new;
@@ -150,9 +163,10 @@ module pta_tx (
   logic start_control;
   logic start;
 
-  assign want_resync  = flit_valid & flit_resync & ~resync_echoed & (count == 6'd0) & (~resync_pending | repeat_due);
+  assign needs_resync = flit_resync | resync_forced;
+  assign want_resync  = flit_valid & needs_resync & ~resync_echoed & ~reset_wait & (count == 6'd0) & (~resync_pending | repeat_due);
   assign want_replay  = (pick_left != 6'd0);
-  assign want_new     = flit_valid & (~flit_resync | resync_echoed) & ~count[5];
+  assign want_new     = flit_valid & (~needs_resync | resync_echoed) & ~count[5];
   assign want_control = control_due;
   assign credit_flit  = (credit >= 8'd8);
   assign credit_beat  = (credit != 8'd0);
@@ -317,8 +331,10 @@ module pta_tx (
   logic [5:0] count_left;                        // after this cycle's ACK or NAK
   logic [5:0] left_after;
   logic [9:0] number_after;
+  logic [9:0] number_sent;                       // next new number after this cycle
 
-  assign count_left = ack_ok ? ack_remaining - 6'd1 : nak_ok ? nak_left : count;
+  assign count_left  = ack_ok ? ack_remaining - 6'd1 : nak_ok ? nak_left : count;
+  assign number_sent = start_new ? flit_seq + 10'd1 : next_number;
 
   // A replay never sends a flit that an ACK has just freed. ACK and NAK come
   // from one header, so an ACK always meets the registered replay state, and
@@ -338,6 +354,8 @@ module pta_tx (
       left_after   = count;
       number_after = oldest;
     end
+    if (nak_outside)
+      left_after = 6'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -349,16 +367,18 @@ module pta_tx (
       replay_number <= 10'd0;
     end else begin
       // With flits still out, a new flit follows on and an ACK or NAK already
-      // gives the same oldest number, so only an empty window takes it
-      if (start_new && count == 6'd0)
+      // gives the same oldest number, so only an empty window takes it. A NAK
+      // outside the window drops a new flit picked in its cycle as well.
+      if (nak_outside)
+        oldest <= number_sent;
+      else if (start_new && count == 6'd0)
         oldest <= flit_seq;
       else if (ack_ok)
         oldest <= rx_ack_seq + 10'd1;
       else if (nak_ok)
         oldest <= rx_ack_seq;
-      if (start_new)
-        next_number <= flit_seq + 10'd1;
-      count         <= count_left + {5'd0, start_new};
+      next_number   <= number_sent;
+      count         <= nak_outside ? 6'd0 : count_left + {5'd0, start_new};
       replay_left   <= left_after;
       replay_number <= number_after;
     end
@@ -373,6 +393,7 @@ module pta_tx (
     if (!rst_n) begin
       resync_pending <= 1'b0;
       resync_echoed  <= 1'b0;
+      resync_forced  <= 1'b0;
       repeat_due     <= 1'b0;
       resync_number  <= 10'd0;
     end else begin
@@ -389,7 +410,21 @@ module pta_tx (
       end
       if (start_new)
         resync_echoed <= 1'b0;
+      if (nak_outside)
+        resync_forced <= 1'b1;
+      else if (start_new)
+        resync_forced <= 1'b0;
     end
+  end
+
+  // The first request after a reset waits one timer period, so that every
+  // packet in flight and every echo already due from before the reset has
+  // arrived and cannot answer it.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_wait <= 1'b1;
+    else if (expire || timer_stopped)
+      reset_wait <= 1'b0;
   end
 
   // TIMER
@@ -411,8 +446,8 @@ module pta_tx (
       event_timeout <= 1'b0;
     end else begin
       event_nak     <= nak_ok;
-      event_replay  <= replay_from_nak | (expire & ~resync_pending);
-      event_timeout <= expire & ~resync_pending;
+      event_replay  <= replay_from_nak | (expire & ~resync_pending & ~reset_wait);
+      event_timeout <= expire & ~resync_pending & ~reset_wait;
     end
   end
 

@@ -461,6 +461,8 @@ module tb;
   int            nak_due_at = -1;
   logic [9:0]    nak_number;
   int            nak_checks = 0;
+  int            release_at = -1;
+  int            first_request_at = -1;
   logic [9:0]    highest_sent = '0;
   bit            any_sent = 1'b0;
   int            ack_wait = 0;
@@ -617,6 +619,8 @@ module tb;
         fail("control packet with a number");
       if (kind == 2'd3) begin
         resync_requests++;
+        if (first_request_at < 0)
+          first_request_at = cycle;
         last_request = number;
         echo_good_at = -1;
         if (framed.size() == 0 || !framed[0].resync || framed[0].number != number)
@@ -760,8 +764,10 @@ module tb;
   endtask
 
   initial begin
+    int requests_before;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    release_at = cycle;
 
     // Junk, a cut flit and a flit with a bad CRC, dropped for want of an
     // expected number, before the first good one
@@ -825,6 +831,33 @@ module tb;
     end
     reverse_percent = 30;
 
+    // NAK behind the window, as from a far receiver that restarted: every
+    // outstanding flit is dropped, during a replay too, and the next flit
+    // starts a resync. The far end has committed the flits, so none is lost.
+    for (int trial = 0; trial < 2; trial++) begin
+      reverse_percent = 0;
+      traffic(4, 1'b0);
+      while (input_beats.size() != 0 || outstanding != 6'd4 || !tx_idle)
+        @(negedge clk);
+      if (trial == 1) begin
+        inject_seq = u_tx.oldest;
+        inject_nak = 1'b1;
+        repeat (12) @(negedge clk);
+      end
+      requests_before = resync_requests;
+      inject_seq = u_tx.oldest - 10'd3;
+      inject_nak = 1'b1;
+      repeat (3) @(negedge clk);
+      if (outstanding != 6'd0 || u_tx.replay_left != 6'd0)
+        fail($sformatf("%0d flits still out after a NAK behind the window", outstanding));
+      traffic(1, 1'b0);
+      framed[0].resync = 1'b1;
+      reverse_percent = 30;
+      drain(5000);
+      if (resync_requests == requests_before)
+        fail("no resync after a NAK behind the window");
+    end
+
     // Timer expiry with all replies lost, then a stopped timer
     loss_percent   = 100;
     replay_timeout = 16'd150;
@@ -861,6 +894,8 @@ module tb;
       fail($sformatf("NAK latency checked %0d times", nak_checks));
     if (count_timeout == 0)
       fail("no timer expiry seen");
+    if (first_request_at < 0 || first_request_at - release_at < 300)
+      fail($sformatf("first resync request %0d cycles after the reset release", first_request_at - release_at));
 
     $display("transmit path: %0d flits framed, %0d committed, %0d packets (%0d flit, %0d replayed, %0d control, %0d resync)",
              model_flits, far_commits, packets, flit_packets, replayed_packets, control_packets, resync_requests);
@@ -868,6 +903,7 @@ module tb;
              corrupt_header, corrupt_body, dropped, count_nak, count_replay, count_timeout, far_dups);
     $display("ingress events: %0d CRC, %0d discontinuities, %0d cuts; %0d NAK latency checks; %0d errors",
              count_crc_err, count_seq_disc, count_cut, nak_checks, errors);
+    $display("first resync request %0d cycles after the reset release", first_request_at - release_at);
     if (errors == 0)
       $display("1 passed, 0 failed");
     else
