@@ -184,7 +184,10 @@ nothing. Writes to read-only registers are ignored without an error.
      - REPLAY_TIMEOUT
      - RW
      - 0x00000200
-     - bits 15:0, replay timer limit in core cycles, 0 stops the timer
+     - bits 15:0, replay timer limit in core cycles, 0 stops the timer. It
+       also releases the receiver's NAK lock and delays the first resync
+       request after a core reset, so it must exceed the round trip of the
+       link (a flit out on ``tp_tx`` to its ACK back on ``tp_rx``).
    * - 0x008
      - STATUS
      - RO
@@ -209,7 +212,8 @@ nothing. Writes to read-only registers are ignored without an error.
      - TX_NAK
      - RC
      - 0
-     - NAKs taken by the transmitter
+     - NAKs taken by the transmitter that name an outstanding flit or the
+       next new number
    * - 0x020
      - TX_REPLAY
      - RC
@@ -290,6 +294,10 @@ Where requests meet
        before ``n``. When an echo and a NAK are both due, the echo goes first.
    * - ACK or NAK during a resync
      - Ignored until the echo arrives.
+   * - NAK outside the window during a packet
+     - The packet completes. Every outstanding flit is dropped at once, a new
+       flit picked in the NAK's cycle included, and the next flit starts a
+       resync.
    * - APB write to a counter in the cycle it counts
      - The counter reads 1 afterwards, so the event is kept.
    * - APB read of a counter in the cycle it counts

@@ -180,7 +180,8 @@ Transmit scheduling
 
 At every packet boundary the scheduler picks, in this order:
 
-1. a resync request, when one is due;
+1. a resync request, when one is due (after a core reset, not before
+   REPLAY_TIMEOUT core cycles have passed since the release);
 2. the next beat of a replay, when a replay is running;
 3. the next new flit, when the replay buffer has a free slot and no resync is
    pending;
@@ -201,17 +202,23 @@ Replay buffer
 Each flit sent is kept in the replay buffer (32 slots, slot = sequence mod 32)
 until an ACK or NAK covers it. ACK ``a`` acknowledges every outstanding flit up
 to and including ``a``. NAK ``n`` acknowledges every outstanding flit before
-``n`` and starts a replay from ``n``. An ACK or NAK whose number lies outside
-the outstanding window (and, for a NAK, is not the next new number) is ignored.
-A NAK that arrives during a packet takes effect at the end of that packet. A
-NAK during a replay restarts the replay from its number. A replay sends every
-outstanding flit from its start number in order, each with its original kind
-and number, and new flits follow it.
+``n`` and starts a replay from ``n``. A NAK of the next new number frees every
+outstanding flit and stops a running replay. An ACK whose number lies outside
+the outstanding window is ignored. A NAK that arrives during a packet takes
+effect at the end of that packet. A NAK during a replay restarts the replay from
+its number. A replay sends every outstanding flit from its start number in
+order, each with its original kind and number, and new flits follow it.
+
+A NAK whose number is neither outstanding nor the next new number can only come
+from a far receiver that restarted behind the window, and no replay can serve
+it. The transmitter drops every outstanding flit at once (with any replay), and
+its next flit starts a resync as after a core reset.
 
 The replay timer counts core cycles while at least one flit is outstanding. It
 restarts when an ACK or NAK frees a flit and when a replay starts. When it
 reaches the value of REPLAY_TIMEOUT, a replay of every outstanding flit starts
-and TX_TIMEOUT counts. A REPLAY_TIMEOUT of zero stops the timer.
+and TX_TIMEOUT counts. A REPLAY_TIMEOUT of zero stops the timer. The same timer
+paces the resync requests and the wait after a core reset (Resync below).
 
 The first replayed beat leaves on ``tp_tx`` at most 8 core cycles after the NAK
 beat is on ``tp_rx``, when the output is idle and credited.
@@ -222,13 +229,16 @@ Receiving
 Every packet with a good HEC delivers its ack field to the transmit side, even
 when its flit is dropped. The receiver keeps the expected number ``E``, which
 has no value after a core reset and takes the number of the first flit that
-arrives with a good HEC.
+arrives with a good HEC. That flit is then handled as numbered ``E``.
 
 - A flit numbered ``E`` with a good CRC, or of kind 1, is committed and ``E``
   advances. A kind 1 flit is counted (EG_INGRESS_FLAG).
 - A flit numbered ``E`` with a bad CRC (EG_CRC_ERR), or a flit ahead of ``E``
   (EG_SEQ_ERR), is dropped. The receiver sends one NAK ``E`` and then drops every
-  flit until ``E`` arrives. The next commit allows a new NAK.
+  flit until ``E`` arrives. The next commit or resync request allows a new NAK,
+  and so do REPLAY_TIMEOUT core cycles without a commit, so a lost NAK is made
+  again by the next flit ahead of ``E`` or with a bad CRC. With a REPLAY_TIMEOUT
+  of zero the lock is never released by time.
 - A flit behind ``E`` is a duplicate (EG_DUP). It is dropped and an ACK is sent
   again.
 - A resync request numbered ``r`` sets ``E`` to ``r``, clears the NAK state and
@@ -252,9 +262,15 @@ letting a lost or corrupted packet drop or repeat flits.
    code 3 and ack sequence ``r``. While it waits, it ignores every ACK and NAK.
 3. The flit then goes out as an ordinary kind 0 flit numbered ``r``.
 
-The first flit after a core reset always starts a resync. Flits lost or
-repeated across a core reset show at the far end as a resync that moves ``E``,
-and are left to the PCIe link layer.
+The first flit after a core reset always starts a resync, and so does the next
+flit after a NAK outside the window (Replay buffer). After a core reset the
+first request leaves no earlier than REPLAY_TIMEOUT core cycles after the
+release. Every packet in flight and every echo already due from before the
+reset has then arrived, so a stale echo of the same number cannot answer the
+new request. This holds only when REPLAY_TIMEOUT exceeds the round trip of the
+link, which the integration notes require. With a REPLAY_TIMEOUT of zero the
+request does not wait. Flits lost or repeated across a core reset show at the
+far end as a resync that moves ``E``, and are left to the PCIe link layer.
 
 Transport credits
 ~~~~~~~~~~~~~~~~~
