@@ -185,7 +185,7 @@ module pta_tb;
     #(SKEW);
     if (!rst_apb_n) begin
       apb_reset_cycles++;
-      if (apb_checks && apb_reset_cycles > 2 && apb_pready !== 1'b0)
+      if (apb_checks && apb_reset_cycles > 1 && apb_pready !== 1'b0)
         fail($sformatf("apb_pready high %0d cycles into rst_apb_n", apb_reset_cycles));
     end else begin
       apb_reset_cycles = 0;
@@ -463,8 +463,11 @@ module pta_tb;
   task automatic credit_audit(input string where);
     int waited = 0;
     int held;
+    longint sent = u_far.tx_new_flits;
     if (u_port.src_limit < u_port.src_index + 24)
       u_port.src_limit = u_port.src_index + 24;
+    for (int waited = 0; u_far.tx_new_flits == sent && waited < 2_000; waited++)
+      #(1);
     u_far.pause_flits = 1'b1;
     u_far.credit_stall = 1'b1;
     while (u_far.dut_idle < 64 || u_far.far_idle < 64 || u_far.send_left != 0) begin
@@ -684,6 +687,8 @@ module pta_tb;
     u_port.jump_to[70] = 10'd600 + 10'd62 + 10'd2;
     u_port.bad_at[20] = 1'b1;
     u_port.bad_at[45] = 1'b1;
+    u_port.cut_at[90] = 3;
+    u_port.cut_at[95] = 7;
     u_far.bad_flit_index = 30;
     send(100, 60);
     wait_delivered(20_000, "flit errors");
@@ -769,11 +774,10 @@ module pta_tb;
       fail($sformatf("far end saw %0d resyncs move its number, expected 2", u_far.far_resync_moved));
     counter_check(REG_ING_CRC_ERR, 2, 2);
     counter_check(REG_ING_SEQ_DISC, 2, 2);
-    counter_check(REG_ING_CUT, 0, 0);
+    counter_check(REG_ING_CUT, 2, 2);
     counter_check(REG_EG_HEC_ERR, int'(u_far.rx_hec_injected), int'(u_far.rx_hec_injected));
     counter_check(REG_EG_CRC_ERR, 1, 1);
     counter_check(REG_EG_INGRESS_FLAG, 1, 1);
-    counter_check(REG_EG_RESYNC, 0, 0);
     counter_check(REG_TX_TIMEOUT, 2, 1000);
     counter_check(REG_TX_NAK, int'(u_far.far_naks_sent - u_far.rx_naks_broken),
                   int'(u_far.far_naks_sent - u_far.rx_naks_broken));
@@ -796,6 +800,49 @@ module pta_tb;
     counter_check(REG_EG_DUP, 1, 1000);
     check_lossless("lost ACKs toward the far end");
 
+    // A discontinuity at the far end moves the adapter's expected number
+    u_far.next_seq = seq_add(u_far.next_seq, 5);
+    u_far.base_seq = u_far.next_seq;
+    u_far.resync_pending = 1'b1;
+    send(0, 4);
+    wait_delivered(10_000, "far-end discontinuity");
+    drain(10_000, "after the far-end discontinuity");
+    counter_check(REG_EG_RESYNC, 1, 1);
+
+    // A broken flit toward the far end, NAKed and replayed
+    naks = u_far.far_naks_sent;
+    u_far.inj_tx_flit = 1;
+    u_far.inj_tx_flit_beat = 4;
+    send(4, 0);
+    wait_delivered(10_000, "NAK toward the adapter");
+    drain(10_000, "after the NAK toward the adapter");
+    if (u_far.far_naks_sent != naks + 1)
+      fail("broken flit toward the far end: no NAK");
+    counter_check(REG_TX_NAK, int'(u_far.far_naks_sent - u_far.rx_naks_broken),
+                  int'(u_far.far_naks_sent - u_far.rx_naks_broken));
+
+    // Each counter clears alone, and a REPLAY_TIMEOUT write clears none
+    begin
+      bit [31:0] value[13];
+      bit [31:0] data;
+      for (int i = 0; i < 13; i++)
+        reg_read(REG_ING_CRC_ERR + 12'(4 * i), value[i]);
+      reg_write(REG_REPLAY_TIMEOUT, 200);
+      for (int i = 0; i < 13; i++) begin
+        if (i > 0)
+          reg_write(REG_ING_CRC_ERR + 12'(4 * (i - 1)), 32'h0, 4'b1000);
+        for (int j = i > 0 ? i - 1 : 0; j < 13; j++) begin
+          reg_read(REG_ING_CRC_ERR + 12'(4 * j), data);
+          if (j == i - 1 && data != 0)
+            fail($sformatf("%s reads %0d after its clear", reg_name(REG_ING_CRC_ERR + 12'(4 * j)),
+                           data));
+          if (j >= i && data != value[j])
+            fail($sformatf("%s changed from %0d to %0d on a write elsewhere",
+                           reg_name(REG_ING_CRC_ERR + 12'(4 * j)), value[j], data));
+        end
+      end
+    end
+
     // A bad flit first after a core reset, while the expected number has no
     // value: counted and dropped
     lost = u_far.sb_lost;
@@ -811,6 +858,9 @@ module pta_tb;
       fail($sformatf("bad flit after a core reset: %0d flits lost, expected 1", u_far.sb_lost - lost));
     counter_check(REG_ING_CRC_ERR, 1, 1);
     counter_check(REG_ING_SEQ_DISC, 0, 0);
+    credit_audit("errors");
+    traffic_off();
+    drain(10_000, "errors end");
   endtask
 
   task automatic test_replay();
@@ -820,6 +870,8 @@ module pta_tb;
     longint replays;
     start(1'b1);
     reg_write(REG_REPLAY_TIMEOUT, 0);
+    for (int i = 13; i < 5000; i += 5)
+      u_port.bad_at[i] = 1'b1;
     u_port.src_limit = 1 << 30;
     wait_new_flits(8, 2_000, "replay start");
 
@@ -886,6 +938,7 @@ module pta_tb;
     check_replay(after, seq_add(u_far.mon_hi, -31), 0, 16, "NAK with the window full");
     u_far.suppress_ack = 1'b0;
 
+    credit_audit("replay");
     traffic_off();
     drain(10_000, "replay drain");
     if (u_far.sb_lost != 0)
@@ -895,6 +948,7 @@ module pta_tb;
 
   task automatic test_rate_switch();
     start(1'b1);
+    u_far.probe_ignore = 1'b1;
     traffic_on();
     wait_progress(10, 5_000, "rate start");
     for (int i = 0; i < 80; i++) begin
@@ -913,6 +967,8 @@ module pta_tb;
     traffic_off();
     drain(20_000, "rate drain");
     check_lossless("rate switch");
+    if (u_far.probes < 80)
+      fail($sformatf("only %0d ignored strobes probed over 80 rate switches", u_far.probes));
     counter_check(REG_RATE_SWITCH, 80, 80);
     check_clean_counters();
   endtask
@@ -1162,6 +1218,8 @@ module pta_tb;
     pcie_reset(30, 1'b1);
     apb_reset(50, 1'b1);
     reg_check(REG_REPLAY_TIMEOUT, 32'h0000_0321, '1, " (kept through rst_apb_n)");
+    credit_audit("apb");
+    traffic_off();
     send(20, 20);
     drain(20_000, "apb end");
   endtask

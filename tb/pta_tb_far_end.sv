@@ -48,6 +48,10 @@ module pta_tb_far_end
   longint   force_cycle    = 0;
   bit [9:0] force_sent_seq = '0;
   int       credit_budget  = -1;     // credits still allowed, -1 for no limit
+  bit       probe_ignore   = 1'b0;   // strobes where a rate change ignores them
+  int       probes         = 0;
+  bit       nak_expected   = 1'b0;   // the next adapter NAK must name nak_expect
+  bit [9:0] nak_expect     = '0;
 
   int       bad_hec_left   = 0;      // one-beat packets with a broken HEC
 
@@ -350,7 +354,7 @@ module pta_tb_far_end
     if (!checks_on)
       return;
     if (!dut_rst_n) begin
-      if (dut_in_reset > 4 && (tp_tx_valid !== 1'b0 || tp_rx_credit !== 1'b0))
+      if (dut_in_reset > 1 && (tp_tx_valid !== 1'b0 || tp_rx_credit !== 1'b0))
         fail($sformatf("cycle %0d: tp_tx_valid %b tp_rx_credit %b in core reset", cycle,
                        tp_tx_valid, tp_rx_credit));
       return;
@@ -594,6 +598,10 @@ module pta_tb_far_end
         fail($sformatf("cycle %0d: ACK %0d of a flit not yet sent (next %0d)", cycle, s, next_seq));
       end
     end else if (code == ACK_NAK) begin
+      if (nak_expected && s != nak_expect)
+        fail($sformatf("cycle %0d: adapter NAKed %0d, the first flit it lost was %0d", cycle, s,
+                       nak_expect));
+      nak_expected = 1'b0;
       if (in_window(s) || s == next_seq) begin
         far_naks_taken++;
         release_flits((int'(s) - int'(base_seq)) & 1023);
@@ -624,8 +632,18 @@ module pta_tb_far_end
   endtask
 
   // CREDITS TO THE ADAPTER
+  // From d + 24 the adapter ignores its inputs until the new rate shows, so
+  // a credit and a packet beat driven at cycles 30 and 31 must change nothing.
+  function automatic bit probe_cycle();
+    return probe_ignore && xbar_rst_n && rate_phase == 1 && (rate_count == 30 || rate_count == 31);
+  endfunction
+
   task automatic drive_credit();
     tp_tx_credit = 1'b0;
+    if (probe_cycle()) begin
+      tp_tx_credit = 1'b1;
+      return;
+    end
     if (xbar_rst_n && xbar_run > START_CYCLES && strobes_on && !credit_stall && credit_return > 0
         && credit_budget != 0) begin
       if (credit_budget > 0)
@@ -642,6 +660,15 @@ module pta_tb_far_end
     tp_rx_valid = 1'b0;
     tp_rx_sop = $urandom_range(1, 0);
     tp_rx_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    if (probe_cycle()) begin
+      header_t junk = make_header(KIND_CONTROL, ACK_NONE, '0, '0);
+      junk.hec = ~junk.hec;
+      tp_rx_valid = 1'b1;
+      tp_rx_sop = 1'b1;
+      tp_rx_data = {224'd0, junk};
+      probes++;
+      return;
+    end
     if (!xbar_rst_n || !strobes_on || xbar_run <= START_CYCLES || link_reset) begin
       far_idle++;
       return;
@@ -786,6 +813,10 @@ module pta_tb_far_end
       send_packet[26] = ~send_packet[26];
       inj_rx_hec--;
       rx_hec_injected++;
+      if (beats == 8 && !nak_expected) begin
+        nak_expected = 1'b1;
+        nak_expect = seq;
+      end
       if (code == ACK_NAK)
         rx_naks_broken++;
       note($sformatf("cycle %0d: header check of far packet kind %0d code %0d seq %0d broken",
@@ -794,6 +825,10 @@ module pta_tb_far_end
       send_packet[256*inj_rx_flit_beat + 8*10 + 5] = ~send_packet[256*inj_rx_flit_beat + 8*10 + 5];
       inj_rx_flit--;
       rx_crc_injected++;
+      if (!nak_expected) begin
+        nak_expected = 1'b1;
+        nak_expect = seq;
+      end
       note($sformatf("cycle %0d: payload of far flit %0d broken in beat %0d", cycle, seq,
                      inj_rx_flit_beat));
     end

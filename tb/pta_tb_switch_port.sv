@@ -28,6 +28,7 @@ module pta_tb_switch_port
   bit [9:0] src_seq        = 10'd0;   // number of the next flit
   bit [9:0] jump_to[int];             // flit index that takes a new number
   bit       bad_at[int];              // flit index sent with a broken CRC
+  int       cut_at[int];              // flit index cut short by an early sof
   int       ready_pct      = 100;
   bit       ready_hold     = 1'b0;
   bit       allow_jump     = 1'b0;    // next pcie_tx flit may skip forward
@@ -43,6 +44,7 @@ module pta_tb_switch_port
   bit       pcie_up_edge   = 1'b0;    // rst_pcie_n at the last edge
   longint   src_flits      = 0;
   longint   src_restarts   = 0;
+  longint   src_cuts       = 0;
   longint   src_stalls     = 0;       // cycles with a beat offered and pcie_rx_ready low
   int       pcie_reset_cycles = 0;
   int       core_reset_cycles = 0;
@@ -95,6 +97,10 @@ module pta_tb_switch_port
       if (src_beat == 8) begin
         src_active = 1'b0;
         src_flits++;
+      end else if (cut_at.exists(src_index - 1) && src_beat == cut_at[src_index - 1]) begin
+        cut_at.delete(src_index - 1);
+        src_beat = 0;
+        src_cuts++;
       end
     end
 
@@ -104,7 +110,7 @@ module pta_tb_switch_port
         src_beat = 0;
         src_restarts++;
       end
-      if (checks_on && pcie_reset_cycles > 2 && pcie_rx_ready !== 1'b0)
+      if (checks_on && pcie_reset_cycles > 1 && pcie_rx_ready !== 1'b0)
         fail($sformatf("pcie_rx_ready high %0d cycles into rst_pcie_n", pcie_reset_cycles));
     end else begin
       pcie_reset_cycles = 0;
@@ -150,7 +156,7 @@ module pta_tb_switch_port
     pend_valid = 1'b0;
 
     if (!rst_pcie_n) begin
-      if (checks_on && pcie_reset_cycles > 2 && pcie_tx_valid !== 1'b0)
+      if (checks_on && pcie_reset_cycles > 1 && pcie_tx_valid !== 1'b0)
         fail($sformatf("pcie_tx_valid high %0d cycles into rst_pcie_n", pcie_reset_cycles));
       snk_beat = 0;
       eg_jump_ok = 1'b1;
