@@ -217,3 +217,74 @@ unit:
 # rate switch run, on the netlist of NETSIM_STAGE (synth, global_place, place
 # or route), each with its broken netlists under make netsim-negative.
 include tools/netsim.mk
+
+# EQUIVALENCE
+# The netlist of the CI flow's global placement against the RTL, with its
+# failing case (make equiv-bad)
+include tools/equiv.mk
+
+# PHYSICAL TARGETS
+# Insertion delay, skew, SLVT share, starting utilization and outline of a
+# database after the clock tree, with a failing case (make physical-targets-bad)
+include tools/targets.mk
+
+# CI
+# Runs on every landing. Every step runs even when an earlier one has failed,
+# and its verdict, time and log (build/ci/STEP.log) are listed at the end.
+CI_STEPS = flow equiv signoff-early floorplan floorplan-bad flow-bad unit bench-negative signoff-bench
+CI_LOGS  = $(CURDIR)/build/ci
+CI_LIMIT = 3600
+CI_CORES = 8
+PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
+
+# Sign-off runs one at a time on a machine, so a step waits for any other run
+# to end. The bracket keeps the pattern from matching this shell.
+SIGNOFF_WAIT = waited=0; while pgrep -f '[/]opt/signoff run' > /dev/null; do sleep 20; waited=$$((waited + 20)); done; \
+  echo "waited $$waited s for another sign-off run"
+
+.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/steps.txt
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if timeout $(CI_LIMIT) $(MAKE) --no-print-directory ci-step-$$step > $(CI_LOGS)/$$step.log 2>&1; \
+	  then verdict=PASS; else verdict=FAIL; fi; \
+	  printf "%s %-14s %5d s\n" $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(CI_LOGS)/steps.txt; \
+	  [ $$verdict = PASS ] || tail -5 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
+	done; \
+	passed=$$(grep -c '^PASS' $(CI_LOGS)/steps.txt); \
+	failed=$$(grep -c '^FAIL' $(CI_LOGS)/steps.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-step-signoff-bench:
+	@$(SIGNOFF_WAIT)
+	signoff run signoff/pta.toml -j $(CI_CORES) --only lock,design,bench,mutants --out build/signoff-ci
+
+ci-step-unit:
+	$(MAKE) --no-print-directory unit
+
+ci-step-flow:
+	$(MAKE) --no-print-directory ci-flow
+
+ci-step-equiv:
+	$(MAKE) --no-print-directory equiv
+
+# The DEF is written by ci-flow's checks and must be from this placement.
+ci-step-signoff-early:
+	test $(PLACED_DEF) -nt $(FLOW_RESULTS)/3_3_place_gp.odb
+	@$(SIGNOFF_WAIT)
+	signoff run signoff/pta.toml -j $(CI_CORES) --early $(PLACED_DEF) --out build/signoff-early
+
+ci-step-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
+
+ci-step-floorplan-bad:
+	$(MAKE) --no-print-directory check-floorplan-bad CHECK_STAGE=global_place
+
+ci-step-flow-bad:
+	$(MAKE) --no-print-directory ci-flow-bad
+
+ci-step-bench-negative:
+	$(MAKE) --no-print-directory -f tools/sim.mk tb-negative
