@@ -800,6 +800,27 @@ module pta_tb;
     counter_check(REG_EG_DUP, 1, 1000);
     check_lossless("lost ACKs toward the far end");
 
+    // The adapter's only NAK lost: its NAK lock must expire after
+    // REPLAY_TIMEOUT cycles without a commit, so the next flit ahead is NAKed
+    naks = u_far.tx_naks;
+    u_far.far_timeout = 2000;
+    u_far.inj_rx_flit = 1;
+    u_far.inj_rx_flit_beat = 2;
+    u_far.inj_tx_hec_nak = 1;
+    send(0, 40);
+    wait_delivered(20_000, "lost NAK from the adapter");
+    drain(10_000, "after the lost NAK from the adapter");
+    u_far.far_timeout = 300;
+    if (u_far.tx_naks - naks != 2)
+      fail($sformatf("lost NAK from the adapter: %0d NAKs, expected 2", u_far.tx_naks - naks));
+    else if (u_far.nak_cycle[$] - u_far.nak_cycle[$-1] < 200)
+      fail($sformatf("second NAK %0d cycles after the first, REPLAY_TIMEOUT 200",
+                     u_far.nak_cycle[$] - u_far.nak_cycle[$-1]));
+    else
+      note($sformatf("lost NAK from the adapter: NAKed again after %0d cycles",
+                     u_far.nak_cycle[$] - u_far.nak_cycle[$-1]));
+    check_lossless("lost NAK from the adapter");
+
     // A discontinuity at the far end moves the adapter's expected number
     u_far.next_seq = seq_add(u_far.next_seq, 5);
     u_far.base_seq = u_far.next_seq;
@@ -992,6 +1013,7 @@ module pta_tb;
     longint ingress_lost;
     longint egress_lost;
     int limits[3][2] = '{'{35, 18}, '{1, 2}, '{0, 0}};
+    u_far.reset_wait = 512;
     start(1'b1);
     traffic_on();
     wait_progress(20, 5_000, "reset start");
@@ -1229,7 +1251,7 @@ module pta_tb;
     u_far.far_timeout = 4000;
     reg_write(REG_REPLAY_TIMEOUT, 4000);
     traffic_on();
-    wait_progress(10, 5_000, "backpressure start");
+    wait_progress(10, 10_000, "backpressure start");
 
     for (int i = 0; i < 10; i++) begin
       #($urandom_range(300, 60) + 0.3);

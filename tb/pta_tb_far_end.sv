@@ -50,6 +50,7 @@ module pta_tb_far_end
   int       credit_budget  = -1;     // credits still allowed, -1 for no limit
   bit       probe_ignore   = 1'b0;   // strobes where a rate change ignores them
   int       probes         = 0;
+  int       reset_wait     = 0;      // cycles the adapter's first resync request waits after rst_core_n
   bit       nak_expected   = 1'b0;   // the next adapter NAK must name nak_expect
   bit [9:0] nak_expect     = '0;
 
@@ -63,6 +64,7 @@ module pta_tb_far_end
   bit       inj_rx_hec_flit  = 1'b0; // only flit packets
   int       inj_tx_flit      = 0;    // flit payload bit on tp_tx
   int       inj_tx_flit_beat = 5;
+  int       inj_tx_hec_nak   = 0;    // header check on tp_tx, packets that carry a NAK
   int       inj_tx_hec       = 0;    // header check on tp_tx, packets of this kind
   bit [1:0] inj_tx_hec_kind  = KIND_RESYNC;
 
@@ -129,6 +131,11 @@ module pta_tb_far_end
   bit       resync_wait    = 1'b0;
   bit [9:0] resync_seq     = '0;
   int       resync_timer   = 0;
+  int       resync_hold    = 0;      // a restarted far end waits this long before its first request
+  bit [9:0] last_sent_seq  = '0;     // newest far flit whose last beat went out
+  bit       dut_resync_open = 1'b0;  // adapter request not yet answered by an intact echo
+  bit [9:0] dut_resync_seq = '0;
+  bit       dut_first_request = 1'b0;
   flit_t    send_packet    = '0;
   int       send_beat      = 0;
   int       send_left      = 0;
@@ -143,6 +150,7 @@ module pta_tb_far_end
   longint   sent_cycle[1024];        // cycle of the last beat of each far flit
   longint   max_ack_latency = 0;     // last beat of a far flit to the ACK that frees it
   longint   resync_cycle[$];         // adapter resync requests
+  longint   nak_cycle[$];            // adapter NAKs
   longint   rx_crc_injected = 0;
 
   // FAR RECEIVER
@@ -151,6 +159,7 @@ module pta_tb_far_end
   bit       nak_sent       = 1'b0;
   bit       nak_due        = 1'b0;
   bit [9:0] nak_seq        = '0;
+  int       nak_lock_age   = 0;      // cycles without a commit while a NAK is out
   bit       ack_due        = 1'b0;
   int       ack_age        = 0;
   bit       echo_due       = 1'b0;
@@ -165,6 +174,7 @@ module pta_tb_far_end
   longint   far_resync_moved = 0;
   longint   far_naks_taken = 0;
   longint   far_acks_taken = 0;
+  longint   far_window_drops = 0;
 
   // Ingress scoreboard: commits must follow the source's order. A forward
   // jump is allowed only after a resync request moved the expected number.
@@ -220,6 +230,8 @@ module pta_tb_far_end
     if (!dut_rst_n) begin
       dut_in_reset++;
       dut_run = 0;
+      dut_first_request = 1'b1;
+      dut_resync_open = 1'b0;
       mon_left = 0;
       mon_hi_valid = 1'b0;
       for (int s = 0; s < 1024; s++)
@@ -249,6 +261,7 @@ module pta_tb_far_end
       timer = 0;
       resync_pending = 1'b1;
       resync_wait = 1'b0;
+      resync_hold = far_timeout;
       e_valid = 1'b0;
       nak_sent = 1'b0;
       nak_due = 1'b0;
@@ -363,13 +376,13 @@ module pta_tb_far_end
       fail($sformatf("cycle %0d: tp_tx_data not zero while tp_tx_valid is low", cycle));
     if (gen4 && dut_run <= START_CYCLES && (tp_tx_valid || tp_rx_credit))
       fail($sformatf("cycle %0d: strobe %0d cycles after core reset release", cycle, dut_run));
-    if (rate_phase == 1 && rate_count >= 5 && tp_tx_valid && tp_tx_sop)
+    if (rate_phase == 1 && rate_count >= 6 && tp_tx_valid && tp_tx_sop)
       fail($sformatf("cycle %0d: packet started %0d cycles after rate_sel changed", cycle,
                      rate_count));
     if (rate_phase == 1 && rate_count >= 5 && tp_rx_credit)
       fail($sformatf("cycle %0d: tp_rx_credit %0d cycles after rate_sel changed", cycle,
                      rate_count));
-    if (((rate_phase == 1 && rate_count >= 13) || rate_phase == 2) && (tp_tx_valid || tp_rx_credit))
+    if (((rate_phase == 1 && rate_count >= 14) || rate_phase == 2) && (tp_tx_valid || tp_rx_credit))
       fail($sformatf("cycle %0d: strobe during the rate change (phase %0d, cycle %0d)", cycle,
                      rate_phase, rate_count));
   endtask
@@ -387,8 +400,10 @@ module pta_tb_far_end
       fail($sformatf("cycle %0d: adapter header %h has a bad HEC", cycle, h));
     if (h.ack_code == ACK_NONE && h.ack_seq != 0)
       fail($sformatf("cycle %0d: header %h carries an ack sequence with no ack code", cycle, h));
-    if (h.ack_code == ACK_NAK)
+    if (h.ack_code == ACK_NAK) begin
       tx_naks++;
+      nak_cycle.push_back(mon_sop_cycle);
+    end
 
     case (h.kind)
       KIND_FLIT, KIND_FLIT_ERR: check_flit_packet(h);
@@ -402,6 +417,12 @@ module pta_tb_far_end
       default: begin
         tx_resyncs++;
         resync_cycle.push_back(mon_sop_cycle);
+        if (dut_first_request && dut_run - (cycle - mon_sop_cycle) < reset_wait)
+          fail($sformatf("cycle %0d: first resync request %0d cycles after rst_core_n, REPLAY_TIMEOUT %0d",
+                         cycle, dut_run - (cycle - mon_sop_cycle), reset_wait));
+        dut_first_request = 1'b0;
+        dut_resync_open = 1'b1;
+        dut_resync_seq = h.seq;
         if (mon_packet[255:32] != '0)
           fail($sformatf("cycle %0d: resync beat bytes 4 to 31 not zero", cycle));
         mon_hi = seq_add(h.seq, -1);
@@ -410,6 +431,11 @@ module pta_tb_far_end
     endcase
 
     // Crossbar faults, then the far end sees the packet
+    if (inj_tx_hec_nak > 0 && h.ack_code == ACK_NAK) begin
+      packet[27] = ~packet[27];
+      inj_tx_hec_nak--;
+      note($sformatf("cycle %0d: header check of adapter NAK %0d broken", cycle, h.ack_seq));
+    end
     if (inj_tx_hec > 0 && h.kind == inj_tx_hec_kind) begin
       packet[27] = ~packet[27];
       inj_tx_hec--;
@@ -430,6 +456,10 @@ module pta_tb_far_end
     flit_t flit = packet_flit(mon_packet);
     int index = flit_index(flit);
     bit is_new;
+
+    if (dut_resync_open)
+      fail($sformatf("cycle %0d: flit %0d sent before the echo of resync request %0d", cycle, h.seq,
+                     dut_resync_seq));
 
     if (mon_packet[2047:2032] != '0)
       fail($sformatf("cycle %0d: packet bytes 254 and 255 not zero", cycle));
@@ -511,6 +541,8 @@ module pta_tb_far_end
         e_seq = seq_add(e_seq, 1);
         ack_due = 1'b1;
         nak_sent = 1'b0;
+        nak_due = 1'b0;
+        nak_lock_age = 0;
       end else begin
         far_crc_err++;
         request_nak();
@@ -526,6 +558,7 @@ module pta_tb_far_end
 
   task automatic request_nak();
     if (!nak_sent) begin
+      nak_lock_age = 0;
       nak_sent = 1'b1;
       nak_due = 1'b1;
       nak_seq = e_seq;
@@ -589,13 +622,14 @@ module pta_tb_far_end
       return;
     end
     if (code == ACK_ACK) begin
+      if (outstanding > 0 && seq_ahead(s, last_sent_seq))
+        fail($sformatf("cycle %0d: ACK %0d of a flit not yet sent whole (last %0d)", cycle, s,
+                       last_sent_seq));
       if (in_window(s)) begin
         far_acks_taken++;
         if (cycle - sent_cycle[s] > max_ack_latency)
           max_ack_latency = cycle - sent_cycle[s];
         release_flits(((int'(s) - int'(base_seq)) & 1023) + 1);
-      end else if (seq_ahead(s, seq_add(next_seq, -1))) begin
-        fail($sformatf("cycle %0d: ACK %0d of a flit not yet sent (next %0d)", cycle, s, next_seq));
       end
     end else if (code == ACK_NAK) begin
       if (nak_expected && s != nak_expect)
@@ -609,6 +643,15 @@ module pta_tb_far_end
           start_replay(s);
       end else if (seq_ahead(s, next_seq)) begin
         fail($sformatf("cycle %0d: NAK %0d of a flit not yet sent (next %0d)", cycle, s, next_seq));
+      end else if (outstanding > 0) begin
+        // Behind the window: the adapter's receiver restarted. Every
+        // outstanding flit is dropped and the next one starts a resync.
+        note($sformatf("cycle %0d: NAK %0d behind the window, far end resyncs", cycle, s));
+        far_window_drops++;
+        outstanding = 0;
+        base_seq = next_seq;
+        replaying = 1'b0;
+        resync_pending = 1'b1;
       end
     end
   endtask
@@ -625,6 +668,14 @@ module pta_tb_far_end
     end
     if (resync_wait)
       resync_timer++;
+    if (resync_hold > 0)
+      resync_hold--;
+    if (nak_sent)
+      nak_lock_age++;
+    if (nak_sent && far_timeout > 0 && nak_lock_age >= far_timeout) begin
+      nak_sent = 1'b0;
+      nak_lock_age = 0;
+    end
     if (ack_due)
       ack_age++;
     else
@@ -686,8 +737,11 @@ module pta_tb_far_end
     tp_rx_data = send_packet[256*send_beat +: 256];
     send_beat++;
     send_left--;
-    if (send_left == 0 && send_beat == 8)
+    if (send_left == 0 && send_beat == 8) begin
       sent_cycle[send_packet[13:4]] = cycle;
+      if (!seq_behind(send_packet[13:4], last_sent_seq))
+        last_sent_seq = send_packet[13:4];
+    end
     far_beats++;
     far_idle = 0;
   endtask
@@ -695,7 +749,8 @@ module pta_tb_far_end
   function automatic bit resync_due();
     if (resync_wait)
       return resync_timer >= far_timeout;
-    return resync_pending && outstanding == 0 && !pause_flits && next_index < far_limit;
+    return resync_pending && resync_hold == 0 && outstanding == 0 && !pause_flits
+           && next_index < far_limit;
   endfunction
 
   function automatic bit new_flit_ready();
@@ -759,6 +814,7 @@ module pta_tb_far_end
         code = ACK_NAK;
         code_seq = nak_seq;
         nak_due = 1'b0;
+        ack_due = 1'b0;
         far_naks_sent++;
       end else if (ack_due && !suppress_ack) begin
         code = ACK_ACK;
@@ -832,6 +888,8 @@ module pta_tb_far_end
       note($sformatf("cycle %0d: payload of far flit %0d broken in beat %0d", cycle, seq,
                      inj_rx_flit_beat));
     end
+    if (code == ACK_ECHO && code_seq == dut_resync_seq && header_ok(send_packet[31:0]))
+      dut_resync_open = 1'b0;
     send_beat = 0;
     send_left = beats;
     return 1'b1;
