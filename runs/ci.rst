@@ -1,0 +1,164 @@
+First CI run
+============
+
+We ran ``make ci`` once end to end on the work tree, with 8 cores. Two
+sign-off runs of other work were active on the machine, so both sign-off
+steps waited for them first. The times below leave that wait out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time (s)
+     - Figures
+   * - flow
+     - pass
+     - 33
+     - synthesis redone, netlist unchanged, so floorplan and placement were kept
+   * - equiv
+     - pass
+     - 44
+     - proof 13 s, the rest is the synthesis run for the stages
+   * - signoff-early
+     - pass (partial)
+     - 266
+     - lock, placement, constrained, exceptions and sdc pass
+   * - floorplan
+     - pass
+     - 1
+     - FLOORPLAN CHECK PASSED
+   * - floorplan-bad
+     - pass
+     - 2
+     - fails on the flipped fakeram_256x64, as it must
+   * - flow-bad
+     - pass
+     - 4
+     - fails on the unmatched constraint, as it must
+   * - unit
+     - fail
+     - 18
+     - 16 passed, 8 failed
+   * - bench-negative
+     - pass
+     - 283
+     - all three cases fail the bench
+   * - signoff-bench
+     - fail
+     - 239
+     - lock, design and bench pass, mutants fail
+
+The steps took 890 s in all. A flow run that redoes synthesis, floorplan and
+global placement took 65 s on the same machine, so a clean checkout should
+need about 15 minutes, plus the time of the two unit benches that did not
+build.
+
+Misses
+------
+
+- The apb and tx_port unit benches no longer build. The reset synchronizer
+  now instantiates kit cells (INVx1_ASAP7_75t_R, AO22x1_ASAP7_75t_R), and these
+  two benches are built without the kit's cell models::
+
+    rtl/pta_reset_sync.sv:27: error: no module, interface, program or primitive is named INVx1_ASAP7_75t_R
+
+- Mutants: 25 of 30 caught over all modules (83.3 %, the bar is 85 %), and 18
+  of 20 in control logic (90 %, the bar is 70 %). The survivors are
+  ``u_rate_mux.u_g3_clk_mux.test_mode`` stuck at 0,
+  ``u_rate_mux.g4_select_meta`` never reset,
+  ``u_pcie_reset_sync.rst_n_in`` stuck at 1, ``u_egress.credit_add[1]`` and
+  ``u_egress.lock_timer[8]`` stuck at 0, ``fill == 3'd7`` stuck at 1 in
+  ``u_ingress.last_in_read``, and ``u_egress.nak_new`` stuck at 1 in
+  ``u_egress.nak_seq``.
+
+Equivalence
+-----------
+
+The first proofs paired registers by name, since synthesis keeps every
+register of the RTL with its polarity. They ended without an answer, because
+24 register bits of the RTL have no flip-flop: nothing reads them, so
+synthesis drops them (``u_tx.next_number[9:6]``, ``u_tx.sram_beat[30]``,
+``u_egress.queue_head[4]``, ``u_apb.reg_addr[1:0]`` and
+``u_apb.reg_wdata[31:16]``). We now leave the registers free and give the
+synthesis stages as hints. The netlist of the global placement (43,525 cells
+besides 3,502 taps) is then proved equal to the RTL in 13 s, with scan_en and
+test_mode held at 0 and the scan outputs removed from both sides. With one
+AND2 turned into an OR2 (``tests/cases/equiv/changed_gate.sh``) the proof ends
+as not equal in 53 s.
+
+An earlier proof with free registers and no hints ended with no answer after
+13 minutes, and one with hints was stopped after 7. The reference had been
+built from RTL newer than the placed database, so the stages are now written
+after the flow's own synthesis and from the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reference and netlist
+     - Result
+     - Time
+   * - free, no hints
+     - different RTL
+     - no answer
+     - 13 min
+   * - paired by name
+     - same RTL
+     - no answer, 24 bits without a partner
+     - 98 s
+   * - free, stages as hints
+     - same RTL
+     - equal
+     - 13 s
+
+Physical targets
+----------------
+
+``make physical-targets`` is not part of CI, since it needs the clock tree.
+On the flow's current databases every figure passes. The skew is the spread
+of the late arrivals at each domain's sinks, and the insertion delay the
+latest of them, with the mode's derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - After CTS
+     - Routed, with SPEF
+   * - Core insertion delay, func_g4 and func_g3
+     - 380 ps
+     - 265.0 and 263.7 ps
+     - 248.4 and 247.7 ps
+   * - Core skew (8,033 sinks)
+     - 80 ps
+     - 31.6 ps
+     - 27.3 ps
+   * - clk_pcie insertion delay
+     - 350 ps
+     - 202.4 ps
+     - 192.7 ps
+   * - clk_pcie skew (2,164 sinks)
+     - 80 ps
+     - 5.9 ps
+     - 7.0 ps
+   * - clk_apb skew (41 sinks)
+     - 80 ps
+     - 1.4 ps
+     - 2.5 ps
+   * - SLVT share of cells
+     - 25 %
+     - 5.1 %
+     - 5.0 %
+   * - Starting utilization
+     - 52 %
+     - 52.0 %
+     - 52.0 %
+   * - Outline width to height
+     - 2.0
+     - 2.000
+     - 2.000
+
+With ``PHYSICAL_SKEW_PS=1`` (``tests/cases/physical_targets/tight_skew.env``)
+the script fails the core and clk_pcie skew in both modes, as it must.
