@@ -20,8 +20,10 @@ benches=(
   "fifo_depth6 fifo.f no DEPTH=6"
   "wrappers wrappers.f yes -"
   "rate rate.f yes -"
-  "apb apb.f no -"
-  "tx_port tx_port.f no -"
+  "apb apb.f yes -"
+  "tx_port tx_port.f yes -"
+  "crc64 crc64.f no -"
+  "tx tx.f no -"
 )
 
 mkdir -p "$build/logs"
