@@ -801,9 +801,13 @@ module pta_tb;
     check_lossless("lost ACKs toward the far end");
 
     // The adapter's only NAK lost: its NAK lock must expire after
-    // REPLAY_TIMEOUT cycles without a commit, so the next flit ahead is NAKed
+    // REPLAY_TIMEOUT cycles without a commit, so a later flit ahead is NAKed.
+    // The far end sends with gaps, so flits ahead still arrive after 300
+    // cycles, a timer value that needs bit 8.
     naks = u_far.tx_naks;
-    u_far.far_timeout = 2000;
+    reg_write(REG_REPLAY_TIMEOUT, 300);
+    u_far.far_timeout = 3000;
+    u_far.rx_gap_pct = 40;
     u_far.inj_rx_flit = 1;
     u_far.inj_rx_flit_beat = 2;
     u_far.inj_tx_hec_nak = 1;
@@ -811,15 +815,40 @@ module pta_tb;
     wait_delivered(20_000, "lost NAK from the adapter");
     drain(10_000, "after the lost NAK from the adapter");
     u_far.far_timeout = 300;
+    u_far.rx_gap_pct = 0;
+    reg_write(REG_REPLAY_TIMEOUT, 200);
     if (u_far.tx_naks - naks != 2)
       fail($sformatf("lost NAK from the adapter: %0d NAKs, expected 2", u_far.tx_naks - naks));
-    else if (u_far.nak_cycle[$] - u_far.nak_cycle[$-1] < 200)
-      fail($sformatf("second NAK %0d cycles after the first, REPLAY_TIMEOUT 200",
+    else if (u_far.nak_cycle[$] - u_far.nak_cycle[$-1] < 300 - 16)
+      fail($sformatf("second NAK %0d cycles after the first, REPLAY_TIMEOUT 300",
                      u_far.nak_cycle[$] - u_far.nak_cycle[$-1]));
     else
       note($sformatf("lost NAK from the adapter: NAKed again after %0d cycles",
                      u_far.nak_cycle[$] - u_far.nak_cycle[$-1]));
     check_lossless("lost NAK from the adapter");
+
+    // Broken one-beat packets among flits, controls and dropped flits, with
+    // gaps and pcie_tx backpressure, so credits come back from several
+    // sources in one cycle. The credit audit at the end counts them.
+    hec_errors = u_far.rx_hec_injected;
+    u_far.bad_hec_left = 40;
+    u_far.bad_hec_mixed = 1'b1;
+    u_far.inj_rx_hec = 4;
+    u_far.inj_rx_hec_code = -1;
+    u_far.inj_rx_hec_flit = 1'b1;
+    u_far.rx_gap_pct = 25;
+    u_port.ready_pct = 60;
+    send(20, 40);
+    wait_delivered(20_000, "mixed broken packets");
+    u_port.ready_pct = 100;
+    u_far.rx_gap_pct = 0;
+    drain(10_000, "after mixed broken packets");
+    u_far.bad_hec_mixed = 1'b0;
+    u_far.inj_rx_hec = 0;
+    credit_audit("mixed broken packets");
+    traffic_off();
+    drain(10_000, "after the mixed audit");
+    check_lossless("mixed broken packets");
 
     // A discontinuity at the far end moves the adapter's expected number
     u_far.next_seq = seq_add(u_far.next_seq, 5);

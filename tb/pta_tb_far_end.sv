@@ -55,6 +55,7 @@ module pta_tb_far_end
   bit [9:0] nak_expect     = '0;
 
   int       bad_hec_left   = 0;      // one-beat packets with a broken HEC
+  bit       bad_hec_mixed  = 1'b0;   // sent at random packet boundaries among the others
 
   // Error injection, each counter arms that many packets
   int       inj_rx_flit      = 0;    // flit payload bit on tp_rx
@@ -778,7 +779,7 @@ module pta_tb_far_end
       code = force_code;
       code_seq = force_back >= 0 ? seq_add(e_seq, -force_back) : force_ack_seq;
       is_forced = 1'b1;
-    end else if (bad_hec_left > 0) begin
+    end else if (bad_hec_left > 0 && (!bad_hec_mixed || $urandom_range(1, 0) == 1)) begin
       kind = KIND_CONTROL;
       is_junk = 1'b1;
     end else if (resync_due()) begin
