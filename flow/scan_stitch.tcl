@@ -161,15 +161,18 @@ foreach domain $domains {
     set keyed [lsort -integer -index 1 $keyed]
     set order [lmap entry $keyed { lindex $entry 0 }]
 
-    # No chain may end on the first stage of a synchronizer, so the last
-    # flop that takes nothing from another domain moves to the end.
+    # No chain may end on the first stage of a synchronizer, and scan_out
+    # must be known after reset in functional operation. The last flop that
+    # takes nothing from another domain and that a synchronous reset clears
+    # (synthesis names those $_SDFF*) moves to the end.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      if {![dict exists $first_stages [[lindex $order $index] getName]]} {
+      set name [[lindex $order $index] getName]
+      if {![dict exists $first_stages $name] && [string match {*$_SDFF*} $name]} {
         break
       }
     }
     if {$index < 0} {
-      error "chain in $domain holds only synchronizer first stages"
+      error "chain in $domain has no reset flop outside the synchronizer first stages"
     }
     set tail [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $tail]]
