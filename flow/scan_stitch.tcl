@@ -77,6 +77,47 @@ foreach domain $domains {
 }
 set excluded {}
 set first_stages {}
+
+# Flops that a reset synchronizer's output reaches through gates alone are
+# cleared by reset, so they are known after reset in functional operation.
+set reset_cleared {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match {*reset_sync*u_cell} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+}
+set visited {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      dict set reset_cleared [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -94,6 +135,9 @@ foreach inst [$block getInsts] {
   }
   foreach source [data_sources [$inst findITerm D]] {
     lassign $source kind what
+    if {$kind eq "flop" && [string match {*reset_sync*} [$what getName]]} {
+      continue
+    }
     if {($kind eq "flop" && [flop_domain $what] ne $domain)
         || ($kind eq "port" && $what in $asynchronous_ports)} {
       dict set first_stages [$inst getName] 1
@@ -101,6 +145,8 @@ foreach inst [$block getInsts] {
   }
   lappend flops($domain) $inst
 }
+
+puts "flops cleared by reset: [dict size $reset_cleared]"
 
 # CHAINS PER DOMAIN
 # Ten chains are shared out in proportion to the flop counts, at least one
@@ -163,16 +209,24 @@ foreach domain $domains {
 
     # No chain may end on the first stage of a synchronizer, and scan_out
     # must be known after reset in functional operation. The last flop that
-    # takes nothing from another domain and that a synchronous reset clears
-    # (synthesis names those $_SDFF*) moves to the end.
+    # takes nothing from another domain and whose data a reset synchronizer
+    # reaches (a synchronous reset clears it) moves to the end.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
       set name [[lindex $order $index] getName]
-      if {![dict exists $first_stages $name] && [string match {*$_SDFF*} $name]} {
+      if {![dict exists $first_stages $name] && [dict exists $reset_cleared $name]} {
         break
       }
     }
     if {$index < 0} {
-      error "chain in $domain has no reset flop outside the synchronizer first stages"
+      puts "chain $strip of $domain: no reset flop outside the synchronizer first stages, so it ends on the last flop that is not a first stage"
+      for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![dict exists $first_stages [[lindex $order $index] getName]]} {
+          break
+        }
+      }
+    }
+    if {$index < 0} {
+      error "chain $strip of $domain holds only synchronizer first stages"
     }
     set tail [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $tail]]
