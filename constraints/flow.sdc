@@ -26,7 +26,7 @@ set_clock_groups -physically_exclusive -group scan_clk -group {clk_g4 clk_g3 clk
 # test_mode is left free here, so the timer infers clock gating checks where
 # it meets the clocks in the test muxes. test_mode is static in every mode, so
 # those checks are disabled; the mode SDCs hold it by case analysis instead.
-set_disable_clock_gating_check [get_cells {u_pcie_clk_mux/u_cell u_apb_clk_mux/u_cell u_rate_mux/u_g4_clk_mux/u_cell u_rate_mux/u_g3_clk_mux/u_cell}]
+set_disable_inferred_clock_gating [get_cells {u_pcie_clk_mux/u_cell u_apb_clk_mux/u_cell u_rate_mux/u_g4_clk_mux/u_cell u_rate_mux/u_g3_clk_mux/u_cell}]
 
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
