@@ -197,6 +197,14 @@ picture: $(STAMPS)/place.done
 	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_FILE=$(CURDIR)/doc/figures/placed.png \
 	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
+# doc/figures/routed.png is made by this target from the routed DEF. At 500
+# pixels wide the drawn wires keep the file under 300 KB for the README.
+.PHONY: picture-routed
+picture-routed: $(STAMPS)/gds.done
+	mkdir -p doc/figures
+	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/doc/figures/routed.png PICTURE_WIDTH=500 \
+	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1
+
 .PHONY: flow-versions
 flow-versions:
 	@$(TOOL_VERSIONS)

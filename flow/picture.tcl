@@ -7,7 +7,11 @@ foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins, without the supply grid
-save_image -width 1000 \
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_FILE)
