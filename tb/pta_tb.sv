@@ -914,6 +914,7 @@ module pta_tb;
   endtask
 
   task automatic test_replay();
+    longint requests;
     bit [31:0] status;
     bit [9:0] start_seq;
     longint after;
@@ -987,6 +988,23 @@ module pta_tb;
     #(600);
     check_replay(after, seq_add(u_far.mon_hi, -31), 0, 16, "NAK with the window full");
     u_far.suppress_ack = 1'b0;
+    #(300);
+
+    // A NAK behind the window, as from a far receiver that restarted: the
+    // adapter drops every outstanding flit and resyncs with its next flit
+    u_far.suppress_ack = 1'b1;
+    wait_new_flits(6, 1_000, "NAK behind the window");
+    requests = u_far.tx_resyncs;
+    replays = u_far.tx_replayed;
+    force_packet(ACK_NAK, 200, '0, -1);
+    for (int waited = 0; u_far.tx_resyncs == requests && waited < 2_000; waited++)
+      #(1);
+    if (u_far.tx_resyncs == requests)
+      fail("NAK behind the window: no resync request followed");
+    if (u_far.tx_replayed != replays)
+      fail("NAK behind the window started a replay");
+    u_far.suppress_ack = 1'b0;
+    wait_new_flits(6, 2_000, "after the NAK behind the window");
 
     credit_audit("replay");
     traffic_off();
