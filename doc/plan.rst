@@ -396,6 +396,358 @@ Units
        pta_clk_test_mux
      - macros, clock gates, synchronizers
 
+Floorplan
+---------
+
+The block is 207.36 um wide and 103.68 um tall, with the long edge to the
+south, where the spine runs. The core is inset by 1.08 um (four rows) on every
+side, so it is 205.20 by 101.52 um, or 376 rows of 0.27 um. How these sizes
+follow from the netlist is given under Derived sizes and margins.
+
+The south edge belongs to the four buses, so the eight macros stand in one
+band along the north edge of the core, flush with it. The core is cut into four
+slices of 51.3 um, one for each group of eight byte lanes. Replay SRAM ``i``
+(``u_replay/u_sram_i``, fakeram_256x64, 16.72 by 42.0 um) and hold register file
+``i`` (``u_egress/u_rf_i``, fakeregfile_128x64, 8.36 by 33.6 um) serve byte
+lanes ``8i`` to ``8i+7``, so they share slice ``i`` and sit above the lanes
+that fill them. ``flow/floorplan.tcl`` finds the macros by cell name and takes
+the slice from the index in the instance name.
+
+.. list-table:: Macro positions in the routed layout (lower left corner, um)
+   :header-rows: 1
+
+   * - Slice
+     - Byte lanes
+     - SRAM (MY)
+     - Register file (R0)
+   * - 0
+     - 0 to 7
+     - 1.112, 60.576
+     - 27.928, 68.976
+   * - 1
+     - 8 to 15
+     - 52.424, 60.576
+     - 79.192, 68.976
+   * - 2
+     - 16 to 23
+     - 119.864, 60.576
+     - 146.584, 68.976
+   * - 3
+     - 24 to 31
+     - 171.176, 60.576
+     - 197.848, 68.976
+
+- Each pair faces a 10 um channel between its two macros. The SRAM is
+  mirrored about the vertical axis, so that its pin column looks east into the
+  channel, and the register file keeps its pins on its west edge, facing the
+  same channel.
+- Slices 0 and 1 push their pair against the west side of the slice, and
+  slices 2 and 3 against the east side. This leaves a gap of 32.3 um at the
+  centre of the north edge (87.6 to 119.9 um) for the APB slave and the
+  registers, right below their pins.
+- Every macro has a halo of 2 um, and the rows keep 2 um from the macros.
+- Soft placement blockages fill the six gaps between neighbouring macros, all
+  but the centre gap, from the foot of the shorter macro less a halo up to the
+  top of the core. Global placement then leaves the channels to the macro
+  pins' wires.
+- Macro pins are on M4 at one edge, so every macro stands on the 48 nm grid of
+  the M4 tracks, and the mirrored SRAM also has its pin column centred on an M5
+  track. The register files stand on the 144 nm grid that the M3 and M5 tracks
+  share, 136 nm past a grid point. At the other offsets that were tried, the
+  router left 40 to 300 end-of-line and spacing faults between each register
+  file's pins and its own M4 supply rails (run record Register file placement
+  offset).
+- Rows cut short by a macro get no tap from the tap step, so
+  ``flow/short_rows.tcl`` adds one at the west end of each such row.
+
+The logic of all four slices lies below the band, in the full width of the
+core, where the crossing FIFOs, CRC trees, framer and deframer draw their
+byte lanes from the south edge.
+
+Pins
+----
+
+Every signal pin is on M5 or M7, and the two layers alternate along each edge.
+``flow/pins.tcl`` places each port by name and stops with an error if a port
+is left without a place. No pin is on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order, from the start of the edge
+     - Pitch
+   * - South, west to east
+     - 1,037
+     - byte lanes 0 to 31, each with bits ``8b`` to ``8b+7`` of
+       ``pcie_rx_data``, ``tp_tx_data``, ``tp_rx_data`` and ``pcie_tx_data``;
+       then ``pcie_rx_valid``, ``pcie_rx_ready``, ``pcie_rx_sof``,
+       ``pcie_tx_valid``, ``pcie_tx_ready``, ``pcie_tx_sof``, ``tp_tx_valid``,
+       ``tp_tx_sop``, ``tp_tx_credit``, ``tp_rx_valid``, ``tp_rx_sop``,
+       ``tp_rx_credit``, ``tp_rate_gen4``
+     - 198 nm, from 1 um inside each corner
+   * - North, west to east
+     - 88
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, then ``apb_paddr``,
+       ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot`` and ``apb_prdata``, each
+       from bit 0, then ``apb_pready``, ``apb_pslverr``
+     - 384 nm, centred (86.8 to 120.2 um)
+   * - West, south to north
+     - 31
+     - ``clk_g4``, ``clk_g3``, ``clk_pcie``, ``clk_apb``, ``scan_clk``,
+       ``rst_core_n``, ``rst_pcie_n``, ``rst_apb_n``, ``rate_sel``,
+       ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[9]``, ``scan_out[0]``
+       to ``[9]``
+     - 896 nm (14 M6 tracks), centred (38.0 to 64.8 um)
+
+The four buses are interleaved byte by byte, so the 32 pins of one byte lane
+sit together and a lane's FIFO slice, CRC inputs and SRAM column can stay near
+them. The south pitch is the edge less 1 um at each corner, divided by the
+number of pins, and the script stops if it falls under 130 nm. South and north
+pins are snapped to the nearest track of their layer (M5: 48 nm from 12 nm, M7:
+64 nm from 16 nm) and are 24 by 192 nm on M5 and 32 by 192 nm on M7. The west
+pins take the second width of their layer (120 nm on M5, 160 nm on M7) and are
+centred on a track, so that the router can land a via on an inner track and
+keep the via's cover inside the die.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one core grid for VDD and VSS. Nothing is drawn above
+M7, since the chip feeds the block from its own M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+     - Use
+   * - M1, M2
+     - 18 nm
+     -
+     - 0.54 um
+     - 0
+     - on the cell rails of every row
+   * - M5
+     - 120 nm
+     - 72 nm
+     - 5.4 um
+     - 0.3 um
+     - vertical straps, also over the macros
+   * - M6
+     - 288 nm
+     - 96 nm
+     - 5.4 um
+     - 0.513 um
+     - horizontal straps
+   * - M7
+     - 544 nm
+     - 416 nm
+     - 10.8 um
+     - 2.0 um
+     - vertical straps, the block's supply pins
+
+Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7. Between M6 and M7 the cut
+pitch is set to 0.34 by 0.08 um, because the stock via arrays put cuts 34 nm
+apart, under the 45 nm that the rule deck asks for. The macros block M1 to M4
+only, so the core M5 straps run over them and drop onto their M4 supply rails
+(a macro grid with the same 2 um halo).
+
+The chip's M8 straps cross the block with VDD and VSS alternating every 12 um,
+VDD first at 6 um above the south edge, so each net has a strap every 24 um
+(integration notes, Power feed). Each crossing of an M8 strap with an M7 strap
+of its own net is a feed point: 95 for VDD and 80 for VSS, listed in the
+sign-off configuration. Static IR drop is judged from exactly these points, with
+4 mW in each fakeram_256x64 and 2.5 mW in each fakeregfile_128x64, against 2%
+of 0.63 V (12.6 mV) on each rail. The chip's own drop in M8 and M9 comes on top.
+
+Clock trees
+-----------
+
+Each clock enters on the west edge. The core clock is built ahead of its tree:
+clk_g4 and clk_g3 each pass their side's clock gate in the rate mux, scan_clk
+passes a third gate enabled by test_mode, and one OR3 (``u_rate_mux/u_or``)
+joins the three. The core tree starts at the OR3 output, and the mux's own
+synchronizers run on the source clocks ahead of it. clk_pcie and clk_apb pass
+a test mux at their pins and then have trees of their own. Both functional
+modes use the one core tree, so its skew holds in both.
+
+The tree builder uses SLVT buffers (BUFx4, BUFx8, BUFx12f) with a BUFx12f at
+the root, clusters the sinks and is held to a skew of 60 ps, which leaves 20 ps
+of the 80 ps target for routing and derates. Clock nets are routed on M4 and
+above. While the tree is built, their wires are estimated as M5 (19 ohm/um)
+instead of the platform's mean of 51 ohm/um.
+
+The twelve macro clock pins (``clk`` of each SRAM, ``rclk`` and ``wclk`` of
+each register file) are taken off their nets before the tree is built
+(``flow/cts_setup.tcl``), because the tree builder would give them a tree of
+their own, clocked well ahead of the registers. After the tree
+(``flow/cts_repair.tcl``) each macro gets a leaf buffer of its own, a copy of
+the nearest leaf buffer of its former clock, fed from the same net. Hung on a
+register leaf directly, the macro pins slowed that leaf's edges past the 60 ps
+clock slew limit (run record Macro clock pins and clock slew). The constraints
+are then read again with propagated clocks, and setup and then hold are
+repaired at both corners with a hold margin of 10 ps. The hold repair may add
+buffers up to 40% of the design, because each macro input needs about five
+hold buffers at the fast corner.
+
+.. list-table:: Trees of the routed layout at commit 031c0ce
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - Buffers
+     - Levels
+     - Insertion delay (target)
+     - Skew (target 80 ps)
+   * - Core, behind the OR3
+     - 8,033
+     - 164, of which 137 leaves, and 8 macro leaf buffers
+     - 7 to 10
+     - 242.5 ps in func_g4, 243.3 ps in func_g3 (380 ps)
+     - 27.3 ps in both modes
+   * - clk_pcie
+     - 2,164
+     - 51, of which 43 leaves
+     - 6
+     - 188.7 ps (350 ps)
+     - 6.3 ps
+   * - clk_apb
+     - 41
+     - 9
+     -
+     -
+     - 1.5 ps
+
+Sinks, buffers and levels are from the flow's clock tree log. Delays and skew
+are from ``make physical-targets`` on the routed database with its SPEF, at the
+slow corner with each mode's own constraints and derates. The insertion delay
+is the latest rising arrival at a sink, counted from the clock port, and the
+skew is the spread of those arrivals. The latest core sink is the write clock
+of ``u_egress/u_rf_2``, and its arrival rests on the register file's
+typical-only timing view, so it is an estimate.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every DFFHQN of the core,
+pcie and apb domains with the SDFH of the same drive and threshold, which also
+has only a QN output, so no logic changes polarity. SE goes to scan_en. A
+flop's domain is found by tracing its clock pin back through buffers, gates
+and test muxes to a clock port or to the rate mux's OR3 (``flow/scan_domains.tcl``).
+On the current netlist 10,214 flops are swapped. 22 flops stay out of the
+chains: 19 with an asynchronous reset (the reset synchronizers and the rate
+mux) and 3 on the rate mux's own source clocks. In every test mode test_mode
+bypasses the reset synchronizers and holds both mux enables low, so nothing
+downstream observes these flops.
+
+``flow/scan_stitch.tcl`` runs after a first global placement. It shares ten
+chains out among the domains in proportion to their flop counts, at least one
+each, and orders each chain by location: a domain is cut into vertical strips
+of equal flop count, one per chain, and each strip is walked in bands of 20
+rows, west to east and back. Each flop's SI takes the previous flop's QN, and a
+BUFx2 on the last flop drives ``scan_out``. The chain file lists every chain
+from ``scan_in`` to ``scan_out``.
+
+Two rules fix the end of each chain:
+
+- No chain ends on the first stage of a synchronizer.
+- ``scan_out`` must be known after reset in functional operation, so a chain
+  ends on a flop that a reset synchronizer's output reaches through gates,
+  which a synchronous reset clears. The last such flop of the chain that takes
+  nothing from another domain moves to the end. 1,343 flops qualify. The APB
+  chain has none outside the synchronizer first stages, so it ends on its last
+  flop that is not a first stage.
+
+.. list-table:: Chains of the routed layout at commit 031c0ce
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Clock
+     - Flops each
+     - Last flop
+   * - 0 to 6
+     - core
+     - the rate mux output
+     - 1,145 (chains 3 and 6: 1,146)
+     - a reset-cleared register, for example ``u_counters/replay_timeout[3]``
+       in chain 2
+   * - 7, 8
+     - pcie
+     - clk_pcie
+     - 1,080
+     - ``u_pcie_tx_port/pcie_tx_data[91]`` and ``[250]``
+   * - 9
+     - apb
+     - clk_apb
+     - 37
+     - ``u_apb/u_acknowledge_sync/sync_out``
+
+A load of the longest chain takes 1,146 shift cycles, 11.5 us at the 100 MHz
+of scan_clk. Clock gates behind the rate mux or a test mux whose test enable
+is tied low would stop the shift clock, so the stitcher connects their test
+enable to scan_en. On this netlist it found none.
+
+Derived sizes and margins
+-------------------------
+
+The outline is fixed from the synthesized netlist by ``flow/core_size.tcl``.
+It counts every DFFHQN at the area of the SDFH that replaces it, so the
+starting utilization already holds the scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard cells, scan flops counted
+     - synthesized netlist at commit 031c0ce
+     - 6,903.8 um2
+   * - Macros
+     - 4 x 16.72 x 42.0 + 4 x 8.36 x 33.6 um2
+     - 3,932.5 um2
+   * - Core area
+     - (6,903.8 + 3,932.5) / 0.52
+     - 20,839 um2
+   * - Die height ``H``
+     - (H - 2m)(2H - 2m) = core area, with m = 1.08 um, then the core height
+       rounded to whole rows
+     - 103.68 um
+   * - Core
+     - 376 rows of 0.27 um, width 2H - 2m
+     - 205.20 x 101.52 um (20,832 um2)
+   * - Die
+     - 2H x H
+     - 207.36 x 103.68 um
+   * - Starting utilization
+     - (cells + macros) / core
+     - 52.0 %
+
+Margins of the routed layout against the targets:
+
+- Utilization rises with repair, tree and hold buffers to 54.3% after
+  placement and 56% after routing (11,644 um2 of cells and macros).
+- The macro band takes 42.0 um of the 101.5 um core height. Below it the full
+  core width is free for the data path.
+- The south edge holds 1,037 pins at 198 nm. Pins alternate between two layers,
+  so pins on one layer are 396 nm apart, 8 M5 tracks or 6 M7 tracks.
+- Core insertion delay is 137 ps under its 380 ps target and clk_pcie 161 ps
+  under its 350 ps. The design review (row R10) budgeted 100 ps from the pin
+  to the trunk and 280 ps for trunk and tree. Core skew is 27.3 ps against
+  80 ps.
+- Setup uncertainty is 3% of the period (30 ps on clk_g4 and clk_pcie, 60 ps on
+  clk_g3, 300 ps on clk_apb and scan_clk), and hold uncertainty 10 ps. Repair
+  adds no setup margin of its own and a 10 ps hold margin.
+- SLVT cells are 4.7% of the 47,317 cells of the routed layout, against 25%.
+- IR drop is allowed 12.6 mV on each rail. The macros' typical-only power
+  (26 mW in all) is taken as given.
+
 Protocol model check
 --------------------
 
