@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is a run of the flow or of sign-off on the full design that reached
+the stage named. Slack figures come from sign-off where it ran on that layout
+(with extracted parasitics, 5% OCV and the SS, TT and FF corners) and from the
+flow's own reports otherwise. Hold is the worst over all modes and corners.
+Area is that of the standard cells and macros. Figures that were not kept are
+marked so, and a dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 11 10 9 10 9 7 14 12
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Global-route overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis, 05:43, DEPTH 7
+     - synthesis
+     - -81.3 ps (estimate)
+     - -289.4 ps (estimate)
+     - \-
+     - \-
+     - \-
+     - 10,261.7 um2
+     - `First synthesis and the crossing FIFO depth <first_synthesis.rst>`_
+   * - First placement, 05:50
+     - detailed placement
+     - +74.5 ps (flow)
+     - 0
+     - -4,930.8 ps (flow, false, at the test muxes)
+     - \-
+     - \-
+     - 11,520 um2 (54.1%)
+     - `Scan chain ends <scan_chain_ends.rst>`_
+   * - First routed layout, 05:53
+     - routing, sign-off timing at 06:22
+     - +51.6 ps
+     - 0
+     - +0.03 ps
+     - not kept
+     - not kept
+     - not kept
+     - `Macro clock pins and clock slew <macro_clock.rst>`_
+   * - Flow run of 06:24
+     - routing, sign-off crossings at 06:25 and slack at 06:45
+     - -69.2 ps
+     - -485 ps
+     - +1.4 ps
+     - not kept
+     - 0
+     - not kept
+     - `Core reset through the synchronizer's test bypass <reset_bypass.rst>`_,
+       `Netlist simulations <netsim.rst>`_
+   * - Flow run of 06:49
+     - GDS, sign-off slack at 06:53 and layout at 07:15
+     - +57.8 ps
+     - 0
+     - +1.2 ps
+     - 0
+     - 0
+     - 11,621 um2 (56%)
+     - `Macro clock pins and clock slew <macro_clock.rst>`_,
+       `Register file placement offset <regfile_offset.rst>`_
+   * - First CI run, to 07:03
+     - global placement, equivalence
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `First CI run <ci.rst>`_
+   * - DEPTH 6 trial synthesis of the RTL at 031c0ce
+     - synthesis
+     - -108.6 ps (estimate)
+     - -5,828 ps (estimate)
+     - \-
+     - \-
+     - \-
+     - 9,753.0 um2
+     - `First synthesis and the crossing FIFO depth <first_synthesis.rst>`_
+   * - Flow run at 031c0ce, 07:41, and the whole sign-off run
+     - GDS, whole sign-off
+     - +68.7 ps
+     - 0
+     - +2.7 ps
+     - 4 tracks (1 after repair)
+     - 0 router, 1 sign-off marker
+     - 11,644 um2 (56%)
+     - `Whole sign-off run <signoff_full.rst>`_,
+       `Scan chain ends <scan_chain_ends.rst>`_
+
+The flow scripts were brought up on a development netlist before the full RTL
+was first synthesized. Those runs are left out, apart from the routing offset
+that one of them settled.
