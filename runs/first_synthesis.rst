@@ -75,7 +75,7 @@ seven cycles.
      - 1.000
      - 0.857
      - not run
-   * - decoded read valid, whole sign-off run at 031c0ce
+   * - decoded read valid, whole sign-off run (RTL at 031c0ce)
      - 7
      - 1.000
      - 1.000

@@ -55,9 +55,9 @@ when sign-off reported that nothing failed under it any more.
      - 0
      - 2,676
      - +17.6 ps
-   * - flow run at 031c0ce (07:41)
-     - see the whole sign-off run record
-     -
+   * - flow run at 031c0ce (07:41), whole sign-off run
+     - 34.5 ps
+     - 0
      - 2,589
      - +54.3 ps
 

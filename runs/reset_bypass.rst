@@ -59,13 +59,14 @@ given in 47da46e.
      - +1.2 ps
    * - routed layout at 031c0ce, whole sign-off run
      - INVx1 and AO22x1
-     - see the whole sign-off run record
-     - see the whole sign-off run record
-     - see the whole sign-off run record
+     - 0 (14 crossings, all through the synchronizers)
+     - +68.7 ps
+     - +2.7 ps
 
 Not checked
 -----------
 
-The crossings check was not run on the layout of 06:49. The row
-``pta:crossings:reset/rst_core_n`` stood in the pending list from the first
-synthesis on, and its fate rests on the whole sign-off run.
+The crossings check was not run on the layout of 06:49. The whole sign-off
+run at 031c0ce passes ``reset/rst_core_n`` and fails only because the pending
+row ``pta:crossings:reset/rst_core_n`` has nothing left under it, so the row
+must be removed from the pending list.
