@@ -6,7 +6,9 @@ requirements and the plan, and once more by a second reading of the plan. Every
 finding that could be shown with a concrete case is listed here with its fix and
 the test or run that covers it. Rows R1 to R11 come from the first review and
 S1 to S4 from the second. The last column names the testbench run (by its
-plusargs), the assertion or the flow run, and says whether it has run.
+plusargs), the assertion or the flow run, and says whether it has run and
+passed. The bench runs are those of the whole sign-off run, on the RTL of
+031c0ce and the testbench of 760d60a.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,8 @@ plusargs), the assertion or the flow run, and says whether it has run.
        leaves, so the header carries the real number and the real CRC verdict.
      - ``+test=errors`` (jump 17 to 600, valid gaps) and ``+test=resets``
        (``rst_pcie_n`` at each beat); the scoreboard checks each header against
-       the flit's bytes and rejects a short packet.
+       the flit's bytes and rejects a short packet. Both passed in
+       the whole sign-off run.
    * - R2
      - high
      - The crossing FIFO loaded its write slot every cycle. When full, that slot
@@ -37,7 +40,10 @@ plusargs), the assertion or the flow run, and says whether it has run.
        of that status.
      - ``+test=backpressure`` (``tp_tx_credit`` at 0 and ``pcie_tx_ready`` low
        for 20 cycles); assertion in pta_cdc_fifo that an unread slot is never
-       loaded.
+       loaded. The test passed in the whole sign-off run. The
+       assertion held in the FIFO unit test (``make unit`` at 47da46e, 32 of
+       32 runs pass). Sign-off builds the bench without assertions, so the
+       top-level runs do not check it.
    * - R3
      - high
      - New beats were written to the single-port replay SRAMs at the ``tp_tx``
@@ -46,7 +52,10 @@ plusargs), the assertion or the flow run, and says whether it has run.
      - New-beat writes and replay reads share one SRAM access stage two cycles
        before ``tp_tx``.
      - ``+test=replay`` (NAK and timer expiry at each beat of a new packet);
-       assertion in pta_sram_256x64 that no cycle reads and writes.
+       assertion in pta_sram_256x64 that no cycle reads and writes. The test
+       passed in the whole sign-off run. The assertion is checked only where
+       assertions are enabled, as in the wrappers and transmit unit tests
+       (``make unit`` at 47da46e, passed).
    * - R4
      - medium
      - The egress FIFO's writer read the hold register file one or two cycles
@@ -55,13 +64,16 @@ plusargs), the assertion or the flow run, and says whether it has run.
      - A registered prefetch stage that counts beats in flight decouples the
        writer. DEPTH 5 is ruled out, and the workload decides between 6 and 7.
      - ``+test=workload`` and the two phase-offset workload runs, each at most
-       8.0 cycles per flit both ways.
+       8.0 cycles per flit both ways. All three passed in the whole sign-off
+       run, at 8.0 cycles per flit each way.
    * - R5
      - medium
      - Only the Gen4 throughput had a goal, so a Gen3 result of 10 cycles per
        flit would have passed.
      - Goals on the Gen3 figures, at most 8.0.
-     - ``+test=g3_workload``; the sign-off goals check both figures.
+     - ``+test=gen3``; the sign-off goals check both figures. The run passed
+       in the whole sign-off run at 8.0 cycles per flit each way, and the
+       goals check passed all five goals.
    * - R6
      - high
      - Credits kept arriving while the crossbar's clock and ours changed at
@@ -73,7 +85,9 @@ plusargs), the assertion or the flow run, and says whether it has run.
        changes clock. S2 tightened the window.
      - ``+test=rate_switch`` (40 switches each way, the crossbar model changing
        clock at a random point of its window, credits counted after each
-       switch).
+       switch). Passed in the whole sign-off run, and
+       on the routed netlist at 031c0ce (``make netsim``, 80 switches,
+       no flit lost, repeated or reordered).
    * - R7
      - high
      - ``rst_core_n`` alone lost the receive sequence and the replay contents
@@ -82,7 +96,7 @@ plusargs), the assertion or the flow run, and says whether it has run.
        the receiver takes its number from the first flit with a good HEC, and
        the crossbar's credit state is reset with ``rst_core_n``.
      - ``+test=resets`` (``rst_core_n`` at many points against a far end that
-       is not reset).
+       is not reset). Passed in the whole sign-off run.
    * - R8
      - high
      - A reset of one side flushed the egress FIFO mid-flit, so the switch port
@@ -91,13 +105,16 @@ plusargs), the assertion or the flow run, and says whether it has run.
        beats, which fail the CRC. After ``rst_pcie_n`` delivery restarts at a
        flit boundary.
      - ``+test=resets`` (each reset alone at each beat of an outgoing flit).
+       Passed in the whole sign-off run.
    * - R9
      - high
      - Case analysis that held the live ICG enable at 1 left every core
        register and macro clock pin unclocked in OpenSTA.
      - Case analysis sets only the idle side's enable to 0.
      - check_setup in the flow in each functional mode, and the sign-off early
-       run on the placed design.
+       run on the placed design. Both passed in the first CI run (flow and
+       signoff-early steps), and every register clock pin had its clock in
+       each mode in the constrained check of the whole sign-off run.
    * - R10
      - medium
      - Port buffer, ICG, OR and a separate test mux ahead of the tree cost about
@@ -106,7 +123,9 @@ plusargs), the assertion or the flow run, and says whether it has run.
        Root cells are large and low threshold, with a budget of 100 ps to the
        trunk and 280 ps for trunk and tree.
      - The project's insertion and skew script on the first clock tree, at SS
-       in both functional modes.
+       in both functional modes. Passed after the tree in the first CI run
+       (core 265.0 and 263.7 ps) and on the routed database at 031c0ce (core
+       242.5 and 243.3 ps, skew 27.3 ps, ``make physical-targets``).
    * - R11
      - medium
      - The limits allow 100,000 cells, so synthesis could reach 150,000, and
@@ -115,7 +134,10 @@ plusargs), the assertion or the flow run, and says whether it has run.
        count and the DEPTH choice, and every asynchronous input is listed in the
        project's sign-off configuration.
      - The first-synthesis cell count in the run table, and the crossings check
-       of every sign-off run.
+       of every sign-off run. The first synthesis had 41,660 cells and the
+       current one 38,779. In the whole sign-off run every crossing,
+       ``rate_sel`` included, has its entry, and the check fails only on a
+       stale pending row.
    * - S1
      - high
      - A resync flag carried by a flit is lost with that flit. Flits 95 to 100
@@ -126,7 +148,9 @@ plusargs), the assertion or the flow run, and says whether it has run.
        resync request carries the new number and repeats until the far end
        echoes it, ACKs and NAKs are ignored meanwhile, and flits carry no flag.
      - ``+test=resync`` (request with a corrupted HEC, ACKs lost across a
-       resync); the link model of the protocol model check.
+       resync); the link model of the protocol model check. The test passed
+       in the whole sign-off run, and the model passes
+       (specification, Protocol model check).
    * - S2
      - high
      - The adapter kept sending the packet in progress and its credits for about
@@ -136,7 +160,7 @@ plusargs), the assertion or the flow run, and says whether it has run.
        ``rate_sel``. The adapter's strobes stop by cycle 13, it ignores inputs
        from cycle 27 and switches after cycle 64.
      - ``+test=rate_switch`` with the crossbar's change drawn over its whole
-       window.
+       window. Passed in the whole sign-off run.
    * - S3
      - high
      - Per-slice copies of the FIFO full status taken from duplicated
@@ -146,7 +170,9 @@ plusargs), the assertion or the flow run, and says whether it has run.
        registered from one common next-state signal after the second flop.
        DEPTH 7 covers the added cycle.
      - Unit test of pta_cdc_fifo at equal clocks and every phase, and the
-       workload runs at three phases.
+       workload runs at three phases. The unit test passed at DEPTH 7 with
+       1.000 beats a cycle at every phase (``make unit`` at 47da46e), and the
+       three workload runs passed in the whole sign-off run.
    * - S4
      - high
      - When the two ends leave reset in different cycles, the first credits
@@ -155,3 +181,4 @@ plusargs), the assertion or the flow run, and says whether it has run.
        credit for 32 cycles. The releases must lie within 16 cycles of each
        other.
      - ``+test=resync`` (releases up to 16 cycles apart, credits counted).
+       Passed in the whole sign-off run.
