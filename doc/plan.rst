@@ -746,7 +746,10 @@ Margins of the routed layout against the targets:
   adds no setup margin of its own and a 10 ps hold margin.
 - SLVT cells are 4.7% of the 47,317 cells of the routed layout, against 25%.
 - IR drop is allowed 12.6 mV on each rail. The macros' typical-only power
-  (26 mW in all) is taken as given.
+  (26 mW in all) is taken as given. The whole sign-off run measured 22 mV
+  (3.14%) on VDD at the east register file, which stands east of the last VDD
+  feed column at x = 198.44 um, so the grid misses its limit there (run record
+  Whole sign-off run).
 
 Protocol model check
 --------------------

@@ -54,7 +54,7 @@ marked so, and a dash means the stage did not produce the figure.
      - -485 ps
      - +1.4 ps
      - not kept
-     - 0
+     - 0, from its commit
      - not kept
      - `Core reset through the synchronizer's test bypass <reset_bypass.rst>`_,
        `Netlist simulations <netsim.rst>`_
