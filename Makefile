@@ -312,7 +312,7 @@ model:
 SIGNOFF_OUT = build/signoff/pta
 
 .PHONY: signoff
-signoff: gds
+signoff: gds power-sources
 	@$(SIGNOFF_WAIT)
 	@status=0; \
 	signoff run signoff/pta.toml -j $(CI_CORES) --out $(SIGNOFF_OUT) || status=1; \
@@ -320,3 +320,11 @@ signoff: gds
 	$(MAKE) --no-print-directory physical-targets TARGETS_DB=$(FLOW_RESULTS)/6_final.odb \
 	  TARGETS_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	exit $$status
+
+# IR-DROP FEED POINTS
+# signoff/power_sources.toml is generated from the routed DEF: the chip's M8
+# straps every 12 um for each net cross the block's M7 straps.
+.PHONY: power-sources
+power-sources: $(STAMPS)/gds.done
+	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def --pitch 12 --first 6 \
+	  --output signoff/power_sources.toml

@@ -45,7 +45,10 @@ export POST_PDN_TCL        = $(FLOW_DIR)/supply_check.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
-export MIN_ROUTING_LAYER     = M1
+# Signals start on M2. Router wires on M1 over the cells' V0 landing pads
+# broke V0.M1.AUX.3 at two places of the routed die, a rule that stock blocks,
+# routed from M2, never break.
+export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H           = M6

@@ -6,13 +6,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M7 straps are the block's supply pins. Nothing is drawn above M7, since
-# the chip's M8 and M9 feed the block from above.
+# the chip's M8 and M9 feed the block from above. The M7 pair repeats every
+# 5.4 um: at 10.8 um the register file at the east end had one VDD strap
+# within reach and dropped 2.6% with the chip's M8 every 12 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

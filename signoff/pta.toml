@@ -1,4 +1,6 @@
-include = "signoff/pta.limits.toml"
+# The feed points of the IR-drop check are generated from the routed DEF
+# (make power-sources), where the chip's M8 straps cross the M7 straps.
+include = ["signoff/pta.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -175,49 +177,3 @@ reason = "the core's answer, held from the acknowledge until the next request an
 scheme = "synchroniser"
 from = ["u_rate_ctrl.sel_gen4", "u_rate_mux.g4_enable", "u_rate_mux.g3_enable"]
 reason = "the rate mux synchronizes the core's select into each side and each side's enable into the other, so a side opens only after the other has closed"
-
-# POWER
-# Feed points where the chip's M8 straps cross the block's M7 supply straps.
-# Each net has an M8 strap every 24 um, VDD from 6 um and VSS from 18 um
-# above the south edge, as the integration notes state.
-[power]
-sources.VDD = [
-  ["M7", 4.04, 6], ["M7", 14.84, 6], ["M7", 25.64, 6], ["M7", 36.44, 6], ["M7", 47.24, 6], ["M7", 58.04, 6],
-  ["M7", 68.84, 6], ["M7", 79.64, 6], ["M7", 90.44, 6], ["M7", 101.24, 6], ["M7", 112.04, 6], ["M7", 122.84, 6],
-  ["M7", 133.64, 6], ["M7", 144.44, 6], ["M7", 155.24, 6], ["M7", 166.04, 6], ["M7", 176.84, 6], ["M7", 187.64, 6],
-  ["M7", 198.44, 6],
-  ["M7", 4.04, 30], ["M7", 14.84, 30], ["M7", 25.64, 30], ["M7", 36.44, 30], ["M7", 47.24, 30], ["M7", 58.04, 30],
-  ["M7", 68.84, 30], ["M7", 79.64, 30], ["M7", 90.44, 30], ["M7", 101.24, 30], ["M7", 112.04, 30], ["M7", 122.84, 30],
-  ["M7", 133.64, 30], ["M7", 144.44, 30], ["M7", 155.24, 30], ["M7", 166.04, 30], ["M7", 176.84, 30], ["M7", 187.64, 30],
-  ["M7", 198.44, 30],
-  ["M7", 4.04, 54], ["M7", 14.84, 54], ["M7", 25.64, 54], ["M7", 36.44, 54], ["M7", 47.24, 54], ["M7", 58.04, 54],
-  ["M7", 68.84, 54], ["M7", 79.64, 54], ["M7", 90.44, 54], ["M7", 101.24, 54], ["M7", 112.04, 54], ["M7", 122.84, 54],
-  ["M7", 133.64, 54], ["M7", 144.44, 54], ["M7", 155.24, 54], ["M7", 166.04, 54], ["M7", 176.84, 54], ["M7", 187.64, 54],
-  ["M7", 198.44, 54],
-  ["M7", 4.04, 78], ["M7", 14.84, 78], ["M7", 25.64, 78], ["M7", 36.44, 78], ["M7", 47.24, 78], ["M7", 58.04, 78],
-  ["M7", 68.84, 78], ["M7", 79.64, 78], ["M7", 90.44, 78], ["M7", 101.24, 78], ["M7", 112.04, 78], ["M7", 122.84, 78],
-  ["M7", 133.64, 78], ["M7", 144.44, 78], ["M7", 155.24, 78], ["M7", 166.04, 78], ["M7", 176.84, 78], ["M7", 187.64, 78],
-  ["M7", 198.44, 78],
-  ["M7", 4.04, 102], ["M7", 14.84, 102], ["M7", 25.64, 102], ["M7", 36.44, 102], ["M7", 47.24, 102], ["M7", 58.04, 102],
-  ["M7", 68.84, 102], ["M7", 79.64, 102], ["M7", 90.44, 102], ["M7", 101.24, 102], ["M7", 112.04, 102], ["M7", 122.84, 102],
-  ["M7", 133.64, 102], ["M7", 144.44, 102], ["M7", 155.24, 102], ["M7", 166.04, 102], ["M7", 176.84, 102], ["M7", 187.64, 102],
-  ["M7", 198.44, 102],
-]
-sources.VSS = [
-  ["M7", 3.08, 18], ["M7", 13.88, 18], ["M7", 24.68, 18], ["M7", 35.48, 18], ["M7", 46.28, 18], ["M7", 57.08, 18],
-  ["M7", 67.88, 18], ["M7", 78.68, 18], ["M7", 89.48, 18], ["M7", 100.28, 18], ["M7", 111.08, 18], ["M7", 121.88, 18],
-  ["M7", 132.68, 18], ["M7", 143.48, 18], ["M7", 154.28, 18], ["M7", 165.08, 18], ["M7", 175.88, 18], ["M7", 186.68, 18],
-  ["M7", 197.48, 18], ["M7", 208.28, 18],
-  ["M7", 3.08, 42], ["M7", 13.88, 42], ["M7", 24.68, 42], ["M7", 35.48, 42], ["M7", 46.28, 42], ["M7", 57.08, 42],
-  ["M7", 67.88, 42], ["M7", 78.68, 42], ["M7", 89.48, 42], ["M7", 100.28, 42], ["M7", 111.08, 42], ["M7", 121.88, 42],
-  ["M7", 132.68, 42], ["M7", 143.48, 42], ["M7", 154.28, 42], ["M7", 165.08, 42], ["M7", 175.88, 42], ["M7", 186.68, 42],
-  ["M7", 197.48, 42], ["M7", 208.28, 42],
-  ["M7", 3.08, 66], ["M7", 13.88, 66], ["M7", 24.68, 66], ["M7", 35.48, 66], ["M7", 46.28, 66], ["M7", 57.08, 66],
-  ["M7", 67.88, 66], ["M7", 78.68, 66], ["M7", 89.48, 66], ["M7", 100.28, 66], ["M7", 111.08, 66], ["M7", 121.88, 66],
-  ["M7", 132.68, 66], ["M7", 143.48, 66], ["M7", 154.28, 66], ["M7", 165.08, 66], ["M7", 175.88, 66], ["M7", 186.68, 66],
-  ["M7", 197.48, 66], ["M7", 208.28, 66],
-  ["M7", 3.08, 90], ["M7", 13.88, 90], ["M7", 24.68, 90], ["M7", 35.48, 90], ["M7", 46.28, 90], ["M7", 57.08, 90],
-  ["M7", 67.88, 90], ["M7", 78.68, 90], ["M7", 89.48, 90], ["M7", 100.28, 90], ["M7", 111.08, 90], ["M7", 121.88, 90],
-  ["M7", 132.68, 90], ["M7", 143.48, 90], ["M7", 154.28, 90], ["M7", 165.08, 90], ["M7", 175.88, 90], ["M7", 186.68, 90],
-  ["M7", 197.48, 90], ["M7", 208.28, 90],
-]
