@@ -236,6 +236,13 @@ include tools/equiv.mk
 # database after the clock tree, with a failing case (make physical-targets-bad)
 include tools/targets.mk
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF, one SDC per mode and a Liberty model per
+# functional mode and corner, written into build/views/ from the last routed
+# database and checked there. make views-bad shows the checks fail on a
+# truncated LEF.
+include tools/views.mk
+
 # CI
 # Runs on every landing. Every step runs even when an earlier one has failed,
 # and its verdict, time and log (build/ci/STEP.log) are listed at the end.

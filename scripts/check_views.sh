@@ -1,0 +1,83 @@
+#!/bin/sh
+# Checks the hand-off views in the folder $1, each in a fresh session of
+# OpenROAD (the LEF) or OpenSTA (the netlist, SDC and timing models).
+views=$1
+work=$views/check
+mkdir -p "$work"
+rm -f "$work"/*.log
+passed=0
+failed=0
+
+# $1 check name, then the command; a check passes only with exit 0 and a PASS line
+check() {
+  name=$1
+  shift
+  if "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS' "$work/$name.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    grep -q '^FAIL' "$work/$name.log" || echo "FAIL $name: no verdict, see $work/$name.log" >> "$work/$name.log"
+  fi
+  grep '^PASS\|^FAIL' "$work/$name.log"
+}
+
+# FILES
+for file in pta.gds pta.v pta.spef; do
+  if [ -s "$views/$file" ]; then
+    echo "PASS $file: $(du -h "$views/$file" | cut -f1)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $file: missing or empty"
+    failed=$((failed + 1))
+  fi
+done
+
+# ABSTRACT
+VIEW_LEF=$views/pta.lef check lef openroad -no_init -exit scripts/check_lef_view.tcl
+
+# NETLIST AND MODE CONSTRAINTS
+# The first session also lists the ports that the models are held to.
+ports=$work/ports.txt
+rm -f "$ports"
+for mode in $VIEW_MODES; do
+  if [ -f "$ports" ]; then
+    VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc \
+      check sdc_$mode sta -no_init -exit scripts/check_netlist_view.tcl
+  else
+    VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc VIEW_PORTS=$ports \
+      check sdc_$mode sta -no_init -exit scripts/check_netlist_view.tcl
+  fi
+done
+
+# TIMING MODELS
+for mode in $VIEW_TIMED; do
+  for corner in $VIEW_CORNERS; do
+    name=pta_${mode}_$corner
+    VIEW_NAME=$name VIEW_LIB=$views/$name.lib VIEW_PORTS=$ports VIEW_SDC=$views/pta_$mode.sdc VIEW_WORK=$work \
+      check $name sta -no_init -exit scripts/check_liberty_view.tcl
+  done
+done
+
+# CORNER ORDER
+# Each mode's clock-to-output must fall from SS through TT to FF. A fast
+# view that shows the slow figure was written with the slow corner loaded.
+for mode in $VIEW_TIMED; do
+  order=""
+  for corner in $VIEW_CORNERS; do
+    order="$order $(sed -n "s/^clock-to-output pta_${mode}_$corner //p" "$work/pta_${mode}_$corner.log")"
+  done
+  if echo "$order" | awk -v corners="$VIEW_CORNERS" '
+      { n = split(corners, name, " "); if (NF != n) exit 1
+        for (i = 1; i <= n; i++) at[name[i]] = $i
+        if (!("SS" in at) || !("FF" in at) || at["FF"] >= at["SS"]) exit 1
+        if (("TT" in at) && (at["TT"] >= at["SS"] || at["FF"] >= at["TT"])) exit 1 }'; then
+    echo "PASS corners_$mode: clock-to-output$order ps ($VIEW_CORNERS)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL corners_$mode: clock-to-output$order ps ($VIEW_CORNERS) is not in falling order"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
