@@ -218,7 +218,11 @@ clean-flow:
 # stage, each in the simulator over three seeds and in Verilator.
 .PHONY: unit
 unit:
-	tools/run_unit.sh
+	@status=0; \
+	tools/run_unit.sh || status=1; \
+	tools/egress_unit.sh || status=1; \
+	tools/rules_negative.sh || status=1; \
+	exit $$status
 
 # NETLIST SIMULATIONS
 # Scan shift through every chain, unknown outputs after each reset and the
