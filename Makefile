@@ -214,8 +214,10 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # UNIT TESTBENCHES
-# Synchronizers, wrappers, crossing FIFO, rate mux, APB path and switch-port
-# stage, each in the simulator over three seeds and in Verilator.
+# Synchronizers, wrappers, crossing FIFO, rate mux, APB path, switch-port
+# stage, CRC engine, transmit path and egress deframer, each in the simulator
+# over several seeds and in Verilator, and the three added link rules, each
+# of which must make its unit bench fail when it is taken out.
 .PHONY: unit
 unit:
 	@status=0; \
