@@ -2,7 +2,8 @@
 # Usage: tools/bench_negative.sh BUILD_DIR
 # Every case in tests/cases/bench must make the top-level testbench fail. An
 # .args file holds plusargs for the bench as committed; a .patch is applied
-# to a copy of tb/ before the bench is built.
+# to a copy of tb/ and rtl/ before the bench is built, and runs the test named
+# on its "run:" line (the errors test when it has none).
 set -e
 root=$(pwd)
 out=$1
@@ -27,11 +28,12 @@ done
 
 for case in tests/cases/bench/*.patch; do
   name=$(basename $case .patch)
+  args=$(sed -n 's/^run: //p' $case | head -1)
   rm -rf $out/$name
   mkdir -p $out/$name
-  cp -r tb $out/$name/
-  (cd $out/$name && patch -p1 -s < $root/$case && $root/tools/tb_build.sh build $root)
-  $out/$name/build/obj/pta_tb +test=errors +period_ns=1.0 > $out/$name.log 2>&1 || true
+  cp -r tb rtl models $out/$name/
+  (cd $out/$name && patch -p1 -s < $root/$case && $root/tools/tb_build.sh build .)
+  $out/$name/build/obj/pta_tb ${args:-+test=errors} +period_ns=1.0 > $out/$name.log 2>&1 || true
   expect_fail $name $out/$name.log
 done
 exit $status
