@@ -588,6 +588,30 @@ module pta_tb;
                    replay_delay));
   endtask
 
+  task automatic wait_quiet(input string what);
+    int waited = 0;
+    while (u_far.dut_idle < 32 || u_far.far_idle < 32 || u_far.send_left != 0) begin
+      #(10);
+      waited += 10;
+      if (waited > 10_000) begin
+        fail($sformatf("%s: transport never quiet", what));
+        return;
+      end
+    end
+  endtask
+
+  // STATUS bits 9:4 against the flits sent and not freed by an intact ACK or NAK
+  task automatic check_outstanding(input string what);
+    bit [31:0] status;
+    wait_quiet(what);
+    reg_read(REG_STATUS, status);
+    if (status[9:4] != 6'(u_far.dut_outstanding))
+      fail($sformatf("%s: STATUS shows %0d outstanding flits, the scoreboard %0d", what,
+                     status[9:4], u_far.dut_outstanding));
+    else
+      note($sformatf("%s: %0d flits outstanding", what, status[9:4]));
+  endtask
+
   task automatic force_packet(input bit [1:0] code, input int back, input bit [9:0] ack_seq,
                               input int after_sop);
     u_far.force_code = code;
@@ -914,6 +938,7 @@ module pta_tb;
   endtask
 
   task automatic test_replay();
+    int ack_steps[4] = '{0, 3, -4, 5};
     longint requests;
     bit [31:0] status;
     bit [9:0] start_seq;
@@ -1005,6 +1030,22 @@ module pta_tb;
       fail("NAK behind the window started a replay");
     u_far.suppress_ack = 1'b0;
     wait_new_flits(6, 2_000, "after the NAK behind the window");
+
+    // Outstanding count after ACKs, with the timer stopped
+    reg_write(REG_REPLAY_TIMEOUT, 0);
+    u_far.suppress_ack = 1'b1;
+    u_port.src_limit = u_port.src_index + 24;
+    check_outstanding("ACKs held");
+    foreach (ack_steps[i]) begin
+      force_packet(ACK_ACK, -1, seq_add(u_far.dut_oldest, ack_steps[i]), -1);
+      check_outstanding($sformatf("ACK of oldest %0d", ack_steps[i]));
+    end
+    force_packet(ACK_NAK, -1, seq_add(u_far.dut_oldest, 2), -1);
+    check_outstanding("NAK of oldest + 2");
+    force_packet(ACK_ACK, -1, u_far.mon_hi, -1);
+    check_outstanding("ACK of the newest flit");
+    u_far.suppress_ack = 1'b0;
+    u_port.src_limit = 1 << 30;
 
     credit_audit("replay");
     traffic_off();
@@ -1337,6 +1378,169 @@ module pta_tb;
     check_clean_counters();
   endtask
 
+  // Far receiver restart behind the window. The adapter holds flits n and n+1,
+  // and credits for one packet only, when its timer replays n into a far
+  // receiver that has just restarted. The held ACK of n+1 then frees both, the
+  // next new flit is ahead of the receiver, and its NAK of n+1 lies outside
+  // the adapter's window.
+  task automatic restart_behind_window();
+    int held;
+    int waited = 0;
+    bit [9:0] first;
+    bit [31:0] naks_before;
+    bit [31:0] naks_after;
+    longint commits;
+    longint replays;
+    longint requests;
+    longint new_flits;
+    longint far_naks;
+    longint lost;
+    longint moved;
+
+    reg_write(REG_REPLAY_TIMEOUT, 200);
+    new_flits = u_far.tx_new_flits;
+    u_port.src_limit = u_port.src_index + 24;
+    u_far.credit_stall = 1'b1;
+    for (waited = 0; u_far.tx_new_flits == new_flits && waited < 2_000; waited++)
+      #(1);
+    waited = 0;
+    while (u_far.dut_idle < 64 || u_far.far_idle < 64 || u_far.send_left != 0
+           || u_far.dut_outstanding != 0) begin
+      #(10);
+      waited += 10;
+      if (waited > 20_000) begin
+        fail("receiver restart: the adapter never went idle");
+        break;
+      end
+    end
+    held = u_far.tx_credit_held;
+    if (held >= 8)
+      fail($sformatf("receiver restart: adapter idle with %0d tp_tx credits and flits waiting", held));
+    reg_read(REG_TX_NAK, naks_before);
+
+    // Flits n and n+1, committed and ACKed, the ACK held
+    commits = u_far.far_commits;
+    u_far.suppress_ack = 1'b1;
+    u_far.credit_budget = 16 - held;
+    u_far.credit_stall = 1'b0;
+    for (waited = 0; u_far.far_commits < commits + 2 && waited < 2_000; waited++)
+      #(1);
+    first = seq_add(u_far.e_seq, -2);
+    check_outstanding("two flits held");
+    if (u_far.dut_outstanding != 2)
+      fail($sformatf("receiver restart: %0d flits sent instead of 2", u_far.dut_outstanding));
+
+    // Timer replay of n into the restarted receiver
+    #(250);
+    u_far.restart_receiver();
+    replays = u_far.tx_replayed;
+    u_far.credit_budget = 8;
+    for (waited = 0; u_far.tx_replayed == replays && waited < 1_000; waited++)
+      #(1);
+    if (u_far.tx_replayed != replays + 1 || !u_far.e_valid || u_far.e_seq != seq_add(first, 1))
+      fail($sformatf("receiver restart: %0d flits replayed, far end expects %0d, n is %0d",
+                     u_far.tx_replayed - replays, u_far.e_seq, first));
+
+    // The held ACK arrives after the restart
+    force_packet(ACK_ACK, -1, seq_add(first, 1), -1);
+    check_outstanding("held ACK after the restart");
+
+    requests = u_far.tx_resyncs;
+    replays = u_far.tx_replayed;
+    new_flits = u_far.tx_new_flits;
+    far_naks = u_far.far_naks_sent;
+    lost = u_far.sb_lost;
+    moved = u_far.far_resync_moved;
+    u_far.suppress_ack = 1'b0;
+    u_far.credit_budget = -1;
+    for (waited = 0; u_far.tx_resyncs == requests && waited < 3_000; waited++)
+      #(1);
+    if (u_far.far_naks_sent == far_naks)
+      fail("receiver restart: the far end never NAKed");
+    if (u_far.tx_resyncs == requests)
+      fail($sformatf("receiver restart: no resync request followed the NAK of %0d",
+                     seq_add(first, 1)));
+    if (u_far.tx_replayed != replays)
+      fail($sformatf("receiver restart: %0d flits replayed after the NAK outside the window",
+                     u_far.tx_replayed - replays));
+    new_flits = u_far.tx_new_flits - new_flits;
+
+    wait_delivered(20_000, "receiver restart");
+    drain(10_000, "after the receiver restart");
+    check_outstanding("after the receiver restart");
+    if (u_far.sb_lost - lost > new_flits + 1)
+      fail($sformatf("receiver restart: %0d ingress flits lost, %0d were outstanding", u_far.sb_lost
+                     - lost, new_flits));
+    if (u_far.far_resync_moved == moved)
+      fail("receiver restart: the resync did not move the far end's expected number");
+    reg_read(REG_TX_NAK, naks_after);
+    if (naks_after != naks_before)
+      fail($sformatf("receiver restart: TX_NAK rose by %0d on a NAK outside the window",
+                     naks_after - naks_before));
+    note($sformatf("receiver restart: %0d flit repeated, %0d lost across the resync",
+                   u_far.sb_repeated, u_far.sb_lost - lost));
+  endtask
+
+  // Stale echo after a core reset. The adapter repeats a resync request while
+  // the echo is held, takes one echo, sends its flit and is reset. The second
+  // echo reaches it after the reset and must answer nothing.
+  task automatic stale_echo_after_reset();
+    bit [9:0] number;
+    longint requests;
+    longint commits;
+    longint lost;
+    longint moved;
+    int waited;
+
+    u_far.reset_wait = int'(TIMEOUT_RESET);
+    u_far.hold_echo = 1'b1;
+    requests = u_far.far_resync_req;
+    commits = u_far.far_commits;
+    number = seq_add(u_port.src_seq, 40);
+    u_port.jump_to[u_port.src_index] = number;
+    send(1, 0);
+    for (waited = 0; u_far.far_resync_req < requests + 2 && waited < 3_000; waited++)
+      #(1);
+    if (u_far.far_resync_req < requests + 2)
+      fail("stale echo: the resync request was not repeated while its echo was held");
+    u_far.hold_echo = 1'b0;
+    for (waited = 0; u_far.far_commits == commits && waited < 2_000; waited++)
+      #(1);
+
+    // Reset just after the flit that the first echo let go
+    lost = u_far.sb_lost;
+    moved = u_far.far_resync_moved;
+    @(posedge clk_g4);
+    #(0.3);
+    core_reset(20, 1'b0);
+    u_port.jump_to[u_port.src_index] = number;
+    u_far.inj_tx_hec = 1;
+    u_far.inj_tx_hec_kind = KIND_RESYNC;
+    send(6, 0);
+    while (u_far.dut_run < 100)
+      #(1);
+    requests = u_far.tx_resyncs;
+    force_packet(ACK_ECHO, -1, number, -1);
+    if (u_far.tx_resyncs != requests)
+      note("stale echo: the adapter's request left before the stale echo");
+    note($sformatf("stale echo %0d sent %0d cycles after rst_core_n", number,
+                   u_far.dut_run - (u_far.cycle - u_far.force_cycle)));
+
+    wait_delivered(20_000, "stale echo");
+    drain(10_000, "after the stale echo");
+    if (u_far.tx_resyncs < requests + 2)
+      fail("stale echo: the broken first request after the reset was not repeated");
+    if (u_far.sb_lost != lost)
+      fail($sformatf("stale echo: %0d ingress flits lost with none in flight at the reset",
+                     u_far.sb_lost - lost));
+    if (u_far.far_resync_moved != moved + 1)
+      fail($sformatf("stale echo: %0d resyncs moved the far end's number, expected 1",
+                     u_far.far_resync_moved - moved));
+    u_far.inj_tx_hec = 0;
+    u_far.reset_wait = 0;
+    reg_write(REG_REPLAY_TIMEOUT, 150);
+  endtask
+
   task automatic test_resync();
     bit [31:0] status;
     longint requests;
@@ -1391,6 +1595,9 @@ module pta_tb;
     u_far.inj_rx_hec = 0;
     if (u_far.sb_lost != 0)
       fail($sformatf("resync: %0d ingress flits lost", u_far.sb_lost));
+
+    restart_behind_window();
+    stale_echo_after_reset();
 
     // Both ends reset, released up to 16 cycles apart
     traffic_on();

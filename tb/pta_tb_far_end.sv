@@ -53,6 +53,7 @@ module pta_tb_far_end
   int       reset_wait     = 0;      // cycles the adapter's first resync request waits after rst_core_n
   bit       nak_expected   = 1'b0;   // the next adapter NAK must name nak_expect
   bit [9:0] nak_expect     = '0;
+  bit       hold_echo      = 1'b0;   // a due echo waits until this clears
 
   int       bad_hec_left   = 0;      // one-beat packets with a broken HEC
   bit       bad_hec_mixed  = 1'b0;   // sent at random packet boundaries among the others
@@ -154,6 +155,10 @@ module pta_tb_far_end
   longint   nak_cycle[$];            // adapter NAKs
   longint   rx_crc_injected = 0;
 
+  // Flits the adapter holds for replay, from the headers it was sent intact
+  bit [9:0] dut_oldest     = '0;
+  int       dut_outstanding = 0;
+
   // FAR RECEIVER
   bit       e_valid        = 1'b0;
   bit [9:0] e_seq          = '0;
@@ -176,12 +181,19 @@ module pta_tb_far_end
   longint   far_naks_taken = 0;
   longint   far_acks_taken = 0;
   longint   far_window_drops = 0;
+  longint   far_restarts   = 0;
 
   // Ingress scoreboard: commits must follow the source's order. A forward
   // jump is allowed only after a resync request moved the expected number.
+  // After a receiver restart, flits may also repeat until two are committed
+  // in order. A flit counts as lost only when it was never committed.
   int       sb_next        = 0;
+  int       sb_top         = 0;      // one past the highest flit committed
   bit       sb_skip_ok     = 1'b0;
+  bit       sb_restart     = 1'b0;
+  int       sb_in_order    = 0;
   longint   sb_lost        = 0;
+  longint   sb_repeated    = 0;
 
   initial begin
     trace = $test$plusargs("trace");
@@ -235,6 +247,7 @@ module pta_tb_far_end
       dut_resync_open = 1'b0;
       mon_left = 0;
       mon_hi_valid = 1'b0;
+      dut_outstanding = 0;
       for (int s = 0; s < 1024; s++)
         seen_index[s] = -1;
     end else begin
@@ -423,6 +436,7 @@ module pta_tb_far_end
                          cycle, dut_run - (cycle - mon_sop_cycle), reset_wait));
         dut_first_request = 1'b0;
         dut_resync_open = 1'b1;
+        dut_outstanding = 0;
         dut_resync_seq = h.seq;
         if (mon_packet[255:32] != '0)
           fail($sformatf("cycle %0d: resync beat bytes 4 to 31 not zero", cycle));
@@ -487,6 +501,9 @@ module pta_tb_far_end
       seen_kind[h.seq] = h.kind;
       tx_new_flits++;
       new_flit_cycle.push_back(mon_sop_cycle);
+      if (dut_outstanding == 0)
+        dut_oldest = h.seq;
+      dut_outstanding++;
     end else begin
       tx_replayed++;
       if (((int'(mon_hi) - int'(h.seq)) & 1023) >= WINDOW)
@@ -568,6 +585,7 @@ module pta_tb_far_end
 
   task automatic commit(flit_t flit, bit [1:0] kind);
     int index = flit_index(flit);
+    int first_lost;
     far_commits++;
     if (kind == KIND_FLIT_ERR)
       far_ingress_flag++;
@@ -577,18 +595,63 @@ module pta_tb_far_end
     end
     if (flit != ingress_log[index])
       fail($sformatf("cycle %0d: far end committed flit %0d with other content", cycle, index));
-    if (index != sb_next) begin
-      if (sb_skip_ok && index > sb_next) begin
-        note($sformatf("ingress flits %0d to %0d lost across a resync", sb_next, index - 1));
-        sb_lost += index - sb_next;
-      end else begin
-        fail($sformatf("cycle %0d: far end committed ingress flit %0d, expected %0d", cycle, index,
-                       sb_next));
+    if (index == sb_next) begin
+      if (++sb_in_order >= 2)
+        sb_restart = 1'b0;
+    end else if (sb_skip_ok && index > sb_next) begin
+      first_lost = sb_top > sb_next ? sb_top : sb_next;
+      if (index > first_lost) begin
+        note($sformatf("ingress flits %0d to %0d lost across a resync", first_lost, index - 1));
+        sb_lost += index - first_lost;
       end
+      sb_in_order = 0;
+    end else if (sb_restart && index < sb_next) begin
+      note($sformatf("ingress flit %0d committed again after a receiver restart", index));
+      sb_repeated++;
+      sb_in_order = 0;
+    end else begin
+      fail($sformatf("cycle %0d: far end committed ingress flit %0d, expected %0d", cycle, index,
+                     sb_next));
     end
     sb_next = index + 1;
+    if (sb_next > sb_top)
+      sb_top = sb_next;
     sb_skip_ok = 1'b0;
   endtask
+
+  // The far receiver alone restarts: its expected number, NAK state and due
+  // fields are lost, and the transmitter carries on.
+  task automatic restart_receiver();
+    e_valid = 1'b0;
+    nak_sent = 1'b0;
+    nak_due = 1'b0;
+    nak_lock_age = 0;
+    ack_due = 1'b0;
+    echo_due = 1'b0;
+    sb_restart = 1'b1;
+    sb_in_order = 0;
+    far_restarts++;
+  endtask
+
+  // ADAPTER REPLAY WINDOW
+  // Headers that reach the adapter intact free its flits as the replay buffer
+  // rules say. While a resync waits for its echo the buffer is empty.
+  function automatic void adapter_takes(bit [1:0] code, bit [9:0] s);
+    int offset = (int'(s) - int'(dut_oldest)) & 1023;
+    if (dut_resync_open || dut_outstanding == 0)
+      return;
+    if (code == ACK_ACK && offset < dut_outstanding) begin
+      dut_oldest = seq_add(s, 1);
+      dut_outstanding -= offset + 1;
+    end else if (code == ACK_NAK) begin
+      if (offset <= dut_outstanding) begin
+        dut_oldest = s;
+        dut_outstanding -= offset;
+      end else begin
+        dut_outstanding = 0;
+      end
+    end
+  endfunction
 
   // FAR TRANSMITTER, ACKS AND TIMER
   function automatic bit in_window(bit [9:0] s);
@@ -794,7 +857,8 @@ module pta_tb_far_end
       kind = next_index == bad_flit_index ? KIND_FLIT_ERR : KIND_FLIT;
       seq = next_seq;
       is_new = 1'b1;
-    end else if (echo_due || nak_due || (ack_due && !suppress_ack && ack_age >= ack_delay)) begin
+    end else if ((echo_due && !hold_echo) || nak_due
+                 || (ack_due && !suppress_ack && ack_age >= ack_delay)) begin
       kind = KIND_CONTROL;
     end else begin
       return 1'b0;
@@ -806,7 +870,7 @@ module pta_tb_far_end
     rx_credit -= beats;
 
     if (!is_forced && !is_junk) begin
-      if (echo_due) begin
+      if (echo_due && !hold_echo) begin
         code = ACK_ECHO;
         code_seq = echo_seq;
         echo_due = 1'b0;
@@ -889,7 +953,12 @@ module pta_tb_far_end
       note($sformatf("cycle %0d: payload of far flit %0d broken in beat %0d", cycle, seq,
                      inj_rx_flit_beat));
     end
-    if (code == ACK_ECHO && code_seq == dut_resync_seq && header_ok(send_packet[31:0]))
+    if (header_ok(send_packet[31:0]))
+      adapter_takes(code, code_seq);
+
+    // A forced echo stands for a stale copy from before an adapter reset, so it
+    // answers no request that the monitor has seen.
+    if (code == ACK_ECHO && code_seq == dut_resync_seq && header_ok(send_packet[31:0]) && !is_forced)
       dut_resync_open = 1'b0;
     send_beat = 0;
     send_left = beats;
