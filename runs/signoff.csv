@@ -1,0 +1,21 @@
+name,figure,value
+pta,bench_egress_cycles_per_flit,8
+pta,bench_g3_egress_cycles_per_flit,8
+pta,bench_g3_ingress_cycles_per_flit,8
+pta,bench_ingress_cycles_per_flit,8
+pta,bench_nak_replay_cycles,5
+pta,bench_phase_egress_cycles_per_flit,8
+pta,bench_phase_ingress_cycles_per_flit,8
+pta,cell_area_um2,7589.04
+pta,core_area_um2,20831.9
+pta,die_area_um2,21499.1
+pta,excepted_endpoints,3786
+pta,exceptions,63
+pta,hold_slack_ns,0.005574
+pta,max_delays_ns,1
+pta,period_ns,1
+pta,power_mw,91.5592
+pta,setup_slack_ns,0.076211
+pta,synth_cells,38771
+pta,timed_endpoints,64901
+pta,wire_length_um,329724
