@@ -96,6 +96,24 @@ marked so, and a dash means the stage did not produce the figure.
      - 11,644 um2 (56%)
      - `Whole sign-off run <signoff_full.rst>`_,
        `Scan chain ends <scan_chain_ends.rst>`_
+   * - Flow run of 09:02, M7 pair every 5.4 um, signals from M2
+     - GDS, sign-off power, ir, routing and drc, then the whole run at 09:14
+     - +61.4 ps
+     - 0
+     - +0.2 ps
+     - 1 track, last global route
+     - 0
+     - 11,532 um2 (55.8%)
+     - `IR drop, the V0 marker and the port buffer <ir_drop_drc_ports.rst>`_
+   * - Flow run at 3e1eb2e, 09:36, port cells kept, and the whole sign-off run
+     - GDS, SIGNOFF PASS
+     - +76.2 ps
+     - 0
+     - +5.6 ps
+     - 2 tracks, last global route
+     - 0
+     - 11,522 um2 (55.8%)
+     - `Whole sign-off run that passed <signoff_pass.rst>`_
 
 The flow scripts were brought up on a development netlist before the full RTL
 was first synthesized. Those runs are left out, apart from the routing offset
