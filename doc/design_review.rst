@@ -7,8 +7,10 @@ finding that could be shown with a concrete case is listed here with its fix and
 the test or run that covers it. Rows R1 to R11 come from the first review and
 S1 to S4 from the second. The last column names the testbench run (by its
 plusargs), the assertion or the flow run, and says whether it has run and
-passed. The bench runs are those of the whole sign-off run, on the RTL of
-031c0ce and the testbench of 760d60a.
+passed. The bench runs are those of the whole sign-off run that passed, on the
+layout of 3e1eb2e (``build/signoff/pta``), where every bench run passes on the
+RTL and on both netlists. Rows that name an earlier layout give the run that
+first showed the figure.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +137,8 @@ passed. The bench runs are those of the whole sign-off run, on the RTL of
        project's sign-off configuration.
      - The first-synthesis cell count in the run table, and the crossings check
        of every sign-off run. The first synthesis had 41,660 cells and the
-       current one 38,779. In the whole sign-off run every crossing,
-       ``rate_sel`` included, has its entry, and the check fails only on a
-       stale pending row.
+       current one 38,771. In the whole sign-off run that passed, every crossing,
+       ``rate_sel`` included, has its entry and the crossings check passes.
    * - S1
      - high
      - A resync flag carried by a flit is lost with that flit. Flits 95 to 100
