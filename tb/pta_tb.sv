@@ -7,7 +7,8 @@ module pta_tb;
   import pta_ref_pkg::*;
   import pta_tb_pkg::*;
 
-  localparam real SKEW = 0.1;
+  real drive_time  = drive_delay();
+  real sample_time = sample_delay();
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID              = 12'h000;
@@ -182,7 +183,7 @@ module pta_tb;
   int apb_reset_cycles = 0;
 
   always @(posedge clk_apb) begin
-    #(SKEW);
+    #(sample_time);
     if (!rst_apb_n) begin
       apb_reset_cycles++;
       if (apb_checks && apb_reset_cycles > 1 && apb_pready !== 1'b0)
@@ -202,7 +203,7 @@ module pta_tb;
     bit ready;
     if (!first) begin
       @(posedge clk_apb);
-      #(SKEW);
+      #(drive_time);
     end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -212,14 +213,16 @@ module pta_tb;
     apb_pstrb = write ? strobe : 4'h0;
     apb_pprot = 3'($urandom_range(7, 0));
     @(posedge clk_apb);
-    #(SKEW);
+    #(drive_time);
     apb_penable = 1'b1;
     forever begin
+      if (sample_time > drive_time)
+        #(sample_time - drive_time);
       ready = apb_pready;
       rdata = apb_prdata;
       slverr = apb_pslverr;
       @(posedge clk_apb);
-      #(SKEW);
+      #(drive_time);
       if (ready === 1'b1)
         break;
       if (++waited > 300) begin
@@ -1238,7 +1241,7 @@ module pta_tb;
       u_far.bad_hec_left = 3;
       #(50);
       @(posedge clk_apb);
-      #(SKEW);
+      #(drive_time);
       fork
         apb_access(1'b1, REG_EG_HEC_ERR, 32'h0, 4'hF, data, slverr, 1'b1);
         begin
@@ -1264,7 +1267,7 @@ module pta_tb;
     for (int offset = 0; offset < 32; offset++) begin
       reg_read(REG_EG_HEC_ERR, count_before);
       @(posedge clk_apb);
-      #(SKEW);
+      #(drive_time);
       fork
         apb_access(1'b0, REG_EG_HEC_ERR, '0, '0, data, slverr, 1'b1);
         begin
@@ -1303,7 +1306,7 @@ module pta_tb;
     for (int offset = 0; offset < 60; offset += 7) begin
       bit write = offset % 2;
       @(posedge clk_apb);
-      #(SKEW);
+      #(drive_time);
       fork
         apb_access(write, write ? REG_REPLAY_TIMEOUT : REG_ID, 32'h55, 4'hF, data, slverr, 1'b1);
         begin

@@ -25,7 +25,6 @@ module pta_tb_far_end
   localparam int  BUFFER_BEATS = 128;
   localparam int  START_CYCLES = 32;
   localparam int  WINDOW       = 32;
-  localparam real SKEW         = 0.1;
 
   // CONTROLS SET BY THE TESTS
   bit      checks_on       = 1'b0;
@@ -210,8 +209,12 @@ module pta_tb_far_end
   end
 
   // CLOCK LOOP
-  // Outputs are read and inputs driven SKEW after the edge of the clock in
-  // force at the crossbar, so the adapter takes them at the next edge.
+  // Outputs are read and inputs driven after the edge of the clock in force
+  // at the crossbar, so the adapter takes them at the next edge. Each cycle's
+  // credits and packets follow from what was read in it, so both happen at
+  // the sample time, which the transport budgets allow.
+  real step_time = sample_delay();
+
   initial begin
     tp_tx_credit = 1'b0;
     tp_rx_valid  = 1'b0;
@@ -223,7 +226,7 @@ module pta_tb_far_end
       else
         @(posedge clk_g3);
       rate_at_edge = rate_sel;
-      #(SKEW);
+      #(step_time);
       step();
     end
   end

@@ -19,6 +19,24 @@ package pta_tb_pkg;
     $display("NOTE %0t: %s", $realtime, message);
   endfunction
 
+  // PORT TIMING
+  // Models drive the adapter's inputs +drive_ps after their clock's pin edge
+  // and read its outputs +sample_ps after it, 100 ps and the drive time by
+  // default. A delay-annotated netlist needs the drive after the clock
+  // insertion and hold, and the sample after the outputs settle.
+  function automatic real drive_delay();
+    int ps = 100;
+    void'($value$plusargs("drive_ps=%d", ps));
+    return ps / 1000.0;
+  endfunction
+
+  function automatic real sample_delay();
+    int ps;
+    if (!$value$plusargs("sample_ps=%d", ps))
+      return drive_delay();
+    return ps / 1000.0 > drive_delay() ? ps / 1000.0 : drive_delay();
+  endfunction
+
   // FLITS AS SENT
   // Ingress flits are logged by the switch-port source, egress flits by the far
   // end. Scoreboards look flits up by the index in bytes 0 to 3.

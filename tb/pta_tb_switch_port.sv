@@ -19,8 +19,6 @@ module pta_tb_switch_port
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real SKEW = 0.1;
-
   // CONTROLS SET BY THE TESTS
   bit       checks_on      = 1'b0;
   int       src_limit      = 0;       // ingress flits the source may send
@@ -68,6 +66,13 @@ module pta_tb_switch_port
   longint   eg_cut         = 0;
   realtime  flit_time[$];
 
+  // CLOCK LOOP
+  // Inputs are driven at the drive time and outputs read at the sample time
+  // of each cycle. What is read only counts at the next edge, so the two
+  // times can differ, as the PCIe budgets need on a timed netlist.
+  real drive_time  = drive_delay();
+  real sample_time = sample_delay();
+
   initial begin
     pcie_rx_valid = 1'b0;
     pcie_rx_sof   = 1'b0;
@@ -76,10 +81,14 @@ module pta_tb_switch_port
     forever begin
       @(posedge clk_pcie);
       pcie_up_edge = rst_pcie_n;
-      #(SKEW);
+      #(drive_time);
       pcycle++;
       source_step();
       sink_step();
+      if (sample_time > drive_time)
+        #(sample_time - drive_time);
+      source_sample();
+      sink_sample();
     end
   end
 
@@ -110,15 +119,11 @@ module pta_tb_switch_port
         src_beat = 0;
         src_restarts++;
       end
-      if (checks_on && pcie_reset_cycles > 1 && pcie_rx_ready !== 1'b0)
-        fail($sformatf("pcie_rx_ready high %0d cycles into rst_pcie_n", pcie_reset_cycles));
     end else begin
       pcie_reset_cycles = 0;
     end
     if (!rst_core_n) begin
       core_reset_cycles++;
-      if (checks_on && core_reset_cycles > 4 && pcie_rx_ready !== 1'b0)
-        fail($sformatf("pcie_rx_ready high %0d cycles into rst_core_n", core_reset_cycles));
     end else begin
       core_reset_cycles = 0;
     end
@@ -146,6 +151,13 @@ module pta_tb_switch_port
       pcie_rx_sof = $urandom_range(1, 0);
       pcie_rx_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     end
+  endtask
+
+  task automatic source_sample();
+    if (checks_on && pcie_reset_cycles > 1 && pcie_rx_ready !== 1'b0)
+      fail($sformatf("pcie_rx_ready high %0d cycles into rst_pcie_n", pcie_reset_cycles));
+    if (checks_on && core_reset_cycles > 4 && pcie_rx_ready !== 1'b0)
+      fail($sformatf("pcie_rx_ready high %0d cycles into rst_core_n", core_reset_cycles));
     ready_seen = pcie_rx_ready;
   endtask
 
@@ -156,10 +168,9 @@ module pta_tb_switch_port
     pend_valid = 1'b0;
 
     if (!rst_pcie_n) begin
-      if (checks_on && pcie_reset_cycles > 1 && pcie_tx_valid !== 1'b0)
-        fail($sformatf("pcie_tx_valid high %0d cycles into rst_pcie_n", pcie_reset_cycles));
       snk_beat = 0;
       eg_jump_ok = 1'b1;
+      snk_ready = 1'b0;
       pcie_tx_ready = 1'b0;
       return;
     end
@@ -174,17 +185,25 @@ module pta_tb_switch_port
       allow_jump = 1'b0;
     end
 
+    snk_ready = !ready_hold && (ready_pct >= 100 || $urandom_range(99, 0) < ready_pct);
+    pcie_tx_ready = snk_ready;
+  endtask
+
+  // A beat offered now moves at the next edge if snk_ready was driven high
+  task automatic sink_sample();
+    if (pcie_reset_cycles > 0) begin
+      if (checks_on && pcie_reset_cycles > 1 && pcie_tx_valid !== 1'b0)
+        fail($sformatf("pcie_tx_valid high %0d cycles into rst_pcie_n", pcie_reset_cycles));
+      return;
+    end
     if (checks_on && pcie_tx_valid !== 1'b1 && pcie_tx_data !== '0)
       fail("pcie_tx_data not zero while pcie_tx_valid is low");
-
-    snk_ready = !ready_hold && (ready_pct >= 100 || $urandom_range(99, 0) < ready_pct);
     if (pcie_tx_valid === 1'b1 && snk_ready) begin
       pend_valid = 1'b1;
       pend_sof = pcie_tx_sof;
       pend_data = pcie_tx_data;
       pend_time = $realtime;
     end
-    pcie_tx_ready = snk_ready;
   endtask
 
   task automatic take_beat(beat_t data, bit sof, realtime when);
