@@ -8,7 +8,8 @@ NETSIM_DIR   ?= build/netsim/$(NETSIM_STAGE)
 NETSIM_SEED  ?= 1
 NETSIM       = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) NETSIM_SEED=$(NETSIM_SEED) tools/netsim.sh
 
-.PHONY: netsim netsim-netlist netsim-scan netsim-reset netsim-rate netsim-negative
+.PHONY: netsim netsim-netlist netsim-scan netsim-reset netsim-rate netsim-negative netsim-rate-sdf \
+        netsim-rate-sdf-negative
 
 netsim-netlist:
 	@$(NETSIM) netlist $(NETSIM_STAGE) $(NETSIM_DIR)
@@ -33,3 +34,20 @@ netsim: netsim-netlist
 # Each check must fail on its broken netlists in tests/cases/netsim
 netsim-negative: netsim-netlist
 	@$(NETSIM) negative $(NETSIM_DIR) $(wildcard tests/cases/netsim/*.edit)
+
+# Rate switch on the routed netlist with SDF delays at the slow corner. The
+# negative target runs it with the rate mux broken and must see it fail.
+NETSIM_SDF_DIR ?= build/netsim/sdf_rate
+
+netsim-rate-sdf:
+	@$(NETSIM) rate-sdf $(NETSIM_SDF_DIR)
+
+netsim-rate-sdf-negative:
+	@if $(NETSIM) rate-sdf $(NETSIM_SDF_DIR)_mux_glitch tests/cases/netsim/mux_glitch.edit \
+	    > $(NETSIM_SDF_DIR)_mux_glitch.log 2>&1; then \
+	  echo "FAIL: the timed rate switch check passed a broken rate mux"; exit 1; \
+	fi; \
+	grep -E '^clk_core (high|low) for 0\.[0-3]|^FAIL' $(NETSIM_SDF_DIR)_mux_glitch.log | head -3; \
+	grep -Eq '^clk_core (high|low) for 0\.[0-3]' $(NETSIM_SDF_DIR)_mux_glitch.log \
+	  || { echo "FAIL: no short core clock phase reported"; exit 1; }; \
+	echo "NETSIM RATE SDF NEGATIVE PASS"

@@ -2,6 +2,7 @@
 # Usage: tools/netsim.sh netlist STAGE DIR
 #        tools/netsim.sh scan|reset|rate DIR NETLIST [CHAINS]
 #        tools/netsim.sh negative DIR CASE.edit...
+#        tools/netsim.sh rate-sdf DIR [CASE.edit]
 # STAGE is synth, global_place, place or route. Each check prints its figures
 # and exits 1 unless the simulator ran to the end and the bench passed.
 set -u
@@ -76,6 +77,58 @@ simulate() {
   [ $status -eq 124 ] && fail "simulation ran past $limit s, see $dir/sim.log"
   [ $status -eq 0 ] || fail "simulator exit $status, see $dir/sim.log"
   return 0
+}
+
+# TIMED NETLIST
+# The routed database and its SPEF are copied, then one laypnr session writes
+# the netlist and its SDF at the slow corner, so that the names agree.
+timed_netlist() {
+  dir=$1
+  mkdir -p $dir
+  rm -f $dir/netlist.v $dir/netlist.sdf $dir/source.txt
+  for file in 6_final.odb 6_final.spef; do
+    [ -f $results/$file ] || fail "no routed view $results/$file"
+  done
+  cp $results/6_final.odb $dir/design.odb
+  cp $results/6_final.spef $dir/design.spef
+  {
+    echo "database $results/6_final.odb $(date -r $results/6_final.odb '+%F %T')"
+    echo "parasitics $results/6_final.spef $(date -r $results/6_final.spef '+%F %T')"
+  } > $dir/source.txt
+  libraries=$flow_home/platforms/asap7/lib/NLDM
+  {
+    for group in AO INVBUF OA SEQ SIMPLE; do
+      for vt in RVT LVT SLVT; do
+        for lib in $libraries/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*; do echo "read_liberty $lib"; done
+      done
+    done
+    echo "read_liberty $libraries/fakeram_256x64.lib"
+    echo "read_liberty $libraries/fakeregfile_128x64.lib"
+    echo "read_db $dir/design.odb"
+    echo "read_spef $dir/design.spef"
+    echo "write_verilog $dir/netlist.v"
+    echo "write_sdf -divider . $dir/netlist.sdf"
+  } > $dir/write_sdf.tcl
+  timeout 900 laypnr -exit -no_init -threads $threads $dir/write_sdf.tcl > $dir/write_sdf.log 2>&1 \
+    || fail "SDF not written, see $dir/write_sdf.log"
+  [ -s $dir/netlist.v ] && [ -s $dir/netlist.sdf ] || fail "no netlist or SDF in $dir"
+  rm -f $dir/design.odb $dir/design.spef
+  cat $dir/source.txt
+}
+
+# The kit models RVT cells only, and a wrapper holds no specify block for the
+# SDF to annotate. LVT and SLVT cells therefore get renamed copies of the RVT
+# models and of the empty filler and tap modules, without the primitives
+# that the RVT files already define.
+timed_models() {
+  output=$1
+  : > $output
+  for suffix in L SL; do
+    for file in $cells/asap7sc7p5t_*_RVT_*.v $cells/empty.v; do
+      awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $file \
+        | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$suffix/g" >> $output
+    done
+  done
 }
 
 command=${1:-}
@@ -183,7 +236,65 @@ case $command in
     echo "RATE SWITCH NETLIST PASS"
     ;;
 
+  # RATE SWITCH WITH DELAYS
+  # Cell and wire delays from the SDF, timing checks off. The models drive
+  # inputs 400 ps after the pin edge, after the clock insertion (about 250 ps
+  # for the core clock, 190 ps for clk_pcie) and the hold margin, and before
+  # the PCIe input budget ends at 590 ps. They read outputs at 770 ps, after
+  # the PCIe outputs settle (760 ps) and while Gen4 transport inputs driven
+  # then still meet their budget (800 ps). An edit file, if given, is applied
+  # to the netlist first.
+  rate-sdf)
+    dir=$1
+    edits=${2:-}
+    timed_netlist $dir
+    netlist=$dir/netlist.v
+    if [ -n "$edits" ]; then
+      python3 tests/netsim/netlist.py edit $dir/netlist.v $edits $dir/edited.v > $dir/edit.log 2>&1 \
+        || fail "edit $edits not applied, see $dir/edit.log"
+      netlist=$dir/edited.v
+    fi
+    timed_models $dir/models.v
+    {
+      for f in $cells/asap7sc7p5t_*.v $cells/empty.v $dir/models.v; do echo "-v $f"; done
+      echo models/fakeram_256x64.v
+      echo models/fakeregfile_128x64.v
+      echo $netlist
+      cat tb/files.f
+      echo tests/netsim/netsim_rate_tb.sv
+    } > $dir/files.f
+    status=0
+    timeout $limit poppy sim -f $dir/files.f --timescale 1ns/1ps --top netsim_rate_tb --seed $seed \
+      --threads $threads --build-threads $threads -notimingchecks \
+      -sdf max:netsim_rate_tb.bench.dut=$dir/netlist.sdf \
+      +test=rate_switch +seed=$seed +period_ns=1.0 +drive_ps=400 +sample_ps=770 > $dir/sim.log 2>&1 || status=$?
+    [ $status -eq 124 ] && fail "simulation ran past $limit s, see $dir/sim.log"
+    [ $status -eq 0 ] || fail "simulator exit $status, see $dir/sim.log"
+
+    grep -h '^NOTE.*\(RATE_SWITCH\|ingress:\|egress:\)\|^PULSES\|^SWITCHES\|^clk_core\|^BENCH\|^ERROR\|FAIL' \
+      $dir/sim.log | head -20
+
+    # Every cell, pin and macro annotated
+    annotation=$(grep -m1 '^\[sdf\]' $dir/sim.log)
+    echo "$annotation" | cut -c1-400
+    [ -n "$annotation" ] || fail "no SDF annotation, see $dir/sim.log"
+    echo "$annotation" | grep -Eq 'cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\)' \
+      || fail "cells not annotated"
+    echo "$annotation" | grep -q ' 0 unresolved' || fail "interconnect not annotated"
+    echo "$annotation" | grep -q 'parse errors 0' || fail "SDF parse errors"
+    echo "$annotation" | grep -q 'macro shells: 8/8 matched' || fail "macros not annotated"
+
+    # Flits lost, repeated or reordered
+    grep -q '^BENCH PASS' $dir/sim.log || fail "rate switch bench, see $dir/sim.log"
+    grep -Eq 'ingress: ([0-9]+) sent, \1 committed at the far end, 0 lost' $dir/sim.log \
+      || fail "ingress flits lost"
+    grep -Eq 'egress: ([0-9]+) sent, \1 delivered, 0 lost, 0 repeated' $dir/sim.log \
+      || fail "egress flits lost or repeated"
+    grep -q '^NETSIM PULSE PASS' $dir/sim.log || fail "core clock pulses or switch count, see $dir/sim.log"
+    echo "RATE SWITCH SDF PASS"
+    ;;
+
   *)
-    fail "usage: tools/netsim.sh netlist|scan|reset|rate|negative ..."
+    fail "usage: tools/netsim.sh netlist|scan|reset|rate|rate-sdf|negative ..."
     ;;
 esac
