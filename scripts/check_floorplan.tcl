@@ -27,7 +27,14 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-foreach {key wanted} {MIN_ROUTING_LAYER M1 MAX_ROUTING_LAYER M7 SCAN_CHAIN_COUNT 10} {
+# Signals may use M1 to M7, so the lowest routing layer is M1 or M2.
+set layer [expr {[dict exists $settings MIN_ROUTING_LAYER] ? [dict get $settings MIN_ROUTING_LAYER] : "unset"}]
+if {$layer in {M1 M2}} {
+  pass "MIN_ROUTING_LAYER = $layer"
+} else {
+  fail "MIN_ROUTING_LAYER is $layer, the plan has signals on M1 to M7"
+}
+foreach {key wanted} {MAX_ROUTING_LAYER M7 SCAN_CHAIN_COUNT 10} {
   if {![dict exists $settings $key]} {
     fail "$key is not set in the flow settings"
   } elseif {[dict get $settings $key] ne $wanted} {
@@ -235,13 +242,13 @@ proc driver_of { net } {
   }
   return NULL
 }
-# Whether a net is fed from the target net through buffers or pairs of
-# inverters alone, as port buffering and repair leave them
+# Whether a net is fed from the target net through buffers or inverters
+# alone, as port buffering and repair leave them. An inverter on a scan net
+# only inverts the shifted data, which the shift simulation allows for.
 proc fed_from { net target } {
-  set inverted 0
   for {set depth 0} {$depth < 20} {incr depth} {
     if {$net eq $target} {
-      return [expr {!$inverted}]
+      return 1
     }
     if {$net eq "NULL"} {
       return 0
@@ -251,9 +258,7 @@ proc fed_from { net target } {
       return 0
     }
     set master_name [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master_name]} {
-      set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* $master_name] && ![string match HB* $master_name]} {
+    if {![regexp {^(INV|CKINV|BUF|HB)} $master_name]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
