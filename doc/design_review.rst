@@ -89,7 +89,8 @@ first showed the figure.
        clock at a random point of its window, credits counted after each
        switch). Passed in the whole sign-off run, and
        on the routed netlist at 031c0ce (``make netsim``, 80 switches,
-       no flit lost, repeated or reordered).
+       no flit lost, repeated or reordered), and on the routed netlist with
+       slow-corner delays (``make netsim-rate-sdf``, same result).
    * - R7
      - high
      - ``rst_core_n`` alone lost the receive sequence and the replay contents

@@ -17,6 +17,10 @@ the kit's empty modules stand in for taps, fillers and decaps.
 - ``make netsim`` runs all three, and ``make netsim-negative`` runs each check
   on its broken netlists, where it must fail.
 
+``make netsim-rate-sdf`` runs the rate switch check once more on the routed
+netlist with cell and wire delays at the slow corner, as described under
+Rate switch with delays.
+
 ``NETSIM_STAGE`` picks the netlist: ``synth`` takes the synthesized netlist,
 and ``global_place``, ``place`` and ``route`` write one from that stage's
 database. The chain file is copied together with the database, so that a flow
@@ -239,57 +243,141 @@ What a zero-delay run shows and what it does not:
   clk_g3 to the OR3, so a real phase can be shorter than the source clock's
   (474 ps in the trial below). A hazard that needs unequal delays to show,
   such as two gated clocks crossing at the OR3, is not shown either. The pulse
-  requirement is therefore not yet shown on a timed netlist, and the pending
-  list carries ``netsim_rate_switch_delays``.
+  requirement is therefore checked on a timed netlist as well, below.
 
-Delay-annotated trial
----------------------
+Rate switch with delays
+-----------------------
 
-An SDF was written with ``write_sdf`` from the routed database and its SPEF,
-at the slow corner (SS, 0.63 V, 100 C), and the rate switch bench was run on
-that netlist with the delays and without timing checks. For this the LVT and
-SLVT cells need renamed copies of the RVT models, since a wrapper would hold no
-specify block, and these were made under ``build/netsim/sdf/``. The simulator
-annotated every cell. These runs are not part of ``make netsim``.
+``make netsim-rate-sdf`` copies the routed database and its SPEF and writes
+the netlist and an SDF from them with ``write_sdf`` in one session, with the
+SS libraries (0.63 V, 100 C) of all three threshold voltages. The kit's
+Verilog models cover RVT cells only, and a wrapper would hold no specify
+block, so the LVT and SLVT cells get renamed copies of the RVT models under
+``build/netsim/sdf_rate/``. The simulator annotates the SDF, with timing
+checks off, and runs the rate switch bench of the section above with the
+same pulse monitor and scoreboards. The target fails on a cell, net or macro
+left unannotated, an SDF parse error, a core clock phase under 450 ps, fewer
+than 40 switches each way, a lost, repeated or reordered flit, or a bench
+that does not print ``BENCH PASS``.
+
+Port timing
+~~~~~~~~~~~
+
+By default the testbench drives the ports and reads them 100 ps after the
+clock edge at the pin, which suits the RTL and a netlist without delays. On
+the timed netlist the registers see the core clock about 250 ps and clk_pcie
+about 190 ps after the pin edge. An input that changes at 100 ps is then
+taken at the current edge instead of the next, and an output read at 100 ps
+still holds the value of the cycle before. The trial that first ran the SDF
+failed on this (see the first table below).
+
+The testbench now takes ``+drive_ps`` and ``+sample_ps``, and the target runs
+it with 400 and 770. The windows follow from the port budgets in the
+constraints (Budgets), counted from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock at the registers
+     - Outputs settled by
+     - Inputs needed by
+   * - PCIe
+     - 190 ps
+     - 190 + 570 = 760 ps
+     - 190 + 400 = 590 ps
+   * - Transport, Gen4
+     - 250 ps
+     - 250 + 420 = 670 ps
+     - 250 + 550 = 800 ps
+   * - Transport, Gen3
+     - 250 ps
+     - 250 + 840 = 1,090 ps
+     - 250 + 1,100 = 1,350 ps
+
+- Inputs change at 400 ps, after the latest port register has its clock
+  (250 ps and up to 50 ps of spread) and the 30 ps minimum input delay that
+  hold is closed for, and before the PCIe inputs are needed at 590 ps.
+- Outputs are read at 770 ps, after the PCIe outputs settle at 760 ps and
+  well before the next launch at about 1,190 ps.
+- On the PCIe window the output settles after the input is needed, so one
+  time cannot serve both. The switch port model and the APB master therefore
+  drive at one time and read at the other, which they can because what they
+  read only counts at the next edge.
+- The far end answers credits and acknowledgements in the cycle that it reads
+  them, so it reads and drives at 770 ps. That is inside the Gen4 transport
+  input budget (800 ps). In Gen3 the outputs are read before their own
+  budget ends (1,090 ps), but the same paths meet the Gen4 window of 420 ps,
+  so they have settled.
+
+All twelve RTL runs (``make -f tools/sim.mk tb-run``) passed with the new
+testbench, and their logs are the same as those of the testbench before the
+change, line for line, apart from the line number of ``$finish`` and the
+run time.
+
+Results
+~~~~~~~
+
+Seed 1, routed database of 09:33 (46,894 cells annotated and the 8 macros).
+Every cell and macro was matched, no interconnect was left unresolved, and
+the SDF parsed without error.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Switches
-     - Flits
+     - Switches to Gen3 and Gen4
+     - Flits in and out
+     - Lost, repeated, out of order
+     - Phases (high)
      - Shortest high and low
-     - Testbench
-   * - earlier routed netlist, SDF as written
-     - 14 (watchdog at 150 us)
-     - none committed, 209 resync requests
-     - 525 ps and 475 ps
-     - fail
-   * - current routed netlist, 300 ps added on every input port
-     - 80 (40 each way)
-     - 3,308 of 3,308 egress, 2,513 of 3,216 ingress (702 lost across resyncs)
+     - Verdict
+   * - trial, routed database of 06:24, ports at 100 ps and 300 ps added to
+       every input in the SDF
+     - 40 and 40
+     - 2,513 of 3,216 ingress committed, 3,308 of 3,308 egress
+     - 702 ingress lost across resyncs
+     - 68,233
      - 526 ps and 474 ps
      - fail, 13 errors
+   * - ``make netsim-rate-sdf``, drive 400 ps, read 770 ps
+     - 40 and 40
+     - 3,302 and 3,320
+     - 0
+     - 42,912
+     - 525 ps and 475 ps
+     - pass
 
-The testbench drives and samples the ports 100 ps after the clock edge at the
-pin, which suits a netlist without delays. In the first run the core clock
-reached the ``tp_tx_valid`` register 192 ps after the clk_g4 pin edge, so the
-inputs reached their registers close to the capture edge. In the second run
-the inputs were held back by 300 ps in the SDF, standing for the input delay
-that the interface allows, and the link ran. The testbench then failed on its
-own view of the outputs, which change after 100 ps. Its switch-port model
-takes ``pcie_rx_ready`` at 100 ps after the edge as the ready of the cycle
-before, so it lost count of accepted beats (ING_CUT 44, ING_SEQ_DISC 702), and
-its check that no packet starts 5 or more cycles after ``rate_sel`` changes
-saw the netlist's packets one cycle late (9 errors). We did not trace the
-failures further.
+An earlier trial with the SDF as written and the ports at 100 ps stopped at
+the watchdog after 14 switches with no flit committed. The passing run ends
+with::
 
-Over 68,233 high phases and all 80 switches the mux output kept every phase
-at 474 ps or more, above 450 ps, at the slow corner. A timed run therefore
-works with the installed tools, and it needs a testbench whose port timing
-follows the clock insertion delay (inputs driven after it, outputs read just
-before the next edge) before its scoreboard can be believed. The pulse figure
-is measured at the mux output only, not at the leaves of the tree.
+  NOTE 59645.7 ns: RATE_SWITCH = 80
+  NOTE 59785.7 ns: ING_SEQ_DISC = 0
+  NOTE 59855.7 ns: ING_CUT = 0
+  NOTE 60415.7 ns: ingress: 3302 sent, 3302 committed at the far end, 0 lost across resyncs
+  NOTE 60415.7 ns: egress: 3320 sent, 3320 delivered, 0 lost, 0 repeated, 0 cut by reset
+  NOTE 60415.7 ns: tp_tx: 3302 new flits, 0 replayed, 13 control, 1 resync requests
+  BENCH PASS
+  PULSES high 42912 low 42912 shortest_high_ps 525 shortest_low_ps 475 longest_high_ps 1026 short 0 unknown 0
+  SWITCHES to_gen3 40 to_gen4 40
+  NETSIM PULSE PASS
+
+Every error counter that the test reads was zero. The shortest phases are
+those of clk_g4 at the mux output, where unequal rise and fall delays turn
+500 ps into 525 ps high and 475 ps low, and no switch made a shorter one. The
+shortest low phase is 25 ps above the 450 ps limit.
+
+What this run does not cover:
+
+- Only the slow corner and seed 1 were run. No fast-corner SDF was written.
+- Timing checks were off, so setup and hold are left to static timing.
+- The pulse figure is measured at the mux output, not at the leaves of the
+  tree.
+- 563 of the 140,370 interconnect entries of the SDF were not applied,
+  though none was unresolved. We did not trace which they are.
+- The APB port is read at 770 ps, far inside its 5.2 ns budget, which holds
+  only because its paths are short. The register reads passed.
 
 Broken netlists
 ---------------
@@ -325,11 +413,17 @@ global_place, place and route, with the same result:
      - rate
      - low phases of 130 ps from 201 ns on (25,479 short phases), while the
        testbench itself passed
+   * - mux_glitch, with delays
+     - the same edit on the timed routed netlist
+       (``make netsim-rate-sdf-negative``)
+     - rate with delays
+     - low phases of 74 ps from 201 ns on (132,893 short phases), 4 switches
+       each way, and the testbench failed at the watchdog with 141,954 errors
 
 Not run
 -------
 
-- A delay-annotated run with a passing testbench, for the reason above, and
-  any delay-annotated scan or reset run.
+- Any delay-annotated scan or reset run, and a delay-annotated rate switch
+  run at the fast corner or on other seeds.
 - Capture cycles and any pattern beyond shift. Only the chains' shift path is
   simulated.
