@@ -319,7 +319,8 @@ model:
 # SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command on it, then the
 # project's own checks that the command does not make: scan shift, the
-# four-state reset check and the rate switch run on the routed netlist, and
+# four-state reset check and the rate switch run on the routed netlist, the
+# rate switch run again with slow-corner delays, and
 # the clock tree, outline and threshold figures of the routed database. Every
 # step runs, and the target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/pta
@@ -330,6 +331,7 @@ signoff: gds power-sources
 	@status=0; \
 	signoff run signoff/pta.toml -j $(CI_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory netsim NETSIM_STAGE=route || status=1; \
+	$(MAKE) --no-print-directory netsim-rate-sdf || status=1; \
 	$(MAKE) --no-print-directory physical-targets TARGETS_DB=$(FLOW_RESULTS)/6_final.odb \
 	  TARGETS_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	exit $$status
