@@ -114,6 +114,15 @@ marked so, and a dash means the stage did not produce the figure.
      - 0
      - 11,522 um2 (55.8%)
      - `Whole sign-off run that passed <signoff_pass.rst>`_
+   * - ``make signoff`` in a clean checkout of 5d427ea, 10:12
+     - GDS, SIGNOFF PASS, record check passed, own checks passed
+     - +76.2 ps
+     - 0
+     - +5.6 ps
+     - 2 tracks, last global route
+     - 0
+     - 11,522 um2 (55.8%)
+     - `Whole sign-off run that passed <signoff_pass.rst>`_
 
 The flow scripts were brought up on a development netlist before the full RTL
 was first synthesized. Those runs are left out, apart from the routing offset
