@@ -162,3 +162,22 @@ latest of them, with the mode's derates.
 
 With ``PHYSICAL_SKEW_PS=1`` (``tests/cases/physical_targets/tight_skew.env``)
 the script fails the core and clk_pcie skew in both modes, as it must.
+
+Run on the signed-off layout
+----------------------------
+
+``make ci`` ran again at 09:59 on the commits of the signed-off layout. It
+rebuilt the flow to global placement from its own stamps and ended
+``8 passed, 1 failed``: lock, design, bench and mutants (26 of 30 and 17 of
+20), the unit benches, equivalence, the early sign-off run and every failing
+case passed, and the floorplan check failed::
+
+  FAIL: chain 8: the scan input of u_ingress_fifo/g_slice[2].entry[6][52]$_DFFE_PP_ is not on the net before it
+  FAIL: MIN_ROUTING_LAYER is M2, the plan has M1
+
+The scan net ran through a CKINVDC inverter, a buffer and an inverter, which
+the check did not follow, and the check still held the lowest routing layer to
+M1. After the check was corrected (commit cdbe093) both ``make
+ci-step-floorplan`` and ``make ci-step-floorplan-bad`` ran again on the same
+global placement: the first passes and the second fails on the flipped macro,
+as it must. The whole ``make ci`` was not run again after that commit.
