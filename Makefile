@@ -44,7 +44,7 @@ endef
 FORCE:
 
 # SYNTHESIS
-$(eval $(call content_key,synth,$(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_INPUTS) flow/core_size.tcl))
+$(eval $(call content_key,synth,$(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_INPUTS)))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	$(call run_synthesis,$(FLOW_BUILD)/synth/pta.v,$(FLOW_BUILD)/synth,$(FLOW_BUILD)/synth/synth.log)
@@ -52,20 +52,22 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	cp $(FLOW_BUILD)/synth/pta.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
-	$(FLOW_ENV) $(LAYOUT_RUN) flow/core_size.tcl > $(FLOW_BUILD)/synth/core_size.log 2>&1
 	touch $@
 
 .PHONY: synth
 synth: $(STAMPS)/synth.done
-	@cat $(FLOW_BUILD)/synth/results.txt $(FLOW_BUILD)/core_area.mk
+	@cat $(FLOW_BUILD)/synth/results.txt
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+FROZEN_CORE := $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
+FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/dont_use.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/short_rows.tcl flow/pdn.tcl flow/supply_check.tcl flow/scan_domains.tcl
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done
-$(eval $(call content_key,floorplan,$(FLOW_BUILD)/synth/pta.v $(FLOW_SDC) $(FLOW_BUILD)/core_area.mk $(FLOORPLAN_INPUTS)))
+$(eval $(call content_key,floorplan,$(FLOW_BUILD)/synth/pta.v $(FLOW_SDC) $(FLOORPLAN_INPUTS)))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	$(FLOW_ENV) CORE_AREA="$(FROZEN_CORE)" $(LAYOUT_RUN) flow/core_size.tcl > $(FLOW_BUILD)/synth/core_size.log 2>&1
+	@cat $(FLOW_BUILD)/synth/utilization.txt
 	$(ORFS) do-floorplan
 	touch $@
 

@@ -1,11 +1,6 @@
-# Writes the die and core of a 2:1 outline for the synthesized netlist.
-# Utilization counts standard cells and macros over the core, with every
-# DFFHQN taken at the area of the SDFH that replaces it.
-set utilization 0.52
-set margin 1.08
-set row_height 0.27
-set site_width 0.054
-
+# Reports the starting utilization that the synthesized netlist gives on the
+# frozen core. Every DFFHQN is counted at the area of the SDFH that replaces
+# it, so the figure already holds the scan flops.
 read_db $::env(RESULTS_DIR)/1_synth.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -30,19 +25,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_of $master]}]
 }
 
-# Die height H with a 2:1 die: (H - 2m)(2H - 2m) = core area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set m $margin
-set die_height [expr {(6 * $m + sqrt(36 * $m * $m - 8 * (4 * $m * $m - $core_area))) / 4}]
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-set die_width [expr {2 * $die_height}]
-set core_width [expr {$die_width - 2 * $m}]
+# CORE FROM THE FLOW SETTINGS
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set core_width [expr {$x1 - $x0}]
+set core_height [expr {$y1 - $y0}]
 
-set out [open $::env(FLOW_BUILD)/core_area.mk w]
-puts $out [format "# cells %.1f um2, macros %.1f um2, utilization %.3f" $cell_area $macro_area \
-  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
-puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+set out [open $::env(FLOW_BUILD)/synth/utilization.txt w]
+puts $out [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts $out [format "core %.2f x %.2f um" $core_width $core_height]
+puts $out [format "starting utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $out
-puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]

@@ -97,3 +97,10 @@ max = 8.0
 [[goal]]
 figure = "bench_g3_egress_cycles_per_flit"
 max = 8.0
+
+# Outline fixed at RTL freeze: 52% starting utilization of 10,836.3 um2 of
+# cells and macros, 2:1 with the south edge long (die 207.36 x 103.68 um).
+[[goal]]
+figure = "die_area_um2"
+min = 21490
+max = 21510
