@@ -76,7 +76,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # GLOBAL PLACEMENT (with scan stitching)
 $(STAMPS)/global_place.key: $(STAMPS)/floorplan.done
-$(eval $(call content_key,global_place,$(STAMPS)/floorplan.key flow/scan_stitch.tcl))
+$(eval $(call content_key,global_place,$(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/spares.tcl))
 
 $(STAMPS)/global_place.done: $(STAMPS)/global_place.key
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -162,8 +162,9 @@ ci-flow-bad: $(STAMPS)/global_place.done
 	@echo "ci-flow failed on the unmatched constraint, as it must"
 
 # FLOORPLAN AND SCAN CHECK
-# Holds the placed DEF to the plan. The check is also run once on a DEF with
-# one macro flipped (tests/cases/check_floorplan), where it must fail.
+# Holds the placed DEF to the plan. The check is also run on a DEF with one
+# macro flipped, on one with a changed outline and on one with its spare cells
+# piled in a corner (tests/cases/check_floorplan), where it must fail.
 # CHECK_STAGE=global_place takes the DEF that ci-flow writes instead.
 CHECK_STAGE    ?= place
 CHECK_DEF_FILE  = $(FLOW_RESULTS)/$(if $(filter place,$(CHECK_STAGE)),3_place.def,3_3_place_gp.def)
@@ -184,6 +185,18 @@ check-floorplan-bad: $(STAMPS)/$(CHECK_STAGE).done
 	@grep '^FAIL' $(FLOW_BUILD)/macro_flipped.log
 	@grep -q '^FAIL: macro .*fakeram_256x64.* is R0, the plan has MY' $(FLOW_BUILD)/macro_flipped.log
 	@echo "check-floorplan failed on the flipped macro, as it must"
+	sh tests/cases/check_floorplan/outline_changed.sh $(CHECK_DEF_FILE) $(FLOW_BUILD)/outline_changed.def
+	@if CHECK_DEF=$(FLOW_BUILD)/outline_changed.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/outline_changed.log 2>&1; then \
+	  echo "check-floorplan passed a DEF with a changed outline"; exit 1; fi
+	@grep '^FAIL' $(FLOW_BUILD)/outline_changed.log
+	@grep -q '^FAIL: die is .*, the frozen outline has' $(FLOW_BUILD)/outline_changed.log
+	@echo "check-floorplan failed on the changed outline, as it must"
+	sh tests/cases/check_floorplan/spares_piled.sh $(CHECK_DEF_FILE) $(FLOW_BUILD)/spares_piled.def
+	@if CHECK_DEF=$(FLOW_BUILD)/spares_piled.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/spares_piled.log 2>&1; then \
+	  echo "check-floorplan passed a DEF with every spare cell in one corner"; exit 1; fi
+	@grep '^FAIL' $(FLOW_BUILD)/spares_piled.log
+	@grep -q '^FAIL: the point .* lies .* from the nearest spare group' $(FLOW_BUILD)/spares_piled.log
+	@echo "check-floorplan failed on the piled spare cells, as it must"
 
 # CI: the flow through global placement, its checks, the floorplan check on
 # that placement, and both checks seen to fail on their bad inputs

@@ -58,6 +58,7 @@ export IO_PLACER_V           = M5
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY    = 0.62
 export SCAN_CHAIN_COUNT = 10

@@ -80,11 +80,39 @@ if {$utilization < 51.0 || $utilization > 60.0} {
 } else {
   pass [format "utilization %.1f%%" $utilization]
 }
-set ratio [expr {double([$die dx]) / [$die dy]}]
-if {abs($ratio - 2.0) > 0.01} {
-  fail [format "outline is %.3f:1, not 2:1 with the south edge long" $ratio]
-} else {
-  pass [format "outline %.1f x %.1f um" [um [$die dx]] [um [$die dy]]]
+
+# OUTLINE
+# Frozen at RTL freeze: a 2:1 die with the south edge long and the core
+# 1.08 um inside it. The flow settings and the DEF must both hold it.
+set frozen_die  {0 0 207.360 103.680}
+set frozen_core {1.080 1.080 206.280 102.600}
+foreach {key frozen} [list DIE_AREA $frozen_die CORE_AREA $frozen_core] {
+  set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
+  set same [expr {[llength $value] == 4}]
+  foreach a $value b $frozen {
+    if {$same && abs($a - $b) > 0.0005} {
+      set same 0
+    }
+  }
+  if {$same} {
+    pass "$key = $value"
+  } else {
+    fail "$key is $value in the flow settings, the frozen outline has $frozen"
+  }
+}
+foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  set placed [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set same 1
+  foreach a $placed b $frozen {
+    if {abs($a - $b) > 0.0005} {
+      set same 0
+    }
+  }
+  if {$same} {
+    pass [format "%s %.2f x %.2f um, as frozen" $name [um [$box dx]] [um [$box dy]]]
+  } else {
+    fail "$name is $placed, the frozen outline has $frozen"
+  }
 }
 
 # MACROS
@@ -350,6 +378,126 @@ foreach inst [$block getInsts] {
 }
 if {$scan_flops != $in_chains} {
   fail "$scan_flops scan flops in the design, $in_chains in the chains"
+}
+
+# SPARE CELLS
+# About 1% of the standard cells, in groups of the plan's mix spread on a
+# grid over the standard-cell area. Every input of a spare is tied low, the
+# clock of a spare flop aside. Spread is the largest distance from a point of
+# the standard-cell area to the centre of the nearest group.
+set spare_mix {INVx2 BUFx2 NAND2xp5 NOR2xp33 AOI21xp5 OAI21xp5 AO22x1 XOR2xp5 DFFHQNx1}
+set logic_cells 0
+set spares {}
+set groups {}
+set untied 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr logic_cells
+  if {![regexp {^spare_([0-9]+)_([0-9]+|tie)$} [$inst getName] -> group index]} {
+    continue
+  }
+  if {$index eq "tie"} {
+    continue
+  }
+  lappend spares [regsub {_ASAP7_75t_.*} [$master getName] ""]
+  set box [$inst getBBox]
+  dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      incr untied
+    }
+  }
+}
+set share [expr {$logic_cells ? 100.0 * [llength $spares] / $logic_cells : 0}]
+if {$share < 0.8 || $share > 1.5} {
+  fail [format "%d spare cells, %.2f%% of %d cells, outside 0.8%% to 1.5%%" [llength $spares] $share $logic_cells]
+} else {
+  pass [format "%d spare cells in %d groups, %.2f%% of %d cells" [llength $spares] [dict size $groups] $share $logic_cells]
+}
+foreach kind $spare_mix {
+  if {$kind ni $spares} {
+    fail "no spare $kind"
+  }
+}
+if {$untied > 0} {
+  fail "$untied spare inputs are not tied low"
+}
+
+set centres {}
+dict for {group points} $groups {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  lappend centres [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+# Macros with their 2 um halo and the soft blockages of the channels
+# between them hold no logic of their own, so they are left out.
+set macro_boxes {}
+set halo [expr {2 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set step [expr {2 * $dbu}]
+set farthest 0
+set farthest_at none
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    set inside 0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set nearest 1e12
+    foreach centre $centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_at [format "(%.1f, %.1f)" [um $x] [um $y]]
+    }
+  }
+}
+set spread_limit 20.0
+if {[llength $centres] == 0 || [um $farthest] > $spread_limit} {
+  fail [format "the point %s of the standard-cell area lies %.1f um from the nearest spare group, over %.0f um" \
+    $farthest_at [um $farthest] $spread_limit]
+} else {
+  pass [format "every point of the standard-cell area within %.1f um of a spare group" [um $farthest]]
 }
 
 # ROUTING LAYERS

@@ -32,8 +32,8 @@ set skew_ps           [target PHYSICAL_SKEW_PS 80]
 set slvt_share        [target PHYSICAL_SLVT_SHARE 0.25]
 set utilization       0.52
 set utilization_band  0.01
-set outline_ratio     2.0
-set outline_band      0.01
+set frozen_die        {207.360 103.680}
+set frozen_core       {1.080 1.080 206.280 102.600}
 
 # DESIGN
 foreach lib $::env(PHYSICAL_LIBS) {
@@ -47,18 +47,31 @@ if {[info exists ::env(PHYSICAL_SPEF)] && $::env(PHYSICAL_SPEF) ne ""} {
 }
 
 # OUTLINE AND UTILIZATION
-# The design's own cells are those that the netlist brought in: the flow's
-# buffers, ties and taps carry a source type of their own.
+# The outline was frozen at RTL freeze, 2:1 with the south edge long. The
+# design's own cells are those that the netlist brought in: the flow's
+# buffers, ties and taps carry a source type of their own, and the spare
+# cells are left out by name.
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set ratio [expr {double([$die dx]) / [$die dy]}]
-judge [expr {abs($ratio - $outline_ratio) <= $outline_band * $outline_ratio}] \
-  "outline width to height" [format "%.3f" $ratio] [format "%.1f, south edge long" $outline_ratio]
+set die_size [list [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+judge [expr {abs([lindex $die_size 0] - [lindex $frozen_die 0]) < 0.0005 && abs([lindex $die_size 1] - [lindex $frozen_die 1]) < 0.0005}] \
+  "die outline" [format "%.2f x %.2f" {*}$die_size] [format "%.2f x %.2f um, as frozen" {*}$frozen_die]
 
 set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set same 1
+foreach a $core_box b $frozen_core {
+  if {abs($a - $b) >= 0.0005} {
+    set same 0
+  }
+}
+judge $same "core outline" [format "%.2f x %.2f" [expr {[lindex $core_box 2] - [lindex $core_box 0]}] \
+  [expr {[lindex $core_box 3] - [lindex $core_box 1]}]] "205.20 x 101.52 um at 1.08 um, as frozen"
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set design_area 0.0
 foreach inst [$block getInsts] {
-  if {[$inst getSourceType] ne "NONE"} {
+  if {[$inst getSourceType] ne "NONE" || [string match spare_* [$inst getName]]} {
     continue
   }
   set master [$inst getMaster]
