@@ -464,6 +464,42 @@ The logic of all four slices lies below the band, in the full width of the
 core, where the crossing FIFOs, CRC trees, framer and deframer draw their
 byte lanes from the south edge.
 
+Spare cells
+~~~~~~~~~~~
+
+The released block must take a metal-only ECO, so a set of spare cells is
+placed with the logic. ``flow/spares.tcl`` adds it after global placement, and
+detailed placement then makes it legal.
+
+- The set is sized at about 1% of the cells. The routed layout has 47,800
+  cells, so we aim for about 480 spares.
+- The mix follows what a late fix in this logic needs. The netlist is mostly
+  inverters (8,500), AND-OR and OR-AND gates (11,000) and XOR or XNOR gates
+  (3,000, the CRC trees). A fix most often adds an inverter or a buffer, a
+  two-input gate, an AND-OR-invert or a select, and in the CRC an XOR. The
+  library has no MUX2, so an AO22 with the group's inverter on its select
+  serves as one.
+- A group holds INVx2, BUFx2, NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, AO22x1
+  and XOR2xp5, one tie-low cell for their inputs, and in every other group a
+  DFFHQNx1. Eight gates and half a flop make 8.5 spares a group, so about 56
+  groups are needed.
+- The groups stand at the centres of a 14 by 6 grid over the core, a pitch of
+  14.66 by 16.92 um. Of its 84 points, 26 fall under a macro or its halo and
+  are skipped, which leaves 58 groups and 493 spares (1.03% of the routed
+  cells). A point of the standard-cell area is then at most half a grid
+  diagonal (11.2 um) from a group centre, and up to 16.6 um near the macro
+  band, where points were skipped.
+- Every spare is named ``spare_<group>_<index>`` and its tie cell
+  ``spare_<group>_tie``. Gates and ties are dont_touch, so repair neither
+  removes nor resizes them. The flops are left free, because the tree builder
+  stops on a dont_touch sink. Their clock pins hang on the core clock and
+  their data pins on the tie, so an ECO can use a spare flop in the core domain
+  without a new clock wire.
+
+The floorplan check counts the spares, their mix and ties, and bounds their
+spread at 20 um from any point of the standard-cell area outside the macros,
+their halos and the channel blockages.
+
 Pins
 ----
 
@@ -696,9 +732,13 @@ enable to scan_en. On this netlist it found none.
 Derived sizes and margins
 -------------------------
 
-The outline is fixed from the synthesized netlist by ``flow/core_size.tcl``.
-It counts every DFFHQN at the area of the SDFH that replaces it, so the
-starting utilization already holds the scan flops.
+The outline was derived from the scan netlist at RTL freeze and is now frozen.
+Die and core stand as ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``, so
+the outline no longer follows the netlist. ``flow/core_size.tcl`` only reports
+the starting utilization that a netlist gives on that core. It counts every
+DFFHQN at the area of the SDFH that replaces it, so the figure already holds
+the scan flops. The floorplan check and the physical targets hold the die and
+the core to the figures below.
 
 .. list-table::
    :header-rows: 1
