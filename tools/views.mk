@@ -4,12 +4,20 @@
 
 VIEWS        = $(CURDIR)/build/views
 VIEW_WORK    = $(VIEWS)/work
+VIEW_RAW     = $(VIEW_WORK)/raw
+VIEW_RELEASE = $(CURDIR)/views
 VIEW_MODES   = func_g4 func_g3 scan_shift
-VIEW_TIMED   = func_g4 func_g3
-VIEW_CORNERS = SS TT FF
 VIEW_JOBS    = 4
 VIEW_RUN     = $(LAYOUT_EXE) -exit -no_init -threads 1
 VIEW_ROUTED  = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+
+# Timing model corners of each mode. Shift is modelled at SS and FF only,
+# for the host router's chip, which times its chains through both copies of
+# the block (setup at the slow corner, hold at the fast one).
+corners_func_g4    = SS TT FF
+corners_func_g3    = SS TT FF
+corners_scan_shift = SS FF
+VIEW_TIMING = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(corners_$(mode))))
 
 # $(1) corner (SS, TT or FF); the macros have one typical view for all
 view_libs = $(foreach vt,RVT LVT SLVT, \
@@ -21,7 +29,23 @@ view_libs = $(foreach vt,RVT LVT SLVT, \
 
 VIEW_FILES = $(addprefix $(VIEWS)/,pta.gds pta.lef pta.v pta.spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/pta_$(mode).sdc) \
-  $(foreach mode,$(VIEW_TIMED),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pta_$(mode)_$(corner).lib))
+  $(foreach view,$(VIEW_TIMING),$(VIEWS)/pta_$(view).lib)
+
+# FIRST LINE
+# laypnr heads each file it writes with its own name and version (and the
+# SDC with the libraries it read). That header is replaced by the name of
+# this target, so that a view written by another release of the tool still
+# equals its committed copy.
+HASH       := \#
+TEXT_STAMP := $(HASH) written by make views
+LIB_STAMP  := /* written by make views */
+
+# The banner that write_sdc puts on the SDC and the Liberty writer's own
+# comment on early times are dropped with it.
+# $(1) first line, $(2) file as written, $(3) view
+view_stamp = { echo '$(1)'; sed -e '1,2{/generated-by:/d;/^$(HASH) libraries:/d}' \
+  -e '/^$(HASH)$(HASH)*$$/d' -e '/^$(HASH) Created by write_sdc$$/d' \
+  -e '/^ *\/\* Early times stand in the groups with an sdf_cond\. \*\/$$/d' $(2); } > $(3) || { rm -f $(3); exit 1; }
 
 # COPIES OF THE ROUTED RESULTS
 $(VIEWS)/pta.gds: $(FLOW_RESULTS)/6_final.gds
@@ -41,21 +65,25 @@ $(VIEWS)/pta.spef: $(FLOW_RESULTS)/6_final.spef
 
 # ABSTRACT
 $(VIEWS)/pta.lef: $(FLOW_RESULTS)/6_final.odb scripts/write_lef_view.tcl
-	@mkdir -p $(VIEW_WORK)
+	@mkdir -p $(VIEW_RAW)
 	@echo "view $(notdir $@)"
-	@VIEW_DB=$< VIEW_LEF=$@ $(VIEW_RUN) scripts/write_lef_view.tcl > $(VIEW_WORK)/pta_lef.log 2>&1 \
+	@rm -f $(VIEW_RAW)/pta.lef
+	@VIEW_DB=$< VIEW_LEF=$(VIEW_RAW)/pta.lef $(VIEW_RUN) scripts/write_lef_view.tcl > $(VIEW_WORK)/pta_lef.log 2>&1 \
 	  || { rm -f $@; tail -5 $(VIEW_WORK)/pta_lef.log; exit 1; }
+	@$(call view_stamp,$(TEXT_STAMP),$(VIEW_RAW)/pta.lef,$@)
 
 # MODE CONSTRAINTS
 # The committed SDC is read on the routed design at the slow corner and
 # written back, so the port budgets stand against the routed tree and the
 # file needs none of the sign-off helpers.
 $(VIEWS)/pta_%.sdc: constraints/%.sdc $(VIEW_ROUTED) scripts/write_timing_view.tcl
-	@mkdir -p $(VIEW_WORK)
+	@mkdir -p $(VIEW_RAW)
 	@echo "view $(notdir $@)"
+	@rm -f $(VIEW_RAW)/pta_$*.sdc
 	@VIEW_LIBS="$(strip $(call view_libs,SS))" VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  VIEW_SDC=$(CURDIR)/$< VIEW_SDC_OUT=$@ $(VIEW_RUN) scripts/write_timing_view.tcl > $(VIEW_WORK)/pta_$*_sdc.log 2>&1 \
+	  VIEW_SDC=$(CURDIR)/$< VIEW_SDC_OUT=$(VIEW_RAW)/pta_$*.sdc $(VIEW_RUN) scripts/write_timing_view.tcl > $(VIEW_WORK)/pta_$*_sdc.log 2>&1 \
 	  || { rm -f $@; tail -5 $(VIEW_WORK)/pta_$*_sdc.log; exit 1; }
+	@$(call view_stamp,$(TEXT_STAMP),$(VIEW_RAW)/pta_$*.sdc,$@)
 
 # The timing models take the constraints without set_driving_cell, because
 # the model counts the clock port's driver into every arc.
@@ -67,31 +95,62 @@ $(VIEW_WORK)/%.sdc: constraints/%.sdc
 # $(1) mode, $(2) corner
 define timing_view
 $(VIEWS)/pta_$(1)_$(2).lib: $(VIEW_WORK)/$(1).sdc $(VIEW_ROUTED) scripts/write_timing_view.tcl
+	@mkdir -p $(VIEW_RAW)
 	@echo "view $$(notdir $$@)"
+	@rm -f $(VIEW_RAW)/pta_$(1)_$(2).lib
 	@VIEW_LIBS="$(strip $(call view_libs,$(2)))" VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  VIEW_SDC=$(VIEW_WORK)/$(1).sdc VIEW_NAME=pta_$(1)_$(2) VIEW_LIB=$$@ \
+	  VIEW_SDC=$(VIEW_WORK)/$(1).sdc VIEW_NAME=pta_$(1)_$(2) VIEW_LIB=$(VIEW_RAW)/pta_$(1)_$(2).lib \
 	  $(VIEW_RUN) scripts/write_timing_view.tcl > $(VIEW_WORK)/pta_$(1)_$(2).log 2>&1 \
 	  || { rm -f $$@; tail -5 $(VIEW_WORK)/pta_$(1)_$(2).log; exit 1; }
+	@$$(call view_stamp,$(LIB_STAMP),$(VIEW_RAW)/pta_$(1)_$(2).lib,$$@)
 endef
-$(foreach mode,$(VIEW_TIMED),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(corners_$(mode)),$(eval $(call timing_view,$(mode),$(corner)))))
 
 # CHECKS
 VIEW_CHECK = VIEW_TECH_LEF=$(SYNTH_TECH_LEF) VIEW_DEF=$(FLOW_RESULTS)/6_final.def \
   VIEW_CELL_LIBS="$(strip $(call view_libs,SS))" VIEW_MODES="$(VIEW_MODES)" \
-  VIEW_TIMED="$(VIEW_TIMED)" VIEW_CORNERS="$(VIEW_CORNERS)" sh scripts/check_views.sh
+  VIEW_TIMING="$(VIEW_TIMING)" sh scripts/check_views.sh
 
-.PHONY: views view-files views-bad
+.PHONY: views view-files views-bad views-release
 views:
 	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) view-files
 	@$(VIEW_CHECK) $(VIEWS)
 
 view-files: $(VIEW_FILES)
 
-# The same checks on a copy of the views whose LEF is cut in half
+# COMMITTED VIEWS
+# The abstract, the timing models and the mode SDCs of the released layout
+# are kept in views/ and compared with the built ones at sign-off. GDS,
+# netlist and SPEF are only rebuilt.
+VIEW_RELEASED = pta.lef $(foreach mode,$(VIEW_MODES),pta_$(mode).sdc) $(foreach view,$(VIEW_TIMING),pta_$(view).lib)
+
+views-release: views
+	@mkdir -p $(VIEW_RELEASE)
+	@rm -f $(VIEW_RELEASE)/pta*
+	@cp $(addprefix $(VIEWS)/,$(VIEW_RELEASED)) $(VIEW_RELEASE)/
+	@echo "$(words $(VIEW_RELEASED)) views copied into views/"
+
+# DAMAGED VIEWS
+# Each case damages one view in a copy of the views. The checks must fail
+# on that copy, and the check named after the colon must be among those that
+# fail.
+VIEW_CASES = truncated_lef:lef truncated_liberty:pta_scan_shift_FF clock_period_changed:sdc_func_g4 \
+  delay_line_removed:sdc_scan_shift
+VIEW_BAD   = $(CURDIR)/build/views-bad
+
 views-bad: views
-	@sh tests/cases/views/truncated_lef.sh $(VIEWS) $(CURDIR)/build/views-bad
-	@if $(VIEW_CHECK) $(CURDIR)/build/views-bad > $(CURDIR)/build/views-bad/check.txt; then \
-	  echo "the view checks passed a truncated LEF"; exit 1; fi
-	@grep '^FAIL\|passed' $(CURDIR)/build/views-bad/check.txt
-	@grep -q '^FAIL lef' $(CURDIR)/build/views-bad/check.txt
-	@echo "the view checks failed on the truncated LEF, as they must"
+	@status=0; \
+	for case in $(VIEW_CASES); do \
+	  name=$${case%%:*}; check=$${case#*:}; bad=$(VIEW_BAD)/$$name; \
+	  rm -rf $$bad; \
+	  sh tests/cases/views/$$name.sh $(VIEWS) $$bad || { echo "$$name: the damaged copy was not made"; status=1; continue; }; \
+	  if $(VIEW_CHECK) $$bad > $$bad/check.txt; then \
+	    echo "$$name: the view checks passed"; status=1; \
+	  elif grep -q "^FAIL $$check:" $$bad/check.txt; then \
+	    grep '^FAIL\|passed' $$bad/check.txt | sed "s/^/$$name: /"; \
+	    echo "$$name: the view checks failed on $$check, as they must"; \
+	  else \
+	    echo "$$name: the view checks failed, but not on $$check"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
