@@ -258,16 +258,17 @@ include tools/equiv.mk
 include tools/targets.mk
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SPEF, one SDC per mode and a Liberty model per
-# functional mode and corner, written into build/views/ from the last routed
-# database and checked there. make views-bad shows the checks fail on a
-# truncated LEF.
+# GDS, abstract LEF, netlist, SPEF, one SDC per mode and Liberty models of
+# each mode and corner, written into build/views/ from the last routed
+# database and checked there. make views-release copies the LEF, Liberty and
+# SDC views into views/ for the commit. make views-bad shows the checks fail
+# on damaged copies (tests/cases/views).
 include tools/views.mk
 
 # CI
 # Runs on every landing. Every step runs even when an earlier one has failed,
 # and its verdict, time and log (build/ci/STEP.log) are listed at the end.
-CI_STEPS = flow equiv signoff-early floorplan floorplan-bad flow-bad unit bench-negative signoff-bench
+CI_STEPS = flow equiv signoff-early floorplan floorplan-bad flow-bad unit bench-negative assertions signoff-bench
 CI_LOGS  = $(CURDIR)/build/ci
 CI_LIMIT = 3600
 CI_CORES = 8

@@ -1,5 +1,3 @@
-# The abstract is read back on its own with the technology LEF and held to
-# the routed DEF's outline and pin list.
 proc fail {text} {
   puts "FAIL lef: $text"
   exit 1

@@ -1,5 +1,3 @@
-# One timing model, read alone, is held to the netlist's ports, and its
-# worst clock-to-output is taken from an instance of it.
 proc fail {text} {
   puts "FAIL $::env(VIEW_NAME): $text"
   exit 1
@@ -50,6 +48,7 @@ if {[llength $untimed]} {
 }
 
 # CLOCK-TO-OUTPUT
+# The worst arc is read from an instance of the model at zero load.
 set wrapper [file join $::env(VIEW_WORK) views_top.v]
 set file [open $wrapper w]
 puts $file "module views_top;\n  pta u_pta ();\nendmodule"

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Checks the hand-off views in the folder $1, each in a fresh session of
-# OpenROAD (the LEF) or OpenSTA (the netlist, SDC and timing models).
 views=$1
 work=$views/check
 mkdir -p "$work"
@@ -41,40 +39,44 @@ ports=$work/ports.txt
 rm -f "$ports"
 for mode in $VIEW_MODES; do
   if [ -f "$ports" ]; then
-    VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc \
+    VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc VIEW_MODE_SDC=constraints/$mode.sdc \
       check sdc_$mode sta -no_init -exit scripts/check_netlist_view.tcl
   else
-    VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc VIEW_PORTS=$ports \
-      check sdc_$mode sta -no_init -exit scripts/check_netlist_view.tcl
+    VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc VIEW_MODE_SDC=constraints/$mode.sdc \
+      VIEW_PORTS=$ports check sdc_$mode sta -no_init -exit scripts/check_netlist_view.tcl
   fi
 done
 
 # TIMING MODELS
-for mode in $VIEW_TIMED; do
-  for corner in $VIEW_CORNERS; do
-    name=pta_${mode}_$corner
-    VIEW_NAME=$name VIEW_LIB=$views/$name.lib VIEW_PORTS=$ports VIEW_SDC=$views/pta_$mode.sdc VIEW_WORK=$work \
-      check $name sta -no_init -exit scripts/check_liberty_view.tcl
-  done
+for view in $VIEW_TIMING; do
+  mode=${view%_*}
+  name=pta_$view
+  VIEW_NAME=$name VIEW_LIB=$views/$name.lib VIEW_PORTS=$ports VIEW_SDC=$views/pta_$mode.sdc VIEW_WORK=$work \
+    check $name sta -no_init -exit scripts/check_liberty_view.tcl
 done
 
 # CORNER ORDER
 # Each mode's clock-to-output must fall from SS through TT to FF. A fast
 # view that shows the slow figure was written with the slow corner loaded.
-for mode in $VIEW_TIMED; do
+for mode in $VIEW_MODES; do
+  corners=""
   order=""
-  for corner in $VIEW_CORNERS; do
+  for view in $VIEW_TIMING; do
+    [ "${view%_*}" = "$mode" ] || continue
+    corner=${view##*_}
+    corners="${corners:+$corners }$corner"
     order="$order $(sed -n "s/^clock-to-output pta_${mode}_$corner //p" "$work/pta_${mode}_$corner.log")"
   done
-  if echo "$order" | awk -v corners="$VIEW_CORNERS" '
+  [ -n "$corners" ] || continue
+  if echo "$order" | awk -v corners="$corners" '
       { n = split(corners, name, " "); if (NF != n) exit 1
         for (i = 1; i <= n; i++) at[name[i]] = $i
         if (!("SS" in at) || !("FF" in at) || at["FF"] >= at["SS"]) exit 1
         if (("TT" in at) && (at["TT"] >= at["SS"] || at["FF"] >= at["TT"])) exit 1 }'; then
-    echo "PASS corners_$mode: clock-to-output$order ps ($VIEW_CORNERS)"
+    echo "PASS corners_$mode: clock-to-output$order ps ($corners)"
     passed=$((passed + 1))
   else
-    echo "FAIL corners_$mode: clock-to-output$order ps ($VIEW_CORNERS) is not in falling order"
+    echo "FAIL corners_$mode: clock-to-output$order ps ($corners), not one figure a corner in falling order"
     failed=$((failed + 1))
   fi
 done

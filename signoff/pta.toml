@@ -177,3 +177,74 @@ reason = "the core's answer, held from the acknowledge until the next request an
 scheme = "synchroniser"
 from = ["u_rate_ctrl.sel_gen4", "u_rate_mux.g4_enable", "u_rate_mux.g3_enable"]
 reason = "the rate mux synchronizes the core's select into each side and each side's enable into the other, so a side opens only after the other has closed"
+
+# HAND-OFF VIEWS
+# make views-release copies the checked views of the released layout into
+# views/, where they must equal those that make views builds.
+[[rebuilt]]
+committed = "views/pta.lef"
+built = "build/views/pta.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+# PLANTED FAULTS
+# Each patch plants its bug in the source. Where that bug would only reach
+# the check through a new layout, the build puts the same bug into the copy's
+# routed database or placed DEF instead.
+[[fault]]
+name = "rate_mux_open"
+patch = "tests/faults/rate_mux_open.patch"
+build = "make -f tests/faults/faults.mk rate-mux-open"
+command = "make netsim-rate NETSIM_STAGE=route"
+says = "NETSIM PULSE FAIL"
+needs = ["build/flow/results/asap7/pta/base/6_final.odb"]
+
+[[fault]]
+name = "scan_chain_cut"
+patch = "tests/faults/scan_chain_cut.patch"
+build = "make -f tests/faults/faults.mk scan-chain-cut"
+command = "make netsim-scan NETSIM_STAGE=route"
+says = "scan_out[3] unknown before edge"
+needs = ["build/flow/results/asap7/pta/base/6_final.odb"]
+
+[[fault]]
+name = "slow_clock_buffer"
+patch = "tests/faults/slow_clock_buffer.patch"
+build = "make -f tests/faults/faults.mk slow-clock-buffer"
+command = "make physical-targets FLOW_THREADS=4 TARGETS_DB=build/flow/results/asap7/pta/base/6_final.odb TARGETS_SPEF=build/flow/results/asap7/pta/base/6_final.spef"
+says = "FAIL core skew"
+needs = ["build/flow/results/asap7/pta/base/6_final.odb", "build/flow/results/asap7/pta/base/6_final.spef"]
+
+# The check skips the flow stamps, whose keys hold the project's absolute
+# paths and would start the whole layout again in a copy.
+[[fault]]
+name = "pin_off_edge"
+patch = "tests/faults/pin_off_edge.patch"
+build = "make -f tests/faults/faults.mk pin-off-edge"
+command = "make check-floorplan FLOW_BUILD=build/flow FLOW_THREADS=4 -o build/flow/stamps/place.done"
+says = "FAIL: port rate_sel is on the east edge"
+needs = ["build/flow/results/asap7/pta/base/3_place.def"]
+
+# The views are written again by the patched writer (about two minutes).
+[[fault]]
+name = "truncated_liberty"
+patch = "tests/faults/truncated_liberty.patch"
+command = "make views"
+says = "read_liberty stopped"
+needs = ["build/flow/results/asap7/pta/base/6_final.odb", "build/flow/results/asap7/pta/base/6_final.spef", "build/flow/results/asap7/pta/base/6_final.def", "build/flow/results/asap7/pta/base/6_final.gds", "build/flow/results/asap7/pta/base/6_final.v"]
+
+# The rate mux fault again, through a whole layout of the patched RTL
+# (about six minutes on four threads).
+[[fault]]
+name = "rate_mux_open_layout"
+patch = "tests/faults/rate_mux_open.patch"
+build = "make gds FLOW_THREADS=4"
+command = "make netsim-rate NETSIM_STAGE=route"
+says = "NETSIM PULSE FAIL"
+release = true
