@@ -1,130 +1,675 @@
 Integration notes
 =================
 
-The router places two copies of ``pta``, one for each USB4 port, as a hard
-macro with its own LEF, Liberty, GDS, netlist and SDC. Every input is taken to
-be driven by a BUFx2_ASAP7_75t_R or stronger, and every output drives at most
-4 fF on the PCIe and APB ports and 10 fF on the transport ports. All signal
-pins are on M5 and M7. The south edge carries the four 256-bit buses byte by
-byte from bit 0 at the west end, with the 13 sidebands at the east end. APB is
-on the north edge, and clocks, resets, rate_sel and scan on the west edge.
+The host router places two copies of ``pta``, one for each USB4 port. Each
+copy is the same hard macro of 207.36 by 103.68 um, with its own GDS, abstract
+LEF, netlist, SPEF, SDC and timing models (Hand-off views below). Nothing in
+the block differs from one port to the other.
 
-Transport interface contract
-----------------------------
+Every input is taken to be driven by a BUFx2_ASAP7_75t_R or stronger, and
+every output drives at most 4 fF on the PCIe, APB and scan ports and 10 fF on
+the transport ports. The port budgets are those of the timing constraints
+(Timing constraints, Budgets), counted from the mean clock arrival of the
+block's registers, which is given under Clocks.
 
-The crossbar side of the transport interface must keep these rules, which the
-adapter relies on and does not check.
+Unless a section says otherwise, the figures below were read from the routed
+layout of commit 04ffd04, which the flow built on 20 December 2026.
 
-- The crossbar's credit state for this port is reset with ``rst_core_n``.
-- After a reset release the crossbar sends no beat or credit for 32 core
-  cycles, and the two ends' releases lie within 16 core cycles of each other.
-- On a change of ``rate_sel`` the crossbar stops ``tp_rx_valid`` and
-  ``tp_tx_credit`` within 8 cycles, changes its clock between 32 and 60 cycles
-  after the change, and resumes only when ``tp_rate_gen4`` equals ``rate_sel``.
-  The cycles are of the old rate. ``rate_sel`` stays stable until
-  ``tp_rate_gen4`` equals it.
-- The far adapter follows the link protocol of the specification, with the
-  same header, CRC and resync handshake.
-- REPLAY_TIMEOUT must exceed the round trip of the link, from a flit leaving
-  ``tp_tx`` to its ACK arriving on ``tp_rx``, at both ends. The reset value of
-  512 core cycles leaves room for a crossbar latency of about 200 cycles each
-  way.
+Placement
+---------
 
-The switch port sees a valid and ready stream of whole flits on ``clk_pcie``.
-It must start every flit with ``sof`` and send eight beats, and it receives
-only whole flits that start with ``sof``.
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The origin of the block is its lower left corner. Signal pins stand on three
+edges, on M5 and M7 in turn, and reach 192 nm into the outline. The east edge
+has no pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Extent (um)
+     - Content
+   * - South
+     - 1,037
+     - x = 1.116 to 206.268
+     - the four 256-bit buses by byte lane, then 13 sidebands
+   * - North
+     - 88
+     - x = 86.796 to 120.208
+     - APB4
+   * - West
+     - 31
+     - y = 37.968 to 64.848
+     - clocks, resets, ``rate_sel``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+   * - East
+     - none
+     -
+     -
+
+The south and north pins are 24 nm wide on M5 and 32 nm wide on M7. The west
+pins are 120 nm wide on M5 and 160 nm on M7, 896 nm apart. Pin order along
+each edge is given in the specification (Nathdwara-PTA specification, Pins).
+
+Each pin stands on a track of the block's own grid (M5 every 48 nm from
+12 nm, M7 every 64 nm from 16 nm, and the west pins on M6 tracks every 64 nm
+from 16 nm). If the chip's tracks start at the same offsets, an origin whose
+x is a multiple of 0.192 um and whose y is a multiple of 0.064 um keeps every
+pin on a chip track.
+
+The spine at the south edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine meets the block along the whole south edge. Byte lane ``b`` holds
+bits ``8b`` to ``8b+7`` of ``pcie_rx_data``, ``tp_tx_data``, ``tp_rx_data`` and
+``pcie_tx_data``, in that order, so each lane is 32 pins and about 6.34 um
+wide, and lane 0 is at the west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - x (um)
+     - Layer
+   * - ``pcie_rx_data[0]``, first pin of the edge
+     - 1.116
+     - M5
+   * - ``pcie_tx_data[255]``, last bus pin
+     - 203.664
+     - M7
+   * - ``pcie_rx_valid``, first sideband
+     - 203.868
+     - M5
+   * - ``tp_rate_gen4``, last pin of the edge
+     - 206.268
+     - M5
+
+Every south pin runs from the outline (y = 0) to y = 0.192 um. The pins are
+198 nm apart on average and move by up to half a track to land on their
+layer's track. Pins of one layer are therefore about 396 nm apart.
+
+Orientation
+~~~~~~~~~~~
+
+Both copies are placed in R0. The pin order along the south edge is the byte
+order of the spine, so only an orientation that keeps bit 0 at the west end
+can share one spine layout between the two ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Bus pins
+     - Use
+   * - R0
+     - south edge, bit 0 at the west end
+     - both copies
+   * - MX (mirror about the horizontal axis)
+     - north edge, bit 0 at the west end
+     - only with the spine above the block, and after the IR drop is judged
+       again for the moved feed points
+   * - MY (mirror about the vertical axis)
+     - south edge, bit 0 at the east end
+     - not allowed
+   * - R180
+     - north edge, bit 0 at the east end
+     - not allowed
+
+A copy mirrored about the vertical axis has byte lane 31 at the west end and
+its clocks on the east edge. Fitting it to the spine would cross all 1,024 bus
+wires inside the spine. A mirrored copy would need a pin plan of its own, with
+the lanes laid from the east end, and with it its own layout, views and
+sign-off. It would then be a second block and not a copy.
+
+Abutment and keep-out
+~~~~~~~~~~~~~~~~~~~~~
+
+- The block's rows, macros and power grid stay inside its core, 1.08 um (four
+  rows) inside the outline, and the abstract blocks M1 to M7 over the whole
+  outline. The chip's cells can therefore be placed up to the outline, and
+  the block needs no halo of its own.
+- The chip routes over the block only on M8 and M9.
+- The east edge has no pin, so it may abut another block or the chip's
+  cells.
+- The south, north and west edges need routing room outside them for the
+  wires to their pins.
+- The two copies must not abut with the east edge of one against the west
+  edge of the other, because the second copy's 31 west pins would face the
+  first copy. A channel between them must carry those nets. We have not
+  routed the two copies together, so no width is given for that channel.
 
 Power feed
 ----------
 
-The block's supply pins are its vertical M7 straps, a VDD and VSS pair every
-5.4 um across the whole core. The block draws nothing on M8 or M9, so the
-chip's grid feeds it from above.
+The block's supply pins are its vertical M7 straps, 544 nm wide, with one
+VDD and one VSS strap in every 5.4 um of the core. There are 38 of each. The
+VDD straps are centred at x = 4.04 um and every 5.4 um up to 203.84 um, the
+VSS straps at x = 3.08 um up to 202.88 um, and all of them run from
+y = 1.07 to 102.61 um. The block draws nothing on M8 or M9.
 
 The chip's horizontal M8 straps must cross the block with VDD and VSS
-alternating every 6 um, so that each net has a strap every 12 um, the first
-VDD strap 6 um above the block's south edge. Each crossing of an M8 strap with
-an M7 strap of its own net is a feed point. The static IR drop of the block
-(2% of the supply on each rail, with 4 mW for each fakeram_256x64 and 2.5 mW
-for each fakeregfile_128x64) is judged with exactly these feed points as
-sources, so a coarser M8 grid needs the drop to be judged again. The feed
-points are generated from the routed DEF by ``make power-sources``. The drop
-in the chip's own M8 and M9 grid comes on top of the block's.
+alternating every 6 um, so that each net has a strap every 12 um. The first
+VDD strap lies 6 um above the south edge, so VDD straps are at y = 6, 18, ...
+102 um and VSS straps at y = 12, 24, ... 96 um. Each crossing of an M8 strap
+with an M7 strap of its own net is a feed point, which gives 342 feed points
+on VDD and 304 on VSS. ``make power-sources`` writes them from the routed DEF
+into the sign-off configuration. The chip's M9 is taken to feed those M8
+straps, and the block assumes nothing else of it.
+
+The static IR drop of the block is judged with exactly these feed points as
+ideal sources. The width of the M8 straps, the resistance of M8, M9 and their
+vias, and the drop from the bumps down to M8 all belong to the chip's grid. An
+M8 grid that is coarser, or that puts the straps at other heights, needs the
+drop judged again with new feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop of the block
+     - Limit of the specification
+     - Left to the chip's grid
+   * - VDD
+     - 1.72% (12.0 mV)
+     - 2%
+     - 0.28% (2.0 mV)
+   * - VSS
+     - 1.73% (12.1 mV)
+     - 2%
+     - 0.27% (1.9 mV)
+
+The drops were measured by the ir check of sign-off on the layout of 04ffd04,
+and are the same as those of the whole sign-off run that passed on the layout
+of 3e1eb2e (run record Whole sign-off run that passed). On both rails the
+worst point is the east register file (``u_egress/u_rf_3``, near x = 202.0 um,
+y = 85.9 um). Sign-off judges the drop at the typical corner, as a share of
+its 0.70 V supply, at the power of the workload. The replay SRAMs and hold
+register files count 4 mW and 2.5 mW each, a stated figure for macros that
+have only a typical view, so both drops are estimates.
+
+Because the drops of the two levels add, the chip's grid from its bumps to the
+M8 feed points may drop at most 0.28% of the supply on VDD and 0.27% on VSS.
+This is a small share. A chip that cannot meet it needs a lower drop inside
+the block, and with it a denser block grid.
+
+Clocks
+------
+
+Each clock enters on the west edge. The core clock is the output of the rate
+mux (``u_rate_mux/u_or``) and has one tree for all three modes. clk_pcie and
+clk_apb pass a test mux at their pins and then have trees of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Core domain
+     - Switch-port side
+     - APB side
+   * - func_g4
+     - clk_g4, through the Gen4 clock gate and the OR3
+     - clk_pcie
+     - clk_apb
+   * - func_g3
+     - clk_g3, through the Gen3 clock gate and the OR3
+     - clk_pcie
+     - clk_apb
+   * - scan_shift
+     - scan_clk, through the scan clock gate and the OR3
+     - scan_clk, through the test mux
+     - scan_clk, through the test mux
+
+The host router must keep these rules for the clocks:
+
+- clk_g4 and clk_g3 must both run whenever ``rst_core_n`` is released and
+  whenever the rate may change. Each side of the mux opens only after its own
+  synchronizer has seen the other side's enable drop.
+- After ``rst_core_n`` the mux selects clk_g4, so clk_g4 must run at every
+  core reset release, even for a port that comes up in Gen3.
+- In functional operation ``test_mode``, ``scan_en`` and ``scan_clk`` are
+  held low.
+- In shift the tester holds clk_g4, clk_g3, clk_pcie and clk_apb low.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the rising arrival at the block's clock sinks, counted from
+the clock pin, on the routed layout with its SPEF. Each corner was loaded in a
+session of its own, with each mode's constraints and their 5% early and late
+derates. The mean is that of the register arrivals, each taken midway between
+its early and late arrival, which is the reference that the port budgets count
+from. For balancing, the chip's registers at the ports should see their clock
+near this mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at the pin
+     - Tree
+     - Mode
+     - Sinks
+     - SS earliest, mean, latest (ps)
+     - FF earliest, mean, latest (ps)
+   * - clk_g4
+     - core
+     - func_g4
+     - 8,062
+     - 184.4, 208.2, 252.8
+     - 112.4, 128.7, 157.8
+   * - clk_g3
+     - core
+     - func_g3
+     - 8,062
+     - 185.0, 208.3, 252.4
+     - 113.1, 129.1, 157.9
+   * - clk_pcie
+     - switch-port side
+     - func_g4, func_g3
+     - 2,164
+     - 162.7, 179.5, 197.1
+     - 105.0, 116.4, 129.2
+   * - clk_apb
+     - APB side
+     - func_g4, func_g3
+     - 41
+     - 119.8, 130.4, 141.3
+     - 80.1, 87.0, 93.8
+   * - scan_clk
+     - core
+     - scan_shift
+     - 8,062
+     - 184.8, 208.1, 252.2
+     - 113.3, 129.4, 158.2
+   * - scan_clk
+     - switch-port side
+     - scan_shift
+     - 2,164
+     - 196.5, 216.8, 237.8
+     - 126.4, 139.9, 154.7
+   * - scan_clk
+     - APB side
+     - scan_shift
+     - 41
+     - 195.5, 212.6, 229.8
+     - 128.4, 139.1, 149.6
+
+Notes on the table:
+
+- The core sinks are the 8,033 register and macro clock pins of the design
+  and the 29 spare flops. The latest core sink is a register file clock pin
+  (``u_egress/u_rf_0`` at SS, ``u_egress/u_rf_3`` at FF), whose load comes
+  from a typical-only view, so the latest core figures are estimates. The
+  latest register alone is at 238.7 ps at SS and 151.5 ps at FF in func_g4.
+- The figures count the BUFx2_ASAP7_75t_R that the constraints put on every
+  clock pin, as the specification's insertion targets are measured. With an
+  ideal edge on the pin, as the timing models take it, they are 11 to 17 ps
+  lower at SS and 6 to 8 ps lower at FF.
+- In scan_shift ``test_mode`` was left free for the measurement, because the
+  timer passes no rising edge through a clock gate whose enable is held at 1
+  (Timing constraints, Modes). The functional clocks stayed held low.
+- The five flops of each side's synchronizers in the rate mux run on clk_g4
+  and clk_g3 ahead of the core tree. They face no port.
+
+The timing models carry these latencies in their arcs, so chip timing against
+the models needs no figure from this table.
+
+Resets
+------
+
+The block has one asynchronous active-low reset for each domain. Each is
+asserted at once and released through a synchronizer on its own clock, so the
+clock must run for the release to take effect. ``test_mode`` bypasses every
+reset synchronizer. What each reset does alone is given in the specification
+(Nathdwara-PTA specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock for the release
+     - What the host router must do
+   * - ``rst_core_n``
+     - clk_g4
+     - Reset the crossbar's credit state for this port with it, release the
+       crossbar's side within 16 core cycles of the block, and send no beat
+       or credit for 32 core cycles after the crossbar's release.
+   * - ``rst_pcie_n``
+     - clk_pcie
+     - Nothing beyond the valid and ready rules of the switch port. Either
+       this reset or ``rst_core_n`` flushes both crossing FIFOs.
+   * - ``rst_apb_n``
+     - clk_apb
+     - Nothing. The registers keep their values.
+
+While a side is in reset its ready and valid stay low, so no port takes a
+transfer then. An APB access during a core reset ends with ``apb_pslverr``
+(Nathdwara-PTA interface, Where requests meet).
+
+Transport interface
+-------------------
+
+The crossbar side of the transport interface must keep the rules below, which
+the block relies on and does not check. The rules themselves are in the
+specification (Nathdwara-PTA specification, Transport credits and Rate
+change), and the ports in the interface specification (Nathdwara-PTA
+interface, Ports).
+
+Credits
+~~~~~~~
+
+- Credits count beats, and both ends hold none after reset.
+- The crossbar sends a beat on ``tp_rx`` only against a credit from
+  ``tp_rx_credit``, of which the block returns at most 128 beats (its hold
+  buffer).
+- ``tp_tx_credit`` gives the block one beat of credit a cycle at most. The
+  block starts a packet only when its credits cover the whole packet (8 beats
+  for a flit, 1 for a control packet or resync request), and then sends its
+  beats on consecutive cycles.
+- The block counts transmit credit in 8 bits, so the crossbar may never have
+  more than 255 beats of credit outstanding toward it.
+- ``tp_rx_valid`` may have gaps inside and between packets.
+
+Rate change
+~~~~~~~~~~~
+
+``rate_sel`` is asynchronous, and 1 selects Gen4. On a change of ``rate_sel``
+the crossbar must:
+
+- stop ``tp_rx_valid`` and ``tp_tx_credit`` within 8 cycles,
+- change its own clock between 32 and 60 cycles after the change,
+- resume only when ``tp_rate_gen4`` equals ``rate_sel``.
+
+The cycles are of the old rate. ``rate_sel`` must stay stable until
+``tp_rate_gen4`` equals it. A change during ``rst_core_n`` is taken from the
+synchronized value after the release, before the first strobe.
+
+Link
+~~~~
+
+The far adapter must follow the link protocol of the specification, with the
+same header, CRC and resync handshake. REPLAY_TIMEOUT must exceed the round
+trip of the link at both ends, from a flit leaving on ``tp_tx`` to its ACK
+arriving on ``tp_rx``. The reset value of 512 core cycles leaves room for a
+crossbar latency of about 200 cycles each way.
+
+Switch port
+~~~~~~~~~~~
+
+The switch port sees a valid and ready stream of whole flits on clk_pcie. It
+must start every flit with ``pcie_rx_sof`` and send eight beats, and it
+receives only whole flits that start with ``pcie_tx_sof``.
+
+Scan
+----
+
+The block has ten scan chains, stitched by location after global placement,
+each from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional modes
+     - Shift
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_clk``
+     - 0
+     - 100 MHz from the tester
+   * - ``scan_in[9:0]``
+     - 0
+     - chain inputs
+   * - ``scan_out[9:0]``
+     - toggles, may be left open
+     - chain outputs
+   * - resets
+     - as driven
+     - held released (1)
+   * - functional clocks
+     - running
+     - held low
+
+The chain lengths below were counted on the routed netlist, by following each
+chain from its ``scan_in`` port through SI pins and buffers to its
+``scan_out`` port. They match the flow's chain file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+     - Last flop
+   * - 0, 1, 2, 4, 5
+     - core
+     - 1,145
+     - a reset-cleared register (``u_counters/replay_timeout[3]`` in chain 2)
+   * - 3, 6
+     - core
+     - 1,146
+     - ``u_egress/rf_write[2]``, ``u_egress/rf_read[3]``
+   * - 7, 8
+     - switch-port side
+     - 1,080
+     - ``u_pcie_tx_port/pcie_tx_data[91]`` and ``[250]``
+   * - 9
+     - APB side
+     - 37
+     - ``u_apb/u_acknowledge_sync/sync_out``
+
+All 10,214 scan flops are in the chains. A load of the longest chain takes
+1,146 shift cycles, 11.5 us at 100 MHz. The 22 flops with an asynchronous
+reset or on the rate mux's own source clocks, and the 29 spare flops, are in
+no chain.
+
+Only shift is a timed mode. A capture cycle (``test_mode`` 1, ``scan_en`` 0)
+puts every domain on scan_clk, and its paths between the domains have not
+been timed.
+
+Spare cells
+-----------
+
+The block carries 493 spare cells for a metal-only ECO, placed by
+``flow/spares.tcl`` after global placement in 58 groups over the
+standard-cell area. The mix and the grid are derived in the specification
+(Nathdwara-PTA specification, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - INVx2, BUFx2, NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, AO22x1, XOR2xp5
+     - 58 of each
+     - tied low by the group's TIELOx1
+   * - DFFHQNx1
+     - 29, in every other group
+     - D tied low, CLK on the core clock tree
+   * - TIELOx1
+     - 58, one a group
+     -
+
+A spare is named ``spare_<group>_<index>``, its tie cell ``spare_<group>_tie``
+and the tie net ``spare_<group>_low``. Outputs are left open. The gates and
+ties are dont_touch, so repair never removed or resized them.
+
+A metal-only ECO works on the routed database of the released block:
+
+1. Pick the spare of the needed function in the nearest group.
+2. Disconnect its inputs from the tie net, connect them and its output to the
+   nets of the change, and leave unused inputs on the tie.
+3. Route again only the nets that changed, with incremental global routing
+   and detailed routing after their old wires are removed.
+
+No cell is added, moved or resized, so only metal and via masks change. The
+outline, pins and abstract stay the same, while the netlist, SPEF, timing
+models and GDS are made again and must be signed off again. A spare flop is
+already a sink of the core tree and needs no clock wire in the core domain.
+For the switch-port or APB side its clock pin must be moved to a leaf net of
+that side's tree, which puts it off the tree's balance, and its timing must be
+checked. A spare flop is not a scan flop, and a flop added by an ECO is in no
+chain.
+
+No ECO has been run on the block yet.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the block into ``build/views/`` from the
-last routed database that ``make gds`` left, and checks them there. They are
-build outputs and are never committed.
+last routed database that ``make gds`` left, and checks each of them there.
+``make views-release`` then copies the abstract, the mode SDCs and the timing
+models into ``views/``, and sign-off compares those copies with the views that
+``make views`` builds again. GDS, netlist and SPEF are only rebuilt, and are
+never committed.
 
-==========================  ==================================================
-File                        Contents
-==========================  ==================================================
-``pta.gds``                 The final GDS, as merged by the flow
-``pta.lef``                 Abstract: outline, signal pins on M5 and M7, the
-                            VDD and VSS straps on M7 as supply pins, and
-                            obstructions over the whole outline on M1 to M7
-``pta.v``                   The routed netlist
-``pta.spef``                Parasitics extracted from the routed layout
-``pta_MODE.sdc``            The constraints of ``func_g4``, ``func_g3`` and
-                            ``scan_shift``
-``pta_MODE_CORNER.lib``     Timing model of ``func_g4`` or ``func_g3`` at SS,
-                            TT or FF
-==========================  ==================================================
+.. list-table::
+   :header-rows: 1
 
-The timing models cover three corners of the cell library:
+   * - View
+     - File
+     - Corners
+     - Made from
+   * - Layout
+     - ``pta.gds``
+     -
+     - the GDS that the flow merged, copied
+   * - Abstract
+     - ``pta.lef``
+     -
+     - the routed database, with every occupied layer blocked over the outline
+   * - Netlist
+     - ``pta.v``
+     -
+     - the routed netlist, copied
+   * - Parasitics
+     - ``pta.spef``
+     - one extraction for all corners
+     - the flow's final step, copied
+   * - Constraints
+     - ``pta_func_g4.sdc``, ``pta_func_g3.sdc``, ``pta_scan_shift.sdc``
+     - SS
+     - each mode SDC, read on the routed design with its SPEF and written back
+   * - Timing models
+     - ``pta_func_g4_CORNER.lib``, ``pta_func_g3_CORNER.lib``
+     - SS, TT, FF
+     - each mode SDC without ``set_driving_cell``, one session a corner
+   * - Timing models
+     - ``pta_scan_shift_CORNER.lib``
+     - SS, FF
+     - as above
 
-======  =============  ==================  ==================
-Corner  Conditions     func_g4 clock to Q  func_g3 clock to Q
-======  =============  ==================  ==================
-SS      0.63 V, 100 C  513 ps              515 ps
-TT      0.70 V, 25 C   357 ps              359 ps
-FF      0.77 V, 0 C    273 ps              274 ps
-======  =============  ==================  ==================
+Shift is modelled at SS and FF only, for the chip's timing of the chains
+through both copies (setup at SS, hold at FF). The corners are those of the
+cell library. The SRAMs and register files have
+a typical view only, so their timing is the same in every model, within the
+derates of the SDC, and the figures that rest on them are estimates.
 
-The figures are the worst clock-to-output arc of each model at zero load,
-as the view check reads it. The worst port is a scan chain output in both
-modes.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - func_g4 clock to output
+     - func_g3 clock to output
+     - scan_shift clock to output
+   * - SS
+     - 0.63 V, 100 C
+     - 489.3 ps
+     - 489.1 ps
+     - 516.2 ps
+   * - TT
+     - 0.70 V, 25 C
+     - 342.7 ps
+     - 342.6 ps
+     -
+   * - FF
+     - 0.77 V, 0 C
+     - 263.5 ps
+     - 263.7 ps
+     - 274.8 ps
+
+The figures are the worst clock-to-output arc of each model at zero load, as
+the view check reads it. The worst port is a scan chain output in every mode
+(``scan_out[5]`` or ``[6]`` in the functional modes, ``scan_out[9]`` in
+shift).
+
+The SPEF is extracted by the flow's final step from the routed layout with
+the platform's extraction rules. ASAP7 has one set of rules, with no minimum
+or maximum RC, so the one SPEF serves every corner: the SDC views, the timing
+models at SS, TT and FF, and flat timing of the chip with both copies at any
+corner. Sign-off extracts its own parasitics afresh with the same rules.
 
 How the views are made:
 
-- The abstract is written from the routed database with every occupied
-  layer blocked over the outline. The chip therefore routes over the block
-  only on M8 and M9. The threshold implant layers are blocked as well.
-- Each SDC view is the committed mode SDC, read on the routed design with
-  its parasitics at SS and written back. The port delays then stand against
-  a register clock pin near the mean clock arrival of the routed tree, and
-  the file needs none of the sign-off helpers. The input driver
-  (BUFx2_ASAP7_75t_R) and output loads stay in it.
+- The abstract blocks M1 to M7 and the threshold implant layers over the
+  whole outline. The chip therefore reaches the block only at its pins, and
+  routes over it on M8 and M9.
+- Each SDC view is the committed mode SDC, read on the routed design at SS
+  and written back. The port delays then stand against a register clock pin
+  near the mean clock arrival of the routed tree, and the file needs none of
+  the sign-off command's SDC procedures. The input driver
+  (BUFx2_ASAP7_75t_R) and the output loads stay in it.
 - Each timing model is written in a session of its own, with only that
   corner's cell libraries loaded, the routed parasitics read in and clocks
-  propagated. With several corners loaded the fast model would take the slow
-  clock-to-output, which hides hold at the chip. The models are written from
-  a copy of the mode SDC without ``set_driving_cell``, because the driver of
-  the clock port would otherwise be counted into every arc.
-- ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
-  The SRAMs and register files have a typical view only, so their timing is
-  the same in all three models, within the derates of the SDC.
-- Scan shift has an SDC view and no timing model.
+  propagated. With several corners loaded, the fast model would take the slow
+  clock-to-output, which hides hold at the chip. The models leave out
+  ``set_driving_cell``, because the driver of the clock port would otherwise
+  be counted into every arc.
+- The first line of each LEF, SDC and Liberty view names ``make views``, in
+  place of the header that the layout tool writes, so that a rebuilt view
+  compares equal to its committed copy.
 
-Ports without an arc in the models are the scan ports that the functional
+Ports without an arc in the functional models are the scan ports that those
 modes hold constant (``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in``),
 and the 21 APB input bits that no logic reads (``apb_paddr[1:0]``,
 ``apb_pprot``, ``apb_pwdata[31:16]``).
 
-Each view is checked in a fresh session, and ``make views`` fails if any
-check fails:
+``make views`` fails if any check fails. Each check runs in a fresh session:
 
-- The LEF is read back with the technology LEF alone. Its size must equal
-  the routed outline, its pins the routed pin list, the signal pins must lie
-  on M5 or M7, the supply pins on M7, and M1 to M7 must be obstructed.
-- The netlist is linked against the cell libraries, and each SDC view is read
-  onto it without a warning.
+- The LEF is read back with the technology LEF alone. Its size must equal the
+  routed outline, its pins the routed pin list, the signal pins must lie on
+  M5 or M7, the supply pins on M7, and M1 to M7 must be obstructed.
+- The netlist is linked against the cell libraries. Each SDC view is read onto
+  it without a warning, must keep the clocks and periods of its mode, and
+  must give every port with a delay both a minimum and a maximum.
 - Each timing model is read on its own, must have exactly the netlist's
-  ports and an arc on every port that logic uses and the mode does not hold
-  constant.
+  ports, and must have an arc on every port that logic uses and the mode does
+  not hold constant.
 - In each mode the worst clock-to-output must fall from SS through TT to FF.
 
-``make views-bad`` runs the same checks on a copy of the views whose LEF is
-cut off halfway, and passes only if the LEF check fails.
+``make views-bad`` runs the same checks on copies of the views in which one
+view is damaged (a LEF and a Liberty file cut off, a clock period changed, a
+port delay removed), and passes only when each copy fails its own check.
+
+Where the figures come from
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Layout
+     - Source
+   * - Pins, M7 straps, feed points, macros, scan chains, spare cells
+     - commit 04ffd04
+     - the routed database and DEF, read with the layout tool
+   * - Clock arrivals
+     - commit 04ffd04
+     - the routed database with its SPEF, one corner and one mode a session
+   * - IR drop
+     - commits 04ffd04 and 3e1eb2e, the same figures
+     - the ir check of sign-off
+   * - Worst clock-to-output of the models
+     - commit 04ffd04
+     - the checks of ``make views``
+
+Nothing in these notes has been checked in a chip. The two copies have not
+been placed, routed or timed together, and no ECO has been run.
