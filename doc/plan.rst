@@ -583,7 +583,7 @@ M7, since the chip feeds the block from its own M8 and M9.
    * - M7
      - 544 nm
      - 416 nm
-     - 10.8 um
+     - 5.4 um
      - 2.0 um
      - vertical straps, the block's supply pins
 
@@ -593,13 +593,14 @@ apart, under the 45 nm that the rule deck asks for. The macros block M1 to M4
 only, so the core M5 straps run over them and drop onto their M4 supply rails
 (a macro grid with the same 2 um halo).
 
-The chip's M8 straps cross the block with VDD and VSS alternating every 12 um,
-VDD first at 6 um above the south edge, so each net has a strap every 24 um
+The chip's M8 straps cross the block with VDD and VSS alternating every 6 um,
+VDD first at 6 um above the south edge, so each net has a strap every 12 um
 (integration notes, Power feed). Each crossing of an M8 strap with an M7 strap
-of its own net is a feed point: 95 for VDD and 80 for VSS, listed in the
+of its own net is a feed point: 342 for VDD and 304 for VSS, listed in the
 sign-off configuration. Static IR drop is judged from exactly these points, with
-4 mW in each fakeram_256x64 and 2.5 mW in each fakeregfile_128x64, against 2%
-of 0.63 V (12.6 mV) on each rail. The chip's own drop in M8 and M9 comes on top.
+4 mW in each fakeram_256x64 and 2.5 mW in each fakeregfile_128x64. Sign-off
+judges it at the typical corner, so the limit is 2% of 0.70 V (14.0 mV) on each
+rail. The chip's own drop in M8 and M9 comes on top.
 
 Clock trees
 -----------
@@ -631,40 +632,40 @@ repaired at both corners with a hold margin of 10 ps. The hold repair may add
 buffers up to 40% of the design, because each macro input needs about five
 hold buffers at the fast corner.
 
-.. list-table:: Trees of the routed layout at commit 031c0ce
+.. list-table:: Trees of the routed layout at commit 04ffd04
    :header-rows: 1
 
    * - Tree
      - Sinks
-     - Buffers
+     - Leaf buffers
      - Levels
      - Insertion delay (target)
      - Skew (target 80 ps)
    * - Core, behind the OR3
-     - 8,033
-     - 164, of which 137 leaves, and 8 macro leaf buffers
-     - 7 to 10
-     - 242.5 ps in func_g4, 243.3 ps in func_g3 (380 ps)
-     - 27.3 ps in both modes
+     - 8,062, of which 29 spare flops
+     - 139
+     - up to 10
+     - 252.8 ps in func_g4, 252.4 ps in func_g3 (380 ps)
+     - 34.2 ps in both modes
    * - clk_pcie
      - 2,164
-     - 51, of which 43 leaves
-     - 6
-     - 188.7 ps (350 ps)
-     - 6.3 ps
+     - 123
+     - up to 6
+     - 197.1 ps (350 ps)
+     - 6.1 ps
    * - clk_apb
      - 41
-     - 9
+     - 7
+     - up to 5
      -
-     -
-     - 1.5 ps
+     - 1.3 ps
 
-Sinks, buffers and levels are from the flow's clock tree log. Delays and skew
+Leaf buffers and levels are from the flow's clock tree log. Delays and skew
 are from ``make physical-targets`` on the routed database with its SPEF, at the
 slow corner with each mode's own constraints and derates. The insertion delay
 is the latest rising arrival at a sink, counted from the clock port, and the
-skew is the spread of those arrivals. The latest core sink is the write clock
-of ``u_egress/u_rf_2``, and its arrival rests on the register file's
+skew is the spread of those arrivals. The latest core sink is the read clock
+of ``u_egress/u_rf_0``, and its arrival rests on the register file's
 typical-only timing view, so it is an estimate.
 
 Scan
@@ -699,7 +700,7 @@ Two rules fix the end of each chain:
   chain has none outside the synchronizer first stages, so it ends on its last
   flop that is not a first stage.
 
-.. list-table:: Chains of the routed layout at commit 031c0ce
+.. list-table:: Chains of the routed layout at commit 04ffd04
    :header-rows: 1
 
    * - Chains
@@ -769,27 +770,28 @@ the core to the figures below.
      - (cells + macros) / core
      - 52.0 %
 
-Margins of the routed layout against the targets:
+Margins of the routed layout of commit 04ffd04 against the targets:
 
-- Utilization rises with repair, tree and hold buffers to 54.3% after
-  placement and 56% after routing (11,644 um2 of cells and macros).
+- Utilization rises with repair, tree, hold buffers and spare cells to 54.6%
+  after placement and 55.6% after routing (7,655.8 um2 of cells and
+  3,932.5 um2 of macros).
 - The macro band takes 42.0 um of the 101.5 um core height. Below it the full
   core width is free for the data path.
 - The south edge holds 1,037 pins at 198 nm. Pins alternate between two layers,
   so pins on one layer are 396 nm apart, 8 M5 tracks or 6 M7 tracks.
-- Core insertion delay is 137 ps under its 380 ps target and clk_pcie 161 ps
+- Core insertion delay is 127 ps under its 380 ps target and clk_pcie 153 ps
   under its 350 ps. The design review (row R10) budgeted 100 ps from the pin
-  to the trunk and 280 ps for trunk and tree. Core skew is 27.3 ps against
+  to the trunk and 280 ps for trunk and tree. Core skew is 34.2 ps against
   80 ps.
 - Setup uncertainty is 3% of the period (30 ps on clk_g4 and clk_pcie, 60 ps on
   clk_g3, 300 ps on clk_apb and scan_clk), and hold uncertainty 10 ps. Repair
   adds no setup margin of its own and a 10 ps hold margin.
-- SLVT cells are 4.7% of the 47,317 cells of the routed layout, against 25%.
-- IR drop is allowed 12.6 mV on each rail. The macros' typical-only power
-  (26 mW in all) is taken as given. The whole sign-off run measured 22 mV
-  (3.14%) on VDD at the east register file, which stands east of the last VDD
-  feed column at x = 198.44 um, so the grid misses its limit there (run record
-  Whole sign-off run).
+- SLVT cells are 4.7% of the 47,824 cells of the routed layout, against 25%.
+- IR drop is allowed 14.0 mV on each rail (2% of the 0.70 V at which sign-off
+  judges it). The macros' typical-only power (26 mW in all) is taken as given,
+  so the figures are estimates. The ir check measured 12.0 mV (1.72%) on VDD
+  and 12.1 mV (1.73%) on VSS, both at the east register file
+  (``u_egress/u_rf_3``), which leaves 2.0 and 1.9 mV to the chip's grid.
 
 Protocol model check
 --------------------
