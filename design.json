@@ -44,7 +44,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -83,14 +83,14 @@
       "+test=phase +phase_ps=250",
       "+test=phase +phase_ps=700",
       "+test=gen3",
-      "+test=nak_latency",
       "+test=errors",
       "+test=replay",
       "+test=rate_switch",
       "+test=resets",
       "+test=apb",
       "+test=backpressure",
-      "+test=resync"
+      "+test=resync",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -40,6 +40,22 @@ module pta_tb;
   logic clk_apb   = 1'b0;
   logic scan_clk  = 1'b0;
 
+  // In the test-mode run the models follow scan_clk, and the functional clock
+  // pins get their own waveforms, held low at first and later running at
+  // their own rates. A domain left on its functional clock stops in the first
+  // part, and a functional clock that leaks into a tree shows in the second.
+  // The functional runs keep scan_clk running for the same reason.
+  bit   scan_run     = 1'b0;
+  bit   pins_running = 1'b0;
+  logic free_g4      = 1'b0;
+  logic free_g3      = 1'b0;
+  logic free_pcie    = 1'b0;
+  logic free_apb     = 1'b0;
+  wire  pin_clk_g4   = scan_run ? free_g4 : clk_g4;
+  wire  pin_clk_g3   = scan_run ? free_g3 : clk_g3;
+  wire  pin_clk_pcie = scan_run ? free_pcie : clk_pcie;
+  wire  pin_clk_apb  = scan_run ? free_apb : clk_apb;
+
   // PINS
   logic         rst_core_n  = 1'b0;
   logic         rst_pcie_n  = 1'b0;
@@ -82,10 +98,10 @@ module pta_tb;
 
   // DESIGN
   pta dut (
-    .clk_g4        (clk_g4),
-    .clk_g3        (clk_g3),
-    .clk_pcie      (clk_pcie),
-    .clk_apb       (clk_apb),
+    .clk_g4        (pin_clk_g4),
+    .clk_g3        (pin_clk_g3),
+    .clk_pcie      (pin_clk_pcie),
+    .clk_apb       (pin_clk_apb),
     .scan_clk      (scan_clk),
     .rst_core_n    (rst_core_n),
     .rst_pcie_n    (rst_pcie_n),
@@ -161,7 +177,35 @@ module pta_tb;
     void'($value$plusargs("period_ns=%f", g4_period));
     if ($value$plusargs("phase_ps=%d", phase_ps))
       phase_ns = phase_ps / 1000.0;
-    fork
+    scan_run = $test$plusargs("test=test_mode");
+    if (scan_run) begin
+      test_mode = 1'b1;
+      fork
+        forever begin
+          #(5.0);
+          scan_clk = ~scan_clk;
+          clk_g4 = scan_clk;
+          clk_g3 = scan_clk;
+          clk_pcie = scan_clk;
+          clk_apb = scan_clk;
+        end
+        begin
+          wait (pins_running);
+          fork
+            forever #(0.5) free_g4 = ~free_g4;
+            forever #(1.0) free_g3 = ~free_g3;
+            begin
+              #(0.21);
+              forever #(0.5) free_pcie = ~free_pcie;
+            end
+            begin
+              #(3.7);
+              forever #(5.0) free_apb = ~free_apb;
+            end
+          join_none
+        end
+      join_none
+    end else fork
       forever #(g4_period / 2.0) clk_g4 = ~clk_g4;
       begin
         #(0.13);
@@ -174,6 +218,10 @@ module pta_tb;
       begin
         #(0.29);
         forever #(5.0) clk_apb = ~clk_apb;
+      end
+      begin
+        #(2.3);
+        forever #(5.0) scan_clk = ~scan_clk;
       end
     join_none
   end
@@ -668,17 +716,26 @@ module pta_tb;
     check_clean_counters();
     reg_check(REG_STATUS, {12'd0, u_far.next_seq, 6'd0, 4'b1000 | 4'(gen4_rate)}, 32'hFFFFF,
               " (STATUS idle)");
+    if (gen4_rate && prefix == "")
+      nak_latency_trials();
   endtask
 
   task automatic test_nak_latency();
+    start(1'b1);
+    nak_latency_trials();
+  endtask
+
+  // The workload run ends with these trials too, so that the run list can
+  // do without the short NAK latency run
+  task automatic nak_latency_trials();
     int worst = 0;
     int latency;
     bit [9:0] first;
-    start(1'b1);
+    int delivered = u_far.sb_next;
     reg_write(REG_REPLAY_TIMEOUT, 0);
     u_far.suppress_ack = 1'b1;
     send(16, 0);
-    while (u_far.sb_next < 16 || u_far.dut_idle < 40 || u_far.credit_return != 0)
+    while (u_far.sb_next < delivered + 16 || u_far.dut_idle < 40 || u_far.credit_return != 0)
       #(10);
     first = seq_add(u_far.e_seq, -16);
     for (int trial = 0; trial < 4; trial++) begin
@@ -758,6 +815,54 @@ module pta_tb;
       fail($sformatf("egress only: an ACK came %0d cycles after its flit", u_far.max_ack_latency));
     note($sformatf("egress only: ACKs within %0d cycles of their flits", u_far.max_ack_latency));
 
+    // A lone far flit is ACKed by a control packet once the ACK has been due
+    // for 16 cycles, while a NAK goes at once. Both fall due at the flit's
+    // verdict, so their delays from the flit's last beat differ by 16 cycles.
+    begin
+      longint nak_delay = 0;
+      longint ack_delay;
+      naks = u_far.tx_naks;
+      u_far.inj_rx_flit = 1;
+      send(0, 1);
+      for (int waited = 0; u_far.tx_naks == naks && waited < 2_000; waited++)
+        #(1);
+      if (u_far.tx_naks == naks)
+        fail("lone flit with a bad CRC: no NAK");
+      else
+        nak_delay = u_far.nak_cycle[$] - u_far.sent_cycle[u_far.nak_expect];
+      wait_delivered(10_000, "lone NAKed flit");
+      drain(5_000, "after the lone NAKed flit");
+      u_far.max_ack_latency = 0;
+      send(0, 1);
+      wait_delivered(10_000, "lone ACKed flit");
+      drain(5_000, "after the lone ACKed flit");
+      ack_delay = u_far.max_ack_latency;
+      if (ack_delay - nak_delay < 15 || ack_delay - nak_delay > 17)
+        fail($sformatf("lone flits: ACK %0d and NAK %0d cycles after the last beat", ack_delay,
+                       nak_delay));
+      else
+        note($sformatf("lone flits: ACK %0d and NAK %0d cycles after the last beat", ack_delay,
+                       nak_delay));
+    end
+
+    // Single egress flits among ingress flits, so that their ACKs ride flit
+    // headers picked at every offset from the commit. Each flit must be freed
+    // long before a far timer of 100 cycles runs out.
+    replays = u_far.far_timeouts;
+    u_far.far_timeout = 100;
+    u_port.src_limit = 1 << 30;
+    for (int i = 0; i < 48; i++) begin
+      send(0, 1);
+      #($urandom_range(160, 100) + 0.5);
+    end
+    traffic_off();
+    wait_delivered(10_000, "single egress flits");
+    drain(5_000, "after single egress flits");
+    u_far.far_timeout = 300;
+    if (u_far.far_timeouts != replays)
+      fail($sformatf("single egress flits: the far timer ran out %0d times", u_far.far_timeouts
+                     - replays));
+
     // Lost ACKs: every ACK broken until the replay timer resends
     replays = u_far.tx_replayed;
     u_far.inj_rx_hec = 1_000_000;
@@ -803,13 +908,28 @@ module pta_tb;
     counter_check(REG_ING_SEQ_DISC, 2, 2);
     counter_check(REG_ING_CUT, 2, 2);
     counter_check(REG_EG_HEC_ERR, int'(u_far.rx_hec_injected), int'(u_far.rx_hec_injected));
-    counter_check(REG_EG_CRC_ERR, 1, 1);
+    counter_check(REG_EG_CRC_ERR, 2, 2);
     counter_check(REG_EG_INGRESS_FLAG, 1, 1);
     counter_check(REG_TX_TIMEOUT, 2, 1000);
     counter_check(REG_TX_NAK, int'(u_far.far_naks_sent - u_far.rx_naks_broken),
                   int'(u_far.far_naks_sent - u_far.rx_naks_broken));
     counter_check(REG_TX_REPLAY, 3, 1000);
     counter_check(REG_EG_SEQ_ERR, 1, 1000);
+
+    // A REPLAY_TIMEOUT write leaves every counter as it is
+    begin
+      bit [31:0] value[13];
+      bit [31:0] data;
+      for (int i = 0; i < 13; i++)
+        reg_read(REG_ING_CRC_ERR + 12'(4 * i), value[i]);
+      reg_write(REG_REPLAY_TIMEOUT, 200);
+      for (int i = 0; i < 13; i++) begin
+        reg_read(REG_ING_CRC_ERR + 12'(4 * i), data);
+        if (data != value[i])
+          fail($sformatf("%s changed from %0d to %0d on a REPLAY_TIMEOUT write",
+                         reg_name(REG_ING_CRC_ERR + 12'(4 * i)), value[i], data));
+      end
+    end
 
     // ACKs toward the far end lost: its timer resends flits the adapter
     // already holds, which it must drop as duplicates and ACK again
@@ -1082,6 +1202,9 @@ module pta_tb;
     if (u_far.probes < 80)
       fail($sformatf("only %0d ignored strobes probed over 80 rate switches", u_far.probes));
     counter_check(REG_RATE_SWITCH, 80, 80);
+    reg_write(REG_REPLAY_TIMEOUT, TIMEOUT_RESET);
+    reg_write(REG_EG_HEC_ERR, 32'h0);
+    counter_check(REG_RATE_SWITCH, 80, 80);
     check_clean_counters();
   endtask
 
@@ -1170,6 +1293,9 @@ module pta_tb;
     traffic_off();
     drain(20_000, "reset drain");
     note($sformatf("far end saw %0d resyncs move its number", u_far.far_resync_moved));
+
+    // The receiver took its expected number from the first flit after the last core reset
+    reg_check(REG_STATUS, {12'd0, u_far.next_seq, 6'd0, 4'b1001}, '1, " (link idle)");
   endtask
 
   task automatic test_apb();
@@ -1544,6 +1670,105 @@ module pta_tb;
     reg_write(REG_REPLAY_TIMEOUT, 150);
   endtask
 
+  // Stale NAKs reach the adapter in the wait after a core reset, while its
+  // replay buffer is empty. None of them may restart the wait.
+  task automatic stale_naks_after_reset();
+    longint requests = u_far.tx_resyncs;
+    int first;
+    int waited;
+
+    u_far.reset_wait = int'(TIMEOUT_RESET);
+    @(posedge clk_g4);
+    #(0.3);
+    core_reset(20, 1'b0);
+    send(2, 0);
+    for (int number = 0; number < 4; number++) begin
+      while (u_far.dut_run < 100 * (number + 1))
+        #(1);
+      force_packet(ACK_NAK, -1, 10'(number), -1);
+    end
+    for (waited = 0; u_far.tx_resyncs == requests && waited < 2_000; waited++)
+      #(1);
+    if (u_far.tx_resyncs == requests) begin
+      fail("stale NAKs: no resync request after the core reset");
+    end else begin
+      first = u_far.dut_run - int'(u_far.cycle - u_far.resync_cycle[$]);
+      if (first > int'(TIMEOUT_RESET) + 24)
+        fail($sformatf("stale NAKs: first resync request %0d cycles after rst_core_n, REPLAY_TIMEOUT %0d",
+                       first, TIMEOUT_RESET));
+      else
+        note($sformatf("stale NAKs: first resync request %0d cycles after rst_core_n", first));
+    end
+
+    wait_delivered(20_000, "stale NAKs");
+    drain(10_000, "after the stale NAKs");
+    u_far.reset_wait = 0;
+    reg_write(REG_REPLAY_TIMEOUT, 150);
+  endtask
+
+  // A second echo of the last request arrives after its flit has gone. It
+  // answers nothing, so the flit after a later NAK behind the window must
+  // still wait for a resync.
+  task automatic late_echo_then_nak();
+    longint requests;
+    longint replays;
+    int waited;
+
+    u_far.suppress_ack = 1'b1;
+    send(8, 0);
+    wait_new_flits(3, 2_000, "late echo");
+    force_packet(ACK_ECHO, -1, u_far.dut_resync_seq, -1);
+    requests = u_far.tx_resyncs;
+    replays = u_far.tx_replayed;
+    force_packet(ACK_NAK, 200, '0, -1);
+    for (waited = 0; u_far.tx_resyncs == requests && waited < 2_000; waited++)
+      #(1);
+    if (u_far.tx_resyncs == requests)
+      fail("late echo: no resync request after the NAK behind the window");
+    if (u_far.tx_replayed != replays)
+      fail("late echo: the NAK behind the window started a replay");
+    u_far.suppress_ack = 1'b0;
+    wait_delivered(20_000, "late echo");
+    drain(10_000, "after the late echo");
+  endtask
+
+  // The far adapter alone restarts in the middle of one of its flits. The
+  // packet after the restart cuts that flit, which the adapter must drop,
+  // and the credit of every beat it took must come back.
+  task automatic far_restart_in_flit(input int beats);
+    int waited = 0;
+    int cut;
+
+    u_far.far_limit = u_far.next_index + 3;
+    do begin
+      @(posedge clk_g4);
+      #(0.3);
+      waited++;
+    end while (!(u_far.send_beat == beats && u_far.send_left == 8 - beats
+                 && u_far.send_packet[1] == 1'b0 && !u_far.replaying) && waited < 5_000);
+    if (waited >= 5_000) begin
+      fail($sformatf("far restart: no far flit reached beat %0d", beats));
+      return;
+    end
+    cut = u_far.next_index - 1;
+    u_far.link_reset = 1'b1;
+    #(20);
+    u_far.link_reset = 1'b0;
+
+    // The cut flit is lost, so the sink may skip it once the flits ahead are out
+    for (waited = 0; u_port.eg_next < cut && waited < 10_000; waited += 10)
+      #(10);
+    u_port.allow_jump = 1'b1;
+    wait_delivered(20_000, $sformatf("far restart after %0d beats", beats));
+    drain(10_000, $sformatf("after the far restart after %0d beats", beats));
+    if (u_port.eg_next != u_far.next_index)
+      fail($sformatf("far restart after %0d beats: %0d of %0d far flits delivered", beats,
+                     u_port.eg_next, u_far.next_index));
+    credit_audit($sformatf("far restart after %0d beats", beats));
+    traffic_off();
+    drain(10_000, $sformatf("audit after the far restart after %0d beats", beats));
+  endtask
+
   task automatic test_resync();
     bit [31:0] status;
     longint requests;
@@ -1601,6 +1826,10 @@ module pta_tb;
 
     restart_behind_window();
     stale_echo_after_reset();
+    stale_naks_after_reset();
+    late_echo_then_nak();
+    for (int beats = 1; beats < 8; beats++)
+      far_restart_in_flit(beats);
 
     // Both ends reset, released up to 16 cycles apart
     traffic_on();
@@ -1633,6 +1862,119 @@ module pta_tb;
     drain(20_000, "resync drain");
   endtask
 
+  // TEST MODE
+  // test_mode high and scan_en low. Every domain runs on scan_clk, and the
+  // resets reach the registers without their synchronizers.
+  task automatic exchange(input int flits, input string what);
+    longint commits = u_far.far_commits;
+    longint new_flits = u_far.tx_new_flits;
+    longint replays = u_far.tx_replayed;
+    longint delivered = u_port.snk_flits;
+    send(flits, flits);
+    wait_delivered(20_000, what);
+    drain(20_000, what);
+    if (u_far.tx_new_flits - new_flits != flits || u_far.tx_replayed != replays
+        || u_far.far_commits - commits != flits)
+      fail($sformatf("%s: %0d flits sent on tp_tx, %0d replayed and %0d committed, expected %0d",
+                     what, u_far.tx_new_flits - new_flits, u_far.tx_replayed - replays,
+                     u_far.far_commits - commits, flits));
+    if (u_port.snk_flits - delivered != flits)
+      fail($sformatf("%s: %0d flits delivered on pcie_tx, expected %0d", what,
+                     u_port.snk_flits - delivered, flits));
+  endtask
+
+  // Stopping the timer ends the wait after a core reset at once, which saves
+  // 512 cycles before the first resync request.
+  task automatic skip_reset_wait();
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0);
+    reg_write(REG_REPLAY_TIMEOUT, 32'd200);
+  endtask
+
+  // The fabric drops its access when rst_apb_n asserts in the access phase.
+  // The port rules then see that apb_pready stays low through the reset.
+  task automatic apb_reset_in_access(input int hold_ns);
+    bit [31:0] data;
+    bit slverr;
+    @(posedge clk_apb);
+    #(drive_time);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = REG_ID;
+    @(posedge clk_apb);
+    #(drive_time);
+    apb_penable = 1'b1;
+    @(posedge clk_apb);
+    #(drive_time);
+    if (apb_pready === 1'b1)
+      fail("ID read ended before rst_apb_n could meet it");
+    rst_apb_n = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(hold_ns);
+    @(posedge clk_apb);
+    #(0.3);
+    rst_apb_n = 1'b1;
+    apb_access(1'b0, REG_ID, '0, '0, data, slverr, 1'b1);
+    if (slverr || data != ID_VALUE)
+      fail($sformatf("ID read just after rst_apb_n: %h, pslverr %b", data, slverr));
+  endtask
+
+  task automatic test_test_mode();
+    longint ingress_lost;
+    longint egress_lost;
+    int waited = 0;
+    start(1'b1);
+
+    // Functional clock pins held low
+    reg_check(REG_ID, ID_VALUE);
+    skip_reset_wait();
+    reg_check(REG_REPLAY_TIMEOUT, 32'd200);
+    exchange(8, "clock pins low");
+    check_clean_counters();
+    reg_check(REG_STATUS, {12'd0, u_far.next_seq, 6'd0, 4'b1001}, '1, " (link idle)");
+    if (tp_rate_gen4 !== 1'b1)
+      fail($sformatf("tp_rate_gen4 %b in test mode with rate_sel high", tp_rate_gen4));
+
+    // Functional clock pins running
+    pins_running = 1'b1;
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0180);
+    reg_check(REG_REPLAY_TIMEOUT, 32'h0000_0180);
+    exchange(8, "clock pins running");
+    check_lossless("test mode");
+
+    // Each reset alone in mid-traffic, each with an access in the first cycle after it
+    traffic_on();
+    wait_progress(4, 20_000, "test mode traffic");
+    ingress_lost = u_far.sb_lost;
+    egress_lost = u_port.eg_lost;
+    core_reset(30, 1'b1);
+    skip_reset_wait();
+    wait_progress(4, 20_000, "after rst_core_n in test mode");
+    check_losses("rst_core_n in test mode", ingress_lost, egress_lost, 35, 18);
+
+    do begin
+      @(posedge clk_pcie);
+      #(0.2);
+      waited++;
+    end while (!(u_port.snk_beat == 3 && pcie_tx_valid === 1'b1) && waited < 2_000);
+    ingress_lost = u_far.sb_lost;
+    egress_lost = u_port.eg_lost;
+    pcie_reset(30, 1'b1);
+    wait_progress(4, 20_000, "after rst_pcie_n in test mode");
+    check_losses("rst_pcie_n in test mode", ingress_lost, egress_lost, 1, 2);
+
+    ingress_lost = u_far.sb_lost;
+    egress_lost = u_port.eg_lost;
+    apb_reset_in_access(30);
+    wait_progress(4, 20_000, "after rst_apb_n in test mode");
+    check_losses("rst_apb_n in test mode", ingress_lost, egress_lost, 0, 0);
+
+    credit_audit("test mode");
+    traffic_off();
+    drain(20_000, "test mode end");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1655,6 +1997,7 @@ module pta_tb;
       "apb":         test_apb();
       "backpressure": test_backpressure();
       "resync":      test_resync();
+      "test_mode":   test_test_mode();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

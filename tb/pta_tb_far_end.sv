@@ -284,6 +284,7 @@ module pta_tb_far_end
       nak_due = 1'b0;
       ack_due = 1'b0;
       echo_due = 1'b0;
+      rx_credit += send_left;         // beats of a cut packet never use their credits
       send_left = 0;
     end
   endtask
