@@ -9,7 +9,7 @@ NETSIM_SEED  ?= 1
 NETSIM       = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) NETSIM_SEED=$(NETSIM_SEED) tools/netsim.sh
 
 .PHONY: netsim netsim-netlist netsim-scan netsim-reset netsim-rate netsim-negative netsim-rate-sdf \
-        netsim-rate-sdf-negative
+        netsim-rate-sdf-all netsim-rate-sdf-negative
 
 netsim-netlist:
 	@$(NETSIM) netlist $(NETSIM_STAGE) $(NETSIM_DIR)
@@ -35,19 +35,31 @@ netsim: netsim-netlist
 netsim-negative: netsim-netlist
 	@$(NETSIM) negative $(NETSIM_DIR) $(wildcard tests/cases/netsim/*.edit)
 
-# Rate switch on the routed netlist with SDF delays at the slow corner. The
-# negative target runs it with the rate mux broken and must see it fail.
-NETSIM_SDF_DIR ?= build/netsim/sdf_rate
+# Rate switch on the routed netlist with SDF delays of NETSIM_CORNER (SS or
+# FF). The timed netlist of a corner is kept in its own folder and shared by
+# the seeds, and each seed runs in a folder of its own. netsim-rate-sdf-all
+# runs both corners with seeds 1, 2 and 3. The negative target runs it with
+# the rate mux broken and must see it fail.
+NETSIM_CORNER   ?= SS
+NETSIM_SDF_ROOT ?= build/netsim/sdf_rate
+NETSIM_TIMED    = $(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)
+NETSIM_SDF_DIR  ?= $(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)_seed$(NETSIM_SEED)
+NETSIM_TIMED_RUN = NETSIM_CORNER=$(NETSIM_CORNER) $(NETSIM)
 
 netsim-rate-sdf:
-	@$(NETSIM) rate-sdf $(NETSIM_SDF_DIR)
+	@$(NETSIM_TIMED_RUN) timed $(NETSIM_TIMED)
+	@$(NETSIM_TIMED_RUN) rate-sdf $(NETSIM_SDF_DIR) $(NETSIM_TIMED)
+
+netsim-rate-sdf-all:
+	@$(NETSIM) rate-sdf-all $(NETSIM_SDF_ROOT)
 
 netsim-rate-sdf-negative:
-	@if $(NETSIM) rate-sdf $(NETSIM_SDF_DIR)_mux_glitch tests/cases/netsim/mux_glitch.edit \
-	    > $(NETSIM_SDF_DIR)_mux_glitch.log 2>&1; then \
+	@$(NETSIM_TIMED_RUN) timed $(NETSIM_TIMED)
+	@if $(NETSIM_TIMED_RUN) rate-sdf $(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)_mux_glitch $(NETSIM_TIMED) \
+	    tests/cases/netsim/mux_glitch.edit > $(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)_mux_glitch.log 2>&1; then \
 	  echo "FAIL: the timed rate switch check passed a broken rate mux"; exit 1; \
 	fi; \
-	grep -E '^clk_core (high|low) for 0\.[0-3]|^FAIL' $(NETSIM_SDF_DIR)_mux_glitch.log | head -3; \
-	grep -Eq '^clk_core (high|low) for 0\.[0-3]' $(NETSIM_SDF_DIR)_mux_glitch.log \
-	  || { echo "FAIL: no short core clock phase reported"; exit 1; }; \
+	log=$(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)_mux_glitch.log; \
+	grep -E '^clk_core (high|low) for 0\.[0-3]|^FAIL' $$log | head -3; \
+	grep -Eq '^clk_core (high|low) for 0\.[0-3]' $$log || { echo "FAIL: no short core clock phase reported"; exit 1; }; \
 	echo "NETSIM RATE SDF NEGATIVE PASS"

@@ -2,9 +2,12 @@
 # Usage: tools/netsim.sh netlist STAGE DIR
 #        tools/netsim.sh scan|reset|rate DIR NETLIST [CHAINS]
 #        tools/netsim.sh negative DIR CASE.edit...
-#        tools/netsim.sh rate-sdf DIR [CASE.edit]
-# STAGE is synth, global_place, place or route. Each check prints its figures
-# and exits 1 unless the simulator ran to the end and the bench passed.
+#        tools/netsim.sh timed DIR
+#        tools/netsim.sh rate-sdf DIR TIMED_DIR [CASE.edit]
+#        tools/netsim.sh rate-sdf-all ROOT
+# STAGE is synth, global_place, place or route. NETSIM_CORNER (SS or FF)
+# picks the delays of timed and rate-sdf. Each check prints its figures and
+# exits 1 unless the simulator ran to the end and the bench passed.
 set -u
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 flow_build=${FLOW_BUILD:-build/flow}
@@ -13,6 +16,7 @@ cells=$flow_home/platforms/asap7/verilog/stdcell
 threads=${NETSIM_THREADS:-2}
 limit=${NETSIM_TIMEOUT:-1500}
 seed=${NETSIM_SEED:-1}
+corner=${NETSIM_CORNER:-SS}
 
 fail() {
   echo "FAIL: $*"
@@ -80,39 +84,66 @@ simulate() {
 }
 
 # TIMED NETLIST
-# The routed database and its SPEF are copied, then one laypnr session writes
-# the netlist and its SDF at the slow corner, so that the names agree.
+# The corner's cell libraries are the platform's own list for it, over the
+# threshold voltages that the flow uses. The macros have one timing view,
+# which serves both corners.
+corner_libraries() {
+  case $corner in
+    SS) list=WC_NLDM_LIB_FILES ;;
+    FF) list=BC_NLDM_LIB_FILES ;;
+    *) fail "unknown corner $corner, SS or FF" ;;
+  esac
+  vts=$(sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+  printf 'include $(PLATFORM_DIR)/config.mk\nlibraries:\n\t@echo $(%s)\n' $list \
+    | env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -s -f - libraries \
+        PLATFORM_DIR=$flow_home/platforms/asap7 ASAP7_USE_VT="$vts"
+}
+
+# The routed database and its SPEF are copied, then one laypnr session with
+# only the corner's libraries writes the netlist and its SDF, so that the
+# names agree. A folder whose sources and script are unchanged is kept.
 timed_netlist() {
   dir=$1
   mkdir -p $dir
-  rm -f $dir/netlist.v $dir/netlist.sdf $dir/source.txt
   for file in 6_final.odb 6_final.spef; do
     [ -f $results/$file ] || fail "no routed view $results/$file"
   done
-  cp $results/6_final.odb $dir/design.odb
-  cp $results/6_final.spef $dir/design.spef
   {
+    echo "corner $corner"
     echo "database $results/6_final.odb $(date -r $results/6_final.odb '+%F %T')"
     echo "parasitics $results/6_final.spef $(date -r $results/6_final.spef '+%F %T')"
-  } > $dir/source.txt
-  libraries=$flow_home/platforms/asap7/lib/NLDM
+  } > $dir/source.new
+  libraries=$(corner_libraries) || fail "no $corner libraries from the platform"
+  [ -n "$libraries" ] || fail "the platform lists no $corner libraries"
+  for lib in $libraries; do
+    [ -f $lib ] || fail "no library $lib"
+  done
+  macros=$flow_home/platforms/asap7/lib/NLDM
   {
-    for group in AO INVBUF OA SEQ SIMPLE; do
-      for vt in RVT LVT SLVT; do
-        for lib in $libraries/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*; do echo "read_liberty $lib"; done
-      done
+    for lib in $libraries $macros/fakeram_256x64.lib $macros/fakeregfile_128x64.lib; do
+      echo "read_liberty $lib"
     done
-    echo "read_liberty $libraries/fakeram_256x64.lib"
-    echo "read_liberty $libraries/fakeregfile_128x64.lib"
     echo "read_db $dir/design.odb"
     echo "read_spef $dir/design.spef"
     echo "write_verilog $dir/netlist.v"
     echo "write_sdf -divider . $dir/netlist.sdf"
-  } > $dir/write_sdf.tcl
+  } > $dir/write_sdf.new
+  if cmp -s $dir/source.new $dir/source.txt && cmp -s $dir/write_sdf.new $dir/write_sdf.tcl \
+      && [ -s $dir/netlist.v ] && [ -s $dir/netlist.sdf ] && [ -s $dir/models.v ]; then
+    rm -f $dir/source.new $dir/write_sdf.new
+    echo "timed netlist kept, $(tr '\n' ' ' < $dir/source.txt)"
+    return 0
+  fi
+  rm -f $dir/netlist.v $dir/netlist.sdf $dir/models.v $dir/source.txt
+  mv $dir/write_sdf.new $dir/write_sdf.tcl
+  cp $results/6_final.odb $dir/design.odb
+  cp $results/6_final.spef $dir/design.spef
   timeout 900 laypnr -exit -no_init -threads $threads $dir/write_sdf.tcl > $dir/write_sdf.log 2>&1 \
     || fail "SDF not written, see $dir/write_sdf.log"
   [ -s $dir/netlist.v ] && [ -s $dir/netlist.sdf ] || fail "no netlist or SDF in $dir"
+  timed_models $dir/models.v
   rm -f $dir/design.odb $dir/design.spef
+  mv $dir/source.new $dir/source.txt
   cat $dir/source.txt
 }
 
@@ -236,38 +267,83 @@ case $command in
     echo "RATE SWITCH NETLIST PASS"
     ;;
 
+  # TIMED NETLIST OF ONE CORNER
+  timed)
+    timed_netlist $1
+    ;;
+
   # RATE SWITCH WITH DELAYS
-  # Cell and wire delays from the SDF, timing checks off. The models drive
-  # inputs 400 ps after the pin edge, after the clock insertion (about 250 ps
-  # for the core clock, 190 ps for clk_pcie) and the hold margin, and before
-  # the PCIe input budget ends at 590 ps. They read outputs at 770 ps, after
-  # the PCIe outputs settle (760 ps) and while Gen4 transport inputs driven
-  # then still meet their budget (800 ps). An edit file, if given, is applied
-  # to the netlist first.
+  # Cell and wire delays from the corner's SDF, timing checks off. The models
+  # drive inputs 400 ps after the pin edge, after the clock insertion (about
+  # 250 ps for the core clock, 190 ps for clk_pcie at SS) and the hold margin,
+  # and before the PCIe input budget ends at 590 ps. They read outputs at
+  # 770 ps, after the PCIe outputs settle (760 ps) and while Gen4 transport
+  # inputs driven then still meet their budget (800 ps). At FF the clocks
+  # reach the registers earlier (about 100 to 150 ps) and every path is
+  # faster, so the same times serve it. An edit file, if given, is applied to
+  # the netlist first.
   rate-sdf)
     dir=$1
-    edits=${2:-}
-    timed_netlist $dir
-    netlist=$dir/netlist.v
+    timed=$2
+    edits=${3:-}
+    mkdir -p $dir
+    rm -f $dir/sim.log $dir/summary.txt
+    [ -s $timed/netlist.v ] && [ -s $timed/netlist.sdf ] && [ -s $timed/models.v ] \
+      || fail "no timed netlist in $timed"
+    grep -qx "corner $corner" $timed/source.txt || fail "$timed holds no $corner netlist"
+    netlist=$timed/netlist.v
     if [ -n "$edits" ]; then
-      python3 tests/netsim/netlist.py edit $dir/netlist.v $edits $dir/edited.v > $dir/edit.log 2>&1 \
+      python3 tests/netsim/netlist.py edit $netlist $edits $dir/edited.v > $dir/edit.log 2>&1 \
         || fail "edit $edits not applied, see $dir/edit.log"
       netlist=$dir/edited.v
     fi
-    timed_models $dir/models.v
     {
-      for f in $cells/asap7sc7p5t_*.v $cells/empty.v $dir/models.v; do echo "-v $f"; done
+      for f in $cells/asap7sc7p5t_*.v $cells/empty.v $timed/models.v; do echo "-v $f"; done
       echo models/fakeram_256x64.v
       echo models/fakeregfile_128x64.v
       echo $netlist
       cat tb/files.f
       echo tests/netsim/netsim_rate_tb.sv
     } > $dir/files.f
+    cp $timed/source.txt $dir/source.txt
+
+    # SS takes the maximum delays of its SDF and FF the minimum, so that the
+    # two corners bracket the delays.
+    case $corner in
+      FF) extreme=min ;;
+      *) extreme=max ;;
+    esac
     status=0
     timeout $limit poppy sim -f $dir/files.f --timescale 1ns/1ps --top netsim_rate_tb --seed $seed \
       --threads $threads --build-threads $threads -notimingchecks \
-      -sdf max:netsim_rate_tb.bench.dut=$dir/netlist.sdf \
+      -sdf $extreme:netsim_rate_tb.bench.dut=$timed/netlist.sdf \
       +test=rate_switch +seed=$seed +period_ns=1.0 +drive_ps=400 +sample_ps=770 > $dir/sim.log 2>&1 || status=$?
+
+    # One line of figures, written before any check can stop the script
+    awk -v corner=$corner -v seed=$seed -v status=$status '
+      function value(x) { return x == "" ? "?" : x }
+      /^PULSES/ { for (i = 1; i < NF; i++) pulse[$i] = $(i + 1) }
+      /^SWITCHES/ { switches = $3 "/" $5 }
+      / ingress: [0-9]+ sent,/ {
+        for (i = 1; i < NF; i++) if ($(i + 1) == "sent,") { ingress = $i "/" $(i + 2); ingress_lost = $(i + 8); break }
+      }
+      / egress: [0-9]+ sent,/ {
+        for (i = 1; i < NF; i++) if ($(i + 1) == "sent,") { egress = $i "/" $(i + 2); egress_lost = $(i + 4); repeated = $(i + 6); break }
+      }
+      /(committed ingress|delivered) flit [0-9]+, expected/ { reordered++ }
+      /^BENCH / { bench = $2 }
+      /^NETSIM PULSE / { pulses = $3 }
+      END {
+        high = pulse["shortest_high_ps"]
+        low = pulse["shortest_low_ps"]
+        if (pulse["high"] + 0 == 0)
+          high = low = ""
+        shortest = (high == "" || low == "") ? "" : (low + 0 < high + 0 ? low : high)
+        printf "%s seed %s  shortest phase %s ps (high %s, low %s)  switches %s  ingress %s lost %s  egress %s lost %s repeated %s  out of order %d  bench %s  pulses %s  exit %s\n",
+          corner, seed, value(shortest), value(high), value(low), value(switches), value(ingress), value(ingress_lost),
+          value(egress), value(egress_lost), value(repeated), reordered, value(bench), value(pulses), status
+      }' $dir/sim.log > $dir/summary.txt
+
     [ $status -eq 124 ] && fail "simulation ran past $limit s, see $dir/sim.log"
     [ $status -eq 0 ] || fail "simulator exit $status, see $dir/sim.log"
 
@@ -291,10 +367,73 @@ case $command in
     grep -Eq 'egress: ([0-9]+) sent, \1 delivered, 0 lost, 0 repeated' $dir/sim.log \
       || fail "egress flits lost or repeated"
     grep -q '^NETSIM PULSE PASS' $dir/sim.log || fail "core clock pulses or switch count, see $dir/sim.log"
+    cat $dir/summary.txt
     echo "RATE SWITCH SDF PASS"
     ;;
 
+  # BOTH CORNERS AND THREE SEEDS
+  # The two timed netlists are written side by side, then the runs go four at
+  # a time with one simulator thread each. A run that could not start counts
+  # as failed.
+  rate-sdf-all)
+    root=$1
+    corners=${NETSIM_CORNERS:-SS FF}
+    seeds=${NETSIM_SEEDS:-1 2 3}
+    jobs=${NETSIM_JOBS:-4}
+    mkdir -p $root
+    start=$(date +%s)
+
+    for c in $corners; do
+      rm -f $root/timed_$c.exit
+      (
+        NETSIM_CORNER=$c NETSIM_THREADS=2 $0 timed $root/$c > $root/timed_$c.log 2>&1
+        echo $? > $root/timed_$c.exit
+      ) &
+    done
+    wait
+
+    for c in $corners; do
+      for s in $seeds; do
+        rm -f $root/${c}_seed$s/exit.txt $root/${c}_seed$s/summary.txt
+        echo $c $s
+      done
+    done | xargs -P $jobs -n 2 sh -c '
+      run="$0/${2}_seed$3"
+      mkdir -p "$run"
+      if [ "$(cat "$0/timed_$2.exit" 2>/dev/null)" != 0 ]; then
+        echo "FAIL: no $2 timed netlist, see $0/timed_$2.log" > "$run/check.log"
+        echo 1 > "$run/exit.txt"
+        exit 0
+      fi
+      NETSIM_CORNER=$2 NETSIM_SEED=$3 NETSIM_THREADS=1 "$1" rate-sdf "$run" "$0/$2" > "$run/check.log" 2>&1
+      echo $? > "$run/exit.txt"' $root $0
+
+    failures=0
+    total=0
+    for c in $corners; do
+      for s in $seeds; do
+        run=$root/${c}_seed$s
+        total=$((total + 1))
+        if [ "$(cat $run/exit.txt 2>/dev/null)" = 0 ]; then
+          echo "PASS $(cat $run/summary.txt)"
+        else
+          failures=$((failures + 1))
+          reason=$(grep -h '^FAIL' $run/check.log 2>/dev/null | head -1)
+          if [ -s $run/summary.txt ]; then
+            echo "FAIL $(cat $run/summary.txt)  ${reason:-}"
+          else
+            echo "FAIL $c seed $s  not run: ${reason:-no log}"
+          fi
+        fi
+      done
+    done
+    elapsed=$(( $(date +%s) - start ))
+    [ $total -gt 0 ] || fail "no runs given"
+    [ $failures -eq 0 ] || fail "$failures of $total timed rate switch runs failed in $elapsed s"
+    echo "RATE SWITCH SDF PASS $total of $total runs in $elapsed s"
+    ;;
+
   *)
-    fail "usage: tools/netsim.sh netlist|scan|reset|rate|rate-sdf|negative ..."
+    fail "usage: tools/netsim.sh netlist|scan|reset|rate|timed|rate-sdf|rate-sdf-all|negative ..."
     ;;
 esac

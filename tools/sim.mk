@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TB_BUILD  ?= build/tb
 
 TESTS ?= workload phase_250 phase_700 gen3 nak_latency errors replay rate_switch resets apb \
-         backpressure resync
+         backpressure resync test_mode
 
 .PHONY: tb-build tb-run tb-poppy tb-negative
 
@@ -39,3 +39,92 @@ tb-poppy:
 # The bench must fail on each deliberately wrong case in tests/cases/bench
 tb-negative:
 	tools/bench_negative.sh $(TB_BUILD)/negative
+
+# ASSERTIONS
+# Every test in TESTS runs in Poppy with the RTL's assertions compiled in,
+# ASSERT_JOBS at a time, one thread each. ASSERT_SOURCE is the tree whose
+# rtl/, models/ and tb/ are built, so that a patched copy can be run.
+ASSERT_DIR    ?= $(TB_BUILD)/assert
+ASSERT_SOURCE ?= .
+ASSERT_JOBS   ?= 4
+ASSERT_LIMIT  ?= 900
+
+.PHONY: tb-assert tb-assert-runs tb-assert-negative
+
+# A run passes when the simulator exits 0, no assertion fired and the bench
+# printed BENCH PASS. A run that did not start or end counts as failed.
+tb-assert:
+	@rm -rf $(ASSERT_DIR)
+	@mkdir -p $(ASSERT_DIR)
+	@{ for f in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do echo "-v $$f"; done; \
+	  echo $(ASSERT_SOURCE)/models/fakeram_256x64.v; echo $(ASSERT_SOURCE)/models/fakeregfile_128x64.v; \
+	  sed 's|^|$(ASSERT_SOURCE)/|' $(ASSERT_SOURCE)/rtl/files.f $(ASSERT_SOURCE)/tb/files.f; } > $(ASSERT_DIR)/files.f
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f tools/sim.mk -j $(ASSERT_JOBS) -k tb-assert-runs \
+	  ASSERT_DIR=$(ASSERT_DIR) TB_BUILD=$(TB_BUILD) SEED=$(SEED) ASSERT_LIMIT=$(ASSERT_LIMIT) \
+	  TESTS="$(TESTS)" > $(ASSERT_DIR)/make.log 2>&1; \
+	passed=0; total=0; \
+	for t in $(TESTS); do \
+	  total=$$((total + 1)); log=$(ASSERT_DIR)/$$t.log; \
+	  if [ ! -f $$log ]; then printf "%-13s NOT RUN\n" $$t; continue; fi; \
+	  status=$$(sed -n 's/^RUN EXIT //p' $$log); \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | cut -c7-); \
+	  fired=$$(grep -c 'assertion failed' $$log); \
+	  first=$$(grep -m1 -A1 'assertion failed' $$log | sed -n 's/.*Scope: //p'); \
+	  if [ "$$status" = 124 ]; then verdict=TIMEOUT; \
+	  elif [ $$fired -gt 0 ]; then verdict=ASSERT; \
+	  elif [ "$$bench" != PASS ] || [ "$$status" != 0 ]; then verdict=FAIL; \
+	  else verdict=PASS; passed=$$((passed + 1)); fi; \
+	  printf "%-13s %-7s bench %-5s exit %-3s %4s s  %5d fired %s\n" $$t $$verdict "$${bench:-none}" \
+	    "$${status:-?}" "$$(sed -n 's/^RUN SECONDS //p' $$log)" $$fired "$$first"; \
+	done; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	if [ $$total -gt 0 ] && [ $$passed -eq $$total ]; then \
+	  echo "ASSERTIONS PASS $$passed of $$total runs in $$elapsed s"; \
+	else \
+	  echo "ASSERTIONS FAIL $$passed of $$total runs passed in $$elapsed s"; exit 1; \
+	fi
+
+tb-assert-runs: $(addprefix $(ASSERT_DIR)/,$(addsuffix .log,$(TESTS)))
+
+# The exit code and time go at the end of the log, which is written under
+# another name and moved only when the run has ended.
+$(ASSERT_DIR)/%.log:
+	@case $* in phase_*) args="+test=phase +phase_ps=$(patsubst phase_%,%,$*)";; *) args="+test=$*";; esac; \
+	start=$$(date +%s); status=0; \
+	timeout $(ASSERT_LIMIT) poppy sim -f $(ASSERT_DIR)/files.f --timescale 1ns/1ps --top pta_tb --seed $(SEED) \
+	  --threads 1 --build-threads 1 $$args +seed=$(SEED) +period_ns=1.0 > $@.part 2>&1 || status=$$?; \
+	echo "RUN EXIT $$status" >> $@.part; \
+	echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $@.part; \
+	mv $@.part $@; \
+	[ $$status -eq 0 ]
+
+# Each patch in tests/cases/assertions breaks the design so that the
+# assertion on its "expect:" line must fire. It is applied to a copy of the
+# sources, and every test runs on that copy.
+ASSERT_CASES ?= $(wildcard tests/cases/assertions/*.patch)
+
+tb-assert-negative:
+	@[ -n "$(ASSERT_CASES)" ] || { echo "FAIL: no cases in tests/cases/assertions"; exit 1; }
+	@status=0; root=$$(pwd); \
+	for case in $(ASSERT_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  dir=$(ASSERT_DIR)_negative/$$name; \
+	  expect=$$(sed -n 's/^expect: //p' $$case | head -1); \
+	  rm -rf $$dir; mkdir -p $$dir/source; \
+	  cp -r rtl models tb $$dir/source/; \
+	  if [ -z "$$expect" ] || ! (cd $$dir/source && patch -p1 -s < $$root/$$case); then \
+	    echo "$$name: patch not applied or no expect line"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory -f tools/sim.mk tb-assert ASSERT_SOURCE=$$dir/source \
+	    ASSERT_DIR=$$dir/runs TB_BUILD=$(TB_BUILD) SEED=$(SEED) TESTS="$(TESTS)" > $$dir/verdict.log 2>&1; \
+	  verdict=$$(grep '^ASSERTIONS' $$dir/verdict.log); \
+	  fired=$$(grep -l "Scope: .*$$expect" $$dir/runs/*.log | wc -l); \
+	  echo "$$name: $${verdict:-no verdict}, $$expect fired in $$fired runs"; \
+	  case "$$verdict" in \
+	    "ASSERTIONS FAIL"*) [ $$fired -gt 0 ] || status=1;; \
+	    *) status=1;; \
+	  esac; \
+	done; \
+	[ $$status -eq 0 ] || { echo "FAIL: a broken design was not caught by its assertion"; exit 1; }; \
+	echo "ASSERTIONS NEGATIVE PASS"
