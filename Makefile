@@ -326,6 +326,10 @@ ci-step-flow-bad:
 ci-step-bench-negative:
 	$(MAKE) --no-print-directory -f tools/sim.mk tb-negative
 
+# The sign-off bench runs without assertions, so they are run here on every test.
+ci-step-assertions:
+	$(MAKE) --no-print-directory -k -f tools/sim.mk tb-assert tb-assert-negative
+
 # PROTOCOL MODEL CHECK
 # Both Murphi models and their planted faults, outside CI (about nine minutes)
 .PHONY: model
@@ -333,23 +337,48 @@ model:
 	$(MAKE) -C model check mutant
 
 # SIGN-OFF
-# Rebuilds the layout to GDS, runs the sign-off command on it, then the
-# project's own checks that the command does not make: scan shift, the
-# four-state reset check and the rate switch run on the routed netlist, the
-# rate switch run again with slow-corner delays, and
-# the clock tree, outline and threshold figures of the routed database. Every
-# step runs, and the target fails if any of them failed.
-SIGNOFF_OUT = build/signoff/pta
+# Rebuilds the layout to GDS and the hand-off views, runs the sign-off command
+# on them, then the project's own checks that the command does not make.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_OUT   = build/signoff/pta
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: gds power-sources
+.PHONY: signoff own-checks
+signoff: gds power-sources views
 	@$(SIGNOFF_WAIT)
 	@status=0; \
-	signoff run signoff/pta.toml -j $(CI_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/pta.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Scan shift, the four-state reset check and the rate switch run on the routed
+# netlist, the rate switch run with SS and FF delays over three seeds, the
+# clock tree, outline and threshold figures of the routed database, and the
+# floorplan check of the placement. Every step runs, and the target fails if
+# any of them failed.
+own-checks: gds
+	@status=0; \
 	$(MAKE) --no-print-directory netsim NETSIM_STAGE=route || status=1; \
-	$(MAKE) --no-print-directory netsim-rate-sdf || status=1; \
+	$(MAKE) --no-print-directory netsim-rate-sdf-all || status=1; \
 	$(MAKE) --no-print-directory physical-targets TARGETS_DB=$(FLOW_RESULTS)/6_final.odb \
 	  TARGETS_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=place || status=1; \
+	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
+	exit $$status
+
+# RELEASE
+# From a clean checkout: the layout to GDS, the views, the sign-off command
+# with the release bars (every check, the faults marked for release too, and
+# no open item), then the project's own checks.
+RELEASE_OUT = build/signoff/release
+
+.PHONY: release
+release: gds power-sources views
+	@$(SIGNOFF_WAIT)
+	@status=0; \
+	signoff run signoff/pta.toml -j $(CI_CORES) --release --out $(RELEASE_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "RELEASE PASS"; else echo "RELEASE FAIL"; fi; \
 	exit $$status
 
 # IR-DROP FEED POINTS
