@@ -333,9 +333,10 @@ reset synchronizer. What each reset does alone is given in the specification
      - What the host router must do
    * - ``rst_core_n``
      - clk_g4
-     - Reset the crossbar's credit state for this port with it, release the
-       crossbar's side within 16 core cycles of the block, and send no beat
-       or credit for 32 core cycles after the crossbar's release.
+     - Hold it asserted for at least 8 clk_g4 cycles, reset the crossbar's
+       credit state for this port with it, release the crossbar's side within
+       16 core cycles of the block, and send no beat or credit for 32 core
+       cycles after the crossbar's release.
    * - ``rst_pcie_n``
      - clk_pcie
      - Nothing beyond the valid and ready rules of the switch port. Either

@@ -327,6 +327,11 @@ synchronous release. Datapath registers have no reset. Control registers take
 the synchronized reset synchronously. Only the reset synchronizers and the rate
 mux use asynchronous resets, and test_mode bypasses every reset synchronizer.
 
+``rst_core_n`` must stay asserted for at least 8 cycles of clk_g4 (8 ns). The
+rate mux takes the raw reset on both source clocks, and a shorter pulse in Gen3
+can end before its clk_g4 side has seen the reset, so the core clock may stop
+or run on clk_g3 for a few cycles after the release.
+
 Either of ``rst_core_n`` and ``rst_pcie_n`` resets both crossing FIFOs, on both
 sides, and each side is released in its own clock. A side's ready and valid
 stay low while it is in reset, so no port accepts a transfer while the logic
