@@ -343,11 +343,15 @@ model:
 SIGNOFF_OUT   = build/signoff/pta
 SIGNOFF_FLAGS ?=
 
+# The planted faults run make in copies of the project, so this make's own
+# flags (a dry run or -k, say) must not reach them.
+SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+
 .PHONY: signoff own-checks
 signoff: gds power-sources views
 	@$(SIGNOFF_WAIT)
 	@status=0; \
-	signoff run signoff/pta.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -376,7 +380,7 @@ RELEASE_OUT = build/signoff/release
 release: gds power-sources views
 	@$(SIGNOFF_WAIT)
 	@status=0; \
-	signoff run signoff/pta.toml -j $(CI_CORES) --release --out $(RELEASE_OUT) || status=1; \
+	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) --release --out $(RELEASE_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "RELEASE PASS"; else echo "RELEASE FAIL"; fi; \
 	exit $$status
