@@ -368,9 +368,83 @@ those of clk_g4 at the mux output, where unequal rise and fall delays turn
 500 ps into 525 ps high and 475 ps low, and no switch made a shorter one. The
 shortest low phase is 25 ps above the 450 ps limit.
 
-What this run does not cover:
+Both corners and three seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Only the slow corner and seed 1 were run. No fast-corner SDF was written.
+``make netsim-rate-sdf-all`` later ran the check at SS and FF with seeds 1, 2
+and 3, on the routed database of 11:46 that holds the spare cells (commit
+04ffd04). Each corner's netlist and SDF were written in a session of their
+own with only that corner's libraries (the ``*_FF_*`` views at 0.77 V, 0 C
+for FF). The SS runs take the SDF's maximum delays and the FF runs its
+minimum. A seed draws the traffic and the switch points afresh. Inputs were
+still driven at 400 ps and outputs read at 770 ps after the clock edge, which
+holds at FF too, since the clocks arrive at the registers 99 to 149 ps after
+the pin there (150 to 236 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Seed
+     - Shortest high and low
+     - Switches to Gen3 and Gen4
+     - Ingress sent and committed
+     - Egress sent and delivered
+     - Lost, repeated, out of order
+   * - SS
+     - 1
+     - 525 ps and 475 ps
+     - 40 and 40
+     - 3,302 and 3,302
+     - 3,320 and 3,320
+     - 0
+   * - SS
+     - 2
+     - 525 ps and 475 ps
+     - 40 and 40
+     - 3,141 and 3,141
+     - 3,160 and 3,160
+     - 0
+   * - SS
+     - 3
+     - 525 ps and 475 ps
+     - 40 and 40
+     - 3,105 and 3,105
+     - 3,123 and 3,123
+     - 0
+   * - FF
+     - 1
+     - 513 ps and 487 ps
+     - 40 and 40
+     - 3,305 and 3,305
+     - 3,324 and 3,324
+     - 0
+   * - FF
+     - 2
+     - 513 ps and 487 ps
+     - 40 and 40
+     - 3,136 and 3,136
+     - 3,157 and 3,157
+     - 0
+   * - FF
+     - 3
+     - 513 ps and 487 ps
+     - 40 and 40
+     - 3,102 and 3,102
+     - 3,123 and 3,123
+     - 0
+
+The sweep ended with ``RATE SWITCH SDF PASS 6 of 6 runs`` in two runs of
+about 19 minutes each, four simulations at a time. Every cell and all eight
+macros were annotated. The shortest phase is the same for every seed at a
+corner, because it comes from clk_g4's duty cycle at the mux, and no switch
+made a shorter one. ``make netsim-rate-sdf-negative`` with the broken rate mux
+gave low phases of 73 ps at SS and 100 ps at FF, and failed as it must.
+
+What these runs do not cover:
+
+- The macros have one typical timing view, used at both corners, so their
+  part of the FF delays is an estimate.
 - Timing checks were off, so setup and hold are left to static timing.
 - The pulse figure is measured at the mux output, not at the leaves of the
   tree.
@@ -423,7 +497,6 @@ global_place, place and route, with the same result:
 Not run
 -------
 
-- Any delay-annotated scan or reset run, and a delay-annotated rate switch
-  run at the fast corner or on other seeds.
+- Any delay-annotated scan or reset run.
 - Capture cycles and any pattern beyond shift. Only the chains' shift path is
   simulated.
