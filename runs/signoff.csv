@@ -6,16 +6,16 @@ pta,bench_ingress_cycles_per_flit,8
 pta,bench_nak_replay_cycles,5
 pta,bench_phase_egress_cycles_per_flit,8
 pta,bench_phase_ingress_cycles_per_flit,8
-pta,cell_area_um2,7589.04
+pta,cell_area_um2,7655.84
 pta,core_area_um2,20831.9
 pta,die_area_um2,21499.1
 pta,excepted_endpoints,3786
 pta,exceptions,63
-pta,hold_slack_ns,0.005574
+pta,hold_slack_ns,0.004159
 pta,max_delays_ns,1
 pta,period_ns,1
-pta,power_mw,91.5592
-pta,setup_slack_ns,0.076211
+pta,power_mw,90.5565
+pta,setup_slack_ns,0.067037
 pta,synth_cells,38771
 pta,timed_endpoints,64901
-pta,wire_length_um,329724
+pta,wire_length_um,330652
