@@ -241,6 +241,34 @@ module pta_tb;
     end
   end
 
+  // TEST-MODE OUTPUT TIMING
+  // Every register runs on scan_clk in test mode, so an output may move only
+  // just after a rising edge. We compare the two halves of each period and
+  // skip a period in which a reset pin moved, because resets act at once.
+  wire [562:0] outputs = {tp_tx_valid, tp_tx_sop, tp_tx_data, tp_rx_credit, tp_rate_gen4,
+                          pcie_rx_ready, pcie_tx_valid, pcie_tx_sof, pcie_tx_data,
+                          apb_prdata, apb_pready, apb_pslverr, scan_out};
+  logic [562:0] high_phase_outputs;
+  bit reset_moved = 1'b0;
+
+  always @(rst_core_n or rst_pcie_n or rst_apb_n)
+    reset_moved = 1'b1;
+
+  initial begin
+    wait (scan_run);
+    forever begin
+      @(posedge scan_clk);
+      #(2.5);
+      high_phase_outputs = outputs;
+      reset_moved = 1'b0;
+      @(negedge scan_clk);
+      #(2.5);
+      if (!reset_moved && outputs !== high_phase_outputs)
+        fail($sformatf("%0d output bits moved after a falling scan_clk edge",
+                       $countones(outputs ^ high_phase_outputs)));
+    end
+  end
+
   // APB MASTER
   // With first set, the setup phase is driven at once, so that the first
   // clk_apb edge after the caller's reset release already sees it.
@@ -1407,8 +1435,17 @@ module pta_tb;
     end
 
     // Access during a core reset
-    rst_core_n = 1'b0;
-    xbar_rst_n = 1'b0;
+    // The reset starts 1 ns after the pready of an ID read, while apb_prdata
+    // still holds ID. A read in the reset must return zero, not that value.
+    fork
+      begin
+        wait (apb_pready === 1'b1);
+        #(1.0);
+        rst_core_n = 1'b0;
+        xbar_rst_n = 1'b0;
+      end
+    join_none
+    reg_check(REG_ID, ID_VALUE, '1, " (read before the core reset)");
     #(100);
     apb_access(1'b0, REG_ID, '0, '0, data, slverr);
     if (!slverr || data != 0)
@@ -1416,6 +1453,7 @@ module pta_tb;
     apb_access(1'b1, REG_REPLAY_TIMEOUT, 32'h77, 4'hF, data, slverr);
     if (!slverr)
       fail("REPLAY_TIMEOUT write in core reset ended without pslverr");
+    u_far.credit_stall = 1'b1;
     @(posedge clk_g4);
     #(0.3);
     rst_core_n = 1'b1;
@@ -1423,6 +1461,29 @@ module pta_tb;
     apb_access(1'b0, REG_ID, '0, '0, data, slverr, 1'b1);
     if (slverr ? data != 0 : data != ID_VALUE)
       fail($sformatf("ID read just after rst_core_n: %h, pslverr %b", data, slverr));
+
+    // ACK due with no tp_tx credit
+    // One far flit is committed while the crossbar grants no credit. The
+    // adapter must hold the ACK, which the monitor checks beat by beat.
+    begin
+      longint delivered = u_port.snk_flits;
+      longint packets = u_far.tx_packets;
+      int waited = 0;
+      send(0, 1);
+      while (u_port.snk_flits == delivered && waited < 2_000) begin
+        #(10);
+        waited += 10;
+      end
+      if (u_port.snk_flits == delivered)
+        fail("far flit after the core reset never delivered");
+      #(60);
+      if (u_far.tx_packets != packets)
+        fail($sformatf("%0d packets on tp_tx with no credit granted", u_far.tx_packets - packets));
+      u_far.credit_stall = 1'b0;
+      drain(5_000, "ACK after the credit stall");
+      if (u_far.tx_packets == packets)
+        fail("no ACK on tp_tx once credits returned");
+    end
     #(200);
     reg_check(REG_REPLAY_TIMEOUT, TIMEOUT_RESET, '1, " (after core reset)");
     reg_check(REG_EG_HEC_ERR, 0, '1, " (after core reset)");
