@@ -123,6 +123,53 @@ marked so, and a dash means the stage did not produce the figure.
      - 0
      - 11,522 um2 (55.8%)
      - `Whole sign-off run that passed <signoff_pass.rst>`_
+   * - Flow run of 11:46 at 04ffd04, frozen outline and spare cells, and
+       sign-off of every layout and logic check
+     - GDS, 20 sign-off checks passed
+     - +67.0 ps
+     - 0
+     - +4.2 ps
+     - 1 track, last global route
+     - 0
+     - 11,588 um2 (55.6%)
+     - `Frozen outline and spare cells <spares_outline.rst>`_
+   * - ``make -n release`` that ran, 12:10, layout of 04ffd04
+     - whole sign-off with release bars, failed on design, bench and faults
+     - +67.0 ps
+     - 0
+     - +4.2 ps
+     - 1 track, last global route
+     - 0
+     - 11,588 um2 (55.6%)
+     - `Frozen outline and spare cells <spares_outline.rst>`_
+   * - Four review draws of DRC windows and mutants, 13:10, layout of 04ffd04
+     - sign-off drc and mutants, seeds 1 to 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in 129 of 231 windows
+     - \-
+     - `Review draws of DRC windows and mutants <review_draws.rst>`_
+   * - ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 38e9a0b,
+       13:45
+     - GDS, SIGNOFF PASS, figures recorded, own checks passed
+     - +67.0 ps
+     - 0
+     - +4.2 ps
+     - 1 track, last global route
+     - 0
+     - 11,588 um2 (55.6%)
+     - `Release 1.0 <release.rst>`_
+   * - ``make release`` in a clean checkout of 94c3a59, 14:55, release 1.0
+     - GDS, views, SIGNOFF PASS at the release bars, own checks passed
+     - +67.0 ps
+     - 0
+     - +4.2 ps
+     - 1 track, last global route
+     - 0
+     - 11,588 um2 (55.6%)
+     - `Release 1.0 <release.rst>`_
 
 The flow scripts were brought up on a development netlist before the full RTL
 was first synthesized. Those runs are left out, apart from the routing offset
