@@ -178,8 +178,8 @@ nothing. Writes to read-only registers are ignored without an error.
    * - 0x000
      - ID
      - RO
-     - 0x50544101
-     - block identifier
+     - 0x50544102
+     - block identifier (revision 2, release 1.1)
    * - 0x004
      - REPLAY_TIMEOUT
      - RW
@@ -259,6 +259,12 @@ nothing. Writes to read-only registers are ignored without an error.
      - RC
      - 0
      - rate changes completed
+   * - 0x044
+     - CONTROL
+     - RW
+     - 0
+     - bit 0, TX_HOLD: no new flit, replay or resync request starts on
+       ``tp_tx`` while it is 1. Other bits read zero and ignore writes.
 
 Counters (RC) are 16 bits wide in bits 15:0 and read zero above. They saturate
 at 0xFFFF. A write with any strobe set clears a counter.
@@ -268,6 +274,47 @@ in progress (bit 1), a resync waiting for its echo (bit 2), the receiver's
 expected number being valid (bit 3), the number of outstanding flits in the
 replay buffer (bits 9:4, 0 to 32) and the receiver's expected number (bits
 19:10).
+TX_HELD (bit 20) is 1 while TX_HOLD is 1 and no beat of a flit packet (new
+or replayed) is left in the transmitter ahead of ``tp_tx``. It rises in the cycle
+that the last beat of the last such packet is driven on ``tp_tx``, so a read that
+returns it is answered after that beat has left. One-beat packets (control
+packets and resync requests) are not counted, so TX_HELD does not mean that
+``tp_tx`` is idle. While a replay or a resync request waits for the release,
+TX_HELD stays 1.
+
+A write to CONTROL takes bit 0 when ``apb_pstrb[0]`` is set, and is ignored
+without an error otherwise. A core reset clears TX_HOLD. Addresses from 0x048
+up end with ``apb_pslverr``.
+
+Transmit hold
+-------------
+
+The router sets TX_HOLD to stop this adapter's flit output at a packet
+boundary without a reset, before it re-routes the crossbar or changes the rate,
+and then polls STATUS until TX_HELD is 1. A packet that has started completes.
+From the end of the APB write on (``apb_pready`` high), no flit, replay or
+resync request packet starts until TX_HOLD is written to 0 again.
+
+The hold stops flits, not the link. Control packets still start whenever an
+ACK, NAK or echo becomes due, also after TX_HELD is 1, for as long as packets
+arrive on ``tp_rx``. Before the crossbar route of this port is changed, the far
+adapter's transmitter must therefore be held too, and its last flit
+acknowledged, so that no control packet of this adapter is left to send. The
+integration notes give the sequence.
+
+Control packets still go out while the hold is on, so an ACK, NAK or echo that
+is due is sent as a one-beat control packet even though flits are waiting. An
+ACK is sent as soon as it has been due for 16 cycles, because no flit can carry
+it. The far end's replay buffer therefore keeps draining, and its NAKs and
+echoes are answered.
+
+Nothing else changes in the receive direction (``tp_rx`` to ``pcie_tx``). The
+replay timer follows its usual rules, so it rests while a replay waits, and it
+can expire at most once during a hold unless a resync is waiting for its echo. New flits wait in the ingress, whose buffer fills,
+so ``pcie_rx_ready`` falls and holds back the switch port. Credits from
+``tp_tx_credit`` are still counted. Writing TX_HOLD to 0 lets the scheduler pick
+again at the next packet boundary, in its usual order: a resync request, then a
+replay, then new flits.
 
 Where requests meet
 -------------------
@@ -316,3 +363,54 @@ Where requests meet
    * - Resync request and flits after it
      - The request is a separate one-beat packet, and the flit numbered by it
        follows only after the echo.
+   * - TX_HOLD set while a flit or replay packet is being sent
+     - The packet completes, with all its beats on consecutive cycles. No
+       packet but a control packet starts after it, and TX_HELD rises in the
+       cycle that its last beat is on ``tp_tx``.
+   * - TX_HOLD set in the cycle that a packet would start
+     - The write takes effect at the end of the core cycle in which the core
+       side serves it. A packet picked in that cycle still starts and
+       completes, and TX_HELD waits for its last beat. From the next cycle on,
+       no flit, replay or resync request starts.
+   * - NAK under TX_HOLD
+     - Taken as without the hold: it frees the flits before its number, counts
+       in TX_NAK and, when it asks for a replay, in TX_REPLAY, which counts
+       replay requests taken rather than replays sent. The replay is kept and
+       starts at the first packet boundary after TX_HOLD returns to 0. A later
+       NAK replaces it as usual, and an ACK that frees its flits shortens or
+       cancels it. A NAK outside the window drops the outstanding flits, and
+       the resync request waits for the release.
+   * - Replay timer expiry under TX_HOLD
+     - Counted in TX_TIMEOUT and TX_REPLAY as without the hold. The replay from
+       the oldest outstanding flit is kept, and the timer rests while it waits,
+       so it does not expire again before the release. The replay starts at the
+       first packet boundary after the release.
+   * - NAK and timer expiry both under one TX_HOLD
+     - Only an expiry followed by a NAK can happen, because the timer rests
+       once a replay is kept. The NAK restarts the kept replay from its own
+       number, and that replay is sent after the release.
+   * - Resync request due under TX_HOLD
+     - Not sent. With a resync waiting for its echo, a timer expiry is not
+       counted and makes one repeat of the request due, however long the hold
+       lasts. The request is sent first after the release.
+   * - Rate change under TX_HOLD
+     - The rate change runs as usual, and TX_HOLD stays 1 across it. Control
+       packets follow the strobe rules of the rate change.
+   * - Core reset under TX_HOLD
+     - TX_HOLD is cleared with every other register. The first flit after the
+       reset starts a resync, as after any core reset.
+   * - ``rst_apb_n`` during a write to CONTROL
+     - The write may or may not take effect, because the core side can serve
+       it before the APB side is cleared. The router reads CONTROL back.
+   * - ``rst_pcie_n`` under TX_HOLD
+     - As without the hold: both FIFOs are flushed. A flit that was partly
+       in the ingress FIFO is cut and counted in ING_CUT when the framer
+       reaches it, which can be after the release. Flits that the framer has
+       already checked stay and are sent after the release.
+   * - TX_HOLD cleared with a replay or a resync request pending
+     - At the next packet boundary the resync request goes first if it is due,
+       then the replay, then new flits. The hold changes neither the order nor
+       the numbers.
+   * - NAK while the output is idle and credited, TX_HOLD 0
+     - The first replayed beat is on ``tp_tx`` at most 8 core cycles after the
+       NAK beat is on ``tp_rx``. This figure holds only with TX_HOLD at 0.

@@ -196,6 +196,11 @@ that is due goes in the next header. An ACK that is due rides in the next flit
 header, or goes as a control packet when it has been due for 16 cycles with no
 flit sent.
 
+While CONTROL.TX_HOLD is 1, choices 1 to 3 are skipped, so only control packets
+start, and choice 4 does not wait for a held flit (Nathdwara-PTA interface,
+section Transmit hold). Every state that the skipped choices read is kept, and
+the pick order is unchanged after the release.
+
 Replay buffer
 ~~~~~~~~~~~~~
 
@@ -797,6 +802,87 @@ Margins of the routed layout of commit 04ffd04 against the targets:
   so the figures are estimates. The ir check measured 12.0 mV (1.72%) on VDD
   and 12.1 mV (1.73%) on VSS, both at the east register file
   (``u_egress/u_rf_3``), which leaves 2.0 and 1.9 mV to the chip's grid.
+
+RTL freeze and changes
+----------------------
+
+The RTL was frozen for release 1.0, whose base layers went to masks. One change
+has been made since, for release 1.1 at chip integration's request: the transmit
+hold (CONTROL at 0x044, STATUS bit 20) and the ID revision 0x50544102. It must
+be made in metal only, on the spare cells of release 1.0, so the RTL is written
+the way the patch builds it.
+
+- The TX_HOLD register is in the core domain and takes the synchronized core
+  reset synchronously, like every other control register, because the spare
+  flop (DFFHQNx1) has no reset pin. It is not on a scan chain.
+- The hold masks the three requests of the pick (resync, replay, new flit)
+  before their priority is resolved, so that a control packet is not blocked
+  by a held flit.
+- TX_HELD reads registers of release 1.0: the valid and body bits of the
+  access stage, and the valid bit and kind bit 1 of the SRAM stage, whose body
+  bit synthesis had removed. Kind bit 1 is set exactly on one-beat packets.
+- The read data for ID, CONTROL and STATUS bit 20, and the error of an access to
+  0x044, change only in a cycle in which the core side answers an access.
+
+Release 1.1 patch plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patch is a stage of the flow, ``flow/eco.tcl``, run on release 1.0's routed
+database. It finds every spare and net by name, uses only spare cells and their
+ties, and adds, removes, moves or resizes no cell. It stops with an error on a
+missing net or instance, on a spare that is already used, and on a load that is
+not on the net it is moved from.
+
+The nets of release 1.0 carry the names that synthesis gave them (``_12406_``),
+so the changed cones were found by synthesizing the new RTL and comparing it
+with the old, and the nets that carry each needed signal by simulating the
+routed netlist and the RTL from the same random register states
+(``scripts/eco_points.py``). A net found this way is a candidate only; the
+patched netlist is then proved equal to the new RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Built from
+     - Spares (group)
+   * - TX_HOLD register and its data input, ``rst_n & (write ? reg_wdata[0] : TX_HOLD)``
+     - the answer of the word-17 write decode, ``reg_wdata[0]``, the core reset
+     - DFFHQNx1, INVx2 (56); AO22x1, NOR2xp33 (52)
+   * - Write to word 17 with ``reg_strb[0]``
+     - the existing partial decodes of ``reg_addr`` (bits 3:2, 9:6, 11:10 and
+       5:4), the write access and ``reg_strb[0]``
+     - NOR2xp33, NAND2xp5, INVx2 (55); NAND2xp5, NOR2xp33 (56)
+   * - Read of word 17 and its error
+     - ``reg_valid`` and the same decodes
+     - NAND2xp5, NOR2xp33 (51); AO22x1 (55)
+   * - ID bits 0 and 1, CONTROL bit 0
+     - ``reg_valid & word 0`` (an existing net) at the data inputs of
+       ``answer_data[0]`` and ``[1]``
+     - XOR2xp5 (55); XOR2xp5, AO22x1 (56)
+   * - STATUS bit 20
+     - ``reg_valid & word 2`` and TX_HELD at ``answer_data[20]``
+     - AOI21xp5 (56); AO22x1 (51)
+   * - TX_HELD
+     - the access stage's valid and body bits and the SRAM stage's valid and
+       kind bit 1, and TX_HOLD
+     - NOR2xp33, OAI21xp5, AOI21xp5 (44)
+   * - Hold of the pick
+     - ``flit_valid`` at its two loads (the resync and new-flit requests),
+       the credit test at its two loads (replay and new-flit starts), and the
+       replay request at the control packet's gate
+     - AO22x1 (44); AO22x1, NAND2xp5 (45)
+
+The pick's gates stay off the NAK path. Masking the replay request itself would
+put a spare gate between the replay count and every start, where the
+release 1.0 layout has about 100 ps of setup slack at SS. The credit test comes
+from registers and has about 300 ps.
+
+The answer registers change only in a cycle with ``reg_valid``, because every
+new term at their data inputs contains it, so they keep their own value
+otherwise. After the patch, ``make eco`` runs incremental global routing and a
+detailed route of the touched nets, then the flow's final report and GDS merge,
+each stage saved in its own database.
 
 Protocol model check
 --------------------
