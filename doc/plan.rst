@@ -833,12 +833,13 @@ ties, and adds, removes, moves or resizes no cell. It stops with an error on a
 missing net or instance, on a spare that is already used, and on a load that is
 not on the net it is moved from.
 
-The nets of release 1.0 carry the names that synthesis gave them (``_12406_``),
-so the changed cones were found by synthesizing the new RTL and comparing it
-with the old, and the nets that carry each needed signal by simulating the
-routed netlist and the RTL from the same random register states
-(``scripts/eco_points.py``). A net found this way is a candidate only; the
-patched netlist is then proved equal to the new RTL.
+The new RTL synthesizes to one more register (``u_counters.tx_hold``), and its
+other changes are cones of the pick, the answer registers and the read and
+write decode. The nets of release 1.0 carry the names that synthesis gave them
+(``_12406_``), so the net that carries each needed signal was found by
+simulating the routed netlist and the RTL from the same random register states
+(``make eco-points``, ``scripts/eco_points.py``). A net found this way is a
+candidate only, and the patched netlist is then proved equal to the new RTL.
 
 .. list-table::
    :header-rows: 1
@@ -912,16 +913,54 @@ once, one number forward or back. The model checks:
 - progress: deadlock detection, and a liveness property that a delivery is
   always reachable.
 
+A second run of the link model adds the transmit hold of each end and leaves
+out the core resets. The sending end can be held twice and released at any
+moment. While it is held, no resync request, replay or new flit starts, but
+NAKs and timer expiries are still taken, and the timer rests while a replay
+waits for the release. The receiving end can be held at any moment and then
+stays held. Its hold stops only flits of the other direction, so its ACK, NAK
+and echo still go out.
+
 The pipeline model (``pta_replay_pipe.m``) is cycle by cycle. It has the SRAM
 address register, the SRAM read data (or the new beat beside it), the read
 register and the tp_tx register, the NAK path (tp_rx register, header decode,
 replay start at the next packet boundary), the transmit credit counter, the
-replay pointer and ACKs of the oldest flit. New beats are written and replayed
-beats read in the address stage only. It checks that no cycle both reads and
-writes the SRAM, that a replayed beat equals the one written, that packets leave
-whole and new flits in order, that no beat leaves without credit, that no
-replay starts on a freed slot, and that the first replayed beat is on tp_tx at
-most 6 cycles after a NAK that meets an idle, credited output.
+replay pointer, ACKs of the oldest flit, and TX_HOLD, which the router can set
+twice and clear between any two cycles. New beats are written and replayed
+beats read in the address stage only, and the hold masks the replay and
+new-flit requests there. It checks that:
+
+- no cycle both reads and writes the SRAM, and a replayed beat equals the one
+  written;
+- packets leave whole and new flits in order;
+- a replay resends the flits from the NAK's number in order before any new
+  flit, and no replay starts on a freed slot;
+- no beat leaves without credit;
+- once TX_HELD has been seen, no flit beat is ahead of tp_tx until the hold is
+  cleared;
+- with the hold off, the first replayed beat is on tp_tx at most 6 cycles after
+  a NAK that meets an idle, credited output.
+
+Transmit hold
+~~~~~~~~~~~~~
+
+The link model has no timing, so every send can already wait any number of
+steps. A hold that only keeps back resync requests, replays and new flits, and
+keeps what the NAKs and the timer decided, reaches no protocol state that the
+same model without holds cannot reach. Ownership, order and the checks on
+unexpected messages therefore cannot fail through the hold, and the hold run
+adds the progress side:
+
+- A held sending end delivers nothing, so its release is always enabled and a
+  held state is never a deadlock. In a variant where the last hold has no
+  release, the run stops at once with a deadlock (66 states).
+- After the last release, a state that cannot progress is still a deadlock
+  (planted fault link 4 with holds).
+- Flits still reach a receiving end that stays held, because its control
+  packets are not held (planted fault link 9).
+
+The timing of the hold, at the pick of a given cycle and against TX_HELD, is
+checked in the pipeline model.
 
 Sizes and results
 ~~~~~~~~~~~~~~~~~
@@ -937,21 +976,30 @@ Sizes and results
      - window 2, 8 numbers, 2 packets each way, 1 renumbering, 1 core reset
        of each end
      - 3,480,777
-     - 151 s
+     - 198 s
+   * - pta_link with holds
+     - as above without core resets, 2 holds of the sending end, 1 of the
+       receiving end
+     - 689,480
+     - 39 s
    * - pta_replay_pipe
-     - 3 beats a packet, 3 slots, 6 numbers, 6 credits
-     - 371,338
-     - 15 s
+     - 3 beats a packet, 3 slots, 6 numbers, 6 credits, 2 holds
+     - 1,834,203
+     - 94 s
 
-Both pass, and the whole ``make -C model check`` takes under three minutes.
-The twelve planted faults take about six minutes on one thread each, most of it
-in the two liveness faults (2.4 and 2.5 million states, about 160 s each). The
-link model uses eight numbers because with four, a stale ACK
-after a receiver reset aliases to a number ahead of the window, which 1024
-numbers and a window of 32 never do. Each state is turned so that the switch
-port's number lies in the first window, which keeps every slot and removes
-states that differ only by that turn. The checker's own fields (flit
-identities and restart flags) are marked in the model.
+All three pass. The times are from one ``make model`` with other jobs loading
+the machine, which took 878 s in all. The seventeen planted faults run on one
+thread each, and most of their time goes to the three liveness faults (link 6,
+8 and 9 with 2.4, 2.5 and 0.7 million states, 185, 173 and 61 s). With core
+resets as well, the link model with a hold of each end has 20.9 million states
+and took 969 s on four threads, so the hold run leaves them out.
+
+The link model uses eight numbers because with four, a stale ACK after a
+receiver reset aliases to a number ahead of the window, which 1024 numbers and
+a window of 32 never do. Each state is turned so that the switch port's number
+lies in the first window, which keeps every slot and removes states that differ
+only by that turn. The checker's own fields (flit identities and restart flags)
+are marked in the model.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -969,6 +1017,19 @@ What the models leave out
 - In the pipeline model, NAKs name the oldest flit or the one after it, ACKs
   free only the oldest, a flit is either wholly in the ingress delay line or
   absent, and headers are not built.
+- A core reset under the hold, a release of the receiving end's hold (which
+  changes nothing that the model carries) and more than two holds of the
+  sending end.
+- The order of the pick in the link model, where any send that is allowed may
+  go first. The pipeline model has no resync requests and no control packets,
+  so control packets under the hold are checked only in the link model,
+  without timing, and the 16-cycle ACK under the hold is not checked.
+- The APB side of the hold. TX_HOLD changes between two cycles, and TX_HELD is
+  taken from the pipeline registers.
+- In the link model the timer may expire at any moment and restarts a lost
+  replay, so a hold that drops the replay kept under it is found only by the
+  pipeline model. Planted in the link run with holds, that fault ran clean
+  (790,568 states).
 
 Rules we had to decide
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1090,3 +1151,21 @@ Planted faults, each found with the error named in ``model/Makefile``:
    * - pipeline 4: a NAK starts the replay inside a new packet
      - replayed beat differs
      - NAK on each beat of a new packet, and every packet on tp_tx whole
+   * - link 4 with holds: no replay timer
+     - deadlock after the last release
+     - as link 4
+   * - link 9: the hold also stops ACK, NAK and echo
+     - liveness
+     - holds on a busy link, with far flits ACKed, a bad far flit NAKed and a
+       far resync request echoed under the hold
+   * - pipeline 5: the hold stops a packet that has started
+     - packet cut on tp_tx
+     - holds written at random points of a busy link, some in a cycle that
+       starts a packet, and every packet on tp_tx whole
+   * - pipeline 6: the hold does not mask the replay request
+     - flit beat behind TX_HELD
+     - NAKs under a hold, and no flit beat on tp_tx after STATUS shows TX_HELD
+   * - pipeline 7: the hold drops the replay that a NAK started
+     - new flit ahead of an owed replay
+     - a timer expiry and two NAKs under one hold, and the replay from the
+       last NAK first after the release

@@ -6,6 +6,7 @@ const
   CAP: 2;                    -- packets in flight each way
   SKIPS: 1;                  -- number jumps from the switch port
   RESETS: 1;                 -- core resets of each end
+  HOLDS: 0;                  -- transmit holds of the sending end, 0 leaves both ends unheld
   BUG: 0;                    -- planted fault, 0 for none
 
 type
@@ -39,6 +40,7 @@ var
   port_skips: 0..SKIPS;
   tx_resets: 0..RESETS;
   rx_resets: 0..RESETS;
+  tx_holds: 0..HOLDS;
 
   -- SENDING END (framer and transmitter)
   frame_expect: seq_t;       -- undefined after a core reset
@@ -53,6 +55,7 @@ var
   tx_replay_num: seq_t;
   tx_sync: sync_state;
   tx_fresh: boolean;         -- core reset, first request not yet sent
+  tx_hold: boolean;          -- CONTROL.TX_HOLD
 
   -- TRANSPORT
   down: array [place_t] of down_packet;
@@ -66,6 +69,7 @@ var
   rx_ack_due: boolean;
   rx_echo_due: boolean;
   rx_echo_num: seq_t;
+  rx_hold: boolean;          -- its own TX_HOLD, which stops only flits of the other direction
 
   -- CHECKER STATE
   check_last: data_t;        -- last flit delivered
@@ -282,6 +286,7 @@ begin
   tx_replaying := false;
   undefine tx_replay_num;
   tx_sync := SYNC_NONE;
+  tx_hold := false;
 end;
 
 -- RECEIVING END
@@ -332,6 +337,7 @@ begin
   rx_ack_due := false;
   rx_echo_due := false;
   undefine rx_echo_num;
+  rx_hold := false;
 end;
 
 -- ROTATION
@@ -390,6 +396,7 @@ begin
   port_skips := 0;
   tx_resets := 0;
   rx_resets := 0;
+  tx_holds := 0;
   tx_reset();
   tx_fresh := true;
   undefine down;
@@ -444,7 +451,7 @@ end;
 -- The first request after a core reset waits one replay timeout, by which
 -- time every packet in flight and every echo already due has arrived.
 rule "send resync request"
-  tx_sync = SYNC_PENDING & tx_out = 0 & down_fill < CAP
+  tx_sync = SYNC_PENDING & tx_out = 0 & down_fill < CAP & !tx_hold
   & (!tx_fresh | BUG = 7 | (down_fill = 0 & up_fill = 0 & !rx_echo_due))
 ==>
 begin
@@ -463,7 +470,7 @@ begin
 end;
 
 rule "repeat resync request"
-  tx_sync = SYNC_WAIT & down_fill < CAP
+  tx_sync = SYNC_WAIT & down_fill < CAP & !tx_hold
 ==>
 begin
   check_delivered := false;
@@ -472,7 +479,7 @@ begin
 end;
 
 rule "send replayed flit"
-  tx_replaying & down_fill < CAP
+  tx_replaying & down_fill < CAP & !tx_hold
 ==>
 var
   s: seq_t;
@@ -493,7 +500,7 @@ begin
 end;
 
 rule "send new flit"
-  head_valid & tx_sync = SYNC_NONE & !tx_replaying & tx_out < WINDOW & down_fill < CAP
+  head_valid & tx_sync = SYNC_NONE & !tx_replaying & tx_out < WINDOW & down_fill < CAP & !tx_hold
 ==>
 begin
   check_delivered := false;
@@ -510,8 +517,9 @@ begin
   normalize();
 end;
 
+-- The timer rests while a replay waits for the end of a hold.
 rule "replay timer expires"
-  tx_out > 0 & BUG != 4
+  tx_out > 0 & !(tx_hold & tx_replaying) & BUG != 4
 ==>
 begin
   check_delivered := false;
@@ -571,7 +579,7 @@ begin
 end;
 
 rule "receiver sends an ack field"
-  up_fill < CAP & (rx_echo_due | rx_nak = NAK_DUE | rx_ack_due)
+  up_fill < CAP & (rx_echo_due | rx_nak = NAK_DUE | rx_ack_due) & !(BUG = 9 & rx_hold)
 ==>
 begin
   check_delivered := false;
@@ -601,6 +609,36 @@ begin
   check_delivered := false;
   rx_nak := NAK_NONE;
   normalize();
+end;
+
+-- TRANSMIT HOLD
+-- A held sending end delivers nothing until the router releases it, so the
+-- release is always enabled and only a state after the last release can be
+-- a deadlock. The receiving end may stay held for ever while its ACK, NAK
+-- and echo still flow, so its hold is never released.
+rule "router sets the transmit hold"
+  !tx_hold & tx_holds < HOLDS
+==>
+begin
+  check_delivered := false;
+  tx_hold := true;
+  tx_holds := tx_holds + 1;
+end;
+
+rule "router releases the transmit hold"
+  tx_hold
+==>
+begin
+  check_delivered := false;
+  tx_hold := false;
+end;
+
+rule "router holds the receiving end"
+  HOLDS > 0 & !rx_hold
+==>
+begin
+  check_delivered := false;
+  rx_hold := true;
 end;
 
 -- CORE RESETS

@@ -5,6 +5,7 @@ const
   SEQ: 6;                    -- sequence space, twice the slots
   TAGS: 6;                   -- flit identities, for the data check
   CREDITS: 6;                -- largest transmit credit count
+  HOLDS: 2;                  -- transmit hold periods
   BUG: 0;                    -- planted fault, 0 for none
 
 type
@@ -55,10 +56,16 @@ var
   tx: beat_reg;              -- tp_tx register
   credit: credit_t;
 
+  -- TRANSMIT HOLD
+  hold: boolean;             -- CONTROL.TX_HOLD
+  holds: 0..HOLDS;
+
   -- CHECKER STATE
   check_tag: array [slot_t] of tag_t;     -- flit held in each slot
   check_last_new: seq_t;
   check_wait: 1..8;          -- cycles since a NAK met an idle, credited output
+  check_owed: seq_t;         -- next flit that a NAK still owes a replay of
+  check_held: boolean;       -- TX_HELD seen since the hold was set
 
 -- SEQUENCE ARITHMETIC
 function seq_add(a: seq_t; b: 0..SEQ): seq_t;
@@ -105,9 +112,13 @@ begin
   clear_reg(read_reg);
   clear_reg(tx);
   credit := 0;
+  hold := false;
+  holds := 0;
   undefine check_tag;
   undefine check_last_new;
   undefine check_wait;
+  undefine check_owed;
+  check_held := false;
 end;
 
 -- ONE CORE CYCLE
@@ -188,6 +199,13 @@ begin
         replay_num := oldest;
       end;
     end;
+    if !isundefined(check_owed) & !held(check_owed) then
+      if outstanding = 0 then
+        undefine check_owed;
+      else
+        check_owed := oldest;
+      end;
+    end;
   end;
 
   -- ACCESS STAGE SCHEDULE
@@ -200,19 +218,28 @@ begin
     if held(start_nak) then
       replay_on := true;
       replay_num := start_nak;
+      check_owed := start_nak;
     else
       undefine check_wait;
     end;
     undefine start_nak;
   end;
 
+  if BUG = 7 & hold & replay_on then
+    replay_on := false;
+    undefine replay_num;
+  end;
+
+  -- The hold masks both requests, so a replay that a NAK started waits for
+  -- the release.
   if !packet_on | (BUG = 4 & replay_on & packet_kind = NEW & replay_num != packet_num) then
-    if replay_on & (BUG = 2 | credit >= BEATS) then
+    if replay_on & (!hold | BUG = 6) & (BUG = 2 | credit >= BEATS) then
       packet_on := true;
       packet_kind := REPLAY;
       packet_num := replay_num;
       packet_beat := 0;
       assert held(packet_num) "replay of a freed slot";
+      assert packet_num = check_owed "replay out of order";
       packet_tag := check_tag[packet_num % SLOTS];
       if BUG != 2 then
         credit := credit - BEATS;
@@ -222,7 +249,12 @@ begin
         replay_on := false;
         undefine replay_num;
       end;
-    elsif !replay_on & flit_ready & outstanding < SLOTS & (BUG = 2 | credit >= BEATS) then
+      check_owed := seq_add(check_owed, 1);
+      if !held(check_owed) then
+        undefine check_owed;
+      end;
+    elsif !replay_on & !hold & flit_ready & outstanding < SLOTS & (BUG = 2 | credit >= BEATS) then
+      assert isundefined(check_owed) "new flit ahead of an owed replay";
       packet_on := true;
       packet_kind := NEW;
       packet_num := ingress_num;
@@ -245,7 +277,7 @@ begin
     end;
   end;
 
-  if packet_on then
+  if packet_on & !(BUG = 5 & hold) then
     next_access.valid := true;
     next_access.kind := packet_kind;
     next_access.num := packet_num;
@@ -275,7 +307,7 @@ begin
     undefine rx_nak;
   else
     rx_nak := seq_add(oldest, nak - 1);
-    if idle & !packet_on & !replay_on & credit >= BEATS & held(rx_nak) & isundefined(check_wait) then
+    if idle & !hold & !packet_on & !replay_on & credit >= BEATS & held(rx_nak) & isundefined(check_wait) then
       check_wait := 1;
     end;
   end;
@@ -284,12 +316,42 @@ begin
   if credit_in & credit < CREDITS then
     credit := credit + 1;
   end;
+
+  -- TX_HELD
+  check_held := hold & (check_held | (!access.valid & !sram_out.valid & !read_reg.valid));
 end;
+end;
+
+-- TRANSMIT HOLD
+-- An APB write changes TX_HOLD between two cycles, so the pick of the cycle
+-- that served it still saw the old value. The release is always enabled,
+-- so a hold that the router keeps is not taken for a stall.
+rule "router sets TX_HOLD"
+  !hold & holds < HOLDS
+==>
+begin
+  hold := true;
+  holds := holds + 1;
+  check_held := !access.valid & !sram_out.valid & !read_reg.valid;
+
+  -- The NAK figure holds only with the hold off.
+  undefine check_wait;
+end;
+
+rule "router clears TX_HOLD"
+  hold
+==>
+begin
+  hold := false;
+  check_held := false;
 end;
 
 -- PROPERTIES
 invariant "credit never negative after reservations"
   credit <= CREDITS;
+
+invariant "no flit beat behind TX_HELD"
+  check_held -> !access.valid & !sram_out.valid & !read_reg.valid;
 
 liveness "a beat can always be sent"
   tx.valid;
