@@ -205,6 +205,8 @@ module pta (
   logic [4:0]   kind_read_slot;
   logic         kind_read_error;
   logic [15:0]  replay_timeout;
+  logic         tx_hold;
+  logic         tx_held;
   logic [5:0]   outstanding;
   logic         resync_pending;
   logic         tx_nak;
@@ -250,7 +252,9 @@ module pta (
     .tp_tx_credit     (tp_tx_credit),
     .input_enable     (input_enable),
     .strobe_enable    (strobe_enable),
+    .tx_hold          (tx_hold),
     .tx_idle          (tx_idle),
+    .tx_held          (tx_held),
     .replay_timeout   (replay_timeout),
     .outstanding      (outstanding),
     .resync_pending   (resync_pending),
@@ -405,7 +409,7 @@ module pta (
   );
 
   // STATUS AND EVENTS
-  assign status = {12'd0, expected_seq, outstanding, expected_valid, resync_pending, switching, rate_gen4};
+  assign status = {11'd0, tx_held, expected_seq, outstanding, expected_valid, resync_pending, switching, rate_gen4};
 
   assign events = {
     switch_done,          // 12 RATE_SWITCH
@@ -435,7 +439,8 @@ module pta (
     .reg_error      (reg_error),
     .events         (events),
     .status         (status),
-    .replay_timeout (replay_timeout)
+    .replay_timeout (replay_timeout),
+    .tx_hold        (tx_hold)
   );
 
 endmodule

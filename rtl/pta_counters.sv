@@ -1,4 +1,4 @@
-// Core-domain registers: identification, replay timeout, status and error counters.
+// Core-domain registers: identification, replay timeout, status, error counters and control.
 module pta_counters (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,13 +11,15 @@ module pta_counters (
   output logic        reg_error,
   input  logic [12:0] events,
   input  logic [31:0] status,
-  output logic [15:0] replay_timeout
+  output logic [15:0] replay_timeout,
+  output logic        tx_hold
 );
 
-  localparam logic [31:0] ID_VALUE       = 32'h5054_4101;
+  localparam logic [31:0] ID_VALUE       = 32'h5054_4102;
   localparam logic [15:0] TIMEOUT_RESET  = 16'h0200;
   localparam int          COUNTERS       = 13;
   localparam int          FIRST_COUNTER  = 4;    // word address of ING_CRC_ERR (0x010)
+  localparam int          CONTROL_WORD   = 17;   // 0x044
 
   logic [9:0]  word;
   logic        write_access;
@@ -36,6 +38,16 @@ module pta_counters (
       if (reg_strb[1])
         replay_timeout[15:8] <= reg_wdata[15:8];
     end
+  end
+
+  // CONTROL
+  // The release 1.1 patch builds this register from a spare flop without a
+  // reset pin, so its reset is a synchronous clear like the others here.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tx_hold <= 1'b0;
+    else if (write_access && word == 10'(CONTROL_WORD) && reg_strb[0])
+      tx_hold <= reg_wdata[0];
   end
 
   // ERROR COUNTERS
@@ -63,6 +75,7 @@ module pta_counters (
       10'd0: reg_rdata = ID_VALUE;
       10'd1: reg_rdata = {16'd0, replay_timeout};
       10'd2: reg_rdata = status;
+      10'(CONTROL_WORD): reg_rdata = {31'd0, tx_hold};
       default: reg_error = 1'b1;
     endcase
     for (int i = 0; i < COUNTERS; i++) begin

@@ -8,7 +8,9 @@ module pta_tx (
   input  logic         tp_tx_credit,
   input  logic         input_enable,
   input  logic         strobe_enable,
+  input  logic         tx_hold,
   output logic         tx_idle,
+  output logic         tx_held,
   input  logic [15:0]  replay_timeout,
   output logic [5:0]   outstanding,
   output logic         resync_pending,
@@ -164,9 +166,14 @@ module pta_tx (
   logic start;
 
   assign needs_resync = flit_resync | resync_forced;
-  assign want_resync  = flit_valid & needs_resync & ~resync_echoed & ~reset_wait & (count == 6'd0) & (~resync_pending | repeat_due);
-  assign want_replay  = (pick_left != 6'd0);
-  assign want_new     = flit_valid & (~needs_resync | resync_echoed) & ~count[5];
+  // The hold masks the requests ahead of their priority, so control packets
+  // still go out while flits wait.
+  logic flit_offered;
+
+  assign flit_offered = flit_valid & ~tx_hold;
+  assign want_resync  = flit_offered & needs_resync & ~resync_echoed & ~reset_wait & (count == 6'd0) & (~resync_pending | repeat_due);
+  assign want_replay  = (pick_left != 6'd0) & ~tx_hold;
+  assign want_new     = flit_offered & (~needs_resync | resync_echoed) & ~count[5];
   assign want_control = control_due;
   assign credit_flit  = (credit >= 8'd8);
   assign credit_beat  = (credit != 8'd0);
@@ -307,6 +314,9 @@ module pta_tx (
   end
 
   assign tx_idle = ~access.valid & ~sram_beat.valid & ~tp_tx_valid;
+  // The SRAM stage keeps no body bit, so a flit beat there is a valid beat
+  // whose kind is not a one-beat packet
+  assign tx_held = tx_hold & ~(access.valid & access.body) & ~(sram_beat.valid & ~sram_beat.kind[1]);
 
   // CREDITS
   always_ff @(posedge clk) begin
