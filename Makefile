@@ -21,6 +21,14 @@ FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/pta/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/pta/base
 STAMPS       = $(FLOW_BUILD)/stamps
 
+# The layout that is signed off and handed over is release 1.1, the patch on
+# release 1.0's database (variant eco). FINAL_VARIANT=base takes a fresh
+# layout of the current RTL instead.
+FINAL_VARIANT ?= eco
+FINAL_RESULTS  = $(FLOW_BUILD)/results/asap7/pta/$(FINAL_VARIANT)
+FINAL_DONE     = $(STAMPS)/$(if $(filter eco,$(FINAL_VARIANT)),eco_gds,gds).done
+FINAL_CHAINS   = $(if $(filter eco,$(FINAL_VARIANT)),$(BASE_TREE)/build/flow/scan_chains.txt,$(FLOW_BUILD)/scan_chains.txt)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
@@ -140,6 +148,93 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.key
 .PHONY: gds
 gds: $(STAMPS)/gds.done
 
+# RELEASE 1.0 BASE
+# The routed database of release 1.0, whose base layers went to masks, is
+# rebuilt by make from its own commit in a folder of its own, never committed.
+BASE_COMMIT  = 94c3a59
+BASE_TREE    = $(CURDIR)/build/release-1.0
+BASE_RESULTS = $(BASE_TREE)/build/flow/results/asap7/pta/base
+BASE_ENV     = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+
+$(BASE_TREE)/commit.txt:
+	rm -rf $(BASE_TREE)
+	mkdir -p $(BASE_TREE)/build
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+	git rev-parse $(BASE_COMMIT) > $@
+
+.PHONY: base
+base: $(BASE_TREE)/commit.txt
+	$(BASE_ENV) $(MAKE) --no-print-directory -C $(BASE_TREE) gds FLOW_THREADS=$(FLOW_THREADS)
+
+# RELEASE 1.1 PATCH
+# flow/eco.tcl connects spare cells of the base database and routes the
+# touched nets globally, flow/eco_route.tcl routes them in detail, and the
+# flow's final report and GDS merge run on the result as its variant eco.
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/pta/eco
+ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/pta/eco
+ECO_ENV     = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 ECO_REPORTS=$(ECO_REPORTS)
+
+# The nets of release 1.0's routed netlist that carry the signals which the
+# patch joins, found by simulating it against release 1.0's RTL. They are the
+# names that flow/eco.tcl uses, listed for its reader.
+ECO_POINTS = u_tx.want_replay u_tx.flit_valid u_tx.want_new u_tx.want_resync \
+  u_apb.reg_valid u_apb.reg_write u_apb.reg_strb[0] u_apb.reg_wdata[0] u_counters.word \
+  u_counters.write_access u_tx.credit_flit \
+  '=R("u_tx/access[32]")' '=R("u_tx/access[30]")' '=R("u_tx/sram_beat[32]")' '=R("u_tx/sram_beat[28]")' \
+  '=R("u_apb/reg_addr[2]") & ~R("u_apb/reg_addr[3]")' \
+  '=R("u_apb/reg_addr[6]") & ~R("u_apb/reg_addr[7]") & ~R("u_apb/reg_addr[8]") & ~R("u_apb/reg_addr[9]")' \
+  '=~R("u_apb/reg_addr[4]") & ~R("u_apb/reg_addr[5]") & ~R("u_apb/reg_addr[10]") & ~R("u_apb/reg_addr[11]")' \
+  '=~R("u_apb/reg_addr[3]") & ~R("u_apb/reg_addr[2]") & ~(R("u_apb/reg_addr[4]") | R("u_apb/reg_addr[5]") \
+    | R("u_apb/reg_addr[6]") | R("u_apb/reg_addr[7]") | R("u_apb/reg_addr[8]") | R("u_apb/reg_addr[9]") \
+    | R("u_apb/reg_addr[10]") | R("u_apb/reg_addr[11]")) & R("u_apb/reg_valid")' \
+  '=R("u_apb/reg_addr[3]") & ~R("u_apb/reg_addr[2]") & ~(R("u_apb/reg_addr[4]") | R("u_apb/reg_addr[5]") \
+    | R("u_apb/reg_addr[6]") | R("u_apb/reg_addr[7]") | R("u_apb/reg_addr[8]") | R("u_apb/reg_addr[9]") \
+    | R("u_apb/reg_addr[10]") | R("u_apb/reg_addr[11]"))'
+
+.PHONY: eco-points
+eco-points: base
+	mkdir -p $(ECO_REPORTS)/points
+	python3 scripts/eco_rtl_json.py $(BASE_TREE) $(ECO_REPORTS)/points/rtl
+	{ for lib in $(SYNTH_CELL_LIBS); do echo "read_liberty -lib $$lib"; done; \
+	  echo "read_slang -D SYNTHESIS --top pta $(addprefix $(ECO_REPORTS)/points/rtl/,fakeram_256x64.v fakeregfile_128x64.v $(notdir $(RTL_SOURCES)))"; \
+	  echo "hierarchy -top pta"; echo "proc"; echo "flatten"; echo "opt_clean"; echo "techmap"; echo "opt_clean"; \
+	  echo "write_json $(ECO_REPORTS)/points/rtl.json"; } > $(ECO_REPORTS)/points/rtl.ys
+	yosys -q -s $(ECO_REPORTS)/points/rtl.ys
+	python3 scripts/eco_points.py $(BASE_RESULTS)/6_final.v $(ECO_REPORTS)/points/rtl.json \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_POINTS) | tee $(ECO_REPORTS)/eco_points.txt
+
+$(STAMPS)/eco_patch.key: base
+$(eval $(call content_key,eco_patch,flow/eco.tcl $(BASE_RESULTS)/6_final.odb))
+
+$(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.key
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_LOGS)
+	$(ECO_ENV) ECO_BASE_DB=$(BASE_RESULTS)/6_final.odb ECO_OUTPUT_DB=$(ECO_RESULTS)/5_1_grt.odb \
+	  ECO_OUTPUT_NETLIST=$(ECO_RESULTS)/5_1_grt.v $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_LOGS)/eco_patch.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/eco_patch.log; exit 1; }
+	grep '^ECO:' $(FLOW_LOGS)/eco_patch.log > $(ECO_REPORTS)/eco_patch.txt
+	touch $@
+
+$(STAMPS)/eco_route.key: $(STAMPS)/eco_patch.done
+$(eval $(call content_key,eco_route,$(STAMPS)/eco_patch.key flow/eco_route.tcl))
+
+$(STAMPS)/eco_route.done: $(STAMPS)/eco_route.key
+	$(ECO_ENV) ECO_INPUT_DB=$(ECO_RESULTS)/5_1_grt.odb ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
+	  $(LAYOUT_RUN) flow/eco_route.tcl > $(FLOW_LOGS)/eco_route.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/eco_route.log; exit 1; }
+	touch $@
+
+$(STAMPS)/eco_gds.key: $(STAMPS)/eco_route.done
+$(eval $(call content_key,eco_gds,$(STAMPS)/eco_route.key flow/config.mk))
+
+$(STAMPS)/eco_gds.done: $(STAMPS)/eco_gds.key
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_1_fill.odb
+	for sdc in 5_route 6_1_fill; do cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	touch $@
+
+.PHONY: eco
+eco: $(STAMPS)/eco_gds.done
+
 # CI: THROUGH GLOBAL PLACEMENT
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply.
@@ -165,20 +260,24 @@ ci-flow-bad: $(STAMPS)/global_place.done
 # Holds the placed DEF to the plan. The check is also run on a DEF with one
 # macro flipped, on one with a changed outline and on one with its spare cells
 # piled in a corner (tests/cases/check_floorplan), where it must fail.
-# CHECK_STAGE=global_place takes the DEF that ci-flow writes instead.
+# CHECK_STAGE=global_place takes the DEF that ci-flow writes instead, and
+# CHECK_STAGE=final the routed DEF of the final layout.
 CHECK_STAGE    ?= place
-CHECK_DEF_FILE  = $(FLOW_RESULTS)/$(if $(filter place,$(CHECK_STAGE)),3_place.def,3_3_place_gp.def)
-CHECK_FLOORPLAN = CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
+CHECK_DEF_FILE  = $(if $(filter final,$(CHECK_STAGE)),$(FINAL_RESULTS)/6_final.def, \
+  $(FLOW_RESULTS)/$(if $(filter place,$(CHECK_STAGE)),3_place.def,3_3_place_gp.def))
+CHECK_TARGET    = $(if $(filter final,$(CHECK_STAGE)),$(FINAL_DONE),$(STAMPS)/$(CHECK_STAGE).done)
+CHECK_CHAINS    = $(if $(filter final,$(CHECK_STAGE)),$(FINAL_CHAINS),$(FLOW_BUILD)/scan_chains.txt)
+CHECK_FLOORPLAN = CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_CHAINS=$(CHECK_CHAINS) \
   FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan
-check-floorplan: $(STAMPS)/$(CHECK_STAGE).done
+check-floorplan: $(CHECK_TARGET)
 	@CHECK_DEF=$(CHECK_DEF_FILE) $(CHECK_FLOORPLAN) > $(FLOW_REPORTS)/check_floorplan.txt 2>&1; \
 	  status=$$?; grep '^ok\|^FAIL\|CHECK' $(FLOW_REPORTS)/check_floorplan.txt; \
 	  grep -q '^FLOORPLAN CHECK PASSED' $(FLOW_REPORTS)/check_floorplan.txt && exit $$status; exit 1
 
 .PHONY: check-floorplan-bad
-check-floorplan-bad: $(STAMPS)/$(CHECK_STAGE).done
+check-floorplan-bad: $(CHECK_TARGET)
 	sh tests/cases/check_floorplan/macro_flipped.sh $(CHECK_DEF_FILE) $(FLOW_BUILD)/macro_flipped.def
 	@if CHECK_DEF=$(FLOW_BUILD)/macro_flipped.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/macro_flipped.log 2>&1; then \
 	  echo "check-floorplan passed a DEF with a flipped macro"; exit 1; fi
@@ -215,9 +314,9 @@ picture: $(STAMPS)/place.done
 # doc/figures/routed.png is made by this target from the routed DEF. At 500
 # pixels wide the drawn wires keep the file under 300 KB for the README.
 .PHONY: picture-routed
-picture-routed: $(STAMPS)/gds.done
+picture-routed: $(FINAL_DONE)
 	mkdir -p doc/figures
-	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/doc/figures/routed.png PICTURE_WIDTH=500 \
+	PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/doc/figures/routed.png PICTURE_WIDTH=500 \
 	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1
 
 .PHONY: flow-versions
@@ -348,7 +447,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 
 .PHONY: signoff own-checks
-signoff: gds power-sources views
+signoff: $(FINAL_DONE) power-sources views
 	@$(SIGNOFF_WAIT)
 	@status=0; \
 	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -360,13 +459,13 @@ signoff: gds power-sources views
 # clock tree, outline and threshold figures of the routed database, and the
 # floorplan check of the placement. Every step runs, and the target fails if
 # any of them failed.
-own-checks: gds
+own-checks: $(FINAL_DONE)
 	@status=0; \
 	$(MAKE) --no-print-directory netsim NETSIM_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory netsim-rate-sdf-all || status=1; \
-	$(MAKE) --no-print-directory physical-targets TARGETS_DB=$(FLOW_RESULTS)/6_final.odb \
-	  TARGETS_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=place || status=1; \
+	$(MAKE) --no-print-directory physical-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
+	  TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
 	exit $$status
 
@@ -377,7 +476,7 @@ own-checks: gds
 RELEASE_OUT = build/signoff/release
 
 .PHONY: release
-release: gds power-sources views
+release: $(FINAL_DONE) power-sources views
 	@$(SIGNOFF_WAIT)
 	@status=0; \
 	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) --release --out $(RELEASE_OUT) || status=1; \
@@ -389,6 +488,6 @@ release: gds power-sources views
 # signoff/power_sources.toml is generated from the routed DEF: the chip's M8
 # straps every 12 um for each net cross the block's M7 straps.
 .PHONY: power-sources
-power-sources: $(STAMPS)/gds.done
-	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def --pitch 12 --first 6 \
+power-sources: $(FINAL_DONE)
+	python3 scripts/power_sources.py $(FINAL_RESULTS)/6_final.def --pitch 12 --first 6 \
 	  --output signoff/power_sources.toml

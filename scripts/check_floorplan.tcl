@@ -382,14 +382,18 @@ if {$scan_flops != $in_chains} {
 
 # SPARE CELLS
 # About 1% of the standard cells, in groups of the plan's mix spread on a
-# grid over the standard-cell area. Every input of a spare is tied low, the
-# clock of a spare flop aside. Spread is the largest distance from a point of
-# the standard-cell area to the centre of the nearest group.
+# grid over the standard-cell area. A spare is used once its output drives a
+# net, after a metal-only ECO. Every input of an unused spare is tied low, the
+# clock of a spare flop aside, and every input of a used one is on a net.
+# Spread is the largest distance from a point of the standard-cell area to the
+# centre of the nearest group, taken over all spares.
 set spare_mix {INVx2 BUFx2 NAND2xp5 NOR2xp33 AOI21xp5 OAI21xp5 AO22x1 XOR2xp5 DFFHQNx1}
 set logic_cells 0
 set spares {}
 set groups {}
 set untied 0
+set open_inputs 0
+set used {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} {
@@ -402,9 +406,25 @@ foreach inst [$block getInsts] {
   if {$index eq "tie"} {
     continue
   }
-  lappend spares [regsub {_ASAP7_75t_.*} [$master getName] ""]
+  set kind [regsub {_ASAP7_75t_.*} [$master getName] ""]
+  lappend spares $kind
   set box [$inst getBBox]
   dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set driving 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set driving 1
+    }
+  }
+  if {$driving} {
+    lappend used $kind
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        incr open_inputs
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
       continue
@@ -435,8 +455,18 @@ foreach kind $spare_mix {
   }
 }
 if {$untied > 0} {
-  fail "$untied spare inputs are not tied low"
+  fail "$untied inputs of unused spares are not tied low"
 }
+if {$open_inputs > 0} {
+  fail "$open_inputs inputs of used spares are open"
+}
+set left_counts {}
+foreach kind $spare_mix {
+  set all [llength [lsearch -all $spares $kind]]
+  set taken [llength [lsearch -all $used $kind]]
+  lappend left_counts "$kind [expr {$all - $taken}]"
+}
+pass [format "%d spares used, %d left: %s" [llength $used] [expr {[llength $spares] - [llength $used]}] [join $left_counts ", "]]
 
 set centres {}
 dict for {group points} $groups {

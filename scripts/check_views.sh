@@ -1,5 +1,8 @@
 #!/bin/sh
+# VIEW_RUN is the command that runs the check scripts, which take OpenROAD's
+# Tcl and its timer's commands.
 views=$1
+run=${VIEW_RUN:?VIEW_RUN names the command that runs the check scripts}
 work=$views/check
 mkdir -p "$work"
 rm -f "$work"/*.log
@@ -31,7 +34,7 @@ for file in pta.gds pta.v pta.spef; do
 done
 
 # ABSTRACT
-VIEW_LEF=$views/pta.lef check lef openroad -no_init -exit scripts/check_lef_view.tcl
+VIEW_LEF=$views/pta.lef check lef $run scripts/check_lef_view.tcl
 
 # NETLIST AND MODE CONSTRAINTS
 # The first session also lists the ports that the models are held to.
@@ -40,10 +43,10 @@ rm -f "$ports"
 for mode in $VIEW_MODES; do
   if [ -f "$ports" ]; then
     VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc VIEW_MODE_SDC=constraints/$mode.sdc \
-      check sdc_$mode sta -no_init -exit scripts/check_netlist_view.tcl
+      check sdc_$mode $run scripts/check_netlist_view.tcl
   else
     VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc VIEW_MODE_SDC=constraints/$mode.sdc \
-      VIEW_PORTS=$ports check sdc_$mode sta -no_init -exit scripts/check_netlist_view.tcl
+      VIEW_PORTS=$ports check sdc_$mode $run scripts/check_netlist_view.tcl
   fi
 done
 
@@ -52,7 +55,7 @@ for view in $VIEW_TIMING; do
   mode=${view%_*}
   name=pta_$view
   VIEW_NAME=$name VIEW_LIB=$views/$name.lib VIEW_PORTS=$ports VIEW_SDC=$views/pta_$mode.sdc VIEW_WORK=$work \
-    check $name sta -no_init -exit scripts/check_liberty_view.tcl
+    check $name $run scripts/check_liberty_view.tcl
 done
 
 # CORNER ORDER

@@ -6,7 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/flow.mk
 FLOW_THREADS = 4
 
-RESULTS = build/flow/results/asap7/pta/base
+# The faults are planted in the final layout, the release 1.1 patch, whose
+# chains are those of release 1.0's database
+RESULTS = build/flow/results/asap7/pta/eco
+CHAINS  = build/release-1.0/build/flow/scan_chains.txt
 
 .PHONY: rate-mux-open scan-chain-cut slow-clock-buffer pin-off-edge
 
@@ -14,10 +17,10 @@ rate-mux-open:
 	FAULT_DB=$(RESULTS)/6_final.odb $(LAYOUT_RUN) tests/faults/rate_mux_open.tcl
 
 scan-chain-cut:
-	FAULT_DB=$(RESULTS)/6_final.odb FAULT_CHAINS=build/flow/scan_chains.txt $(LAYOUT_RUN) tests/faults/scan_chain_cut.tcl
+	FAULT_DB=$(RESULTS)/6_final.odb FAULT_CHAINS=$(CHAINS) $(LAYOUT_RUN) tests/faults/scan_chain_cut.tcl
 
 slow-clock-buffer:
 	FAULT_DB=$(RESULTS)/6_final.odb $(LAYOUT_RUN) tests/faults/slow_clock_buffer.tcl
 
 pin-off-edge:
-	sh tests/faults/pin_off_edge.sh $(RESULTS)/3_place.def
+	sh tests/faults/pin_off_edge.sh $(RESULTS)/6_final.def
