@@ -30,3 +30,29 @@ equiv-bad: $(EQUIV_BUILD)/stages.done $(STAMPS)/global_place.done
 	  status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "equivalence failed on the changed gate, as it must"; \
 	  else echo "equivalence gave exit $$status on the changed gate, not 1"; exit 1; fi
+
+# RELEASE 1.1 PATCH
+# The patched layout against the new RTL in two proofs (tools/eco_equiv.sh),
+# and the same with one gate of the patched netlist changed, which must end
+# as not equal (exit 1).
+ECO_EQUIV       = $(CURDIR)/build/equiv-eco
+ECO_EQUIV_CHECK = EQUIV_LAYOUT="$(LAYOUT_RUN)" EQUIV_SYNTH="$(SYNTH_EXE)" EQUIV_THREADS=$(FLOW_THREADS) \
+  EQUIV_LIBS="$(strip $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS))" EQUIV_SOURCES="$(RTL_SOURCES)" \
+  tools/eco_equiv.sh
+
+.PHONY: eco-equiv eco-equiv-bad
+eco-equiv: $(EQUIV_BUILD)/stages.done $(STAMPS)/eco_gds.done
+	rm -rf $(ECO_EQUIV)
+	mkdir -p $(ECO_EQUIV)/in
+	cp -r $(EQUIV_BUILD)/in/stages $(ECO_EQUIV)/in/
+	@$(ECO_EQUIV_CHECK) $(ECO_RESULTS)/6_final.odb $(FLOW_BUILD)/synth/pta.v $(ECO_EQUIV)
+
+eco-equiv-bad: $(EQUIV_BUILD)/stages.done $(STAMPS)/eco_gds.done
+	rm -rf $(ECO_EQUIV)-bad
+	mkdir -p $(ECO_EQUIV)-bad/in
+	cp -r $(EQUIV_BUILD)/in/stages $(ECO_EQUIV)-bad/in/
+	@$(ECO_EQUIV_CHECK) $(ECO_RESULTS)/6_final.odb $(FLOW_BUILD)/synth/pta.v $(ECO_EQUIV)-bad \
+	  tests/cases/equiv/changed_gate.sh | tee $(ECO_EQUIV)-bad/verdicts.txt; \
+	  if grep -q '^patched: exit 1,' $(ECO_EQUIV)-bad/verdicts.txt; then \
+	    echo "the patch's equivalence failed on the changed gate, as it must"; \
+	  else echo "the patch's equivalence did not end as not equal on the changed gate"; exit 1; fi

@@ -1,12 +1,14 @@
 # NETLIST SIMULATIONS
 # Included by the top Makefile. Runs Poppy on a netlist of the flow, chosen
 # by NETSIM_STAGE: synth, global_place, place or route. The stitched stages
-# are written from their database by laypnr.
+# are written from their database by laypnr. route is the final layout
+# (FINAL_RESULTS), with the chain file of the database that it came from.
 
 NETSIM_STAGE ?= place
 NETSIM_DIR   ?= build/netsim/$(NETSIM_STAGE)
 NETSIM_SEED  ?= 1
-NETSIM       = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) NETSIM_SEED=$(NETSIM_SEED) tools/netsim.sh
+NETSIM       = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) NETSIM_SEED=$(NETSIM_SEED) \
+  NETSIM_FINAL=$(FINAL_RESULTS) NETSIM_FINAL_CHAINS=$(FINAL_CHAINS) tools/netsim.sh
 
 .PHONY: netsim netsim-netlist netsim-scan netsim-reset netsim-rate netsim-negative netsim-rate-sdf \
         netsim-rate-sdf-all netsim-rate-sdf-negative

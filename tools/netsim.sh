@@ -12,6 +12,11 @@ set -u
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 flow_build=${FLOW_BUILD:-build/flow}
 results=$flow_build/results/asap7/pta/base
+chains=$flow_build/scan_chains.txt
+# The routed stage is the final layout, which may come from another variant
+# and carry the chains of the database that it patched
+final=${NETSIM_FINAL:-$results}
+final_chains=${NETSIM_FINAL_CHAINS:-$chains}
 cells=$flow_home/platforms/asap7/verilog/stdcell
 threads=${NETSIM_THREADS:-2}
 limit=${NETSIM_TIMEOUT:-1500}
@@ -40,16 +45,16 @@ netlist() {
       return ;;
     global_place) database=3_3_place_gp.odb ;;
     place) database=3_place.odb ;;
-    route) database=6_final.odb ;;
+    route) database=6_final.odb; results=$final; chains=$final_chains ;;
     *) fail "unknown stage $stage" ;;
   esac
   [ -f $results/$database ] || fail "no database $results/$database"
-  [ -f $flow_build/scan_chains.txt ] || fail "no chain file $flow_build/scan_chains.txt"
+  [ -f $chains ] || fail "no chain file $chains"
   cp $results/$database $dir/design.odb
-  cp $flow_build/scan_chains.txt $dir/scan_chains.txt
+  cp $chains $dir/scan_chains.txt
   {
     echo "database $results/$database $(date -r $results/$database '+%F %T')"
-    echo "chains $flow_build/scan_chains.txt $(date -r $flow_build/scan_chains.txt '+%F %T')"
+    echo "chains $chains $(date -r $chains '+%F %T')"
   } > $dir/source.txt
   printf 'read_db %s\nwrite_verilog %s\n' $dir/design.odb $dir/netlist.v > $dir/write_netlist.tcl
   timeout 600 laypnr -exit -no_init -threads $threads $dir/write_netlist.tcl > $dir/write_netlist.log 2>&1 \
@@ -104,6 +109,7 @@ corner_libraries() {
 # names agree. A folder whose sources and script are unchanged is kept.
 timed_netlist() {
   dir=$1
+  results=$final
   mkdir -p $dir
   for file in 6_final.odb 6_final.spef; do
     [ -f $results/$file ] || fail "no routed view $results/$file"

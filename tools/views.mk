@@ -9,7 +9,7 @@ VIEW_RELEASE = $(CURDIR)/views
 VIEW_MODES   = func_g4 func_g3 scan_shift
 VIEW_JOBS    = 4
 VIEW_RUN     = $(LAYOUT_EXE) -exit -no_init -threads 1
-VIEW_ROUTED  = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+VIEW_ROUTED  = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef
 
 # Timing model corners of each mode. Shift is modelled at SS and FF only,
 # for the host router's chip, which times its chains through both copies of
@@ -48,23 +48,23 @@ view_stamp = { echo '$(1)'; sed -e '1,2{/generated-by:/d;/^$(HASH) libraries:/d}
   -e '/^ *\/\* Early times stand in the groups with an sdf_cond\. \*\/$$/d' $(2); } > $(3) || { rm -f $(3); exit 1; }
 
 # COPIES OF THE ROUTED RESULTS
-$(VIEWS)/pta.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS)/pta.gds: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	@echo "view $(notdir $@)"
 	@cp $< $@
 
-$(VIEWS)/pta.v: $(FLOW_RESULTS)/6_final.v
+$(VIEWS)/pta.v: $(FINAL_RESULTS)/6_final.v
 	@mkdir -p $(VIEWS)
 	@echo "view $(notdir $@)"
 	@cp $< $@
 
-$(VIEWS)/pta.spef: $(FLOW_RESULTS)/6_final.spef
+$(VIEWS)/pta.spef: $(FINAL_RESULTS)/6_final.spef
 	@mkdir -p $(VIEWS)
 	@echo "view $(notdir $@)"
 	@cp $< $@
 
 # ABSTRACT
-$(VIEWS)/pta.lef: $(FLOW_RESULTS)/6_final.odb scripts/write_lef_view.tcl
+$(VIEWS)/pta.lef: $(FINAL_RESULTS)/6_final.odb scripts/write_lef_view.tcl
 	@mkdir -p $(VIEW_RAW)
 	@echo "view $(notdir $@)"
 	@rm -f $(VIEW_RAW)/pta.lef
@@ -80,7 +80,7 @@ $(VIEWS)/pta_%.sdc: constraints/%.sdc $(VIEW_ROUTED) scripts/write_timing_view.t
 	@mkdir -p $(VIEW_RAW)
 	@echo "view $(notdir $@)"
 	@rm -f $(VIEW_RAW)/pta_$*.sdc
-	@VIEW_LIBS="$(strip $(call view_libs,SS))" VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	@VIEW_LIBS="$(strip $(call view_libs,SS))" VIEW_DB=$(FINAL_RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  VIEW_SDC=$(CURDIR)/$< VIEW_SDC_OUT=$(VIEW_RAW)/pta_$*.sdc $(VIEW_RUN) scripts/write_timing_view.tcl > $(VIEW_WORK)/pta_$*_sdc.log 2>&1 \
 	  || { rm -f $@; tail -5 $(VIEW_WORK)/pta_$*_sdc.log; exit 1; }
 	@$(call view_stamp,$(TEXT_STAMP),$(VIEW_RAW)/pta_$*.sdc,$@)
@@ -98,7 +98,7 @@ $(VIEWS)/pta_$(1)_$(2).lib: $(VIEW_WORK)/$(1).sdc $(VIEW_ROUTED) scripts/write_t
 	@mkdir -p $(VIEW_RAW)
 	@echo "view $$(notdir $$@)"
 	@rm -f $(VIEW_RAW)/pta_$(1)_$(2).lib
-	@VIEW_LIBS="$(strip $(call view_libs,$(2)))" VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	@VIEW_LIBS="$(strip $(call view_libs,$(2)))" VIEW_DB=$(FINAL_RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  VIEW_SDC=$(VIEW_WORK)/$(1).sdc VIEW_NAME=pta_$(1)_$(2) VIEW_LIB=$(VIEW_RAW)/pta_$(1)_$(2).lib \
 	  $(VIEW_RUN) scripts/write_timing_view.tcl > $(VIEW_WORK)/pta_$(1)_$(2).log 2>&1 \
 	  || { rm -f $$@; tail -5 $(VIEW_WORK)/pta_$(1)_$(2).log; exit 1; }
@@ -107,7 +107,8 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(corners_$(mode)),$(eval $(call timing_view,$(mode),$(corner)))))
 
 # CHECKS
-VIEW_CHECK = VIEW_TECH_LEF=$(SYNTH_TECH_LEF) VIEW_DEF=$(FLOW_RESULTS)/6_final.def \
+# The checks run on the layout tool, like the steps that write the views.
+VIEW_CHECK = VIEW_RUN="$(VIEW_RUN)" VIEW_TECH_LEF=$(SYNTH_TECH_LEF) VIEW_DEF=$(FINAL_RESULTS)/6_final.def \
   VIEW_CELL_LIBS="$(strip $(call view_libs,SS))" VIEW_MODES="$(VIEW_MODES)" \
   VIEW_TIMING="$(VIEW_TIMING)" sh scripts/check_views.sh
 
