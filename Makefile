@@ -235,6 +235,23 @@ $(STAMPS)/eco_gds.done: $(STAMPS)/eco_gds.key
 .PHONY: eco
 eco: $(STAMPS)/eco_gds.done
 
+# The patch stage must stop on a net that the base database lacks and on a
+# spare that is already used (tests/cases/eco)
+.PHONY: eco-bad
+eco-bad: base
+	@mkdir -p $(ECO_REPORTS)/bad
+	@status=0; for case in missing_net:'ECO: no net _13597x_' used_spare:'ECO: spare spare_56_8 is taken twice'; do \
+	  name=$${case%%:*}; says=$${case#*:}; \
+	  sh tests/cases/eco/$$name.sh flow/eco.tcl $(ECO_REPORTS)/bad/$$name.tcl || { echo "case $$name did not apply"; status=1; continue; }; \
+	  if $(ECO_ENV) ECO_BASE_DB=$(BASE_RESULTS)/6_final.odb ECO_OUTPUT_DB=$(ECO_REPORTS)/bad/$$name.odb \
+	      ECO_OUTPUT_NETLIST=$(ECO_REPORTS)/bad/$$name.v $(LAYOUT_RUN) $(ECO_REPORTS)/bad/$$name.tcl \
+	      > $(ECO_REPORTS)/bad/$$name.log 2>&1; then \
+	    echo "the patch stage ran through case $$name"; status=1; \
+	  elif grep -q "$$says" $(ECO_REPORTS)/bad/$$name.log; then \
+	    echo "the patch stage stopped on case $$name, as it must: $$says"; \
+	  else echo "the patch stage failed on case $$name without saying '$$says'"; status=1; fi; \
+	done; exit $$status
+
 # CI: THROUGH GLOBAL PLACEMENT
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply.
@@ -457,8 +474,10 @@ signoff: $(FINAL_DONE) power-sources views
 # Scan shift, the four-state reset check and the rate switch run on the routed
 # netlist, the rate switch run with SS and FF delays over three seeds, the
 # clock tree, outline and threshold figures of the routed database, and the
-# floorplan check of the placement. Every step runs, and the target fails if
-# any of them failed.
+# floorplan and spare check of the final layout. For the release 1.1 patch
+# also the two proofs of the patch, the proof that must fail on a changed
+# gate, and the patch stage's stops on a bad net and a used spare. Every step
+# runs, and the target fails if any of them failed.
 own-checks: $(FINAL_DONE)
 	@status=0; \
 	$(MAKE) --no-print-directory netsim NETSIM_STAGE=route || status=1; \
@@ -466,6 +485,11 @@ own-checks: $(FINAL_DONE)
 	$(MAKE) --no-print-directory physical-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
 	  TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
+	if [ $(FINAL_VARIANT) = eco ]; then \
+	  $(MAKE) --no-print-directory eco-equiv || status=1; \
+	  $(MAKE) --no-print-directory eco-equiv-bad || status=1; \
+	  $(MAKE) --no-print-directory eco-bad || status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
 	exit $$status
 
