@@ -58,6 +58,7 @@ module tb;
   logic [12:0] events;
   logic [31:0] status = 32'h0000_0001;
   logic [15:0] replay_timeout;
+  logic        tx_hold;
 
   assign events = random_events | held_events | (event_on_access & {13{reg_valid}});
 
@@ -97,7 +98,8 @@ module tb;
     .reg_error      (reg_error),
     .events         (events),
     .status         (status),
-    .replay_timeout (replay_timeout)
+    .replay_timeout (replay_timeout),
+    .tx_hold        (tx_hold)
   );
 
   int errors = 0;
@@ -110,6 +112,7 @@ module tb;
   // REFERENCE MODEL
   logic [15:0] model_count [13];
   logic [15:0] model_timeout;
+  logic        model_hold;
   logic [32:0] answers [$];         // {error, read data} of each core access
   bit          in_access = 1'b0;    // an APB access is under way
   bit          late_access = 1'b0;  // an access cut by an APB reset may still reach the core
@@ -123,9 +126,10 @@ module tb;
   function automatic logic [32:0] model_read(input logic [11:0] addr);
     int word = int'(addr[11:2]);
     case (word)
-      0: return {1'b0, 32'h5054_4101};
+      0: return {1'b0, 32'h5054_4102};
       1: return {1'b0, 16'd0, model_timeout};
       2: return {1'b0, status};
+      17: return {1'b0, 31'd0, model_hold};
       default:
         if (word >= 4 && word <= 16)
           return {1'b0, 16'd0, model_count[word - 4]};
@@ -147,9 +151,12 @@ module tb;
       for (int i = 0; i < 13; i++)
         model_count[i] = '0;
       model_timeout = 16'h0200;
+      model_hold = 1'b0;
     end else begin
       if (replay_timeout !== model_timeout)
         fail("replay_timeout output differs from the model");
+      if (tx_hold !== model_hold)
+        fail("tx_hold output differs from the model");
       if (reg_valid) begin
         core_accesses++;
         if (!in_access && !late_access)
@@ -168,6 +175,8 @@ module tb;
         else if (events[i] && model_count[i] != 16'hFFFF)
           model_count[i] = model_count[i] + 16'd1;
       end
+      if (reg_valid && reg_write && reg_addr[11:2] == 10'd17 && reg_strb[0])
+        model_hold = reg_wdata[0];
       if (reg_valid && reg_write && reg_addr[11:2] == 10'd1) begin
         if (reg_strb[0])
           model_timeout[7:0] = reg_wdata[7:0];
@@ -277,7 +286,7 @@ module tb;
       1: return 12'h004;
       2: return 12'h008;
       3: return 12'h00C;
-      4: return 12'h044;
+      4: return $urandom_range(1) ? 12'h044 : 12'h048;
       5: return 12'($urandom) & 12'hFFC;
       default: return 12'h010 + 12'(4 * $urandom_range(12)) + 12'($urandom_range(3));
     endcase
@@ -298,7 +307,7 @@ module tb;
     #30000;
 
     // Reset values and fixed registers
-    read_expect(12'h000, 32'h5054_4101);
+    read_expect(12'h000, 32'h5054_4102);
     access_cycles = last_cycles;
     read_expect(12'h004, 32'h0000_0200);
     status_random = 1'b0;
@@ -319,13 +328,26 @@ module tb;
     apb_access(1'b1, 12'h000, 32'h0, 4'b1111);
     if (last_error)
       fail("write to ID ended with an error");
-    read_expect(12'h000, 32'h5054_4101);
+    read_expect(12'h000, 32'h5054_4102);
+
+    // CONTROL: bit 0 by strobe 0, other bits read zero
+    read_expect(12'h044, 32'h0000_0000);
+    apb_access(1'b1, 12'h044, 32'hFFFF_FFFF, 4'b1110);
+    read_expect(12'h044, 32'h0000_0000);
+    apb_access(1'b1, 12'h044, 32'hFFFF_FFFF, 4'b0001);
+    read_expect(12'h044, 32'h0000_0001);
+    apb_access(1'b1, 12'h044, 32'h0000_0000, 4'b1111);
+    read_expect(12'h044, 32'h0000_0000);
+    apb_access(1'b1, 12'h044, 32'h0000_0001, 4'b1111);
+    read_expect(12'h044, 32'h0000_0001);
 
     // Unmapped addresses
     apb_access(1'b0, 12'h00C, 32'd0, 4'd0);
     if (!last_error) fail("no error for 0x00C");
-    apb_access(1'b1, 12'h044, 32'hFFFF_FFFF, 4'b1111);
-    if (!last_error) fail("no error for 0x044");
+    apb_access(1'b1, 12'h048, 32'hFFFF_FFFF, 4'b1111);
+    if (!last_error) fail("no error for 0x048");
+    apb_access(1'b1, 12'h444, 32'hFFFF_FFFF, 4'b1111);
+    if (!last_error) fail("no error for 0x444");
     apb_access(1'b0, 12'hFFC, 32'd0, 4'd0);
     if (!last_error) fail("no error for 0xFFC");
 
