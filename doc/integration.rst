@@ -519,7 +519,50 @@ that side's tree, which puts it off the tree's balance, and its timing must be
 checked. A spare flop is not a scan flop, and a flop added by an ECO is in no
 chain.
 
-No ECO has been run on the block yet.
+Release 1.1 is such an ECO: the transmit hold and the ID revision, built from
+29 spares of seven groups near the register block and the transmit scheduler
+(Nathdwara-PTA specification, Release 1.1 patch plan; run record Release 1.1
+patch). It added, moved and resized no cell and changed the masks of M1 to M5
+and V1 to V4; V0, M6 to M9 and V5 to V8 are unchanged. 464 spares are left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Left
+   * - INVx2, BUFx2, NAND2xp5, NOR2xp33
+     - 53, 58, 53, 53
+   * - AOI21xp5, OAI21xp5, AO22x1, XOR2xp5
+     - 55, 56, 52, 56
+   * - DFFHQNx1
+     - 28
+
+Groups 33, 44, 45, 51, 52, 55 and 56 have given up cells. Group 56, the
+nearest to the APB slave's core side, has only its BUFx2 and OAI21xp5 left,
+and group 44, beside the transmit scheduler's access stage, its BUFx2, XOR2xp5
+and flop, so a later change there draws on groups 57, 46 and 33.
+
+Transmit hold
+-------------
+
+CONTROL.TX_HOLD (0x044, bit 0) stops the adapter's flit output at a packet
+boundary, and STATUS.TX_HELD (bit 20) says when the last flit beat has left
+(Nathdwara-PTA interface, section Transmit hold). The ID register reads
+0x50544102 from release 1.1 on, so software can tell whether the hold exists.
+
+The hold does not silence ``tp_tx``, because control packets answer the far
+adapter's flits. Before the crossbar route of a port is changed, the router
+should:
+
+1. Set TX_HOLD in the far adapter and in this one, and read CONTROL back in
+   each.
+2. Poll STATUS in both until TX_HELD is 1 and the outstanding count (bits 9:4)
+   is 0, so that every flit has been acknowledged and no control packet is
+   due.
+3. Re-route the crossbar or change the rate.
+4. Clear TX_HOLD in both adapters. Kept replays and resync requests go first.
+
+A core reset clears TX_HOLD. A rate change keeps it.
 
 Hand-off views
 --------------
@@ -672,5 +715,11 @@ Where the figures come from
      - commit 04ffd04
      - the checks of ``make views``
 
+The release 1.1 patch keeps the pins, straps, macros, scan chains, clock tree
+and outline of release 1.0, which the sign-off's frozen check confirms, so the
+figures of those rows hold for both releases. The physical targets gave the
+same clock figures on the patched database (252.8 ps core insertion at SS,
+34.2 ps skew, 197.1 ps clk_pcie insertion).
+
 Nothing in these notes has been checked in a chip. The two copies have not
-been placed, routed or timed together, and no ECO has been run.
+been placed, routed or timed together.
