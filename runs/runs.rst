@@ -170,6 +170,34 @@ marked so, and a dash means the stage did not produce the figure.
      - 0
      - 11,588 um2 (55.6%)
      - `Release 1.0 <release.rst>`_
+   * - Release 1.0 rebuilt from 94c3a59 (``make base``), 17:28
+     - GDS, sign-off slack, placement, clocks, power and ir passed
+     - +67.0 ps
+     - 0
+     - +4.2 ps
+     - \-
+     - \-
+     - 11,588 um2 (55.6%)
+     - `Release 1.1 patch <eco_patch.rst>`_
+   * - Release 1.1 patch, rounds 1 to 3, 17:58 to 18:45
+     - patch, detailed route, GDS; sign-off groups
+     - +40.3 ps (round 2)
+     - 0
+     - +4.1 ps
+     - 0, incremental
+     - 0
+     - 11,588 um2 (55.6%)
+     - `Release 1.1 patch <eco_patch.rst>`_
+   * - Release 1.1 patch, round 4, 18:52
+     - patch, detailed route, GDS; sign-off groups passed but frozen, which
+       held every layer to find the changed ones; own checks passed
+     - +39.1 ps
+     - 0
+     - +4.1 ps
+     - 0, incremental
+     - 0
+     - 11,588 um2 (55.6%)
+     - `Release 1.1 patch <eco_patch.rst>`_
 
 The flow scripts were brought up on a development netlist before the full RTL
 was first synthesized. Those runs are left out, apart from the routing offset
