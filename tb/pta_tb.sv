@@ -27,8 +27,9 @@ module pta_tb;
   localparam bit [11:0] REG_EG_INGRESS_FLAG = 12'h038;
   localparam bit [11:0] REG_EG_RESYNC       = 12'h03C;
   localparam bit [11:0] REG_RATE_SWITCH     = 12'h040;
+  localparam bit [11:0] REG_CONTROL         = 12'h044;
 
-  localparam bit [31:0] ID_VALUE            = 32'h50544101;
+  localparam bit [31:0] ID_VALUE            = 32'h50544102;
   localparam bit [31:0] TIMEOUT_RESET       = 32'h00000200;
 
   // CLOCKS
@@ -272,6 +273,8 @@ module pta_tb;
   // APB MASTER
   // With first set, the setup phase is driven at once, so that the first
   // clk_apb edge after the caller's reset release already sees it.
+  realtime apb_end_time = 0.0;   // when the last access saw apb_pready
+
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             input bit [3:0] strobe, output bit [31:0] rdata, output bit slverr,
                             input bit first = 1'b0);
@@ -297,6 +300,8 @@ module pta_tb;
       ready = apb_pready;
       rdata = apb_prdata;
       slverr = apb_pslverr;
+      if (ready === 1'b1)
+        apb_end_time = $realtime;
       @(posedge clk_apb);
       #(drive_time);
       if (ready === 1'b1)
@@ -729,6 +734,335 @@ module pta_tb;
       fail($sformatf("egress %0.3f cycles per flit, limit 8.0", egress));
   endtask
 
+  // TRANSMIT HOLD
+  realtime held_time     = 0.0;   // answer of the STATUS read that first showed TX_HELD
+  longint  release_cycle = 0;
+
+  task automatic wait_cycles(input int cycles);
+    longint last = u_far.cycle + cycles;
+    while (u_far.cycle < last)
+      #(1);
+  endtask
+
+  // The monitor fails every flit or resync request that starts after the
+  // write's apb_pready. A packet in progress leaves within 10 core cycles of
+  // the write, and the next access takes longer than that to reach the core,
+  // so the first STATUS read must already show TX_HELD.
+  task automatic hold_set(input string what);
+    bit [31:0] status;
+    fork
+      reg_write(REG_CONTROL, 32'h1);
+      begin
+        wait (apb_pready === 1'b1);
+        u_far.hold_on = 1'b1;
+      end
+    join
+    reg_read(REG_STATUS, status);
+    held_time = apb_end_time;
+    if (!status[20])
+      fail($sformatf("%s: STATUS %h without TX_HELD after the hold was set", what, status));
+    if (u_far.last_body_time > held_time)
+      fail($sformatf("%s: TX_HELD read while a flit beat was still to leave", what));
+  endtask
+
+  task automatic hold_release(input string what);
+    bit [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (!status[20])
+      fail($sformatf("%s: STATUS %h lost TX_HELD before the release", what, status));
+    if (u_far.last_body_time > held_time)
+      fail($sformatf("%s: flit beat on tp_tx after STATUS showed TX_HELD", what));
+    u_far.hold_on = 1'b0;
+    release_cycle = u_far.cycle;
+    reg_write(REG_CONTROL, 32'h0);
+    reg_read(REG_STATUS, status);
+    if (status[20])
+      fail($sformatf("%s: STATUS %h still shows TX_HELD after the release", what, status));
+  endtask
+
+  // STATUS bits 9:4 against the flits that the far end's ACKs and NAKs left
+  // outstanding. The far end sends no ACK meanwhile, so the link need not be quiet.
+  task automatic check_window(input int expected, input string what);
+    bit [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[9:4] != 6'(u_far.dut_outstanding) || (expected >= 0 && u_far.dut_outstanding != expected))
+      fail($sformatf("%s: STATUS shows %0d outstanding flits, the scoreboard %0d, expected %0d", what,
+                     status[9:4], u_far.dut_outstanding, expected));
+  endtask
+
+  // A resync request must be the first packet after the release
+  task automatic check_resync_first(input longint requests, input string what);
+    for (int waited = 0; u_far.tx_resyncs == requests && waited < 2_000; waited++)
+      wait_cycles(1);
+    if (u_far.tx_resyncs == requests) begin
+      fail($sformatf("%s: no resync request after the release", what));
+      return;
+    end
+    foreach (u_far.flit_cycle[i])
+      if (u_far.flit_cycle[i] > release_cycle && u_far.flit_cycle[i] < u_far.resync_cycle[requests]) begin
+        fail($sformatf("%s: flit %0d went out before the resync request", what, u_far.flit_seq_log[i]));
+        break;
+      end
+  endtask
+
+  // Holds set on a busy link, each kept for 400 cycles. Far flits must still
+  // be delivered and ACKed by control packets, and the ingress must fill.
+  // The ingress restarts from empty k core cycles after a clk_apb edge, and
+  // the write follows a fixed number of clk_apb cycles later, so over eight
+  // holds it meets every cycle of the flit period, the one in which a packet
+  // starts included. The first hold takes credits that were held back, the
+  // second NAKs a far flit with a bad CRC, and the third echoes a far resync
+  // request.
+  task automatic hold_sweep(input real core_period);
+    longint far_timeouts = u_far.far_timeouts;
+    longint held_flits = 0;
+    longint held_acks = 0;
+    longint delivered;
+    longint accepted;
+    longint stalls;
+    longint naks;
+    longint acks;
+    longint sent;
+    int waited;
+
+    traffic_on();
+    wait_progress(4, 10_000, "hold sweep start");
+    for (int k = 0; k < 12; k++) begin
+      string what = $sformatf("hold %0d", k);
+
+      // Ingress restart at a known phase
+      u_port.src_limit = u_port.src_index;
+      for (waited = 0; waited < 20; waited++) begin
+        sent = u_far.tx_new_flits;
+        wait_cycles(32);
+        if (u_far.tx_new_flits == sent)
+          break;
+      end
+      @(posedge clk_apb);
+      #(core_period * (k % 8) + 0.37);
+      u_port.src_limit = 1 << 30;
+      repeat (5)
+        @(posedge clk_apb);
+
+      u_far.credit_stall = k == 0;
+      hold_set(what);
+      u_far.credit_stall = 1'b0;
+      u_far.max_ack_latency = 0;
+      delivered = u_port.snk_flits;
+      stalls = u_port.src_stalls;
+      acks = u_far.far_acks_taken;
+      naks = u_far.tx_naks;
+
+      if (k == 1) begin
+        u_far.inj_rx_flit = 1;
+        for (waited = 0; u_far.tx_naks == naks && waited < 400; waited++)
+          wait_cycles(1);
+        if (u_far.tx_naks == naks)
+          fail($sformatf("%s: no NAK of a bad far flit under the hold", what));
+      end
+
+      if (k == 2) begin
+        u_far.pause_flits = 1'b1;
+        for (waited = 0; u_far.outstanding != 0 && waited < 400; waited++)
+          wait_cycles(1);
+        if (u_far.outstanding != 0) begin
+          fail($sformatf("%s: far flits not ACKed under the hold", what));
+        end else begin
+          u_far.next_seq = seq_add(u_far.next_seq, 5);
+          u_far.base_seq = u_far.next_seq;
+          u_far.resync_pending = 1'b1;
+        end
+        u_far.pause_flits = 1'b0;
+        for (waited = 0; (u_far.resync_pending || u_far.resync_wait) && waited < 400; waited++)
+          wait_cycles(1);
+        if (u_far.resync_pending || u_far.resync_wait)
+          fail($sformatf("%s: no echo of a far resync request under the hold", what));
+      end
+
+      wait_cycles(300);
+      accepted = u_port.src_flits;
+      wait_cycles(100);
+      if (u_port.src_flits != accepted)
+        fail($sformatf("%s: pcie_rx took %0d flits after 300 cycles of the hold", what,
+                       u_port.src_flits - accepted));
+      if (u_port.src_stalls == stalls)
+        fail($sformatf("%s: pcie_rx_ready never fell under the hold", what));
+      if (u_port.snk_flits - delivered < 20)
+        fail($sformatf("%s: %0d far flits delivered under the hold", what, u_port.snk_flits - delivered));
+      if (u_far.far_acks_taken == acks || u_far.max_ack_latency > 48)
+        fail($sformatf("%s: %0d ACKs under the hold, up to %0d cycles after their flits", what,
+                       u_far.far_acks_taken - acks, u_far.max_ack_latency));
+      held_flits += u_port.snk_flits - delivered;
+      held_acks += u_far.far_acks_taken - acks;
+      hold_release(what);
+      wait_new_flits(2, 2_000, $sformatf("%s: after the release", what));
+    end
+    if (u_far.far_timeouts != far_timeouts)
+      fail($sformatf("the far end timed out %0d times under the holds", u_far.far_timeouts - far_timeouts));
+    note($sformatf("12 holds: %0d far flits delivered and %0d ACKs taken under them", held_flits,
+                   held_acks));
+  endtask
+
+  // A timer expiry and two NAKs under one hold, with the far end ACKing
+  // nothing. Each counts, the timer rests while a replay is kept, and the
+  // replay from the last NAK is the one sent after the release.
+  task automatic hold_kept_replays(input int timeout);
+    bit [31:0] naks;
+    bit [31:0] replays;
+    bit [31:0] timeouts;
+    bit [9:0] last;
+
+    reg_write(REG_REPLAY_TIMEOUT, timeout);
+    reg_read(REG_TX_NAK, naks);
+    reg_read(REG_TX_REPLAY, replays);
+    reg_read(REG_TX_TIMEOUT, timeouts);
+    traffic_on();
+    u_far.suppress_ack = 1'b1;
+    wait_new_flits(6, 2_000, "kept replays");
+    hold_set("kept replays");
+
+    wait_cycles(timeout * 5 / 2);
+    counter_check(REG_TX_TIMEOUT, int'(timeouts) + 1, int'(timeouts) + 1);
+    counter_check(REG_TX_REPLAY, int'(replays) + 1, int'(replays) + 1);
+    check_window(-1, "timer expiry under the hold");
+
+    force_packet(ACK_NAK, 6, '0, -1);
+    check_window(6, "first NAK under the hold");
+    wait_cycles(timeout * 2);
+    force_packet(ACK_NAK, 2, '0, -1);
+    last = u_far.force_sent_seq;
+    check_window(2, "second NAK under the hold");
+    counter_check(REG_TX_NAK, int'(naks) + 2, int'(naks) + 2);
+    counter_check(REG_TX_REPLAY, int'(replays) + 3, int'(replays) + 3);
+    counter_check(REG_TX_TIMEOUT, int'(timeouts) + 1, int'(timeouts) + 1);
+
+    hold_release("kept replays");
+    wait_new_flits(4, 2_000, "after the kept replays");
+    check_replay(release_cycle, last, 0, 200, "replay kept over the hold");
+    u_far.suppress_ack = 1'b0;
+    traffic_off();
+    drain(10_000, "after the kept replays");
+  endtask
+
+  // A hold that lands in a replay of 20 flits. The replay resumes after the
+  // release where it stopped, and counts once.
+  task automatic hold_during_replay();
+    bit [31:0] replays;
+    longint replayed;
+    longint after;
+    bit [9:0] first;
+
+    reg_write(REG_REPLAY_TIMEOUT, 0);
+    reg_read(REG_TX_REPLAY, replays);
+    traffic_on();
+    u_far.suppress_ack = 1'b1;
+    wait_new_flits(24, 5_000, "hold during a replay");
+    replayed = u_far.tx_replayed;
+    force_packet(ACK_NAK, 20, '0, -1);
+    after = u_far.force_cycle;
+    first = u_far.force_sent_seq;
+    hold_set("hold during a replay");
+    replayed = u_far.tx_replayed - replayed;
+    if (replayed == 0 || replayed >= 20)
+      fail($sformatf("hold during a replay: %0d of 20 flits replayed before the hold", replayed));
+    wait_cycles(200);
+    counter_check(REG_TX_REPLAY, int'(replays) + 1, int'(replays) + 1);
+    hold_release("hold during a replay");
+    wait_new_flits(4, 5_000, "after the hold during a replay");
+    check_replay(after, first, 2, 16, "replay across a hold");
+    u_far.suppress_ack = 1'b0;
+    traffic_off();
+    drain(10_000, "after the hold during a replay");
+  endtask
+
+  // A NAK behind the window under a hold drops every outstanding flit
+  // without counting, and the resync request waits for the release.
+  task automatic hold_window_drop(input int timeout);
+    bit [31:0] naks;
+    longint requests;
+
+    reg_write(REG_REPLAY_TIMEOUT, timeout);
+    traffic_on();
+    u_far.suppress_ack = 1'b1;
+    wait_new_flits(4, 2_000, "NAK behind the window under a hold");
+    hold_set("NAK behind the window");
+    reg_read(REG_TX_NAK, naks);
+    requests = u_far.tx_resyncs;
+    force_packet(ACK_NAK, 200, '0, -1);
+    check_window(0, "NAK behind the window under a hold");
+    wait_cycles(timeout);
+    counter_check(REG_TX_NAK, int'(naks), int'(naks));
+    hold_release("NAK behind the window");
+    u_far.suppress_ack = 1'b0;
+    check_resync_first(requests, "NAK behind the window");
+    wait_new_flits(4, 5_000, "after the NAK behind the window");
+    traffic_off();
+    drain(10_000, "after the NAK behind the window");
+  endtask
+
+  // A resync request waiting for its echo under a hold. Each timer expiry
+  // counts and makes the request due again, and it goes first after the
+  // release.
+  task automatic hold_resync_wait(input int timeout);
+    bit [31:0] timeouts;
+    bit [31:0] status;
+    longint requests = u_far.tx_resyncs;
+
+    reg_write(REG_REPLAY_TIMEOUT, timeout);
+    u_far.hold_echo = 1'b1;
+    u_port.jump_to[u_port.src_index + 1] = seq_add(u_port.src_seq, 101);
+    traffic_on();
+    for (int waited = 0; u_far.tx_resyncs == requests && waited < 5_000; waited++)
+      wait_cycles(1);
+    if (u_far.tx_resyncs == requests)
+      fail("resync under a hold: no resync request for a discontinuity");
+    hold_set("resync under a hold");
+    reg_read(REG_TX_TIMEOUT, timeouts);
+    wait_cycles(timeout * 7 / 2);
+    reg_read(REG_STATUS, status);
+    if (!status[2])
+      fail($sformatf("resync under a hold: STATUS %h does not show the resync waiting", status));
+    // Expiries while the resync waits for its echo are not counted
+    counter_check(REG_TX_TIMEOUT, int'(timeouts), int'(timeouts));
+    requests = u_far.tx_resyncs;
+    hold_release("resync under a hold");
+    check_resync_first(requests, "resync under a hold");
+    u_far.hold_echo = 1'b0;
+    wait_new_flits(4, 5_000, "after the resync under a hold");
+    traffic_off();
+    drain(10_000, "after the resync under a hold");
+  endtask
+
+  // Run after the figures of the Gen4 and Gen3 workloads
+  task automatic hold_phase(input real core_period);
+    reg_write(REG_REPLAY_TIMEOUT, 300);
+    hold_sweep(core_period);
+    credit_audit("hold sweep");
+    traffic_off();
+    drain(10_000, "after the hold sweep");
+    hold_kept_replays(300);
+    hold_during_replay();
+    hold_window_drop(300);
+    hold_resync_wait(300);
+    check_lossless("transmit hold");
+  endtask
+
+  // Far flits must still be delivered after a rate change under the hold,
+  // and TX_HOLD and TX_HELD stay set across it
+  task automatic hold_after_rate_switch(input string what);
+    bit [31:0] status;
+    longint delivered = u_port.snk_flits;
+    for (int waited = 0; u_port.snk_flits < delivered + 4 && waited < 5_000; waited += 10)
+      #(10);
+    if (u_port.snk_flits < delivered + 4)
+      fail($sformatf("%s: far flits not delivered under the hold", what));
+    reg_check(REG_CONTROL, 32'h1, '1, $sformatf(" (after %s)", what));
+    reg_read(REG_STATUS, status);
+    if (status[0] !== rate_sel)
+      fail($sformatf("%s: STATUS %h, rate_sel %b", what, status, rate_sel));
+    hold_release(what);
+  endtask
+
   // TESTS
   task automatic test_workload(input bit gen4_rate, input string prefix);
     int ready_pct = 100;
@@ -742,10 +1076,12 @@ module pta_tb;
     drain(5_000, "workload drain");
     check_lossless("workload");
     check_clean_counters();
-    reg_check(REG_STATUS, {12'd0, u_far.next_seq, 6'd0, 4'b1000 | 4'(gen4_rate)}, 32'hFFFFF,
+    reg_check(REG_STATUS, {12'd0, u_far.next_seq, 6'd0, 4'b1000 | 4'(gen4_rate)}, 32'h1FFFFF,
               " (STATUS idle)");
     if (gen4_rate && prefix == "")
       nak_latency_trials();
+    if (prefix != "phase_")
+      hold_phase(gen4_rate ? g4_period : 2.0);
   endtask
 
   task automatic test_nak_latency();
@@ -1212,7 +1548,10 @@ module pta_tb;
     traffic_on();
     wait_progress(10, 5_000, "rate start");
     for (int i = 0; i < 80; i++) begin
+      bit under_hold = (i % 37) == 3 || (i % 37) == 4;
       #($urandom_range(600, 100) + 0.37);
+      if (under_hold)
+        hold_set($sformatf("rate switch %0d", i));
       rate_sel = ~rate_sel;
       for (int waited = 0; u_far.switches < i + 1 || tp_rate_gen4 !== rate_sel; waited += 10) begin
         #(10);
@@ -1221,6 +1560,8 @@ module pta_tb;
           break;
         end
       end
+      if (under_hold)
+        hold_after_rate_switch($sformatf("rate switch %0d under TX_HOLD", i));
       wait_progress(2, 10_000, $sformatf("after rate switch %0d", i));
       credit_audit($sformatf("rate switch %0d", i));
     end
@@ -1273,6 +1614,30 @@ module pta_tb;
                    limits[0][1]);
     end
     credit_audit("after core resets");
+
+    // Core reset under the hold: TX_HOLD clears, and the first flit after
+    // the reset starts a resync
+    begin
+      longint requests;
+      int flits;
+      hold_set("core reset under TX_HOLD");
+      wait_cycles(100);
+      ingress_lost = u_far.sb_lost;
+      egress_lost = u_port.eg_lost;
+      requests = u_far.tx_resyncs;
+      flits = u_far.flit_cycle.size();
+      u_far.hold_on = 1'b0;
+      @(posedge clk_g4);
+      #(0.3);
+      core_reset(20, 1'b1);
+      reg_check(REG_CONTROL, 32'h0, '1, " (after a core reset under TX_HOLD)");
+      wait_progress(10, 30_000, "core reset under TX_HOLD");
+      if (u_far.tx_resyncs == requests)
+        fail("core reset under TX_HOLD: no resync request after the reset");
+      else if (u_far.flit_cycle.size() > flits && u_far.flit_cycle[flits] < u_far.resync_cycle[requests])
+        fail("core reset under TX_HOLD: a flit went out before the resync request");
+      check_losses("core reset under TX_HOLD", ingress_lost, egress_lost, limits[0][0], limits[0][1]);
+    end
 
     // Each reset at each beat of an outgoing flit
     for (int which = 0; which < 3; which++) begin
@@ -1331,7 +1696,7 @@ module pta_tb;
     bit [31:0] count_before;
     bit slverr;
     int result[$];
-    bit [11:0] unmapped[6] = '{12'h00C, 12'h044, 12'h048, 12'h100, 12'h800, 12'hFFC};
+    bit [11:0] unmapped[6] = '{12'h00C, 12'h048, 12'h04C, 12'h100, 12'h800, 12'hFFC};
 
     start(1'b1);
 
@@ -1341,6 +1706,7 @@ module pta_tb;
     reg_check(REG_STATUS, 32'h1);
     for (bit [11:0] a = REG_ING_CRC_ERR; a <= REG_RATE_SWITCH; a += 4)
       reg_check(a, 0, '1, " (reset value)");
+    reg_check(REG_CONTROL, 0, '1, " (reset value)");
     reg_check(12'h003, ID_VALUE, '1, " (low address bits ignored)");
 
     // REPLAY_TIMEOUT and byte strobes
@@ -1360,6 +1726,22 @@ module pta_tb;
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_check(REG_STATUS, 32'h1);
 
+    // CONTROL holds bit 0 alone, written only with apb_pstrb[0]. With no
+    // packet in flight TX_HELD follows TX_HOLD.
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_check(REG_CONTROL, 32'h1, '1, " (all bits written)");
+    reg_check(REG_STATUS, 32'h0010_0001, '1, " (held, no traffic)");
+    reg_write(REG_CONTROL, 32'h0, 4'b1110);
+    reg_check(REG_CONTROL, 32'h1, '1, " (zero written without strobe 0)");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE, 4'b0001);
+    reg_check(REG_CONTROL, 32'h0, '1, " (low byte only)");
+    reg_check(REG_STATUS, 32'h1, '1, " (released, no traffic)");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF, 4'b1110);
+    reg_check(REG_CONTROL, 32'h0, '1, " (one written without strobe 0)");
+    reg_write(REG_CONTROL, 32'h1, 4'b0000);
+    reg_check(REG_CONTROL, 32'h0, '1, " (write without strobes)");
+    reg_check(REG_REPLAY_TIMEOUT, TIMEOUT_RESET, '1, " (after CONTROL writes)");
+
     // Unmapped addresses
     foreach (unmapped[i]) begin
       apb_access(1'b0, unmapped[i], '0, '0, data, slverr);
@@ -1370,6 +1752,7 @@ module pta_tb;
         fail($sformatf("write of unmapped %h ended without pslverr", unmapped[i]));
     end
     reg_check(REG_REPLAY_TIMEOUT, TIMEOUT_RESET, '1, " (after unmapped writes)");
+    reg_check(REG_CONTROL, 32'h0, '1, " (after unmapped writes)");
 
     // STATUS with the link up and idle
     send(40, 40);
@@ -1385,6 +1768,8 @@ module pta_tb;
     reg_check(REG_EG_HEC_ERR, 32'hFFFF, '1, " (read again)");
     reg_write(REG_EG_HEC_ERR, 32'h0, 4'b0000);
     reg_check(REG_EG_HEC_ERR, 32'hFFFF, '1, " (write without strobes)");
+    reg_write(REG_CONTROL, 32'h0);
+    reg_check(REG_EG_HEC_ERR, 32'hFFFF, '1, " (after a CONTROL write)");
     reg_write(REG_EG_HEC_ERR, 32'h0, 4'b0100);
     reg_check(REG_EG_HEC_ERR, 32'h0, '1, " (cleared)");
 
@@ -1434,9 +1819,10 @@ module pta_tb;
         fail($sformatf("read with an event at %0d ns: %0d, count before %0d", offset, data, count_before));
     end
 
-    // Access during a core reset
+    // Access during a core reset, which must also clear TX_HOLD
     // The reset starts 1 ns after the pready of an ID read, while apb_prdata
     // still holds ID. A read in the reset must return zero, not that value.
+    reg_write(REG_CONTROL, 32'h1);
     fork
       begin
         wait (apb_pready === 1'b1);
@@ -1453,6 +1839,9 @@ module pta_tb;
     apb_access(1'b1, REG_REPLAY_TIMEOUT, 32'h77, 4'hF, data, slverr);
     if (!slverr)
       fail("REPLAY_TIMEOUT write in core reset ended without pslverr");
+    apb_access(1'b1, REG_CONTROL, 32'h1, 4'hF, data, slverr);
+    if (!slverr)
+      fail("CONTROL write in core reset ended without pslverr");
     u_far.credit_stall = 1'b1;
     @(posedge clk_g4);
     #(0.3);
@@ -1487,6 +1876,7 @@ module pta_tb;
     #(200);
     reg_check(REG_REPLAY_TIMEOUT, TIMEOUT_RESET, '1, " (after core reset)");
     reg_check(REG_EG_HEC_ERR, 0, '1, " (after core reset)");
+    reg_check(REG_CONTROL, 0, '1, " (after core reset)");
 
     // A core reset that starts while an access waits for the core. The
     // access must still end, and reads zero if it ends with pslverr.

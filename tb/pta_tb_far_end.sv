@@ -53,6 +53,7 @@ module pta_tb_far_end
   bit       nak_expected   = 1'b0;   // the next adapter NAK must name nak_expect
   bit [9:0] nak_expect     = '0;
   bit       hold_echo      = 1'b0;   // a due echo waits until this clears
+  bit       hold_on        = 1'b0;   // TX_HOLD in force: only control packets may start
 
   int       bad_hec_left   = 0;      // one-beat packets with a broken HEC
   bit       bad_hec_mixed  = 1'b0;   // sent at random packet boundaries among the others
@@ -113,6 +114,7 @@ module pta_tb_far_end
   int       dut_idle      = 0;
   int       far_idle      = 0;
   longint   first_sop_after_force = 0;
+  realtime  last_body_time = 0.0;    // newest beat of a flit packet on tp_tx
   longint   new_flit_cycle[$];
   longint   flit_cycle[$];
   bit [9:0] flit_seq_log[$];
@@ -347,6 +349,9 @@ module pta_tb_far_end
         mon_beat = 0;
         mon_left = packet_beats(mon_header.kind);
         mon_sop_cycle = cycle;
+        if (hold_on && mon_header.kind != KIND_CONTROL)
+          fail($sformatf("cycle %0d: packet kind %0d seq %0d started on tp_tx under TX_HOLD", cycle,
+                         mon_header.kind, mon_header.seq));
         if (force_pending && force_after_sop >= 0 && packet_beats(mon_header.kind) == 8
             && mon_hi_valid && mon_header.seq == seq_add(mon_hi, 1)) begin
           force_at = cycle + force_after_sop;
@@ -358,6 +363,8 @@ module pta_tb_far_end
         fail($sformatf("cycle %0d: tp_tx beat outside a packet", cycle));
       end
       if (mon_left > 0) begin
+        if (packet_beats(mon_header.kind) == 8)
+          last_body_time = $realtime;
         mon_packet[256*mon_beat +: 256] = tp_tx_data;
         mon_beat++;
         mon_left--;
