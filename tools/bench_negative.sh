@@ -28,7 +28,11 @@ if [ "$1" = "--case" ]; then
   rm -rf $out/$name
   mkdir -p $out/$name
   cp -r tb rtl models $out/$name/
-  if (cd $out/$name && patch -p1 -s < $root/$case && $root/tools/tb_build.sh build .) > $out/$name.build.log 2>&1; then
+  # A patched copy runs one short test, so its C++ is compiled without
+  # optimization, which makes the build several times faster
+  if (cd $out/$name && patch -p1 -s < $root/$case \
+      && MAKEFLAGS="-- OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $root/tools/tb_build.sh build .) \
+      > $out/$name.build.log 2>&1; then
     $out/$name/build/obj/pta_tb ${args:-+test=errors} +period_ns=1.0 > $out/$name.log 2>&1 || true
   else
     echo "BUILD FAILED" > $out/$name.log
