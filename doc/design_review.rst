@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and once more by a second reading of the plan. Every
 finding that could be shown with a concrete case is listed here with its fix and
 the test or run that covers it. Rows R1 to R11 come from the first review,
-S1 to S4 from the second, and I1 to I9 from a reading of the signed-off block
-before its release, which looked at what it needs as a hand-off. The last column names the testbench run (by its
+S1 to S4 from the second, I1 to I9 from a reading of the signed-off block
+before its release, which looked at what it needs as a hand-off, and E1 to
+E11 from the release 1.1 change: E1 to E10 from a reviewer who had the
+requirements, the changed specification and the patch plan before the RTL
+was changed, E11 from the patch's own checks. The last column names the testbench run (by its
 plusargs), the assertion or the flow run, and says whether it has run and
 passed. The bench runs are those of the release run (``make release`` at
 94c3a59, run record Release 1.0), where every bench run passes on the RTL and
@@ -273,3 +276,114 @@ showed the figure.
        buffer, a pin off its edge and a truncated Liberty.
      - The faults check of the release run: 6 of 6, each fault making its
        check fail with the text it names.
+   * - E1
+     - high
+     - The plan had TX_HELD read the SRAM stage's body bit, which synthesis
+       had removed from release 1.0's netlist, so the patch would need a
+       register that only a spare flop could give.
+     - TX_HELD reads the access stage's valid and body bits and the SRAM
+       stage's valid bit and kind bit 1, which is set exactly on one-beat
+       packets. The RTL is written that way.
+     - The patch's proofs (``make eco-equiv``) and the sign-off's equiv and
+       rtl checks pass on the patched layout. Bench: ``held_waits_for_replay``
+       and ``held_without_hold`` fail. The bench cannot see TX_HELD low while
+       a flit is in progress, because a packet drains before the next APB
+       access reaches the core.
+   * - E2
+     - high
+     - Masking the replay request itself puts two spare gates on the NAK
+       path, which had about 100 ps of setup slack at SS.
+     - The hold masks ``flit_valid``, the credit test and the replay input of
+       the control packet's gate, and leaves the replay request alone
+       (specification, Release 1.1 patch plan).
+     - Sign-off slack on the patched layout: every mode at SS, TT and FF
+       passes, func_g4 at SS +39.1 ps (release 1.0: +67.0 ps), no resize.
+       Bench: NAK latency 5 cycles with TX_HOLD at 0, as before.
+   * - E3
+     - medium
+     - The patch plan did not match the netlist: a DFFHQNx1 gives only QN,
+       full address decodes would use up the spares near the APB slave, and
+       the hold's wires run 40 um or more.
+     - The flop stores TX_HOLD and its QN serves as the mask. Word 17 is
+       decoded in full from partial decodes that release 1.0 already has.
+       The nets were found by simulation (``make eco-points``).
+     - ``make eco-equiv``; the sign-off's electrical check (slew and
+       capacitance) passes; bench ``control_decode_wide`` (0x444 must end
+       with an error) fails.
+   * - E4
+     - high
+     - The change edits the RTL that release 1.0 was built from, so a clean
+       build could no longer give release 1.0's database, and the plan named
+       no equivalence or frozen check.
+     - ``make base`` rebuilds release 1.0 from its commit in its own folder;
+       the sign-off gets a ``[frozen]`` table; the patch has its own proofs
+       and the own checks run on the patched layout.
+     - The rebuilt base gave release 1.0's DEF (same SHA-256 twice) and its
+       recorded figures exactly; the frozen check passes on the patch (run
+       record Release 1.1 patch).
+   * - E5
+     - high
+     - TX_HELD does not mean that ``tp_tx`` is quiet: control packets answer
+       the far adapter's flits, so a crossbar re-route after TX_HELD could
+       send an ACK to another adapter.
+     - The specification says so, and the integration notes give the
+       re-route sequence: hold both adapters, wait for TX_HELD and an empty
+       window in both, then re-route.
+     - Bench: ``hold_blocks_control`` (ACKs leave within 48 cycles, a NAK and
+       an echo are answered under the hold) fails when the hold also stops
+       control packets. The re-route sequence itself is not simulated.
+   * - E6
+     - medium
+     - With a resync request picked in the write's cycle, TX_HELD reads 1
+       while the request is still on its way to ``tp_tx``.
+     - TX_HELD counts flit packets only; the specification says that
+       one-beat packets can still be in flight.
+     - Bench: twelve holds at eight phases of the packet in each rate, and
+       ``hold_ignored_by_resync`` fails when a resync request starts after
+       the write's ``apb_pready``.
+   * - E7
+     - medium
+     - The first draft said that timer expiries count in TX_TIMEOUT while a
+       resync waits for its echo; the RTL has never counted them.
+     - The specification now says they are not counted and make one repeat
+       of the request due.
+     - Bench ``hold_resync_wait`` (TX_TIMEOUT unchanged over 3.5 timeouts,
+       the request first after the release); ``timeout_counted_in_resync``
+       fails.
+   * - E8
+     - medium
+     - TX_REPLAY and TX_TIMEOUT under the hold were ambiguous: two NAKs count
+       two replay requests but one replay is sent, and the timer rests while
+       a replay is kept.
+     - TX_REPLAY counts replay requests taken; the timer expires at most once
+       during a hold unless a resync waits.
+     - Bench: ``timer_stops_under_hold``, ``replay_count_gated`` and
+       ``timer_runs_over_kept_replay`` fail.
+   * - E9
+     - medium
+     - ``rst_apb_n`` during a write to CONTROL and ``rst_pcie_n`` under the
+       hold had no stated outcome.
+     - Rows for both in Where requests meet: the write may or may not take
+       effect and must be read back; ``rst_pcie_n`` acts as without the hold.
+     - Bench: ``hold_kept_over_core_reset`` fails for the core reset. The
+       ``rst_apb_n`` and ``rst_pcie_n`` rows have no hold test of their own.
+   * - E10
+     - medium
+     - A testbench needed more than the draft gave: when the hold takes
+       effect, the ACK rule under it, the order after the release.
+     - The specification gives the write's cycle and ``apb_pready`` as the
+       point after which nothing but control packets starts, the ACK rule and
+       the release order.
+     - The far end's monitor fails any flit, replay or resync request that
+       starts after the write's ``apb_pready``; ``release_new_first`` and
+       ``nak_replay_dropped_under_hold`` fail.
+   * - E11
+     - high
+     - The first patch masked the replay request only at the control
+       packet's gate. The released netlist also reads two bits of the replay
+       count through the OR5 that blocks control packets, and the credit
+       test's complement in the next replay count.
+     - Both masked at those loads alone (five more spares).
+     - Found by a random simulation against the new RTL's netlist and by the
+       sign-off's equiv and rtl checks, which failed on
+       ``u_tx.replay_left[0..5]`` and pass since.
