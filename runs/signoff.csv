@@ -11,11 +11,11 @@ pta,core_area_um2,20831.9
 pta,die_area_um2,21499.1
 pta,excepted_endpoints,3786
 pta,exceptions,63
-pta,hold_slack_ns,0.004159
+pta,hold_slack_ns,0.004083
 pta,max_delays_ns,1
 pta,period_ns,1
-pta,power_mw,90.5565
-pta,setup_slack_ns,0.067037
-pta,synth_cells,38771
-pta,timed_endpoints,64901
-pta,wire_length_um,330652
+pta,power_mw,88.4173
+pta,setup_slack_ns,0.039092
+pta,synth_cells,38865
+pta,timed_endpoints,64904
+pta,wire_length_um,331444
