@@ -74,7 +74,7 @@ Four rounds
      - Both bits masked at the OR5 (four spares); nets that only gained pins
        keep their wires
      - The sign-off's equiv and rtl checks both failed on
-       ``u_tx.replay_left[0..5]``, and eqcheck with registers paired by name
+       ``u_tx.replay_left[0..5]``, and the equivalence checker with registers paired by name
        showed the same six points: the next replay count reads the credit
        test's complement (``_13526_``) through ``_62191_``. Setup +40.3 ps.
        M7 changed by three vias.
@@ -163,7 +163,7 @@ and nothing was resized.
 Equivalence
 -----------
 
-``make eco-equiv`` proved, with eqcheck:
+``make eco-equiv`` proved, with the equivalence checker:
 
 - the new RTL's synthesized netlist equal to the RTL (mode replace, guided by
   the synthesis stages): EQUIVALENT;
