@@ -280,8 +280,8 @@ ci-flow-bad: $(STAMPS)/global_place.done
 # CHECK_STAGE=global_place takes the DEF that ci-flow writes instead, and
 # CHECK_STAGE=final the routed DEF of the final layout.
 CHECK_STAGE    ?= place
-CHECK_DEF_FILE  = $(if $(filter final,$(CHECK_STAGE)),$(FINAL_RESULTS)/6_final.def, \
-  $(FLOW_RESULTS)/$(if $(filter place,$(CHECK_STAGE)),3_place.def,3_3_place_gp.def))
+CHECK_DEF_FILE  = $(strip $(if $(filter final,$(CHECK_STAGE)),$(FINAL_RESULTS)/6_final.def, \
+  $(FLOW_RESULTS)/$(if $(filter place,$(CHECK_STAGE)),3_place.def,3_3_place_gp.def)))
 CHECK_TARGET    = $(if $(filter final,$(CHECK_STAGE)),$(FINAL_DONE),$(STAMPS)/$(CHECK_STAGE).done)
 CHECK_CHAINS    = $(if $(filter final,$(CHECK_STAGE)),$(FINAL_CHAINS),$(FLOW_BUILD)/scan_chains.txt)
 CHECK_FLOORPLAN = CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_CHAINS=$(CHECK_CHAINS) \
