@@ -289,6 +289,7 @@ CHECK_FLOORPLAN = CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_CHAINS=$(CHECK_CHA
 
 .PHONY: check-floorplan
 check-floorplan: $(CHECK_TARGET)
+	@mkdir -p $(FLOW_REPORTS)
 	@CHECK_DEF=$(CHECK_DEF_FILE) $(CHECK_FLOORPLAN) > $(FLOW_REPORTS)/check_floorplan.txt 2>&1; \
 	  status=$$?; grep '^ok\|^FAIL\|CHECK' $(FLOW_REPORTS)/check_floorplan.txt; \
 	  grep -q '^FLOORPLAN CHECK PASSED' $(FLOW_REPORTS)/check_floorplan.txt && exit $$status; exit 1
@@ -464,7 +465,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 
 .PHONY: signoff own-checks
-signoff: $(FINAL_DONE) power-sources views
+signoff: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views
 	@$(SIGNOFF_WAIT)
 	@status=0; \
 	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -500,7 +501,7 @@ own-checks: $(FINAL_DONE)
 RELEASE_OUT = build/signoff/release
 
 .PHONY: release
-release: $(FINAL_DONE) power-sources views
+release: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views
 	@$(SIGNOFF_WAIT)
 	@status=0; \
 	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) --release --out $(RELEASE_OUT) || status=1; \

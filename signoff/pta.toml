@@ -250,12 +250,13 @@ command = "make views"
 says = "read_liberty stopped"
 needs = ["build/flow/results/asap7/pta/eco/6_final.odb", "build/flow/results/asap7/pta/eco/6_final.spef", "build/flow/results/asap7/pta/eco/6_final.def", "build/flow/results/asap7/pta/eco/6_final.gds", "build/flow/results/asap7/pta/eco/6_final.v"]
 
-# The rate mux fault again, through a whole layout of the patched RTL
-# (about six minutes on four threads).
+# The rate mux fault again, through a whole fresh layout of the patched RTL
+# (about six minutes on four threads). The final layout is the patch of
+# release 1.0, so the command builds the fresh layout itself, in the clean
+# copy too.
 [[fault]]
 name = "rate_mux_open_layout"
 patch = "tests/faults/rate_mux_open.patch"
-build = "make gds FLOW_THREADS=4"
-command = "make netsim-rate NETSIM_STAGE=route FINAL_VARIANT=base"
+command = "make gds FLOW_THREADS=4 && make netsim-rate NETSIM_STAGE=route FINAL_VARIANT=base"
 says = "NETSIM PULSE FAIL"
 release = true
