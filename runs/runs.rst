@@ -198,6 +198,35 @@ marked so, and a dash means the stage did not produce the figure.
      - 0
      - 11,588 um2 (55.6%)
      - `Release 1.1 patch <eco_patch.rst>`_
+   * - Sign-off with ``--record`` on the patched layout, 19:50, commit 6176592
+     - SIGNOFF PASS, figures recorded
+     - +39.1 ps
+     - 0
+     - +4.1 ps
+     - 0, incremental
+     - 0
+     - 11,588 um2 (55.6%)
+     - `Release 1.1 <release_1_1.rst>`_
+   * - ``make release`` in a clean checkout of d6485b9, 20:21
+     - base, patch, views; SIGNOFF FAIL on the release target's missing
+       synthesis and two faults' clean copies
+     - +39.1 ps
+     - 0
+     - +4.1 ps
+     - 0, incremental
+     - 0
+     - 11,588 um2 (55.6%)
+     - `Release 1.1 <release_1_1.rst>`_
+   * - ``make release`` in a clean checkout of 69e84d2, 21:00, release 1.1
+     - base, patch, views, SIGNOFF PASS at the release bars, own checks
+       passed, RELEASE PASS
+     - +39.1 ps
+     - 0
+     - +4.1 ps
+     - 0, incremental
+     - 0
+     - 11,588 um2 (55.6%)
+     - `Release 1.1 <release_1_1.rst>`_
 
 The flow scripts were brought up on a development netlist before the full RTL
 was first synthesized. Those runs are left out, apart from the routing offset
