@@ -98,9 +98,10 @@ max = 8.0
 figure = "bench_g3_egress_cycles_per_flit"
 max = 8.0
 
-# Outline fixed at RTL freeze: 52% starting utilization of 10,836.3 um2 of
-# cells and macros, 2:1 with the south edge long (die 207.36 x 103.68 um).
+# Outline at 52% starting utilization of the clock-gated netlist: 5,834.6 um2
+# of cells and 3,932.5 um2 of macros, 2:1 with the south edge long, core
+# 1.08 um inside the die on 357 whole rows (die 197.10 x 98.55 um).
 [[goal]]
 figure = "die_area_um2"
-min = 21490
-max = 21510
+min = 19414
+max = 19434
