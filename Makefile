@@ -21,8 +21,8 @@ FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/pta/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/pta/base
 STAMPS       = $(FLOW_BUILD)/stamps
 
-# The layout that is signed off and handed over is release 1.2, a fresh
-# layout of the current RTL (variant base). FINAL_VARIANT=eco takes the
+# The layout that is signed off and handed over is release 1.3, a fresh
+# layout of the current RTL (variant base) in its own outline. FINAL_VARIANT=eco takes the
 # release 1.1 patch on release 1.0's database instead.
 FINAL_VARIANT ?= base
 FINAL_RESULTS  = $(FLOW_BUILD)/results/asap7/pta/$(FINAL_VARIANT)
@@ -170,7 +170,7 @@ base release-1.0: $(BASE_TREE)/commit.txt
 # Release 1.1, release 1.0's database with the metal-only patch, is rebuilt
 # by make from its own commit in a folder of its own, never committed. That
 # commit's own make rebuilds release 1.0 inside it first. Its final layout is
-# the start that the sign-off's frozen check holds release 1.2's outline and
+# the start that the sign-off's frozen check held release 1.2's outline and
 # pins to. The folder is no repository, so its make reaches this one's
 # history, for release 1.0's commit, through GIT_DIR.
 REL11_COMMIT  = 69e84d2
@@ -187,6 +187,26 @@ $(REL11_TREE)/commit.txt:
 release-1.1: $(REL11_TREE)/commit.txt
 	$(BASE_ENV) GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL11_TREE) eco FLOW_THREADS=$(FLOW_THREADS)
 	@sha256sum $(REL11_RESULTS)/6_final.def
+
+# RELEASE 1.2
+# Release 1.2, the fresh clock-gated layout in release 1.0's footprint, is
+# rebuilt by make from its own commit in a folder of its own, never committed.
+# Its final layout is the start that the sign-off's frozen check holds release
+# 1.3's ports and pin order to.
+REL12_COMMIT  = a155b36
+REL12_TREE    = $(CURDIR)/build/release-1.2
+REL12_RESULTS = $(REL12_TREE)/build/flow/results/asap7/pta/base
+
+$(REL12_TREE)/commit.txt:
+	rm -rf $(REL12_TREE)
+	mkdir -p $(REL12_TREE)/build
+	git archive $(REL12_COMMIT) | tar -x -C $(REL12_TREE)
+	git rev-parse $(REL12_COMMIT) > $@
+
+.PHONY: release-1.2
+release-1.2: $(REL12_TREE)/commit.txt
+	$(BASE_ENV) GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL12_TREE) gds FLOW_THREADS=$(FLOW_THREADS)
+	@sha256sum $(REL12_RESULTS)/6_final.def
 
 # RELEASE 1.1 PATCH
 # flow/eco.tcl connects spare cells of the base database and routes the
@@ -328,7 +348,7 @@ check-floorplan-bad: $(CHECK_TARGET)
 	@if CHECK_DEF=$(FLOW_BUILD)/outline_changed.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/outline_changed.log 2>&1; then \
 	  echo "check-floorplan passed a DEF with a changed outline"; exit 1; fi
 	@grep '^FAIL' $(FLOW_BUILD)/outline_changed.log
-	@grep -q '^FAIL: die is .*, the frozen outline has' $(FLOW_BUILD)/outline_changed.log
+	@grep -q '^FAIL: die is .*, the planned outline has' $(FLOW_BUILD)/outline_changed.log
 	@echo "check-floorplan failed on the changed outline, as it must"
 	sh tests/cases/check_floorplan/spares_piled.sh $(CHECK_DEF_FILE) $(FLOW_BUILD)/spares_piled.def
 	@if CHECK_DEF=$(FLOW_BUILD)/spares_piled.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/spares_piled.log 2>&1; then \
@@ -505,7 +525,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 
 .PHONY: signoff own-checks
-signoff: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views release-1.1
+signoff: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views release-1.2
 	@$(SIGNOFF_WAIT)
 	@status=0; \
 	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -535,14 +555,14 @@ own-checks: $(FINAL_DONE)
 	exit $$status
 
 # RELEASE
-# From a clean checkout: release 1.1's layout from its commit (the start of
+# From a clean checkout: release 1.2's layout from its commit (the start of
 # the frozen check), the layout to GDS, the views, the sign-off command with
 # the release bars (every check, the faults marked for release too, and no
 # open item), then the project's own checks.
 RELEASE_OUT = build/signoff/release
 
 .PHONY: release
-release: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views release-1.1
+release: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views release-1.2
 	@$(SIGNOFF_WAIT)
 	@status=0; \
 	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) --release --out $(RELEASE_OUT) || status=1; \

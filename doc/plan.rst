@@ -12,7 +12,9 @@ macro with its own LEF, Liberty and GDS.
 
 The block is one flat level, ``pta``, closed in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C) in three modes on one netlist and one layout: func_g4, func_g3 and
-scan_shift. It has about 50,000 cells and eight SRAM macros. Ports and registers
+scan_shift. Synthesis gives 27,616 standard cells and eight SRAM macros with
+the crossing FIFO depth at 7, the top of its range, and the routed layout holds
+about 40,000 cells (Derived sizes and margins). Ports and registers
 are listed in the interface specification (Nathdwara-PTA interface, all
 sections). This document gives the formats, the link protocol, the rate change,
 the resets, the units, the floorplan and the clocking.
@@ -409,21 +411,23 @@ Units
 Floorplan
 ---------
 
-The block is 207.36 um wide and 103.68 um tall, with the long edge to the
+The block is 197.10 um wide and 98.55 um tall, with the long edge to the
 south, where the spine runs. The core is inset by 1.08 um (four rows) on every
-side, so it is 205.20 by 101.52 um, or 376 rows of 0.27 um. How these sizes
-follow from the netlist is given under Derived sizes and margins.
+side, so it is 194.94 by 96.39 um, or 357 rows of 0.27 um and 3,610 sites of
+54 nm. How these sizes follow from the netlist is given under Derived sizes and
+margins. Release 1.3 takes this outline. Releases 1.0 to 1.2 had a die of
+207.36 by 103.68 um, sized from the netlist before the clock gates.
 
 The south edge belongs to the four buses, so the eight macros stand in one
 band along the north edge of the core, flush with it. The core is cut into four
-slices of 51.3 um, one for each group of eight byte lanes. Replay SRAM ``i``
+slices of 48.7 um, one for each group of eight byte lanes. Replay SRAM ``i``
 (``u_replay/u_sram_i``, fakeram_256x64, 16.72 by 42.0 um) and hold register file
 ``i`` (``u_egress/u_rf_i``, fakeregfile_128x64, 8.36 by 33.6 um) serve byte
 lanes ``8i`` to ``8i+7``, so they share slice ``i`` and sit above the lanes
 that fill them. ``flow/floorplan.tcl`` finds the macros by cell name and takes
 the slice from the index in the instance name.
 
-.. list-table:: Macro positions in the routed layout (lower left corner, um)
+.. list-table:: Macro positions of release 1.3 (lower left corner, um)
    :header-rows: 1
 
    * - Slice
@@ -432,20 +436,20 @@ the slice from the index in the instance name.
      - Register file (R0)
    * - 0
      - 0 to 7
-     - 1.112, 60.576
-     - 27.928, 68.976
+     - 1.112, 55.440
+     - 27.928, 63.840
    * - 1
      - 8 to 15
-     - 52.424, 60.576
-     - 79.192, 68.976
+     - 49.832, 55.440
+     - 76.600, 63.840
    * - 2
      - 16 to 23
-     - 119.864, 60.576
-     - 146.584, 68.976
+     - 112.184, 55.440
+     - 138.808, 63.840
    * - 3
      - 24 to 31
-     - 171.176, 60.576
-     - 197.848, 68.976
+     - 160.904, 55.440
+     - 187.624, 63.840
 
 - Each pair faces a 10 um channel between its two macros. The SRAM is
   mirrored about the vertical axis, so that its pin column looks east into the
@@ -472,7 +476,10 @@ the slice from the index in the instance name.
 
 The logic of all four slices lies below the band, in the full width of the
 core, where the crossing FIFOs, CRC trees, framer and deframer draw their
-byte lanes from the south edge.
+byte lanes from the south edge. The SRAMs reach down to 55.4 um, so the area
+below the band is 194.94 by 54.4 um (52% of the core). The register files end
+8.4 um higher, and the SRAMs' pin columns face the channels, so their address
+and data wires run up the channels from the logic below.
 
 Spare cells
 ~~~~~~~~~~~
@@ -481,24 +488,27 @@ The released block must take a metal-only ECO, so a set of spare cells is
 placed with the logic. ``flow/spares.tcl`` adds it after global placement, and
 detailed placement then makes it legal.
 
-- The set is sized at about 1% of the cells. The routed layout has 47,800
-  cells, so we aim for about 480 spares.
+- The set is sized at about 1% of the cells. Release 1.3's netlist has 27,616
+  cells from synthesis and about 31,000 at global placement, and its routed
+  layout is expected to hold 36,000 to 40,000, so we aim for about 380
+  spares.
 - The mix follows what a late fix in this logic needs. The netlist is mostly
-  inverters (8,500), AND-OR and OR-AND gates (11,000) and XOR or XNOR gates
-  (3,000, the CRC trees). A fix most often adds an inverter or a buffer, a
-  two-input gate, an AND-OR-invert or a select, and in the CRC an XOR. The
-  library has no MUX2, so an AO22 with the group's inverter on its select
-  serves as one.
+  inverters, AND-OR and OR-AND gates and XOR or XNOR gates (the CRC trees). A
+  fix most often adds an inverter or a buffer, a two-input gate, an
+  AND-OR-invert or a select, and in the CRC an XOR. The library has no MUX2,
+  so an AO22 with the group's inverter on its select serves as one.
 - A group holds INVx2, BUFx2, NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, AO22x1
   and XOR2xp5, one tie-low cell for their inputs, and in every other group a
-  DFFHQNx1. Eight gates and half a flop make 8.5 spares a group, so about 56
+  DFFHQNx1. Eight gates and half a flop make 8.5 spares a group, so about 45
   groups are needed.
-- The groups stand at the centres of a 14 by 6 grid over the core, a pitch of
-  14.66 by 16.92 um. Of its 84 points, 26 fall under a macro or its halo and
-  are skipped, which leaves 58 groups and 493 spares (1.03% of the routed
-  cells). A point of the standard-cell area is then at most half a grid
-  diagonal (11.2 um) from a group centre, and up to 16.6 um near the macro
-  band, where points were skipped.
+- The groups stand at the centres of a 13 by 5 grid over the core, a pitch of
+  15.0 by 19.3 um. Of its 65 points, 20 fall under a macro or its halo (the
+  upper two rows, except the columns of the channels and the centre gap),
+  which leaves 45 groups and 382 spares. That is 1.2% of the cells at global
+  placement and about 1% after routing, inside the floorplan check's bound of
+  0.8% to 1.5%. A point of the standard-cell area is then at most half a grid
+  diagonal (12.2 um) from a group centre, and further near the macro band,
+  where points were skipped.
 - Every spare is named ``spare_<group>_<index>`` and its tie cell
   ``spare_<group>_tie``. Gates and ties are dont_touch, so repair neither
   removes nor resizes them. The flops are left free, because the tree builder
@@ -532,27 +542,33 @@ is left without a place. No pin is on the east edge.
        ``pcie_tx_valid``, ``pcie_tx_ready``, ``pcie_tx_sof``, ``tp_tx_valid``,
        ``tp_tx_sop``, ``tp_tx_credit``, ``tp_rx_valid``, ``tp_rx_sop``,
        ``tp_rx_credit``, ``tp_rate_gen4``
-     - 198 nm, from 1 um inside each corner
+     - 188 nm, from 1 um inside each corner
    * - North, west to east
      - 88
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, then ``apb_paddr``,
        ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot`` and ``apb_prdata``, each
        from bit 0, then ``apb_pready``, ``apb_pslverr``
-     - 384 nm, centred (86.8 to 120.2 um)
+     - 384 nm, centred (81.7 to 115.1 um)
    * - West, south to north
      - 31
      - ``clk_g4``, ``clk_g3``, ``clk_pcie``, ``clk_apb``, ``scan_clk``,
        ``rst_core_n``, ``rst_pcie_n``, ``rst_apb_n``, ``rate_sel``,
        ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[9]``, ``scan_out[0]``
        to ``[9]``
-     - 896 nm (14 M6 tracks), centred (38.0 to 64.8 um)
+     - 896 nm (14 M6 tracks), centred (35.4 to 62.3 um)
 
 The four buses are interleaved byte by byte, so the 32 pins of one byte lane
 sit together and a lane's FIFO slice, CRC inputs and SRAM column can stay near
 them. The south pitch is the edge less 1 um at each corner, divided by the
 number of pins, and the script stops if it falls under 130 nm. South and north
 pins are snapped to the nearest track of their layer (M5: 48 nm from 12 nm, M7:
-64 nm from 16 nm) and are 24 by 192 nm on M5 and 32 by 192 nm on M7. The west
+64 nm from 16 nm) and are 24 by 192 nm on M5 and 32 by 192 nm on M7. On the
+south edge the 1 um at each corner is kept free, and the 188 nm pitch puts
+pins of one layer 376 nm apart on average. After snapping, M5 pins stand 7 or
+8 tracks apart (336 to 384 nm) and M7 pins 5 or 6 tracks apart (320 to
+384 nm), so every pin has at least four free tracks of its own layer on each
+side for the router's access. Release 1.2's 198 nm gave 8 M5 and 6 M7
+tracks. The west
 pins take the second width of their layer (120 nm on M5, 160 nm on M7) and are
 centred on a track, so that the router can land a via on an inner track and
 keep the via's cover inside the die.
@@ -606,11 +622,27 @@ only, so the core M5 straps run over them and drop onto their M4 supply rails
 The chip's M8 straps cross the block with VDD and VSS alternating every 6 um,
 VDD first at 6 um above the south edge, so each net has a strap every 12 um
 (integration notes, Power feed). Each crossing of an M8 strap with an M7 strap
-of its own net is a feed point: 342 for VDD and 304 for VSS, listed in the
-sign-off configuration. Static IR drop is judged from exactly these points, with
+of its own net is a feed point. In release 1.3's outline 8 M8 straps of each
+net cross 36 M7 straps of that net, which gives 288 feed points a net, listed
+in the sign-off configuration (342 for VDD and 304 for VSS in the larger
+outline). Static IR drop is judged from exactly these points, with
 4 mW in each fakeram_256x64 and 2.5 mW in each fakeregfile_128x64. Sign-off
 judges it at the typical corner, so the limit is 2% of 0.70 V (14.0 mV) on each
 rail. The chip's own drop in M8 and M9 comes on top.
+
+Release 1.3 keeps every strap's width and pitch. The block draws the same
+current (100 mA on the workload, 123 mA in the full-traffic window) from 9.6%
+less area, so the standard cells' current a strap rises by about 5% (each M7
+strap serves a 5.4 um column that is 5% shorter, at 10.6% more current per
+area), and each feed point carries up to 19% more than before. In release 1.2
+the worst drop was at the register files, 12.1 mV of the 14.0 mV at full
+traffic, against about 4 mV at standard cells, because each register file's
+3.6 mA enters through the two M5 straps of each net that cross its 8.36 um.
+Each register file keeps two straps of each net in the new places (for
+example ``u_egress/u_rf_3`` at 187.6 um has VDD straps at 190.4 and
+195.8 um), so we expect 1.8% at full traffic and judge it in the sign-off's
+ir check on both windows. Halving the M5 pitch over the macro band is the
+fix held back if the full-traffic figure exceeds 1.9%.
 
 Clock trees
 -----------
@@ -628,6 +660,14 @@ the root, clusters the sinks and is held to a skew of 60 ps, which leaves 20 ps
 of the 80 ps target for routing and derates. Clock nets are routed on M4 and
 above. While the tree is built, their wires are estimated as M5 (19 ohm/um)
 instead of the platform's mean of 51 ohm/um.
+
+The clock pins stand on the west edge at 35.4 to 39.0 um. In release 1.3's
+core the farthest core sink lies about 195 um east and 60 um north of them,
+10 um nearer than in the larger outline, and the tree builder's trunk runs
+from the OR3, placed near the pins, along the core's middle. Release 1.2's
+routed tree had 303.5 ps of core insertion delay against 380 ps and 237.0 ps
+on clk_pcie against 350 ps, with 48.5 ps of skew against 80 ps, so the same
+settings are kept and the narrower core can only shorten the trunk.
 
 In release 1.2 every macro clock pin (``clk`` of each SRAM, ``rclk`` and
 ``wclk`` of each register file) is driven by a clock gate of its own, and
@@ -762,13 +802,13 @@ inferred. The 56 FIFO gates take scan_en in the RTL.
 Derived sizes and margins
 -------------------------
 
-The outline was derived from the scan netlist at RTL freeze and is now frozen.
 Die and core stand as ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``, so
-the outline no longer follows the netlist. ``flow/core_size.tcl`` only reports
-the starting utilization that a netlist gives on that core. It counts every
-DFFHQN at the area of the SDFH that replaces it, so the figure already holds
-the scan flops. The floorplan check and the physical targets hold the die and
-the core to the figures below.
+the outline does not follow the netlist by itself. ``flow/core_size.tcl``
+reports the starting utilization that a netlist gives on that core. It counts
+every DFFHQN at the area of the SDFH that replaces it, so the figure already
+holds the scan flops. The floorplan check and the physical targets hold the
+die and the core to the figures below, which release 1.3 derives from its own
+synthesis of release 1.2's RTL (``make synth``, ``build/flow/synth/utilization.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -777,58 +817,71 @@ the core to the figures below.
      - Derivation
      - Value
    * - Standard cells, scan flops counted
-     - synthesized netlist at commit 031c0ce
-     - 6,903.8 um2
+     - synthesized gated netlist, crossing FIFO depth 7
+     - 5,834.6 um2
    * - Macros
      - 4 x 16.72 x 42.0 + 4 x 8.36 x 33.6 um2
      - 3,932.5 um2
    * - Core area
-     - (6,903.8 + 3,932.5) / 0.52
-     - 20,839 um2
-   * - Die height ``H``
-     - (H - 2m)(2H - 2m) = core area, with m = 1.08 um, then the core height
-       rounded to whole rows
-     - 103.68 um
+     - (5,834.6 + 3,932.5) / 0.52
+     - 18,783 um2
+   * - Core height
+     - h (2h + 2.16) = core area, since the die is 2:1 and the core is
+       1.08 um inside it, then rounded to whole rows
+     - 357 rows, 96.39 um
    * - Core
-     - 376 rows of 0.27 um, width 2H - 2m
-     - 205.20 x 101.52 um (20,832 um2)
+     - 357 rows of 0.27 um, width 2h + 2.16 um
+     - 194.94 x 96.39 um (18,790 um2, 3,610 sites)
    * - Die
-     - 2H x H
-     - 207.36 x 103.68 um
+     - core plus 1.08 um on every side
+     - 197.10 x 98.55 um (19,424.2 um2)
    * - Starting utilization
      - (cells + macros) / core
-     - 52.0 %
+     - 51.98 %
 
-Release 1.2 keeps this outline. Its gated netlist has 5,834.6 um2 of standard
-cells, scan flops counted, 1,069 um2 less than the freeze's, because the
-clock gates took out the enable multiplexers, so it starts at 46.8% of the
-core against the 52% that sized it (design review P3). After repair, the tree,
-5,900 hold buffers and the spares, its routed layout holds 6,893.4 um2 of
-cells and again fills 52.0% of the core.
+Cell counts
+~~~~~~~~~~~
 
-Margins of the routed layout of commit 04ffd04 (release 1.0) against the
-targets:
+The synthesized netlist has 27,624 instances, of which 8 are macros, so
+27,616 standard cells (the sign-off's ``synth_cells``). The sign-off's size
+check counts 27,604 of them, buffers and ties aside (``logic_cells``). The
+routed layout adds hold buffers, repair buffers, the clock trees, ties and
+spares: release 1.2's release run counted 40,113 placed standard cells, taps
+and fill aside (``placed_cells``). Of these, 27,143 came from the netlist,
+4,952 from repair and the tree, 7,114 were hold buffers, 411 ties and 493
+spares.
 
-- Utilization rises with repair, tree, hold buffers and spare cells to 54.6%
-  after placement and 55.6% after routing (7,655.8 um2 of cells and
-  3,932.5 um2 of macros).
-- The macro band takes 42.0 um of the 101.5 um core height. Below it the full
-  core width is free for the data path.
-- The south edge holds 1,037 pins at 198 nm. Pins alternate between two layers,
-  so pins on one layer are 396 nm apart, 8 M5 tracks or 6 M7 tracks.
-- Core insertion delay is 127 ps under its 380 ps target and clk_pcie 153 ps
-  under its 350 ps. The design review (row R10) budgeted 100 ps from the pin
-  to the trunk and 280 ps for trunk and tree. Core skew is 34.2 ps against
-  80 ps.
+The architecture's estimate of about 50,000 cells was made before synthesis,
+from the register count (about 10,200) and the datapath width. It priced
+each register with an enable multiplexer and a slice of control logic, and it
+counted more, smaller gates than ASAP7 gives: the library's AND-OR and OR-AND
+cells take two or three levels of simple gates into one cell. The first
+synthesis gave 41,660 cells, keeping the CRC remainders in another basis took
+it to 38,779, and the clock gates of release 1.2 took out the enable
+multiplexers of about 8,000 registers (1,069 um2), which leaves 27,616.
+
+Budgets of release 1.3, set from release 1.2's routed layout (the release
+run of a155b36) before the first layout in the new outline:
+
+- Routed utilization. Release 1.2's placed cells took 6,893.4 um2, which with
+  the macros fills 57.6% of the new core. Halving the hold buffers (see
+  Clock trees) takes off about 300 um2, so we expect 56% to 57% after routing,
+  against 55.6% for release 1.0 in its own outline.
+- The macro band takes 42.0 um of the 96.39 um core height. Below it the full
+  core width (194.94 um) is free for the data path, 54.4 um tall.
+- The south edge holds 1,037 pins at 188 nm (Pins).
+- Clock trees as in release 1.2: core insertion delay 303.5 ps against
+  380 ps, clk_pcie 237.0 ps against 350 ps, skew 48.5 ps against 80 ps.
 - Setup uncertainty is 3% of the period (30 ps on clk_g4 and clk_pcie, 60 ps on
-  clk_g3, 300 ps on clk_apb and scan_clk), and hold uncertainty 10 ps. Repair
-  adds no setup margin of its own and a 10 ps hold margin.
-- SLVT cells are 4.7% of the 47,824 cells of the routed layout, against 25%.
+  clk_g3, 300 ps on clk_apb and scan_clk), and hold uncertainty 10 ps.
+  Sign-off asks hold slack of +10 ps or better on top of that, in every mode
+  and corner.
+- SLVT cells were 3.2% of release 1.2's placed cells, against 25%.
 - IR drop is allowed 14.0 mV on each rail (2% of the 0.70 V at which sign-off
   judges it). The macros' typical-only power (26 mW in all) is taken as given,
-  so the figures are estimates. The ir check measured 12.0 mV (1.72%) on VDD
-  and 12.1 mV (1.73%) on VSS, both at the east register file
-  (``u_egress/u_rf_3``), which leaves 2.0 and 1.9 mV to the chip's grid.
+  so the figures are estimates. Release 1.2 measured 1.53% and 1.54% on the
+  workload and 1.72% and 1.74% at full traffic, at the register files
+  (Power grid).
 
 Power
 -----

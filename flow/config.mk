@@ -33,10 +33,11 @@ export SDC_FILE            = $(FLOW_SDC)
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pta.v
 
 # FLOORPLAN
-# Outline frozen at RTL freeze: 2:1 die with the south edge long, core 1.08 um
-# inside it on whole rows and sites (derived in the plan).
-export DIE_AREA  = 0 0 207.360 103.680
-export CORE_AREA = 1.080 1.080 206.280 102.600
+# 2:1 die with the south edge long, core 1.08 um inside it on 357 rows and
+# 3,610 sites, for 52% starting utilization of the gated netlist (derived in
+# the plan)
+export DIE_AREA  = 0 0 197.100 98.550
+export CORE_AREA = 1.080 1.080 196.020 97.470
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dont_use.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

@@ -20,8 +20,8 @@ set group_cells {
 }
 set flop_cell DFFHQNx1_ASAP7_75t_R
 set tie_cell TIELOx1_ASAP7_75t_R
-set columns 14
-set rows 6
+set columns 13
+set rows 5
 
 foreach name [concat $group_cells $flop_cell $tie_cell] {
   if {[$db findMaster $name] eq "NULL"} {
@@ -72,7 +72,7 @@ proc blocked_at { x y } {
 set ::spare_blocked $blocked
 
 # PLACEMENT OF THE GROUPS
-# Points stand at the centres of a 14 x 6 grid of the core. A group's cells
+# Points stand at the centres of a 13 x 5 grid of the core. A group's cells
 # go side by side on the row of its point, and detailed placement makes them
 # legal.
 set row_height [expr {round(0.27 * $dbu)}]

@@ -61,10 +61,9 @@ proc um { value } {
 }
 
 # UTILIZATION
-# The core was sized for 52% (cells and macros over the core) from the scan
-# netlist at the RTL freeze, and release 1.2 keeps it. Its clock gates took
-# out the enable multiplexers, so its netlist starts near 47%. Taps, repair
-# and buffers may add up to eight points by placement.
+# The core is sized for 52% (cells and macros over the core) from the gated
+# scan netlist. Taps, repair and buffers may add up to eight points by
+# placement.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -77,21 +76,21 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-if {$utilization < 46.0 || $utilization > 60.0} {
-  fail [format "utilization %.1f%% lies outside 46%% to 60%%" $utilization]
+if {$utilization < 51.0 || $utilization > 60.0} {
+  fail [format "utilization %.1f%% lies outside 51%% to 60%%" $utilization]
 } else {
   pass [format "utilization %.1f%%" $utilization]
 }
 
 # OUTLINE
-# Frozen at RTL freeze: a 2:1 die with the south edge long and the core
-# 1.08 um inside it. The flow settings and the DEF must both hold it.
-set frozen_die  {0 0 207.360 103.680}
-set frozen_core {1.080 1.080 206.280 102.600}
-foreach {key frozen} [list DIE_AREA $frozen_die CORE_AREA $frozen_core] {
+# A 2:1 die with the south edge long and the core 1.08 um inside it, as
+# planned. The flow settings and the DEF must both hold it.
+set planned_die  {0 0 197.100 98.550}
+set planned_core {1.080 1.080 196.020 97.470}
+foreach {key planned} [list DIE_AREA $planned_die CORE_AREA $planned_core] {
   set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
   set same [expr {[llength $value] == 4}]
-  foreach a $value b $frozen {
+  foreach a $value b $planned {
     if {$same && abs($a - $b) > 0.0005} {
       set same 0
     }
@@ -99,21 +98,21 @@ foreach {key frozen} [list DIE_AREA $frozen_die CORE_AREA $frozen_core] {
   if {$same} {
     pass "$key = $value"
   } else {
-    fail "$key is $value in the flow settings, the frozen outline has $frozen"
+    fail "$key is $value in the flow settings, the planned outline has $planned"
   }
 }
-foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+foreach {name box planned} [list die $die $planned_die core $core $planned_core] {
   set placed [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   set same 1
-  foreach a $placed b $frozen {
+  foreach a $placed b $planned {
     if {abs($a - $b) > 0.0005} {
       set same 0
     }
   }
   if {$same} {
-    pass [format "%s %.2f x %.2f um, as frozen" $name [um [$box dx]] [um [$box dy]]]
+    pass [format "%s %.2f x %.2f um, as planned" $name [um [$box dx]] [um [$box dy]]]
   } else {
-    fail "$name is $placed, the frozen outline has $frozen"
+    fail "$name is $placed, the planned outline has $planned"
   }
 }
 
@@ -384,9 +383,7 @@ if {$scan_flops != $in_chains} {
 
 # SPARE CELLS
 # About 1% of the standard cells, in groups of the plan's mix spread on a
-# grid over the standard-cell area. Release 1.2 keeps release 1.0's 493
-# spares on a gated netlist with fewer cells, which puts them at 1.6% of the
-# cells at global placement and 1.2% after routing, so up to 2% is taken. A spare is used once its output drives a
+# grid over the standard-cell area. A spare is used once its output drives a
 # net, after a metal-only ECO. Every input of an unused spare is tied low, the
 # clock of a spare flop aside, and every input of a used one is on a net.
 # Spread is the largest distance from a point of the standard-cell area to the
@@ -448,8 +445,8 @@ foreach inst [$block getInsts] {
   }
 }
 set share [expr {$logic_cells ? 100.0 * [llength $spares] / $logic_cells : 0}]
-if {$share < 0.8 || $share > 2.0} {
-  fail [format "%d spare cells, %.2f%% of %d cells, outside 0.8%% to 2%%" [llength $spares] $share $logic_cells]
+if {$share < 0.8 || $share > 1.5} {
+  fail [format "%d spare cells, %.2f%% of %d cells, outside 0.8%% to 1.5%%" [llength $spares] $share $logic_cells]
 } else {
   pass [format "%d spare cells in %d groups, %.2f%% of %d cells" [llength $spares] [dict size $groups] $share $logic_cells]
 }

@@ -32,8 +32,8 @@ set skew_ps           [target PHYSICAL_SKEW_PS 80]
 set slvt_share        [target PHYSICAL_SLVT_SHARE 0.25]
 set utilization       0.52
 set utilization_band  0.01
-set frozen_die        {207.360 103.680}
-set frozen_core       {1.080 1.080 206.280 102.600}
+set planned_die       {197.100 98.550}
+set planned_core      {1.080 1.080 196.020 97.470}
 
 # DESIGN
 foreach lib $::env(PHYSICAL_LIBS) {
@@ -47,27 +47,27 @@ if {[info exists ::env(PHYSICAL_SPEF)] && $::env(PHYSICAL_SPEF) ne ""} {
 }
 
 # OUTLINE AND UTILIZATION
-# The outline was frozen at RTL freeze, 2:1 with the south edge long. The
+# The outline is planned 2:1 with the south edge long. The
 # design's own cells are those that the netlist brought in: the flow's
 # buffers, ties and taps carry a source type of their own, and the spare
 # cells are left out by name.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_size [list [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
-judge [expr {abs([lindex $die_size 0] - [lindex $frozen_die 0]) < 0.0005 && abs([lindex $die_size 1] - [lindex $frozen_die 1]) < 0.0005}] \
-  "die outline" [format "%.2f x %.2f" {*}$die_size] [format "%.2f x %.2f um, as frozen" {*}$frozen_die]
+judge [expr {abs([lindex $die_size 0] - [lindex $planned_die 0]) < 0.0005 && abs([lindex $die_size 1] - [lindex $planned_die 1]) < 0.0005}] \
+  "die outline" [format "%.2f x %.2f" {*}$die_size] [format "%.2f x %.2f um, as planned" {*}$planned_die]
 
 set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 set same 1
-foreach a $core_box b $frozen_core {
+foreach a $core_box b $planned_core {
   if {abs($a - $b) >= 0.0005} {
     set same 0
   }
 }
 judge $same "core outline" [format "%.2f x %.2f" [expr {[lindex $core_box 2] - [lindex $core_box 0]}] \
-  [expr {[lindex $core_box 3] - [lindex $core_box 1]}]] "205.20 x 101.52 um at 1.08 um, as frozen"
+  [expr {[lindex $core_box 3] - [lindex $core_box 1]}]] "194.94 x 96.39 um at 1.08 um, as planned"
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set design_area 0.0
 foreach inst [$block getInsts] {
@@ -77,13 +77,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight]}]
 }
-# The outline stays frozen from release to release, and the gated netlist of
-# release 1.2 needs less area than the RTL freeze's, so the starting
-# utilization is held to the freeze's 52 % plus one point, not below.
 set start [expr {$design_area / $core_area}]
-judge [expr {$start <= $utilization + $utilization_band}] \
+judge [expr {abs($start - $utilization) <= $utilization_band}] \
   "starting utilization" [format "%.1f %%" [expr {100 * $start}]] \
-  [format "at most %.0f %% plus %.0f point" [expr {100 * $utilization}] [expr {100 * $utilization_band}]]
+  [format "%.0f %% plus or minus %.0f point" [expr {100 * $utilization}] [expr {100 * $utilization_band}]]
 
 # THRESHOLD VOLTAGE MIX
 set logic_cells 0

@@ -8,16 +8,18 @@ synth = "build/flow/synth/pta.v"
 def = "build/flow/results/asap7/pta/base/6_final.def"
 gds = "build/flow/results/asap7/pta/base/6_final.gds"
 
-# RELEASE 1.2 FOOTPRINT
-# Release 1.2 is a fresh layout of every layer, for lower power, in release
-# 1.1's footprint: the chip's floorplan, pin plan and views take it without
-# change. make release-1.1 rebuilds release 1.1's final layout from its commit.
+# RELEASE 1.3 OUTLINE
+# Release 1.3 is a new layout of release 1.2's function in the smaller outline
+# that 52% starting utilization gives the gated netlist, so outline and pin
+# places change by design. Every port stays, on its edge and in release 1.2's
+# order, so that the chip's pin plan keeps its sequence. make release-1.2
+# rebuilds release 1.2's final layout from its commit.
 [frozen]
-start = "build/release-1.1/build/flow/results/asap7/pta/eco/6_final.def"
-keep = ["outline", "pins", "pin_order", "ports"]
-reason = "release 1.2 is a new layout of release 1.1's function in its footprint, so that the chip's floorplan, pin plan and views take it without change"
+start = "build/release-1.2/build/flow/results/asap7/pta/base/6_final.def"
+keep = ["ports", "pin_order"]
+reason = "release 1.3 is a new layout of release 1.2's function in a smaller outline, whose ports keep their edges and order so that the chip's pin plan takes it in the same sequence"
 
-# RELEASE 1.2 TARGETS
+# POWER AND HOLD TARGETS
 # Power on the sign-off workload at least 20% under release 1.1's 88.4 mW, and
 # hold at +10 ps or better in every mode and corner, the margin for flat
 # timing of the router's two copies.

@@ -1,5 +1,5 @@
 # Writes a copy of a database whose die is one row (0.27 um) taller than the
-# frozen outline, everything else unchanged.
+# planned outline, everything else unchanged.
 read_db $::env(OUTLINE_IN)
 set block [ord::get_db_block]
 set die [$block getDieArea]
