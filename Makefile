@@ -434,6 +434,42 @@ clock-arrivals:
 	    > $(ARRIVALS_LOG)_$(corner).log 2>&1 || status=1; \
 	  grep -E '^(mode|func_g|scan_shift|FAIL|CLOCK)' $(ARRIVALS_LOG)_$(corner).log;) exit $$status
 
+# CLOCK GATE ENABLES
+# Worst setup and hold slack over the enable and test enable of every clock
+# gate in each mode, on the final routed database with its SPEF, at SS and FF,
+# with its failing cases (make gate-enable-slack-bad). Starts no flow step.
+GATES_LOG  = $(CURDIR)/build/ci/gate_enable_slack
+GATES_DB   = $(FINAL_RESULTS)/6_final.odb
+GATES_SPEF = $(FINAL_RESULTS)/6_final.spef
+GATES_ENV  = GATE_DB=$(GATES_DB) GATE_SPEF=$(GATES_SPEF) GATE_SDC_DIR=$(CURDIR)/constraints
+
+.PHONY: gate-enable-slack gate-enable-slack-bad
+gate-enable-slack:
+	@mkdir -p $(dir $(GATES_LOG))
+	@status=0; $(foreach corner,SS FF, \
+	  GATE_CORNER=$(corner) GATE_LIBS="$(strip $(call view_libs,$(corner)))" $(GATES_ENV) \
+	    $(LAYOUT_RUN) scripts/gate_enable_slack.tcl > $(GATES_LOG)_$(corner).log 2>&1 || status=1; \
+	  grep -q '^GATE ENABLE SLACK DONE' $(GATES_LOG)_$(corner).log || status=1; \
+	  grep -E '^(mode|clock gates|func_g|scan_shift|  untimed|FAIL|GATE)' $(GATES_LOG)_$(corner).log;) exit $$status
+
+# A missing database, constraints without a clock and enables held by case
+# analysis must each fail with their own line (tests/cases/gate_enable_slack).
+GATES_CASES = missing_database:'FAIL input' no_clocks:'FAIL func_g4: the constraints create no clock' \
+  held_enables:'FAIL func_g4 SS: no timed setup path'
+
+gate-enable-slack-bad:
+	@mkdir -p $(dir $(GATES_LOG))
+	@status=0; for case in $(GATES_CASES); do \
+	  name=$${case%%:*}; says=$${case#*:}; log=$(GATES_LOG)_$$name.log; \
+	  GATE_CORNER=SS GATE_LIBS="$(strip $(call view_libs,SS))" $(GATES_ENV) \
+	    env $$(cat tests/cases/gate_enable_slack/$$name.env) $(LAYOUT_RUN) scripts/gate_enable_slack.tcl > $$log 2>&1; \
+	  result=$$?; grep -E '^FAIL|^GATE' $$log | sed "s/^/$$name: /"; \
+	  if [ $$result -ne 0 ] && grep -q "^$$says" $$log; then \
+	    echo "$$name: the gate enable check failed, as it must"; \
+	  else echo "$$name: the gate enable check did not fail with '$$says'"; status=1; fi; \
+	done; \
+	exit $$status
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, SPEF, one SDC per mode and Liberty models of
 # each mode and corner, written into build/views/ from the last routed
@@ -444,8 +480,10 @@ include tools/views.mk
 
 # CI
 # Runs on every landing. Every step runs even when an earlier one has failed,
-# and its verdict, time and log (build/ci/STEP.log) are listed at the end.
-CI_STEPS = flow equiv signoff-early floorplan floorplan-bad flow-bad unit bench-negative assertions signoff-bench
+# and its verdict, time and log (build/ci/STEP.log) are listed at the end. The
+# unit testbenches, the assertion runs and the failing cases of the testbench
+# run in make own-checks, outside CI.
+CI_STEPS = flow equiv signoff-early floorplan floorplan-bad flow-bad signoff-bench
 CI_LOGS  = $(CURDIR)/build/ci
 CI_LIMIT = 3600
 CI_CORES = 8
@@ -474,10 +512,7 @@ ci:
 
 ci-step-signoff-bench:
 	@$(SIGNOFF_WAIT)
-	signoff run signoff/pta.toml -j $(CI_CORES) --only lock,design,bench,mutants --out build/signoff-ci
-
-ci-step-unit:
-	$(MAKE) --no-print-directory unit
+	signoff run signoff/pta.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 ci-step-flow:
 	$(MAKE) --no-print-directory ci-flow
@@ -500,13 +535,6 @@ ci-step-floorplan-bad:
 ci-step-flow-bad:
 	$(MAKE) --no-print-directory ci-flow-bad
 
-ci-step-bench-negative:
-	$(MAKE) --no-print-directory -f tools/sim.mk tb-negative
-
-# The sign-off bench runs without assertions, so they are run here on every test.
-ci-step-assertions:
-	$(MAKE) --no-print-directory -k -f tools/sim.mk tb-assert tb-assert-negative
-
 # PROTOCOL MODEL CHECK
 # Both Murphi models and their planted faults, outside CI (about nine minutes)
 .PHONY: model
@@ -514,8 +542,9 @@ model:
 	$(MAKE) -C model check mutant
 
 # SIGN-OFF
-# Rebuilds the layout to GDS and the hand-off views, runs the sign-off command
-# on them, then the project's own checks that the command does not make.
+# Rebuilds the layout to GDS and the hand-off views, and runs the sign-off
+# command on them beside the project's own checks that the command does not
+# make.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_OUT   = build/signoff/pta
 SIGNOFF_FLAGS ?=
@@ -527,13 +556,18 @@ SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 .PHONY: signoff own-checks
 signoff: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views release-1.2
 	@$(SIGNOFF_WAIT)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
-	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	  > $(SIGNOFF_OUT).log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(SIGNOFF_OUT).log; \
 	exit $$status
 
-# Scan shift, the four-state reset check and the rate switch run on the routed
-# netlist, the rate switch run with SS and FF delays over three seeds, the
+# The unit testbenches with their failing cases, the top testbench's failing
+# cases and its assertion runs, scan shift, the four-state reset check and the
+# rate switch run on the routed netlist, the rate switch run with SS and FF delays over three seeds, the
 # clock tree, outline and threshold figures of the routed database, and the
 # floorplan and spare check of the final layout. For the release 1.1 patch
 # also the two proofs of the patch, the proof that must fail on a changed
@@ -541,8 +575,12 @@ signoff: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views release-1.2
 # runs, and the target fails if any of them failed.
 own-checks: $(FINAL_DONE)
 	@status=0; \
+	$(MAKE) --no-print-directory unit || status=1; \
+	$(MAKE) --no-print-directory -f tools/sim.mk tb-negative || status=1; \
+	$(MAKE) --no-print-directory -k -f tools/sim.mk tb-assert tb-assert-negative || status=1; \
 	$(MAKE) --no-print-directory netsim NETSIM_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory netsim-rate-sdf-all || status=1; \
+	$(MAKE) --no-print-directory gate-enable-slack gate-enable-slack-bad || status=1; \
 	$(MAKE) --no-print-directory physical-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
 	  TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
@@ -558,15 +596,20 @@ own-checks: $(FINAL_DONE)
 # From a clean checkout: release 1.2's layout from its commit (the start of
 # the frozen check), the layout to GDS, the views, the sign-off command with
 # the release bars (every check, the faults marked for release too, and no
-# open item), then the project's own checks.
+# open item), and beside it the project's own checks. The sign-off's output
+# is kept in a log and printed once both have ended.
 RELEASE_OUT = build/signoff/release
 
 .PHONY: release
 release: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views release-1.2
 	@$(SIGNOFF_WAIT)
+	@mkdir -p $(dir $(RELEASE_OUT))
 	@status=0; \
-	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) --release --out $(RELEASE_OUT) || status=1; \
+	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) --release --out $(RELEASE_OUT) \
+	  > $(RELEASE_OUT).log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(RELEASE_OUT).log; \
 	if [ $$status -eq 0 ]; then echo "RELEASE PASS"; else echo "RELEASE FAIL"; fi; \
 	exit $$status
 
