@@ -235,10 +235,32 @@ foreach domain $domains {
     # No chain may end on the first stage of a synchronizer, and scan_out
     # must be known after reset in functional operation. The last flop that
     # takes nothing from another domain and whose data a reset synchronizer
-    # reaches (a synchronous reset clears it) moves to the end.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      set name [[lindex $order $index] getName]
-      if {![dict exists $first_stages $name] && [dict exists $reset_cleared $name]} {
+    # reaches (a synchronous reset clears it) moves to the end. A flop whose
+    # output drives at most two loads is taken first, because repair buffers
+    # a wide fanout into a tree and scan_out would hang at its far end.
+    set index -1
+    foreach fanout_limit {2 1000000} {
+      for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $order $index]
+        set name [$inst getName]
+        if {[dict exists $first_stages $name] || ![dict exists $reset_cleared $name]} {
+          continue
+        }
+        set output_net [[$inst findITerm QN] getNet]
+        set loads 0
+        if {$output_net ne "NULL"} {
+          foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+              incr loads
+            }
+          }
+          incr loads [llength [$output_net getBTerms]]
+        }
+        if {$loads <= $fanout_limit} {
+          break
+        }
+      }
+      if {$index >= 0} {
         break
       }
     }
