@@ -317,8 +317,9 @@ ci-flow-bad: $(STAMPS)/global_place.done
 
 # FLOORPLAN AND SCAN CHECK
 # Holds the placed DEF to the plan. The check is also run on a DEF with one
-# macro flipped, on one with a changed outline and on one with its spare cells
-# piled in a corner (tests/cases/check_floorplan), where it must fail.
+# macro flipped, on one with a changed outline, on one with its spare cells
+# piled in a corner and on one with a register file moved off its supply
+# window (tests/cases/check_floorplan), where it must fail.
 # CHECK_STAGE=global_place takes the DEF that ci-flow writes instead, and
 # CHECK_STAGE=final the routed DEF of the final layout.
 CHECK_STAGE    ?= place
@@ -356,6 +357,12 @@ check-floorplan-bad: $(CHECK_TARGET)
 	@grep '^FAIL' $(FLOW_BUILD)/spares_piled.log
 	@grep -q '^FAIL: the point .* lies .* from the nearest spare group' $(FLOW_BUILD)/spares_piled.log
 	@echo "check-floorplan failed on the piled spare cells, as it must"
+	sh tests/cases/check_floorplan/regfile_moved.sh $(CHECK_DEF_FILE) $(FLOW_BUILD)/regfile_moved.def
+	@if CHECK_DEF=$(FLOW_BUILD)/regfile_moved.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/regfile_moved.log 2>&1; then \
+	  echo "check-floorplan passed a DEF with a register file off its supply window"; exit 1; fi
+	@grep '^FAIL' $(FLOW_BUILD)/regfile_moved.log
+	@grep -q '^FAIL: register file .* has [01] M5 V[DS][DS] strap' $(FLOW_BUILD)/regfile_moved.log
+	@echo "check-floorplan failed on the moved register file, as it must"
 
 # CI: the flow through global placement, its checks, the floorplan check on
 # that placement, and both checks seen to fail on their bad inputs

@@ -444,21 +444,23 @@ the slice from the index in the instance name.
      - 76.600, 63.840
    * - 2
      - 16 to 23
-     - 112.184, 55.440
-     - 138.808, 63.840
+     - 109.352, 55.440
+     - 136.072, 63.840
    * - 3
      - 24 to 31
-     - 160.904, 55.440
-     - 187.624, 63.840
+     - 158.024, 55.440
+     - 184.744, 63.840
 
 - Each pair faces a 10 um channel between its two macros. The SRAM is
   mirrored about the vertical axis, so that its pin column looks east into the
   channel, and the register file keeps its pins on its west edge, facing the
   same channel.
 - Slices 0 and 1 push their pair against the west side of the slice, and
-  slices 2 and 3 against the east side. This leaves a gap of 32.3 um at the
-  centre of the north edge (87.6 to 119.9 um) for the APB slave and the
-  registers, right below their pins.
+  slices 2 and 3 against the east side. This leaves a gap of 24.4 um at the
+  centre of the north edge (85.0 to 109.4 um) for the APB slave and the
+  registers. The 88 APB pins span 81.7 to 115.1 um, so those at either end
+  stand over the register file of slice 1 or the SRAM of slice 2, and their
+  wires cross the band on M5 to M7.
 - Every macro has a halo of 2 um, and the rows keep 2 um from the macros.
 - Soft placement blockages fill the six gaps between neighbouring macros, all
   but the centre gap, from the foot of the shorter macro less a halo up to the
@@ -476,8 +478,9 @@ the slice from the index in the instance name.
 
 The logic of all four slices lies below the band, in the full width of the
 core, where the crossing FIFOs, CRC trees, framer and deframer draw their
-byte lanes from the south edge. The SRAMs reach down to 55.4 um, so the area
-below the band is 194.94 by 54.4 um (52% of the core). The register files end
+byte lanes from the south edge. The SRAMs reach down to 55.44 um, so the
+area below the band is 194.94 by 54.36 um (56% of the core height), and rows
+end at the 2 um halo, 52.36 um above the core's foot. The register files end
 8.4 um higher, and the SRAMs' pin columns face the channels, so their address
 and data wires run up the channels from the logic below.
 
@@ -634,15 +637,22 @@ Release 1.3 keeps every strap's width and pitch. The block draws the same
 current (100 mA on the workload, 123 mA in the full-traffic window) from 9.6%
 less area, so the standard cells' current a strap rises by about 5% (each M7
 strap serves a 5.4 um column that is 5% shorter, at 10.6% more current per
-area), and each feed point carries up to 19% more than before. In release 1.2
-the worst drop was at the register files, 12.1 mV of the 14.0 mV at full
-traffic, against about 4 mV at standard cells, because each register file's
-3.6 mA enters through the two M5 straps of each net that cross its 8.36 um.
-Each register file keeps two straps of each net in the new places (for
-example ``u_egress/u_rf_3`` at 187.6 um has VDD straps at 190.4 and
-195.8 um), so we expect 1.8% at full traffic and judge it in the sign-off's
-ir check on both windows. Halving the M5 pitch over the macro band is the
-fix held back if the full-traffic figure exceeds 1.9%.
+area), and each feed point carries up to 19% more than before.
+
+The worst drop is at the register files. In release 1.2's full-traffic window
+each drew 8.1 mW (11.5 mA), and the two with only one M5 strap of a net
+across their M4 rails (``u_egress/u_rf_1`` and ``u_rf_3``) dropped 12.1 mV of
+the 14.0 mV, against about 4 mV at standard cells. A register file's rails
+run from 0.048 to 8.312 um of its width, and the VSS straps stand 0.3 um into
+the core every 5.4 um with VDD 0.192 um east of them, so the rails span two
+straps of each net only where the register file's west edge lies 0.21 to
+2.56 um west of a VSS strap. ``flow/floorplan.tcl`` moves each register file
+into that window, on its 144 nm grid (design review, row F2). Each then has
+two straps of each net. Before this fix, the new outline left ``u_rf_2`` and
+``u_rf_3`` with one, and an IR run of the macros alone at full-traffic power
+read 15.6 mV at ``u_rf_3``, over the limit. The floorplan check counts the
+straps across each register file's rails, and the sign-off's ir check judges
+both windows.
 
 Clock trees
 -----------

@@ -42,10 +42,36 @@ proc place_on_tracks { name x orientation rounding } {
     set x [expr {0.024 + $steps * $pitch - $width}]
   } else {
     set steps [expr {($x - 0.136) / 0.144}]
-    set steps [expr {$rounding eq "ceil" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    set steps [expr {$rounding eq "ceil" ? ceil($steps - 1e-6) : ($rounding eq "floor" ? floor($steps + 1e-6) : round($steps))}]
     set x [expr {0.136 + $steps * 0.144}]
   }
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
+}
+
+# REGISTER FILE SUPPLY
+# A register file's M4 rails (0.048 to 8.312 um of its width) are fed only
+# where the core's M5 straps cross them. The VSS straps of flow/pdn.tcl are
+# centred 0.3 um into the core every 5.4 um and the VDD straps 0.192 um east
+# of them, so a rail of 8.26 um spans two straps of each net only in a window
+# of 2.3 um out of every 5.4 um. Each register file moves to the nearest
+# place in that window, which keeps release 1.2's worst IR drop, at the
+# register files with one strap of a net, from coming back.
+proc regfile_x { x direction } {
+  set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set best ""
+  for {set strap 0} {$strap < 40} {incr strap} {
+    set vss [expr {$core_x0 + 0.3 + 5.4 * $strap}]
+    set steps [expr {ceil(($vss - 2.56 - 0.136) / 0.144 - 1e-6)}]
+    for {set candidate [expr {0.136 + $steps * 0.144}]} {$candidate <= $vss - 0.208 + 1e-6} {set candidate [expr {$candidate + 0.144}]} {
+      if {$direction eq "up" && $candidate >= $x - 1e-6 && ($best eq "" || $candidate < $best)} {
+        set best $candidate
+      }
+      if {$direction eq "down" && $candidate <= $x + 1e-6 && ($best eq "" || $candidate > $best)} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
 }
 
 # MACROS BY SLICE
@@ -65,23 +91,25 @@ set halo 2.0
 # Each pair faces its channel: the SRAM is mirrored so its pins look east,
 # the register file keeps its pins on the west. Slices 0 and 1 sit against
 # their west side and slices 2 and 3 against their east side, which leaves
-# the gap at the centre of the north edge to the APB logic.
+# the gap at the centre of the north edge to the APB logic. The channel is
+# 10 um or, where the register file's supply window asks, up to 5.4 um wider.
 for {set slice 0} {$slice < 4} {incr slice} {
   set ram [lindex $rams $slice]
   set regfile [lindex $regfiles $slice]
   set ram_width [lindex [size_of $ram] 0]
   set regfile_width [lindex [size_of $regfile] 0]
-  set pair_width [expr {$ram_width + $channel + $regfile_width}]
 
   if {$slice < 2} {
     set x [expr {$core_x0 + $slice * $slice_width}]
-    set rounding ceil
+    place_on_tracks $ram $x MY ceil
+    set ram_box [[$block findInst $ram] getBBox]
+    set regfile_x [regfile_x [expr {[$ram_box xMax] / double($dbu) + $channel}] up]
+    place_on_tracks $regfile $regfile_x R0 ceil
   } else {
-    set x [expr {$core_x0 + ($slice + 1) * $slice_width - $pair_width}]
-    set rounding floor
+    set regfile_x [regfile_x [expr {$core_x0 + ($slice + 1) * $slice_width - $regfile_width}] down]
+    place_on_tracks $regfile $regfile_x R0 floor
+    place_on_tracks $ram [expr {$regfile_x - $channel - $ram_width}] MY floor
   }
-  place_on_tracks $ram $x MY $rounding
-  place_on_tracks $regfile [expr {$x + $ram_width + $channel}] R0 $rounding
 }
 
 # HALOS AND CHANNEL BLOCKAGES

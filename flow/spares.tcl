@@ -49,7 +49,8 @@ set core_clock [$block findNet $core_clock_name]
 puts "spare flops on $core_clock_name ([dict get $sinks $core_clock_name] flops)"
 
 # AREA LEFT TO STANDARD CELLS
-# Grid points under a macro or its 2 um halo are skipped.
+# Grid points under a macro or its 2 um halo are skipped, and so are those in
+# the channel blockages, which keep the macro pins' wires free.
 set halo [expr {round(2.0 * $dbu)}]
 set blocked {}
 foreach inst [$block getInsts] {
@@ -58,6 +59,10 @@ foreach inst [$block getInsts] {
     lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc blocked_at { x y } {

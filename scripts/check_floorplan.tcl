@@ -158,6 +158,49 @@ foreach master_name [dict keys $wanted_orient] {
 }
 pass "[llength $macros] macros looked at"
 
+# REGISTER FILE SUPPLY
+# A register file's M4 rails run from 0.048 to 8.312 um of its width and are
+# fed only where the core's M5 straps cross them in full. Each needs two
+# straps of each net, since one strap left release 1.2's worst IR drop at the
+# register files.
+set straps {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "no supply net $net_name"
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > [$wire getDX]} {
+        dict lappend straps $net_name [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set rail_x0 [expr {[$box xMin] + round(0.048 * $dbu)}]
+  set rail_x1 [expr {[$box xMin] + round(8.312 * $dbu)}]
+  foreach net_name {VDD VSS} {
+    set count 0
+    foreach strap [expr {[dict exists $straps $net_name] ? [dict get $straps $net_name] : {}}] {
+      lassign $strap x0 x1 y0 y1
+      if {$x0 >= $rail_x0 && $x1 <= $rail_x1 && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+        incr count
+      }
+    }
+    if {$count < 2} {
+      fail "register file [$inst getName] has $count M5 $net_name strap(s) across its rails, the plan has two"
+    } else {
+      pass "register file [$inst getName]: $count M5 $net_name straps across its rails"
+    }
+  }
+}
+
 # CHANNEL BLOCKAGES
 # Every gap between two neighbouring macros of the band holds a soft
 # placement blockage, except the centre gap, which is left to the APB logic.
