@@ -12,7 +12,9 @@ requirements, the changed specification and the patch plan before the RTL
 was changed, E11 from the patch's own checks. P1 to P4 come from a reviewer
 of release 1.2's clock gating, who had the requirements and the plan's Power
 section, read the gated RTL and a trial layout, and worked the mode changes
-through them. The last column names the testbench run (by its
+through them. D1 to D4 come from a reviewer of release 1.3's floorplan, who
+had the requirements and the specification's floorplan sections with release
+1.2's routed layout and reports, before the first layout in the new outline. The last column names the testbench run (by its
 plusargs), the assertion or the flow run, and says whether it has run and
 passed. The bench runs are those of the release run (``make release`` at
 94c3a59, run record Release 1.0), where every bench run passes on the RTL and
@@ -427,4 +429,47 @@ showed the figure.
        scan shift. Their enables come from access registers on the chains,
        so the macros are clocked in about half the shift cycles.
      - The statements are corrected. Nothing functional depends on it.
-     - Not tested: no netlist run counts the macro clock edges in shift.
+     - The scan shift run on the routed netlist counts the rising edges at
+       each of the 12 macro clock pins (``make netsim``, with a failing case
+       for a cut pin). On release 1.2's netlist, 9 pins open in about 95% of
+       the loaded shift cycles and 3 in under half, 22,130 edges in 2,532
+       cycles.
+   * - D1
+     - high
+     - The plan expected half of release 1.2's hold buffers without naming a
+       measure. With release 1.2's settings, which release 1.3 kept, the
+       layout had 7,114 (3,845 at scan inputs, 811 before other cells, 548 at
+       flop D pins, 401 at macro inputs) against at most 3,351, and the
+       routed utilization estimate rested on that halving.
+     - Each class is fixed at its cause (run record Hold buffers), and
+       routed utilization is derived again from the layout's own figures.
+     - Hold buffers per class on each layout (``scripts/hold_buffers.tcl``),
+       and the sign-off's slack check at +10 ps in every mode and corner.
+   * - D2
+     - high
+     - In the new outline register files 2 and 3 had one M5 strap of a net
+       across their M4 rails (release 1.2's worst drop came from such
+       register files). An IR run of the macros alone at full-traffic power
+       read 15.6 mV at ``u_rf_3``, over the 14.0 mV limit, and the plan's
+       strap positions named VSS straps as VDD.
+     - Each register file stands where its rails span two straps of each
+       net (``flow/floorplan.tcl``), and the plan says why.
+     - The floorplan check counts the straps across every register file's
+       rails, with a failing case (``regfile_moved``), and the sign-off's ir
+       check on the workload and the full-traffic window.
+   * - D3
+     - low
+     - Of the spares' 13 by 5 grid, 16 points fell under a macro, not 20,
+       and 8 groups stood in the macro channels' blockages, where the pins'
+       wires run.
+     - Points in the channel blockages are skipped as well: 41 groups, 349
+       spares.
+     - The floorplan check's count (1.09% at placement) and spread (15.2 um).
+   * - D4
+     - low
+     - The plan's centre gap and the area below the band were release
+       1.2's or miscounted, and the APB pins at either end of the north edge
+       stand over a macro.
+     - The figures are corrected, and the plan says that those pins' wires
+       cross the band on M5 to M7.
+     - Read in the plan only.
