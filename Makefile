@@ -117,7 +117,7 @@ place-modes: $(STAMPS)/place.done
 
 # CLOCK TREE
 $(STAMPS)/cts.key: $(STAMPS)/place.done
-$(eval $(call content_key,cts,$(STAMPS)/place.key flow/config.mk flow/cts_setup.tcl flow/cts_repair.tcl))
+$(eval $(call content_key,cts,$(STAMPS)/place.key flow/config.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key
 	$(ORFS) do-cts
@@ -424,6 +424,35 @@ include tools/equiv.mk
 # Insertion delay, skew, SLVT share, starting utilization and outline of a
 # database after the clock tree, with a failing case (make physical-targets-bad)
 include tools/targets.mk
+
+# HOLD BUFFERS
+# Hold buffers of a database sorted by the endpoint that their chain drives,
+# with the timed split of each class, at FF under the flow's constraints.
+# Starts no flow step. make hold-buffers-bad shows the count fail on a DEF
+# whose hold buffers were renamed and on a database that does not exist.
+HOLD_DB    ?= $(FLOW_RESULTS)/4_cts.odb
+HOLD_LOG    = $(CURDIR)/build/ci/hold_buffers
+HOLD_ENV    = HOLD_LIBS="$(strip $(call view_libs,FF))" HOLD_SDC=$(FLOW_SDC) PLATFORM_DIR=$(ASAP7_DIR) \
+  HOLD_LEFS="$(SYNTH_TECH_LEF) $(SYNTH_CELL_LEFS)"
+
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers:
+	@mkdir -p $(dir $(HOLD_LOG))
+	@HOLD_DB=$(HOLD_DB) $(HOLD_ENV) $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HOLD_LOG).log 2>&1; status=$$?; \
+	  sed -n '/^class /,$$p' $(HOLD_LOG).log; exit $$status
+
+hold-buffers-bad:
+	@mkdir -p $(dir $(HOLD_LOG))
+	@sh tests/cases/hold_buffers/renamed_hold_buffers.sh $(FLOW_RESULTS)/3_place.def $(HOLD_LOG)_renamed.def
+	@HOLD_DEF=$(HOLD_LOG)_renamed.def $(HOLD_ENV) $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HOLD_LOG)_bad.log 2>&1; \
+	  status=$$?; grep -E '^(hold buffers|FAIL)' $(HOLD_LOG)_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL no hold buffers' $(HOLD_LOG)_bad.log; then \
+	    echo "hold buffer count failed on a layout without hold buffers, as it must"; \
+	  else echo "hold buffer count passed a layout without hold buffers"; exit 1; fi
+	@HOLD_DB=$(HOLD_LOG)_missing.odb $(HOLD_ENV) $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HOLD_LOG)_missing.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(HOLD_LOG)_missing.log; \
+	  if [ $$status -ne 0 ]; then echo "hold buffer count failed on a missing database, as it must"; \
+	  else echo "hold buffer count passed a missing database"; exit 1; fi
 
 # CLOCK ARRIVALS
 # Earliest, mean and latest clock arrival of each tree in every mode, through

@@ -78,10 +78,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 
 # TIMING REPAIR
 # Hold is signed off at +10 ps or better in every mode and corner, the margin
-# for flat timing of the router's two copies. The flow's own hold figure ran
-# 6 ps above sign-off's at FF in scan shift, hence 20 ps here.
+# for flat timing of the router's two copies, and the repair aims at exactly
+# that. At 20 ps the clock tree stage added 5,900 hold buffers, most of them
+# on shift paths that met sign-off's figure already. The flow once read hold
+# 6 ps better than sign-off at FF in scan shift, so the routed database must
+# be checked one corner at a time with its SPEF before this margin stands.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
 # Repair may otherwise remove the buffer that placement put on a port, and

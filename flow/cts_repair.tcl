@@ -84,6 +84,8 @@ foreach entry $::macro_clock_pins {
   puts "$inst_name: [$gate getName] on [$best getName], the nearest register [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
 }
 
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # TIMING WITH THE TREE
 # The constraints are read again with the tree built, so that port budgets
 # count from the registers' mean clock arrival.
