@@ -23,13 +23,33 @@ $(EQUIV_BUILD)/stages.done: $(STAMPS)/synth.done tools/equiv_synth.tcl
 equiv: $(EQUIV_BUILD)/stages.done $(STAMPS)/global_place.done
 	@$(EQUIV_CHECK) $(EQUIV_DB) $(EQUIV_BUILD)
 
-# The same proof on a netlist with one gate changed must end as not equal
-# (exit 1), not as no answer.
+# The same proof on a netlist with one gate changed must end as not equal,
+# not as no answer. Only eqcheck's own exit 1 with its NOT-EQUIVALENT verdict
+# counts, because tools/eqcheck.sh also exits 1 when a step before the proof
+# fails. EQUIV_BAD_CASE=tests/cases/equiv/not_caught_syntax_error.sh leaves a
+# netlist that cannot be read, which must be reported as not caught.
+EQUIV_BAD_CASE ?= tests/cases/equiv/changed_gate.sh
+
 equiv-bad: $(EQUIV_BUILD)/stages.done $(STAMPS)/global_place.done
-	@$(EQUIV_CHECK) $(EQUIV_DB) $(EQUIV_BUILD) tests/cases/equiv/changed_gate.sh; \
-	  status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "equivalence failed on the changed gate, as it must"; \
-	  else echo "equivalence gave exit $$status on the changed gate, not 1"; exit 1; fi
+	@$(EQUIV_CHECK) $(EQUIV_DB) $(EQUIV_BUILD) $(EQUIV_BAD_CASE) > $(EQUIV_BUILD)/bad.txt 2>&1; \
+	  status=$$?; cat $(EQUIV_BUILD)/bad.txt; \
+	  name=$(basename $(notdir $(EQUIV_BAD_CASE))); \
+	  if [ $$status -eq 1 ] && grep -q "^equivalence of .* with $$name.sh: exit 1, NOT-EQUIVALENT" $(EQUIV_BUILD)/bad.txt; then \
+	    echo "PASS $$name: caught, equivalence ended as not equal"; \
+	  else \
+	    echo "FAIL $$name: not caught, the proof did not end as not equal (exit $$status: $$(grep -m1 '^equivalence of\|FAIL (' $(EQUIV_BUILD)/bad.txt | cut -c1-160))"; \
+	    exit 1; \
+	  fi
+
+# The netlist that cannot be read must be reported as not caught
+.PHONY: equiv-bad-not-caught
+equiv-bad-not-caught: $(EQUIV_BUILD)/stages.done $(STAMPS)/global_place.done
+	@$(MAKE) --no-print-directory equiv-bad -o $(EQUIV_BUILD)/stages.done -o $(STAMPS)/global_place.done \
+	  EQUIV_BAD_CASE=tests/cases/equiv/not_caught_syntax_error.sh > $(EQUIV_BUILD)/not_caught.txt 2>&1; \
+	  status=$$?; grep '^FAIL not_caught_' $(EQUIV_BUILD)/not_caught.txt | cut -c1-220; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL not_caught_syntax_error: not caught, ' $(EQUIV_BUILD)/not_caught.txt; then \
+	    echo "equiv-bad: the unreadable netlist was reported as not caught, as it must"; \
+	  else echo "equiv-bad: the unreadable netlist was not reported as not caught (exit $$status)"; exit 1; fi
 
 # RELEASE 1.1 PATCH
 # The patched layout against the new RTL in two proofs (tools/eco_equiv.sh),

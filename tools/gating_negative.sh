@@ -4,6 +4,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${UNIT_BUILD:-$root/build/unit}/gating_negative
+limit=${UNIT_TIME_LIMIT:-600}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 kit=(
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -14,6 +15,8 @@ kit=(
 passed=0
 failed=0
 
+source "$root/tools/unit_verdict.sh"
+
 for file in "${kit[@]}"; do
   if [ ! -f "$file" ]; then
     echo "FAIL gating patches: cell model $file not found"
@@ -21,8 +24,19 @@ for file in "${kit[@]}"; do
   fi
 done
 
-shopt -s nullglob
-patches=("$root"/tests/cases/gating/*.patch)
+# The cases named on the command line, or every committed gating case. A
+# case named not_caught_* must be reported as not caught, so it is run only
+# when named.
+if [ $# -gt 0 ]; then
+  patches=("$@")
+else
+  shopt -s nullglob
+  patches=()
+  for file in "$root"/tests/cases/gating/*.patch; do
+    case $(basename "$file") in not_caught_*) continue ;; esac
+    patches+=("$file")
+  done
+fi
 if [ ${#patches[@]} -eq 0 ]; then
   echo "FAIL gating patches: none found in tests/cases/gating"
   exit 1
@@ -31,7 +45,7 @@ fi
 for case_patch in "${patches[@]}"; do
   name=$(basename "$case_patch" .patch)
   bench=$(sed -n 's/^bench: *//p' "$case_patch" | head -1)
-  if [ ! -f "$root/tests/unit/$bench.f" ]; then
+  if [ -z "$bench" ] || [ ! -f "$root/tests/unit/$bench.f" ]; then
     echo "FAIL $name: no unit testbench named by its bench line"
     failed=$((failed + 1))
     continue
@@ -54,23 +68,23 @@ for case_patch in "${patches[@]}"; do
     continue
   fi
 
-  # A failed RTL assertion shows only in the exit status, since a testbench
-  # may still print its own pass line after one.
+  # A failed RTL assertion shows in the exit status and an ERROR line, since
+  # a testbench may still print its own pass line after one.
   log=$copy/run.log
-  (cd "$copy" && timeout 600 poppy sim -f "tests/unit/$bench.f" "${kit[@]}" --top tb --seed 1 --timescale 1ps/1ps \
-    -nospecify +seed=1) > "$log" 2>&1
-  status=$?
-  if [ $status -eq 0 ] && grep -q '^1 passed, 0 failed' "$log"; then
-    echo "FAIL $name: the $bench testbench passed with the fault"
-    failed=$((failed + 1))
-  elif [ $status -ne 124 ] && grep -q '^ERROR' "$log"; then
-    echo "PASS $name ($bench): $(grep -m1 '^ERROR' "$log")"
+  (cd "$copy" && timeout "$limit" poppy sim -f "tests/unit/$bench.f" "${kit[@]}" --top tb --seed 1 --timescale 1ps/1ps \
+    -nospecify --threads 1 --build-threads 1 --status status.txt --status-ended +seed=1) > "$log" 2>&1
+  if unit_verdict "$log" "$copy/status.txt" $?; then
+    echo "PASS $name ($bench): $finding"
     passed=$((passed + 1))
   else
-    echo "FAIL $name: no verdict (log $log)"
+    echo "FAIL $name ($bench): $finding (log $log)"
     failed=$((failed + 1))
   fi
 done
 
-echo "gating patches: $passed caught, $failed not"
+if [ "$failed" -eq 0 ]; then
+  echo "gating patches PASS: $passed caught"
+else
+  echo "gating patches FAIL: $passed caught, $failed not caught"
+fi
 [ "$failed" -eq 0 ]

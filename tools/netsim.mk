@@ -33,20 +33,26 @@ netsim: netsim-netlist
 	$(NETSIM) rate $(NETSIM_DIR)/rate $(NETSIM_DIR)/netlist.v || status=1; \
 	exit $$status
 
-# Each check must fail on its broken netlists in tests/cases/netsim
+# Each check must fail on its broken netlists in tests/cases/netsim. A case
+# named not_caught_* must be reported as not caught, so it runs only when
+# named in NETSIM_CASES.
+NETSIM_CASES ?= $(filter-out tests/cases/netsim/not_caught_%,$(wildcard tests/cases/netsim/*.edit))
+
 netsim-negative: netsim-netlist
-	@$(NETSIM) negative $(NETSIM_DIR) $(wildcard tests/cases/netsim/*.edit)
+	@$(NETSIM) negative $(NETSIM_DIR) $(NETSIM_CASES)
 
 # Rate switch on the routed netlist with SDF delays of NETSIM_CORNER (SS or
 # FF). The timed netlist of a corner is kept in its own folder and shared by
 # the seeds, and each seed runs in a folder of its own. netsim-rate-sdf-all
 # runs both corners with seeds 1, 2 and 3. The negative target runs it with
-# the rate mux broken and must see it fail.
+# the rate mux broken (NETSIM_SDF_CASE) and must see the bench run to its end
+# and fail on a short core clock phase.
 NETSIM_CORNER   ?= SS
 NETSIM_SDF_ROOT ?= build/netsim/sdf_rate
 NETSIM_TIMED    = $(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)
 NETSIM_SDF_DIR  ?= $(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)_seed$(NETSIM_SEED)
 NETSIM_TIMED_RUN = NETSIM_CORNER=$(NETSIM_CORNER) $(NETSIM)
+NETSIM_SDF_CASE ?= tests/cases/netsim/mux_glitch.edit
 
 netsim-rate-sdf:
 	@$(NETSIM_TIMED_RUN) timed $(NETSIM_TIMED)
@@ -57,11 +63,19 @@ netsim-rate-sdf-all:
 
 netsim-rate-sdf-negative:
 	@$(NETSIM_TIMED_RUN) timed $(NETSIM_TIMED)
-	@if $(NETSIM_TIMED_RUN) rate-sdf $(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)_mux_glitch $(NETSIM_TIMED) \
-	    tests/cases/netsim/mux_glitch.edit > $(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)_mux_glitch.log 2>&1; then \
-	  echo "FAIL: the timed rate switch check passed a broken rate mux"; exit 1; \
+	@name=$(basename $(notdir $(NETSIM_SDF_CASE))); run=$(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)_$$name; \
+	if $(NETSIM_TIMED_RUN) rate-sdf $$run $(NETSIM_TIMED) $(NETSIM_SDF_CASE) > $$run.log 2>&1; then \
+	  echo "FAIL $$name: not caught, the timed rate switch check passed a broken rate mux"; exit 1; \
 	fi; \
-	log=$(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)_mux_glitch.log; \
-	grep -E '^clk_core (high|low) for 0\.[0-3]|^FAIL' $$log | head -3; \
-	grep -Eq '^clk_core (high|low) for 0\.[0-3]' $$log || { echo "FAIL: no short core clock phase reported"; exit 1; }; \
+	status="$$(tr '\n' ' ' < $$run/sim.status 2>/dev/null)"; \
+	grep -E '^clk_core (high|low) for 0\.[0-3]|^NETSIM PULSE|^FAIL' $$run.log | head -3; \
+	case "$$status" in \
+	  refused*) echo "FAIL $$name: not caught, the bench did not build: $$(grep -m1 ': error: ' $$run/sim.log)"; exit 1;; \
+	  "ran "*" finish "*|"ran "*" fatal "*) ;; \
+	  *) echo "FAIL $$name: not caught, the bench did not run to its end (status '$$status')"; exit 1;; \
+	esac; \
+	grep -q '^NETSIM PULSE FAIL' $$run/sim.log \
+	  || { echo "FAIL $$name: not caught, the pulse check of the bench did not fail"; exit 1; }; \
+	grep -Eq '^clk_core (high|low) for 0\.[0-3]' $$run/sim.log \
+	  || { echo "FAIL $$name: not caught, no short core clock phase reported"; exit 1; }; \
 	echo "NETSIM RATE SDF NEGATIVE PASS"

@@ -65,6 +65,22 @@ netlist() {
 }
 
 # SIMULATOR
+# Poppy's status file tells a bench that was never built and a run that did
+# not end at the bench's own $finish apart from a bench that ran and failed.
+# $1 folder, $2 exit of the run
+sim_ended() {
+  ran=$(sed -n 1p $1/sim.status 2>/dev/null)
+  ended=$(sed -n 2p $1/sim.status 2>/dev/null)
+  [ "$ran" = refused ] && fail "the simulator did not build the bench: $(grep -m1 ': error: ' $1/sim.log)"
+  [ $2 -eq 124 ] && fail "simulation ran past $limit s, see $1/sim.log"
+  case "$ran $ended" in
+    "ran "[0-9]*" finish "*|"ran "[0-9]*" fatal "*) ;;
+    *) fail "the simulation did not end at the bench's \$finish (status '$ran $ended', exit $2), see $1/sim.log" ;;
+  esac
+  [ $2 -eq 0 ] || fail "simulator exit $2, see $1/sim.log"
+  return 0
+}
+
 # LVT and SLVT cells have no models in the kit, so a generated file maps
 # each onto its RVT model. Netlists run without cell delays (-nospecify).
 simulate() {
@@ -80,12 +96,12 @@ simulate() {
     echo $netlist
     for f in $sources; do echo $f; done
   } > $dir/files.f
+  rm -f $dir/sim.status
   status=0
   timeout $limit poppy sim -f $dir/files.f -nospecify --timescale 1ns/1ps --top $top --seed $seed \
-    --threads $threads --build-threads $threads +incdir+$dir "$@" > $dir/sim.log 2>&1 || status=$?
-  [ $status -eq 124 ] && fail "simulation ran past $limit s, see $dir/sim.log"
-  [ $status -eq 0 ] || fail "simulator exit $status, see $dir/sim.log"
-  return 0
+    --threads $threads --build-threads $threads --status $dir/sim.status --status-ended +incdir+$dir "$@" \
+    > $dir/sim.log 2>&1 || status=$?
+  sim_ended $dir $status
 }
 
 # TIMED NETLIST
@@ -178,7 +194,11 @@ case $command in
 
   # BROKEN NETLISTS
   # Each case names its check and the line that the check must print when it
-  # fails. The broken netlist is the stage's netlist with the case's edits.
+  # fails. The broken netlist is the stage's netlist with the case's edits. A
+  # case is caught only when the check failed after its bench was built and
+  # ran to its own $finish, and printed the expected line, which comes from
+  # the bench or from the check's own lookups around it. A case named
+  # not_caught_* must be reported as not caught.
   negative)
     base=$1
     shift
@@ -190,25 +210,37 @@ case $command in
       check=$(sed -n 's/^# check: //p' $edits)
       expect=$(sed -n 's/^# expect: //p' $edits)
       [ -n "$check" ] && [ -n "$expect" ] || fail "$edits names no check or expected line"
+      rm -rf $dir
       mkdir -p $dir
       if ! python3 tests/netsim/netlist.py edit --chains $base/scan_chains.txt $base/netlist.v $edits \
           $dir/netlist.v > $dir/edit.log 2>&1; then
-        echo "$name: edit not applied"
+        echo "FAIL $name: not caught, edit not applied"
         cat $dir/edit.log
         failures=$((failures + 1))
         continue
       fi
-      if $0 $check $dir $dir/netlist.v $base/scan_chains.txt > $dir/check.log 2>&1; then
-        echo "$name: the $check check passed a broken netlist"
-        failures=$((failures + 1))
-      elif grep -Eq "$expect" $dir/check.log; then
-        echo "$name: the $check check failed, as it must: $(grep -E -m1 "$expect" $dir/check.log)"
+      $0 $check $dir $dir/netlist.v $base/scan_chains.txt > $dir/check.log 2>&1
+      code=$?
+      ran=$(sed -n 1p $dir/sim.status 2>/dev/null)
+      ended=$(sed -n 2p $dir/sim.status 2>/dev/null)
+      if [ $code -eq 0 ]; then
+        echo "FAIL $name: not caught, the $check check passed a broken netlist"
+      elif [ "$ran" = refused ]; then
+        echo "FAIL $name: not caught, the $check bench did not build: $(grep -m1 ': error: ' $dir/sim.log)"
+      elif ! echo "$ran $ended" | grep -Eq '^ran [0-9]+ (finish|fatal) '; then
+        echo "FAIL $name: not caught, the $check bench did not run to its end (status '$ran $ended'): $(grep -m1 '^FAIL' $dir/check.log)"
+      elif ! grep -Eq "$expect" $dir/check.log; then
+        echo "FAIL $name: not caught, the $check check failed without the line $expect, see $dir/check.log"
       else
-        echo "$name: the $check check failed without the line $expect, see $dir/check.log"
-        failures=$((failures + 1))
+        echo "PASS $name: caught by the $check check: $(grep -E -m1 "$expect" $dir/check.log)"
+        continue
       fi
+      failures=$((failures + 1))
     done
-    [ $failures -eq 0 ] || fail "$failures broken netlists not caught as expected"
+    if [ $failures -ne 0 ]; then
+      echo "NETSIM NEGATIVE FAIL: $failures of $# broken netlists not caught"
+      exit 1
+    fi
     echo "NETSIM NEGATIVE PASS"
     ;;
 
@@ -238,12 +270,35 @@ case $command in
         printf "localparam int CHAIN_LENGTH [CHAIN_COUNT] = %s{%s};\n", "\047", length_list
         printf "localparam bit CHAIN_INVERTED [CHAIN_COUNT] = %s{%s};\n", "\047", inverted_list
       }' $dir/trace.txt > $dir/chains.svh
+
+    # The macro clock pins are looked up before the simulation. A pin that is
+    # found but not driven still goes to the bench, which reports it too.
+    pins=tests/netsim/macro_clocks.txt
+    lookup=0
+    rm -f $dir/macro_clocks.svh
+    python3 tests/netsim/netlist.py clocks $netlist $pins $dir/macro_clocks.svh $cells/asap7sc7p5t_*.v \
+      > $dir/clocks.log 2>&1 || lookup=1
+    sed 's/^/macro clock: /' $dir/clocks.log
+    [ -s $dir/macro_clocks.svh ] || fail "no macro clock pin found, see $dir/clocks.log"
+
     sources=tests/netsim/netsim_scan_tb.sv
     simulate $dir netsim_scan_tb
-    grep -h '^CHAIN \|^SHIFT_EDGES\|^scan_out' $dir/sim.log
+    grep -h '^CHAIN \|^SHIFT_EDGES\|^scan_out\|^MACRO_CLOCK' $dir/sim.log
     sed 's/^/trace: /' $dir/trace.txt
     [ $trace -eq 0 ] || fail "chain order differs from $chains"
     grep -q '^SCAN SHIFT PASS' $dir/sim.log || fail "scan shift, see $dir/sim.log"
+
+    # Every listed pin must have its count line
+    [ $lookup -eq 0 ] || fail "macro clock pins not found or not driven, see $dir/clocks.log"
+    failed=$(grep '^MACRO_CLOCK .* FAIL$' $dir/sim.log | cut -d' ' -f2,3 | paste -sd, -)
+    [ -z "$failed" ] || fail "macro clock pins undriven or unknown after the first load: $failed"
+    listed=$(grep -c '^[^#[:space:]]' $pins)
+    counted=$(grep -Ec '^MACRO_CLOCK [^ ]+ [^ ]+ edges [0-9]+ unknown [0-9]+ shift_cycles [0-9]+ loaded_edges [0-9]+ loaded_cycles [0-9]+ ok$' \
+      $dir/sim.log)
+    [ "$counted" -eq "$listed" ] || fail "$counted of $listed macro clock pins counted, see $dir/sim.log"
+    grep -Eq "^MACRO_CLOCK_TOTAL pins $listed edges [0-9]+ shift_cycles [0-9]+ loaded_edges [0-9]+ loaded_cycles [0-9]+$" $dir/sim.log \
+      || fail "no macro clock total, see $dir/sim.log"
+    grep -q '^MACRO CLOCK COUNT PASS' $dir/sim.log || fail "macro clock count, see $dir/sim.log"
     echo "SCAN SHIFT PASS"
     ;;
 
@@ -319,9 +374,10 @@ case $command in
       FF) extreme=min ;;
       *) extreme=max ;;
     esac
+    rm -f $dir/sim.status
     status=0
     timeout $limit poppy sim -f $dir/files.f --timescale 1ns/1ps --top netsim_rate_tb --seed $seed \
-      --threads $threads --build-threads $threads -notimingchecks \
+      --threads $threads --build-threads $threads --status $dir/sim.status --status-ended -notimingchecks \
       -sdf $extreme:netsim_rate_tb.bench.dut=$timed/netlist.sdf \
       +test=rate_switch +seed=$seed +period_ns=1.0 +drive_ps=400 +sample_ps=770 > $dir/sim.log 2>&1 || status=$?
 
@@ -356,8 +412,7 @@ case $command in
           value(egress), value(egress_lost), value(repeated), reordered, value(bench), value(pulses), status
       }' $dir/sim.log > $dir/summary.txt
 
-    [ $status -eq 124 ] && fail "simulation ran past $limit s, see $dir/sim.log"
-    [ $status -eq 0 ] || fail "simulator exit $status, see $dir/sim.log"
+    sim_ended $dir $status
 
     grep -h '^NOTE.*\(RATE_SWITCH\|ingress:\|egress:\)\|^PULSES\|^MACRO_PULSES\|^SWITCHES\|^clk_core\|^macro clock\|^BENCH\|^ERROR\|FAIL' \
       $dir/sim.log | head -20

@@ -52,7 +52,9 @@ ASSERT_LIMIT  ?= 900
 .PHONY: tb-assert tb-assert-runs tb-assert-negative
 
 # A run passes when the simulator exits 0, no assertion fired and the bench
-# printed BENCH PASS. A run that did not start or end counts as failed.
+# printed BENCH PASS. A run that was not built (BUILD), was killed at the time
+# limit (TIMEOUT) or did not end at the bench's $finish (CRASH) counts as
+# failed.
 tb-assert:
 	@rm -rf $(ASSERT_DIR)
 	@mkdir -p $(ASSERT_DIR)
@@ -68,10 +70,13 @@ tb-assert:
 	  total=$$((total + 1)); log=$(ASSERT_DIR)/$$t.log; \
 	  if [ ! -f $$log ]; then printf "%-13s NOT RUN\n" $$t; continue; fi; \
 	  status=$$(sed -n 's/^RUN EXIT //p' $$log); \
+	  ended=$$(sed -n 's/^RUN STATUS //p' $$log); \
 	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | cut -c7-); \
 	  fired=$$(grep -c 'assertion failed' $$log); \
 	  first=$$(grep -m1 -A1 'assertion failed' $$log | sed -n 's/.*Scope: //p'); \
 	  if [ "$$status" = 124 ]; then verdict=TIMEOUT; \
+	  elif [ "$${ended%% *}" = refused ]; then verdict=BUILD; \
+	  elif ! echo "$$ended" | grep -Eq '^ran [0-9]+ (finish|fatal) '; then verdict=CRASH; \
 	  elif [ $$fired -gt 0 ]; then verdict=ASSERT; \
 	  elif [ "$$bench" != PASS ] || [ "$$status" != 0 ]; then verdict=FAIL; \
 	  else verdict=PASS; passed=$$((passed + 1)); fi; \
@@ -87,22 +92,28 @@ tb-assert:
 
 tb-assert-runs: $(addprefix $(ASSERT_DIR)/,$(addsuffix .log,$(TESTS)))
 
-# The exit code and time go at the end of the log, which is written under
+# The exit code, the simulator's status (built or refused, and how the run
+# ended) and the time go at the end of the log, which is written under
 # another name and moved only when the run has ended.
 $(ASSERT_DIR)/%.log:
 	@case $* in phase_*) args="+test=phase +phase_ps=$(patsubst phase_%,%,$*)";; *) args="+test=$*";; esac; \
 	start=$$(date +%s); status=0; \
 	timeout $(ASSERT_LIMIT) poppy sim -f $(ASSERT_DIR)/files.f --timescale 1ns/1ps --top pta_tb --seed $(SEED) \
-	  --threads 1 --build-threads 1 $$args +seed=$(SEED) +period_ns=1.0 > $@.part 2>&1 || status=$$?; \
+	  --threads 1 --build-threads 1 --status $@.status --status-ended $$args +seed=$(SEED) +period_ns=1.0 \
+	  > $@.part 2>&1 || status=$$?; \
 	echo "RUN EXIT $$status" >> $@.part; \
+	echo "RUN STATUS $$(tr '\n' ' ' < $@.status 2>/dev/null)" >> $@.part; \
 	echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $@.part; \
 	mv $@.part $@; \
 	[ $$status -eq 0 ]
 
 # Each patch in tests/cases/assertions breaks the design so that the
 # assertion on its "expect:" line must fire. It is applied to a copy of the
-# sources, and every test runs on that copy.
-ASSERT_CASES ?= $(wildcard tests/cases/assertions/*.patch)
+# sources, and every test runs on that copy. A run catches the case only when
+# it was built, ended at the bench's $finish or $fatal with exit 1, and the
+# expected assertion fired in it. A case named not_caught_* must be reported
+# as not caught, so it runs only when named in ASSERT_CASES.
+ASSERT_CASES ?= $(filter-out tests/cases/assertions/not_caught_%,$(wildcard tests/cases/assertions/*.patch))
 
 tb-assert-negative:
 	@[ -n "$(ASSERT_CASES)" ] || { echo "FAIL: no cases in tests/cases/assertions"; exit 1; }
@@ -114,17 +125,30 @@ tb-assert-negative:
 	  rm -rf $$dir; mkdir -p $$dir/source; \
 	  cp -r rtl models tb $$dir/source/; \
 	  if [ -z "$$expect" ] || ! (cd $$dir/source && patch -p1 -s < $$root/$$case); then \
-	    echo "$$name: patch not applied or no expect line"; status=1; continue; \
+	    echo "FAIL $$name: not caught, patch not applied or no expect line"; status=1; continue; \
 	  fi; \
 	  $(MAKE) --no-print-directory -f tools/sim.mk tb-assert ASSERT_SOURCE=$$dir/source \
 	    ASSERT_DIR=$$dir/runs TB_BUILD=$(TB_BUILD) SEED=$(SEED) TESTS="$(TESTS)" > $$dir/verdict.log 2>&1; \
-	  verdict=$$(grep '^ASSERTIONS' $$dir/verdict.log); \
-	  fired=$$(grep -l "Scope: .*$$expect" $$dir/runs/*.log | wc -l); \
-	  echo "$$name: $${verdict:-no verdict}, $$expect fired in $$fired runs"; \
-	  case "$$verdict" in \
-	    "ASSERTIONS FAIL"*) [ $$fired -gt 0 ] || status=1;; \
-	    *) status=1;; \
-	  esac; \
+	  caught=0; built=0; total=0; \
+	  for t in $(TESTS); do \
+	    total=$$((total + 1)); log=$$dir/runs/$$t.log; \
+	    [ -f $$log ] || continue; \
+	    ended=$$(sed -n 's/^RUN STATUS //p' $$log); \
+	    [ "$${ended%% *}" = ran ] && built=$$((built + 1)); \
+	    echo "$$ended" | grep -Eq '^ran [1-9][0-9]* (finish|fatal) ' || continue; \
+	    grep -qx 'RUN EXIT 1' $$log || continue; \
+	    grep -Eq "Scope: .*[.]$$expect$$" $$log && caught=$$((caught + 1)); \
+	  done; \
+	  if [ $$caught -gt 0 ]; then \
+	    echo "PASS $$name: caught, $$expect fired in $$caught of $$total runs"; \
+	  elif [ $$built -eq 0 ]; then \
+	    first=$$(grep -h -m1 ': error: ' $$dir/runs/*.log 2>/dev/null | head -1); \
+	    echo "FAIL $$name: not caught, the bench did not build in any of $$total runs: $${first:-no compiler message}"; \
+	    status=1; \
+	  else \
+	    echo "FAIL $$name: not caught, $$expect did not fire in a run that ended on its own ($$built of $$total built)"; \
+	    status=1; \
+	  fi; \
 	done; \
-	[ $$status -eq 0 ] || { echo "FAIL: a broken design was not caught by its assertion"; exit 1; }; \
+	[ $$status -eq 0 ] || { echo "ASSERTIONS NEGATIVE FAIL: a broken design was not caught by its assertion"; exit 1; }; \
 	echo "ASSERTIONS NEGATIVE PASS"
