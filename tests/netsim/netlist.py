@@ -180,6 +180,71 @@ def command_trace(arguments):
         sys.exit(f"{failures} chains differ from the chain file")
 
 
+# MACRO CLOCK PINS
+# Each listed pin is looked up by its instance and pin name and followed to
+# the cell output that drives its net. Every listed instance that is in the
+# netlist goes into the include file, even with a pin that is cut, so that
+# the bench can still count the others and see the cut pin float.
+MACRO_CLOCKS = {"fakeram_256x64": ("clk",), "fakeregfile_128x64": ("wclk", "rclk")}
+
+
+def command_clocks(arguments):
+    cells = read_models(arguments.models)
+    outputs = {cell: [port for port, kind in ports if kind == "output"] for cell, ports in cells.items()}
+    netlist = Netlist(arguments.netlist)
+    drivers = netlist.drivers(outputs)
+    for port in re.findall(r"^\s*input\s+(\w+)\s*;", netlist.text, re.M):
+        drivers.setdefault(port, []).append(("port", port))
+
+    listed = []
+    with open(arguments.pins) as pins:
+        for line in pins:
+            words = line.split("#")[0].split()
+            if words:
+                listed.append((words[0], words[1]))
+
+    failures = 0
+    found = []
+    for name, pin in listed:
+        problem = None
+        net = None
+        if name not in netlist.instances:
+            problem = "not found: no such instance"
+        else:
+            cell, pins, _ = netlist.instances[name]
+            net = pins.get(pin)
+            if pin not in pins:
+                problem = f"not found: {cell} has no connection {pin}"
+            elif net is None:
+                problem = "not driven: pin left open"
+            elif len(drivers.get(net, [])) != 1:
+                problem = f"not driven: net {net} has {len(drivers.get(net, []))} drivers"
+            found.append((name, pin))
+        if problem is None:
+            source, source_pin = drivers[net][0]
+            print(f"{name} {pin} net {net} driver {source}.{source_pin} ok")
+        else:
+            print(f"{name} {pin} net {net or '-'} FAIL {problem}")
+            failures += 1
+
+    for name, (cell, pins, _) in sorted(netlist.instances.items()):
+        for pin in MACRO_CLOCKS.get(cell, ()):
+            if (name, pin) not in listed:
+                print(f"{name} {pin} net {pins.get(pin) or '-'} FAIL not in {arguments.pins}")
+                failures += 1
+
+    with open(arguments.output, "w") as output:
+        if found:
+            output.write(f"localparam int MACRO_CLOCK_COUNT = {len(found)};\n")
+            names = ", ".join(f'"{name} {pin}"' for name, pin in found)
+            output.write(f"localparam string MACRO_CLOCK_NAME [MACRO_CLOCK_COUNT] = '{{{names}}};\n")
+            output.write("wire [MACRO_CLOCK_COUNT-1:0] macro_clocks;\n")
+            for index, (name, pin) in enumerate(found):
+                output.write(f"assign macro_clocks[{index}] = dut.\\{name} .{pin};\n")
+    if failures:
+        sys.exit(f"{failures} of {len(listed)} macro clock pins not found or not driven")
+
+
 # EDITS
 # One edit a line:
 #   connect INSTANCE PIN NET    reconnect a pin to a net or to INSTANCE.PIN's net
@@ -272,8 +337,14 @@ def main():
     edit.add_argument("netlist")
     edit.add_argument("edits")
     edit.add_argument("output")
+    clocks = commands.add_parser("clocks")
+    clocks.add_argument("netlist")
+    clocks.add_argument("pins")
+    clocks.add_argument("output")
+    clocks.add_argument("models", nargs="+")
     arguments = parser.parse_args()
-    {"aliases": command_aliases, "trace": command_trace, "edit": command_edit}[arguments.command](arguments)
+    handlers = {"aliases": command_aliases, "trace": command_trace, "edit": command_edit, "clocks": command_clocks}
+    handlers[arguments.command](arguments)
 
 
 if __name__ == "__main__":

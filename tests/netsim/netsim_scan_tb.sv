@@ -7,6 +7,9 @@ module netsim_scan_tb;
   // CHAIN_LENGTH, CHAIN_INVERTED and CHAIN_COUNT come from the chain file
   `include "chains.svh"
 
+  // MACRO_CLOCK_COUNT, MACRO_CLOCK_NAME and macro_clocks come from the netlist
+  `include "macro_clocks.svh"
+
   logic       scan_clk = 1'b0;
   logic [9:0] scan_in  = '0;
   wire  [9:0] scan_out;
@@ -54,6 +57,38 @@ module netsim_scan_tb;
     .apb_pslverr   ()
   );
 
+  // MACRO CLOCK EDGES
+  // A change from 0 to 1 is an edge. A change from 0 to X or Z is counted
+  // apart as unknown, since the access registers that open the gates are
+  // unknown until the first load of the chains ends.
+  bit   loaded = 1'b0;                       // every chain filled once
+  int   macro_edges [MACRO_CLOCK_COUNT];
+  int   macro_loaded_edges [MACRO_CLOCK_COUNT];
+  int   macro_unknown [MACRO_CLOCK_COUNT];
+  int   macro_undriven [MACRO_CLOCK_COUNT];        // samples at Z
+  int   macro_late_unknown [MACRO_CLOCK_COUNT];    // samples at X once loaded
+  logic macro_level [MACRO_CLOCK_COUNT];
+
+  for (genvar i = 0; i < MACRO_CLOCK_COUNT; i++) begin : g_macro_clock
+    initial begin
+      macro_edges[i] = 0;
+      macro_loaded_edges[i] = 0;
+      macro_unknown[i] = 0;
+      macro_undriven[i] = 0;
+      macro_late_unknown[i] = 0;
+      macro_level[i] = 1'bx;
+    end
+
+    always @(macro_clocks[i]) begin
+      if (macro_level[i] === 1'b0 && macro_clocks[i] === 1'b1) begin
+        macro_edges[i]++;
+        macro_loaded_edges[i] += loaded;
+      end else if (macro_level[i] === 1'b0 && $isunknown(macro_clocks[i]))
+        macro_unknown[i]++;
+      macro_level[i] = macro_clocks[i];
+    end
+  end
+
   // PATTERN
   // The bit shifted in at edge k of chain c: zeros until the chain is full,
   // one walking one, then alternating bits, then a scrambled tail.
@@ -78,6 +113,9 @@ module netsim_scan_tb;
     int unknown [CHAIN_COUNT];
     int arrival [CHAIN_COUNT];
     int failures = 0;
+    int macro_failures = 0;
+    int macro_total = 0;
+    int macro_loaded_total = 0;
 
     for (int c = 0; c < CHAIN_COUNT; c++) begin
       longest = CHAIN_LENGTH[c] > longest ? CHAIN_LENGTH[c] : longest;
@@ -112,8 +150,11 @@ module netsim_scan_tb;
         break;
       for (int c = 0; c < CHAIN_COUNT; c++)
         scan_in[c] = pattern(c, k);
-      #5 scan_clk = 1'b1;
-      #5 scan_clk = 1'b0;
+      loaded = k > longest;
+      #4 sample_macro_clocks();
+      #1 scan_clk = 1'b1;
+      #1 sample_macro_clocks();
+      #4 scan_clk = 1'b0;
     end
 
     for (int c = 0; c < CHAIN_COUNT; c++) begin
@@ -128,7 +169,40 @@ module netsim_scan_tb;
       $display("SCAN SHIFT PASS");
     else
       $display("SCAN SHIFT FAIL: %0d chains", failures);
+
+    // Macro clock counts
+    for (int i = 0; i < MACRO_CLOCK_COUNT; i++) begin
+      bit good = macro_undriven[i] == 0 && macro_late_unknown[i] == 0;
+      $display("MACRO_CLOCK %s edges %0d unknown %0d shift_cycles %0d loaded_edges %0d loaded_cycles %0d %s",
+               MACRO_CLOCK_NAME[i], macro_edges[i], macro_unknown[i], total,
+               macro_loaded_edges[i], total - longest, good ? "ok" : "FAIL");
+      if (macro_undriven[i] > 0)
+        $display("MACRO_CLOCK %s not driven: Z in %0d samples", MACRO_CLOCK_NAME[i], macro_undriven[i]);
+      if (macro_late_unknown[i] > 0)
+        $display("MACRO_CLOCK %s unknown in %0d samples after the first load",
+                 MACRO_CLOCK_NAME[i], macro_late_unknown[i]);
+      macro_total += macro_edges[i];
+      macro_loaded_total += macro_loaded_edges[i];
+      macro_failures += !good;
+    end
+    $display("MACRO_CLOCK_TOTAL pins %0d edges %0d shift_cycles %0d loaded_edges %0d loaded_cycles %0d",
+             MACRO_CLOCK_COUNT, macro_total, total, macro_loaded_total, total - longest);
+    if (macro_failures == 0)
+      $display("MACRO CLOCK COUNT PASS");
+    else
+      $display("MACRO CLOCK COUNT FAIL: %0d pins", macro_failures);
     $finish;
   end
+
+  // A pin at Z is never driven. X is expected only while the chains are
+  // still filling from their unknown start.
+  task automatic sample_macro_clocks();
+    for (int i = 0; i < MACRO_CLOCK_COUNT; i++) begin
+      if (macro_clocks[i] === 1'bz)
+        macro_undriven[i]++;
+      else if (loaded && $isunknown(macro_clocks[i]))
+        macro_late_unknown[i]++;
+    end
+  endtask
 
 endmodule
