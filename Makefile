@@ -420,6 +420,11 @@ include tools/netsim.mk
 # failing case (make equiv-bad)
 include tools/equiv.mk
 
+# FAILING-CASE SCRIPTS ON A BROKEN BUILD
+# Each failing-case script on its not_caught_* case, which must be reported
+# as not caught because the bench is not built
+include tools/negative.mk
+
 # PHYSICAL TARGETS
 # Insertion delay, skew, SLVT share, starting utilization and outline of a
 # database after the clock tree, with a failing case (make physical-targets-bad)
@@ -616,6 +621,7 @@ own-checks: $(FINAL_DONE)
 	$(MAKE) --no-print-directory -k -f tools/sim.mk tb-assert tb-assert-negative || status=1; \
 	$(MAKE) --no-print-directory netsim NETSIM_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory netsim-rate-sdf-all || status=1; \
+	$(MAKE) --no-print-directory negative-scripts-bad NETSIM_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory gate-enable-slack gate-enable-slack-bad || status=1; \
 	$(MAKE) --no-print-directory physical-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
 	  TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
