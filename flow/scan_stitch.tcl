@@ -184,6 +184,28 @@ proc centre { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Loads of a net, counted through the buffers and inverters that synthesis
+# put on a wide fanout
+proc end_loads { net } {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master_name [[$load getMaster] getName]
+    if {[string match BUF* $master_name] || [string match INV* $master_name]} {
+      incr loads [end_loads [[$load findITerm Y] getNet]]
+    } else {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 set orders {}
 foreach domain $domains {
   set placed {}
@@ -235,32 +257,26 @@ foreach domain $domains {
     # No chain may end on the first stage of a synchronizer, and scan_out
     # must be known after reset in functional operation. The last flop that
     # takes nothing from another domain and whose data a reset synchronizer
-    # reaches (a synchronous reset clears it) moves to the end. A flop whose
-    # output drives at most two loads is taken first, because repair buffers
-    # a wide fanout into a tree and scan_out would hang at its far end.
+    # reaches (a synchronous reset clears it) moves to the end. Of those, the
+    # flop whose output drives the fewest loads, counted through buffers and
+    # inverters, is taken, because repair buffers a wide fanout into a tree
+    # and scan_out would hang at its far end.
     set index -1
-    foreach fanout_limit {2 1000000} {
-      for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        set inst [lindex $order $index]
-        set name [$inst getName]
-        if {[dict exists $first_stages $name] || ![dict exists $reset_cleared $name]} {
-          continue
-        }
-        set output_net [[$inst findITerm QN] getNet]
-        set loads 0
-        if {$output_net ne "NULL"} {
-          foreach iterm [$output_net getITerms] {
-            if {[$iterm isInputSignal]} {
-              incr loads
-            }
-          }
-          incr loads [llength [$output_net getBTerms]]
-        }
-        if {$loads <= $fanout_limit} {
-          break
-        }
+    set fewest 0
+    set candidates 0
+    for {set candidate [expr {[llength $order] - 1}]} {$candidate >= 0} {incr candidate -1} {
+      set inst [lindex $order $candidate]
+      set name [$inst getName]
+      if {[dict exists $first_stages $name] || ![dict exists $reset_cleared $name]} {
+        continue
       }
-      if {$index >= 0} {
+      set loads [end_loads [[$inst findITerm QN] getNet]]
+      incr candidates
+      if {$index < 0 || $loads < $fewest} {
+        set index $candidate
+        set fewest $loads
+      }
+      if {$loads <= 1} {
         break
       }
     }
@@ -276,6 +292,7 @@ foreach domain $domains {
       error "chain $strip of $domain holds only synchronizer first stages"
     }
     set tail [lindex $order $index]
+    puts "chain $strip of $domain ends on [$tail getName], [end_loads [[$tail findITerm QN] getNet]] loads, of $candidates flops looked at"
     set order [concat [lreplace $order $index $index] [list $tail]]
     lappend orders [list $domain $order]
   }
