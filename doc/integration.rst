@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The host router places two copies of ``pta``, one for each USB4 port. Each
-copy is the same hard macro of 207.36 by 103.68 um, with its own GDS, abstract
+copy is the same hard macro of 197.10 by 98.55 um, with its own GDS, abstract
 LEF, netlist, SPEF, SDC and timing models (Hand-off views below). Nothing in
 the block differs from one port to the other.
 
@@ -38,15 +38,15 @@ has no pin.
      - Content
    * - South
      - 1,037
-     - x = 1.116 to 206.268
+     - x = 1.116 to 195.996
      - the four 256-bit buses by byte lane, then 13 sidebands
    * - North
      - 88
-     - x = 86.796 to 120.208
+     - x = 81.660 to 115.088
      - APB4
    * - West
      - 31
-     - y = 37.968 to 64.848
+     - y = 35.408 to 62.288
      - clocks, resets, ``rate_sel``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
    * - East
@@ -69,7 +69,7 @@ The spine at the south edge
 
 The spine meets the block along the whole south edge. Byte lane ``b`` holds
 bits ``8b`` to ``8b+7`` of ``pcie_rx_data``, ``tp_tx_data``, ``tp_rx_data`` and
-``pcie_tx_data``, in that order, so each lane is 32 pins and about 6.34 um
+``pcie_tx_data``, in that order, so each lane is 32 pins and about 6.02 um
 wide, and lane 0 is at the west end.
 
 .. list-table::
@@ -82,18 +82,22 @@ wide, and lane 0 is at the west end.
      - 1.116
      - M5
    * - ``pcie_tx_data[255]``, last bus pin
-     - 203.664
+     - 193.552
      - M7
    * - ``pcie_rx_valid``, first sideband
-     - 203.868
+     - 193.740
      - M5
    * - ``tp_rate_gen4``, last pin of the edge
-     - 206.268
+     - 195.996
      - M5
 
 Every south pin runs from the outline (y = 0) to y = 0.192 um. The pins are
-198 nm apart on average and move by up to half a track to land on their
-layer's track. Pins of one layer are therefore about 396 nm apart.
+188 nm apart on average and move by up to half a track to land on their
+layer's track. Pins of one layer are therefore 336 to 384 nm apart on M5 (7
+or 8 tracks) and 320 to 384 nm on M7 (5 or 6 tracks). Releases 1.0 to 1.2
+had 198 nm in a die of 207.36 by 103.68 um, so the chip's spine for release
+1.3 is 10.26 um shorter, and every pin keeps its edge and its place in the
+order.
 
 Orientation
 ~~~~~~~~~~~
@@ -144,6 +148,33 @@ Abutment and keep-out
   edge of the other, because the second copy's 31 west pins would face the
   first copy. A channel between them must carry those nets. We have not
   routed the two copies together, so no width is given for that channel.
+
+Copies in the router
+~~~~~~~~~~~~~~~~~~~~
+
+Each copy takes a slot of 197.10 by 98.55 um, 10.26 um narrower and 5.13 um
+lower than the slot of releases 1.0 to 1.2. Both stand in R0 on the spine,
+with their south edges on the spine's north side, so the spine runs 1,037
+wires into each copy over 194.88 um (x = 1.116 to 195.996 of the copy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Origin
+     - Rule
+   * - Port 0
+     - (X0, Y0)
+     - X0 a multiple of 0.192 um and Y0 of 0.064 um, so every pin stays on a
+       chip track
+   * - Port 1
+     - (X0 + 197.10 + W, Y0)
+     - W is the channel for port 1's 31 west pins (y = 35.408 to 62.288
+       above Y0), which the chip's floorplan sets; 197.10 + W is rounded up
+       to a multiple of 0.192 um
+
+The slot's position on the chip and the width W are the chip's. We have not
+placed, routed or timed the two copies together.
 
 Power feed
 ----------

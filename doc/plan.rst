@@ -696,11 +696,13 @@ the net one level above the leaf of the nearest registers, never behind
 another gate, so the macro is clocked with the registers around it. The first
 layouts hung an ICGx1 on a copy of a leaf buffer, which put the macro clock
 125 ps after the registers that launch its address and data and left 14,757
-hold buffers (run record Release 1.2 power). The constraints are then read
-again with propagated clocks, and setup and then hold are repaired at both
-corners with a hold margin of 20 ps, for sign-off's +10 ps. The hold repair
-may add buffers up to 60% of the design, since each macro input needs about
-five hold buffers at the fast corner.
+hold buffers (run record Release 1.2 power). The chains are then ordered by
+leaf (Scan), the constraints are read again with propagated clocks, and setup
+and then hold are repaired at both corners with a hold margin of 10 ps,
+sign-off's own figure. Release 1.2 repaired with 20 ps, which buffered every
+shift path between +10 and +20 ps (run record Hold buffers). The macros ask
+50 ps of hold on every input, so the repair may add buffers up to 60% of the
+design.
 
 .. list-table:: Trees of release 1.2's routed layout
    :header-rows: 1
@@ -774,9 +776,24 @@ Two rules fix the end of each chain:
 - ``scan_out`` must be known after reset in functional operation, so a chain
   ends on a flop that a reset synchronizer's output reaches through gates,
   which a synchronous reset clears. The last such flop of the chain that takes
-  nothing from another domain moves to the end. 1,343 flops qualify. The APB
-  chain has none outside the synchronizer first stages, so it ends on its last
-  flop that is not a first stage.
+  nothing from another domain and whose output drives at most two loads moves
+  to the end. 1,343 flops meet the first two conditions. The APB chain has
+  none outside the synchronizer first stages, so it ends on its last flop
+  that is not a first stage. The fanout condition came in release 1.3:
+  release 1.2 ended two clk_pcie chains on egress FIFO read selects of fanout
+  64, and repair's buffer tree on them put about 200 ps more clock-to-output
+  on ``scan_out[7]`` and ``scan_out[8]``.
+
+Once the tree is built, ``flow/scan_reorder.tcl`` orders each chain again
+within its own flops. The flops on one leaf buffer follow each other, the
+leaves behind one clock gate follow each other, and each group keeps the mean
+place its flops had in the location order. The last flop stays last. A shift
+path is a QN wired straight to the next SI, about 36 ps at FF, so a pair whose
+clock paths part above the leaf needs a hold buffer for the derate on the
+parted paths. In release 1.2 only 5% of chain neighbours shared a leaf, and
+3,745 hold buffers stood on scan inputs. The reorder takes leaf changes along
+the chains from 2,765 to 811 on release 1.2's placement, and the chain file is
+rewritten to match (run record Hold buffers).
 
 .. list-table:: Chains of release 1.2's routed layout
    :header-rows: 1
