@@ -192,10 +192,12 @@ release-1.1: $(REL11_TREE)/commit.txt
 # Release 1.2, the fresh clock-gated layout in release 1.0's footprint, is
 # rebuilt by make from its own commit in a folder of its own, never committed.
 # Its final layout is the start that the sign-off's frozen check holds release
-# 1.3's ports and pin order to.
-REL12_COMMIT  = a155b36
-REL12_TREE    = $(CURDIR)/build/release-1.2
-REL12_RESULTS = $(REL12_TREE)/build/flow/results/asap7/pta/base
+# 1.3's ports and pin order to, and its DEF must have the SHA-256 of the DEF
+# that release 1.2's record and release runs signed off.
+REL12_COMMIT     = a155b36
+REL12_TREE       = $(CURDIR)/build/release-1.2
+REL12_RESULTS    = $(REL12_TREE)/build/flow/results/asap7/pta/base
+REL12_DEF_SHA256 ?= 881f225db13b9b2cc3bb1f777fb6b86f8cd346104a7131e2f8e80b627eb79b47
 
 $(REL12_TREE)/commit.txt:
 	rm -rf $(REL12_TREE)
@@ -206,7 +208,8 @@ $(REL12_TREE)/commit.txt:
 .PHONY: release-1.2
 release-1.2: $(REL12_TREE)/commit.txt
 	$(BASE_ENV) GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL12_TREE) gds FLOW_THREADS=$(FLOW_THREADS)
-	@sha256sum $(REL12_RESULTS)/6_final.def
+	@echo "$(REL12_DEF_SHA256)  $(REL12_RESULTS)/6_final.def" | sha256sum -c - \
+	  || { echo "release 1.2's rebuilt DEF differs from the one signed off"; exit 1; }
 
 # RELEASE 1.1 PATCH
 # flow/eco.tcl connects spare cells of the base database and routes the
