@@ -12,12 +12,12 @@ the transport ports. The port budgets are those of the timing constraints
 (Timing constraints, Budgets), counted from the mean clock arrival of the
 block's registers, which is given under Clocks.
 
-These notes are for release 1.2, a new layout of release 1.1's function in
-the same outline, with the same pins, ports and abstract, and with clock gates
-added (Clock gates below). The clock, scan, spare-cell, power, IR-drop and
-view figures were read from release 1.2's routed layout, which the flow built
-from commit 2fbde79. The few figures that come from earlier layouts are named
-in the table under Where the figures come from.
+These notes are for release 1.3, a new layout of release 1.2's function,
+registers, ID and clock gates in a smaller outline (197.10 by 98.55 um,
+against 207.36 by 103.68 um), with every port on the same edge and in the
+same order as before. The pin, clock, scan, spare-cell, power, IR-drop and
+view figures were read from release 1.3's routed layout, as the table under
+Where the figures come from names.
 
 Placement
 ---------
@@ -180,17 +180,17 @@ Power feed
 ----------
 
 The block's supply pins are its vertical M7 straps, 544 nm wide, with one
-VDD and one VSS strap in every 5.4 um of the core. There are 38 of each. The
-VDD straps are centred at x = 4.04 um and every 5.4 um up to 203.84 um, the
-VSS straps at x = 3.08 um up to 202.88 um, and all of them run from
-y = 1.07 to 102.61 um. The block draws nothing on M8 or M9.
+VDD and one VSS strap in every 5.4 um of the core. There are 36 of each. The
+VDD straps are centred at x = 4.04 um and every 5.4 um up to 193.04 um, the
+VSS straps at x = 3.08 um up to 192.08 um, and all of them run the height of
+the core. The block draws nothing on M8 or M9.
 
 The chip's horizontal M8 straps must cross the block with VDD and VSS
 alternating every 6 um, so that each net has a strap every 12 um. The first
 VDD strap lies 6 um above the south edge, so VDD straps are at y = 6, 18, ...
-102 um and VSS straps at y = 12, 24, ... 96 um. Each crossing of an M8 strap
-with an M7 strap of its own net is a feed point, which gives 342 feed points
-on VDD and 304 on VSS. ``make power-sources`` writes them from the routed DEF
+90 um and VSS straps at y = 12, 24, ... 96 um. Each crossing of an M8 strap
+with an M7 strap of its own net is a feed point, which gives 288 feed points
+on each net. ``make power-sources`` writes them from the routed DEF
 into the sign-off configuration. The chip's M9 is taken to feed those M8
 straps, and the block assumes nothing else of it.
 
@@ -209,28 +209,30 @@ drop judged again with new feed points.
      - Limit of the specification
      - Left to the chip's grid
    * - VDD
-     - 1.53% (10.7 mV)
-     - 1.72% (12.1 mV)
+     - 1.03% (7.2 mV)
+     - 1.16% (8.1 mV)
      - 2%
-     - 0.28% (1.9 mV)
+     - 0.84% (5.9 mV)
    * - VSS
-     - 1.54% (10.8 mV)
-     - 1.74% (12.1 mV)
+     - 1.01% (7.1 mV)
+     - 1.14% (8.0 mV)
      - 2%
-     - 0.26% (1.9 mV)
+     - 0.86% (6.0 mV)
 
-The drops were measured by the ir check of sign-off on release 1.2's layout:
+The drops were measured by the ir check of sign-off on release 1.3's layout:
 at the power of the sign-off workload in the whole sign-off run (run record
-Release 1.2), and at the power of the workload's full-traffic window, where
+Release 1.3), and at the power of the workload's full-traffic window, where
 both directions run at one flit per 8 core cycles, in a run of the power and
-IR checks alone (``make signoff-full-traffic``; run record Release 1.2
-power). The full-traffic current is the one the grid must carry, so the
-share left to the chip's grid is taken from it. On both rails the worst point
-is the east register file (``u_egress/u_rf_3``, near x = 202.0 um,
-y = 85.9 um). Sign-off judges the drop at the typical corner, as a share of
-its 0.70 V supply. The replay SRAMs and hold register files count 4 mW and
-2.5 mW each, a stated figure for macros that have only a typical view, so
-both drops are estimates.
+IR checks alone (``make signoff-full-traffic``). The full-traffic current is
+the one the grid must carry, so the share left to the chip's grid is taken
+from it. On both rails the worst point is the east register file
+(``u_egress/u_rf_3``, near x = 188.9 um, y = 80.8 um). Release 1.2 dropped
+1.72% and 1.74% at full traffic, at register files with one M5 strap of a net
+across their supply rails. Each register file now has two of each net
+(Nathdwara-PTA specification, Power grid). Sign-off judges the drop at the
+typical corner, as a share of its 0.70 V supply. The replay SRAMs and hold
+register files count 4 mW and 2.5 mW each, a stated figure for macros that
+have only a typical view, so both drops are estimates.
 
 Block power, for the chip's budget, at the typical corner:
 
@@ -240,18 +242,20 @@ Block power, for the chip's budget, at the typical corner:
    * - Window
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Sign-off workload (Gen4 workload run, 30.5 us with drain, idle and
        hold phases)
      - 88.4 mW
      - 70.1 mW
+     - 69.7 mW
    * - Full traffic (both directions at one flit per 8 core cycles)
      - 93.9 mW
      - 86.4 mW
+     - 85.8 mW
 
 Because the drops of the two levels add, the chip's grid from its bumps to the
-M8 feed points may drop at most 0.28% of the supply on VDD and 0.26% on VSS
-at full traffic. This is a small share. A chip that cannot meet it needs a
-lower drop inside the block, and with it a denser block grid.
+M8 feed points may drop at most 0.84% of the supply on VDD and 0.86% on VSS
+at full traffic.
 
 Clocks
 ------
@@ -295,7 +299,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the rising arrival at the block's clock sinks, counted from
-the clock pin, on release 1.2's routed layout with its SPEF. A sink is a
+the clock pin, on release 1.3's routed layout with its SPEF. A sink is a
 register clock pin or a macro clock pin that the tree reaches through buffers,
 inverters and clock gates. Each corner was loaded in a session of its own,
 with each mode's constraints and their 5% early and late derates (``make
@@ -317,54 +321,54 @@ chip's registers at the ports should see their clock near this mean.
    * - clk_g4
      - core
      - func_g4
-     - 8,063
-     - 218.3, 248.9, 303.5
-     - 131.9, 150.2, 186.5
+     - 8,055
+     - 204.6, 253.1, 309.6
+     - 124.8, 152.7, 189.3
    * - clk_g3
      - core
      - func_g3
-     - 8,063
-     - 219.0, 249.1, 303.2
-     - 132.6, 150.7, 186.7
+     - 8,055
+     - 206.3, 254.4, 310.6
+     - 126.0, 153.6, 189.9
    * - clk_pcie
      - switch-port side
      - func_g4, func_g3
      - 2,164
-     - 193.8, 214.8, 237.0
-     - 122.4, 135.4, 150.4
+     - 201.1, 222.5, 245.1
+     - 127.1, 140.8, 157.0
    * - clk_apb
      - APB side
      - func_g4, func_g3
      - 41
-     - 120.9, 132.2, 143.0
-     - 78.6, 86.3, 93.1
+     - 113.0, 124.7, 134.9
+     - 75.2, 81.8, 88.1
    * - scan_clk
      - core
      - scan_shift
-     - 8,063
-     - 219.1, 249.2, 303.4
-     - 132.9, 151.0, 187.1
+     - 8,055
+     - 205.6, 253.7, 309.8
+     - 125.7, 153.4, 189.7
    * - scan_clk
      - switch-port side
      - scan_shift
      - 2,164
-     - 230.5, 254.4, 279.4
-     - 145.0, 159.7, 176.3
+     - 234.8, 258.9, 284.1
+     - 148.4, 163.6, 181.4
    * - scan_clk
      - APB side
      - scan_shift
      - 41
-     - 240.3, 259.8, 278.9
-     - 154.3, 166.9, 178.6
+     - 233.2, 252.9, 271.2
+     - 151.9, 163.4, 174.4
 
 Notes on the table:
 
 - The core sinks are the 12 macro clock pins, 8,022 registers of the design
-  and the 29 spare flops. The latest core sink is a register file read clock
-  (``u_egress/u_rf_0`` at SS, ``u_egress/u_rf_3`` at FF), whose load comes
-  from a typical-only view, so the latest core figures are estimates. The
-  latest register alone (``u_egress/rf_raddr[3][4]``) is at 284.4 ps at SS
-  and 181.7 ps at FF in func_g4.
+  and the 21 spare flops. The latest core sink is the read clock of
+  ``u_egress/u_rf_0`` at both corners, whose load comes from a typical-only
+  view, so the latest core figures are estimates. The latest register alone
+  (``u_replay/sram_address[3][7]``) is at 296.4 ps at SS and 181.7 ps at FF
+  in func_g4. The earliest core sink is the clock of ``u_replay/u_sram_2``.
 - Every macro clock pin stands behind a clock gate of its own and counts as a
   sink through it. The register banks behind the crossing FIFO gates and the
   gates that synthesis inferred count in the same way, each register through
@@ -372,8 +376,8 @@ Notes on the table:
 - The figures count the BUFx2_ASAP7_75t_R that the constraints put on every
   clock pin, as the specification's insertion targets are measured. The
   timing models take an ideal edge on the pin instead. The difference was
-  not measured on release 1.2's layout (on release 1.1's it was 11 to 17 ps
-  at SS and 6 to 8 ps at FF).
+  not measured on release 1.2's or 1.3's layout (on release 1.1's it was 11
+  to 17 ps at SS and 6 to 8 ps at FF).
 - In scan_shift the constraints' case analysis was kept as written, with
   ``test_mode`` and ``scan_en`` at 1. Every sink got a rising arrival through
   its gates, so ``test_mode`` did not have to be left free as it was for the
@@ -387,8 +391,9 @@ the models needs no figure from this table.
 Clock gates
 -----------
 
-Release 1.2 stops the clock of registers and macros in the cycles where they
-are not used. The gates are the kit's integrated clock gates (ICGx1, and
+Since release 1.2 the block stops the clock of registers and macros in the
+cycles where they are not used. The gates are the kit's integrated clock
+gates (ICGx1, and
 ICGx5 SLVT at the macros), 129 in all. The core tree holds 98 of them and
 the clk_pcie tree 28, the APB tree none, and the rate mux's three stand
 ahead of the core tree.
@@ -446,76 +451,134 @@ above.
      - FF early, late (ps)
      - FF launch registers (ps)
    * - ``u_replay/u_sram_0/u_macro/clk``
-     - 244.2, 287.2
-     - 249.0
-     - 151.9, 177.2
-     - 154.9
+     - 240.8, 280.6
+     - 262.2
+     - 148.3, 171.6
+     - 160.8
    * - ``u_replay/u_sram_1/u_macro/clk``
-     - 251.2, 293.8
-     - 246.4
-     - 156.5, 181.4
-     - 152.9
+     - 256.5, 298.7
+     - 260.4
+     - 156.9, 181.0
+     - 159.4
    * - ``u_replay/u_sram_2/u_macro/clk``
-     - 240.3, 280.9
-     - 248.6
-     - 148.2, 171.8
-     - 154.3
+     - 204.6, 239.3
+     - 263.9
+     - 124.8, 144.7
+     - 160.7
    * - ``u_replay/u_sram_3/u_macro/clk``
-     - 230.5, 269.3
-     - 249.8
-     - 147.6, 171.6
-     - 155.4
+     - 260.3, 303.4
+     - 263.6
+     - 161.9, 187.0
+     - 161.1
    * - ``u_egress/u_rf_0/u_macro/wclk``
-     - 243.7, 286.6
-     - 246.0
-     - 151.4, 176.6
-     - 151.8
+     - 240.7, 280.5
+     - 254.6
+     - 148.2, 171.3
+     - 156.3
    * - ``u_egress/u_rf_0/u_macro/rclk``
-     - 258.8, 303.5
-     - 246.0
-     - 160.5, 186.5
-     - 151.8
+     - 266.1, 309.6
+     - 254.6
+     - 164.0, 189.3
+     - 156.3
    * - ``u_egress/u_rf_1/u_macro/wclk``
-     - 218.3, 255.0
-     - 245.5
-     - 134.3, 155.5
-     - 151.0
+     - 224.1, 259.9
+     - 255.1
+     - 136.2, 156.6
+     - 156.4
    * - ``u_egress/u_rf_1/u_macro/rclk``
-     - 237.2, 277.2
-     - 245.5
-     - 146.6, 169.8
-     - 151.0
+     - 257.3, 299.4
+     - 255.1
+     - 157.2, 181.1
+     - 156.4
    * - ``u_egress/u_rf_2/u_macro/wclk``
-     - 242.8, 283.7
-     - 251.4
-     - 150.1, 173.9
-     - 158.0
+     - 239.0, 279.9
+     - 254.8
+     - 145.6, 168.9
+     - 156.7
    * - ``u_egress/u_rf_2/u_macro/rclk``
-     - 251.2, 292.9
-     - 251.4
-     - 160.0, 185.4
-     - 158.0
+     - 258.5, 302.3
+     - 254.8
+     - 157.8, 182.8
+     - 156.7
    * - ``u_egress/u_rf_3/u_macro/wclk``
-     - 230.1, 268.9
-     - 251.8
-     - 147.3, 171.3
-     - 157.9
+     - 247.5, 288.0
+     - 252.6
+     - 153.6, 177.3
+     - 156.3
    * - ``u_egress/u_rf_3/u_macro/rclk``
-     - 252.2, 294.1
-     - 251.8
-     - 160.9, 186.5
-     - 157.9
+     - 262.1, 305.5
+     - 252.6
+     - 163.3, 188.8
+     - 156.3
 
-Taken midway, each macro clock arrives between 9 ps before and 35 ps after
-the mean of its launch registers at SS, and between 6 ps before and 22 ps
-after it at FF. In func_g3 and scan_shift every figure of this table is
-within 1 ps of func_g4's. The register file read clocks are the latest sinks
-of the core tree at both corners, and ``u_egress/u_rf_1``'s write clock is its
-earliest at SS.
+Taken midway, each macro clock arrives between 42 ps before and 33 ps after
+the mean of its launch registers at SS, and between 26 ps before and 20 ps
+after it at FF. The early one is ``u_replay/u_sram_2``'s clock, which is the
+earliest sink of the core tree. In func_g3 and scan_shift every figure of
+this table is within 2 ps of func_g4's. The register file read clocks are
+the latest sinks of the core tree at both corners.
 
-The footprint is that of release 1.1. The outline, pins, pin order and ports
-are unchanged, and the abstract that ``make views`` writes from release 1.2's
-layout is byte for byte the committed ``views/pta.lef`` of release 1.1.
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+Each of the 129 clock gates latches its enable (ENA) and test enable (SE)
+against the rising edge of its own clock pin, with the setup and hold arcs of
+the kit's ICG cells. We read the worst slack over those pins on release 1.3's
+routed database with its SPEF, one corner a session, with each mode's own
+constraints, clocks propagated and the constraints' case analysis kept
+(``make gate-enable-slack``, run in the own checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+     - Gates timed
+   * - func_g4
+     - SS
+     - 191.1
+     - 173.1
+     - 127 of 129
+   * - func_g4
+     - FF
+     - 553.5
+     - 87.9
+     - 127 of 129
+   * - func_g3
+     - SS
+     - 555.1
+     - 173.1
+     - 127 of 129
+   * - func_g3
+     - FF
+     - 768.7
+     - 87.9
+     - 127 of 129
+   * - scan_shift
+     - SS
+     - 8,921.1
+     - 173.1
+     - 126 of 129
+   * - scan_shift
+     - FF
+     - 9,283.5
+     - 87.9
+     - 126 of 129
+
+The worst setup paths run from ``u_egress/in_data[1]`` to the enable of
+``u_egress/clockgate$_1`` (func_g4, scan_shift) and from
+``u_ingress_fifo/wr_load[0][0]`` to its own entry gate (func_g3). The worst
+hold path in every mode is ``u_egress/land_slice[2][0]`` to the enable of
+``u_egress/clockgate$_10``. Every worst path ends on an ENA pin. SE is held by
+case analysis in every mode (``scan_en`` at 0 in the functional modes and at
+1 in shift, or tied low at the macro gates), so it is never timed here. The
+gates left untimed are those of the rate mux: in each functional mode the
+closed side's gate and the scan gate have their enable held, and in shift all
+three are untimed, because the functional clocks are held low and
+``test_mode`` is held at 1. On release 1.2's layout the same check read
++197.7 and +87.9 ps as the worst setup and hold.
 
 Resets
 ------
@@ -607,8 +670,9 @@ receives only whole flits that start with ``pcie_tx_sof``.
 Scan
 ----
 
-The block has ten scan chains, stitched by location after global placement,
-each from ``scan_in[i]`` to ``scan_out[i]``.
+The block has ten scan chains, stitched by location after global placement
+and ordered again by clock leaf once the tree is built, each from
+``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table::
    :header-rows: 1
@@ -639,10 +703,11 @@ each from ``scan_in[i]`` to ``scan_out[i]``.
      - held low
 
 The chains below are those of the flow's chain file. The floorplan check
-followed each of them on release 1.2's routed DEF, from its ``scan_in`` port
+followed each of them on release 1.3's routed DEF, from its ``scan_in`` port
 through the SI pins to its ``scan_out`` port, and found all 10,215 scan flops
-of the design in them. The stitch puts the flops behind one clock gate next to
-each other in a chain.
+of the design in them. After the tree, the flops on one leaf buffer and the
+leaves behind one clock gate follow each other in a chain, so that most shift
+paths share their clock path down to the leaf.
 
 .. list-table::
    :header-rows: 1
@@ -654,19 +719,19 @@ each other in a chain.
    * - 0
      - core
      - 1,145
-     - ``u_replay/sram_address[0][1]``
+     - ``u_replay/sram_address[0][2]``
    * - 1
      - core
      - 1,145
-     - ``u_replay/sram_address[1][2]``
+     - ``u_tx/access_read``
    * - 2
      - core
      - 1,146
-     - ``u_tx/beat[2]``
+     - ``u_replay/sram_address[1][6]``
    * - 3
      - core
      - 1,145
-     - ``u_replay/sram_address[1][5]``
+     - ``u_tx/beat[2]``
    * - 4
      - core
      - 1,146
@@ -674,42 +739,165 @@ each other in a chain.
    * - 5
      - core
      - 1,145
-     - ``u_replay/sram_address[3][0]``
+     - ``u_replay/sram_address[3][6]``
    * - 6
      - core
      - 1,146
-     - ``u_egress/rf_read[3]``
+     - ``u_replay/sram_address[3][4]``
    * - 7
      - switch-port side
      - 1,080
-     - ``u_egress_fifo/rd_select[1][4]``
+     - ``u_egress_fifo/rd_select[1][3]``
    * - 8
      - switch-port side
      - 1,080
-     - ``u_egress_fifo/rd_select[3][4]``
+     - ``u_egress_fifo/rd_select[2][4]``
    * - 9
      - APB side
      - 37
      - ``u_apb/u_acknowledge_sync/sync_out``
 
-Each core chain ends on a register that a synchronous reset clears, so
-``scan_out`` is known after reset. A load of the longest chain takes 1,146
-shift cycles, 11.5 us at 100 MHz. The TX_HOLD register
-(``u_counters/tx_hold``), which release 1.1 built from a spare flop outside
-the chains, is an ordinary scan flop in release 1.2, in chain 2. The 22 flops
-with an asynchronous reset or on the rate mux's own source clocks, and the 29
-spare flops, are in no chain.
+Each chain ends on a register that a synchronous reset clears, so
+``scan_out`` is known after reset, and of those on the one with the fewest
+loads. The core chains end on flops of one load. The two switch-port chains
+end on read selects of the egress FIFO, which drive 64 mux inputs each, since
+they are the only flops of that domain outside the synchronizers that a reset
+clears. A load of the longest chain takes 1,146 shift cycles, 11.5 us at
+100 MHz. The TX_HOLD register (``u_counters/tx_hold``) is an ordinary scan
+flop. The 22 flops with an asynchronous reset or on the rate mux's own source
+clocks, and the 21 spare flops, are in no chain.
 
 In shift ``scan_en`` opens the gate of every register bank, the 56 crossing
 FIFO gates and the 58 inferred ones, so every scan flop is clocked in every
 shift cycle. The 12 macro gates keep their test enable tied low, since no
 macro is on a chain. Their enables come from the access registers, which are
 on the chains, so in shift each macro is clocked whenever the shifted bits
-ask for an access. With random shift data that is expected in about half the
-shift cycles (Nathdwara-PTA specification, Enable timing and the gated macro
-clocks), which we have not measured. Release 1.1 clocked every macro in every
-shift cycle. The macros hold no test state, so this changes only the power
-drawn in shift.
+ask for an access. Release 1.1 clocked every macro in every shift cycle. The
+macros hold no test state, so this changes only the power drawn in shift
+(Macro clocks in scan shift, below).
+
+Scan output timing
+~~~~~~~~~~~~~~~~~~
+
+The worst clock-to-output arc of every timing model is a scan output. The
+table gives the worst late arc at zero load and zero input slew in the
+committed models of each release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Release 1.1 (69e84d2)
+     - Release 1.2 (a155b36)
+     - Release 1.3
+   * - func_g4, SS
+     - 489.3 ps (``scan_out[5]``)
+     - 587.2 ps (``scan_out[8]``)
+     - 621.9 ps (``scan_out[7]``)
+   * - func_g4, FF
+     - 263.5 ps (``scan_out[6]``)
+     - 336.7 ps (``scan_out[7]``)
+     - 341.3 ps (``scan_out[7]``)
+   * - scan_shift, SS
+     - 516.2 ps (``scan_out[9]``)
+     - 624.4 ps (``scan_out[8]``)
+     - 658.9 ps (``scan_out[7]``)
+   * - scan_shift, FF
+     - 274.8 ps (``scan_out[9]``)
+     - 360.2 ps (``scan_out[7]``)
+     - 364.4 ps (``scan_out[7]``)
+
+func_g3's models are within 0.2 ps of func_g4's. The growth from release 1.1
+to 1.2 is in the two switch-port chains: ``scan_out[8]`` rose from 371.0 to
+587.2 ps at SS in func_g4 and ``scan_out[7]`` from 386.7 to 584.3 ps. Since
+release 1.2 these chains end on read selects of the egress FIFO, which drive
+64 mux inputs each, and repair built a tree of three buffer stages on each of
+them with ``scan_out`` at its far end (186.6 ps at SS on release 1.2's
+``scan_out[8]``). Release 1.1 ended them on ``pcie_tx_data`` flops of one
+load. The end of a chain must be a register that a synchronous reset clears,
+so that ``scan_out`` is known after reset, and in the switch-port domain
+only these read selects qualify. Release 1.3 ends each chain on the qualifying
+flop with the fewest loads, which moved three core chains' ends onto flops
+of one load but left the switch-port chains where they were. The core arcs
+vary between 397 and 589 ps at SS with the end flop's distance from its pin
+on the west edge and its clock arrival, and did not get shorter.
+
+We do not count this as a defect against a target. ``scan_out`` is sampled
+only in shift, where its budget is 4.5 ns and the worst slack is +4.76 ns at
+SS, and in the functional modes its worst setup slack is +133.5 ps at SS
+(``scan_out[7]``) against the 40% of the period outside. A shorter arc would need a switch-port register that a
+reset clears and that drives one load, which is an RTL change, or an end
+flop chosen near its pin.
+
+Macro clocks in scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve macro gates keep their test enable low in scan shift, so each
+macro is clocked whenever its access registers (``sram_read`` and
+``sram_write`` of each replay slice, ``rf_write`` and ``rf_read`` of each
+egress slice), which are on the core chains, hold an access. The scan shift
+run on release 1.3's routed netlist, without delays, counts the rising edges
+at every macro clock pin (``make netsim``). The testbench shifts 3,678
+cycles into all ten chains: zeros until each chain is full, one walking one,
+alternating bits, and a scrambled tail. The netlist starts from X, and a
+pulse of unknown level is not counted as an edge. The first column counts
+the 2,532 cycles after the longest chain (1,146 flops) is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pin
+     - Edges in 2,532 cycles
+     - Edges in 3,678 cycles
+   * - ``u_replay/u_sram_0/u_macro/clk``
+     - 2,345
+     - 2,563
+   * - ``u_replay/u_sram_1/u_macro/clk``
+     - 2,392
+     - 2,548
+   * - ``u_replay/u_sram_2/u_macro/clk``
+     - 398
+     - 398
+   * - ``u_replay/u_sram_3/u_macro/clk``
+     - 2,194
+     - 2,648
+   * - ``u_egress/u_rf_0/u_macro/wclk``
+     - 188
+     - 188
+   * - ``u_egress/u_rf_0/u_macro/rclk``
+     - 2,346
+     - 2,494
+   * - ``u_egress/u_rf_1/u_macro/wclk``
+     - 155
+     - 155
+   * - ``u_egress/u_rf_1/u_macro/rclk``
+     - 2,396
+     - 2,444
+   * - ``u_egress/u_rf_2/u_macro/wclk``
+     - 2,176
+     - 2,666
+   * - ``u_egress/u_rf_2/u_macro/rclk``
+     - 338
+     - 338
+   * - ``u_egress/u_rf_3/u_macro/wclk``
+     - 2,195
+     - 2,647
+   * - ``u_egress/u_rf_3/u_macro/rclk``
+     - 333
+     - 333
+   * - All twelve
+     - 17,456
+     - 19,422
+
+The count holds for this pattern alone. The flops have a QN output only, so
+a constant input settles into a fixed value in each flop, and while the zeros
+pass, a gate is open in every cycle or in none, depending on where its
+registers stand in the chain. Seven pins are clocked in 86% to 95% of the
+loaded cycles, and five in 6% to 16%. An ATPG pattern set gives its own
+count, and a pattern can clock every macro in every shift cycle, so a shift
+power budget should take all twelve macro clocks at the scan_clk rate. On
+release 1.2's netlist the same run counted 22,130 edges in the 2,532 loaded
+cycles. No RTL change is made for it in release 1.3.
 
 Only shift is a timed mode. A capture cycle (``test_mode`` 1, ``scan_en`` 0)
 puts every domain on scan_clk, and its paths between the domains have not
@@ -718,9 +906,10 @@ been timed.
 Spare cells
 -----------
 
-The block carries 493 spare cells for a metal-only ECO, placed by
-``flow/spares.tcl`` after global placement in 58 groups over the
-standard-cell area. The mix and the grid are derived in the specification
+The block carries 349 spare cells for a metal-only ECO, placed by
+``flow/spares.tcl`` after global placement in 41 groups over the
+standard-cell area, outside the macros, their halos and the channel
+blockages. The mix and the grid are derived in the specification
 (Nathdwara-PTA specification, Spare cells).
 
 .. list-table::
@@ -730,13 +919,13 @@ standard-cell area. The mix and the grid are derived in the specification
      - Count
      - Inputs
    * - INVx2, BUFx2, NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, AO22x1, XOR2xp5
-     - 58 of each
+     - 41 of each
      - tied low by the group's TIELOx1
    * - DFFHQNx1
-     - 29, in every other group
+     - 21, in every other group
      - D tied low, CLK on the core clock tree
    * - TIELOx1
-     - 58, one a group
+     - 41, one a group
      -
 
 A spare is named ``spare_<group>_<index>``, its tie cell ``spare_<group>_tie``
@@ -760,9 +949,10 @@ that side's tree, which puts it off the tree's balance, and its timing must be
 checked. A spare flop is not a scan flop, and a flop added by an ECO is in no
 chain.
 
-Release 1.2 is a new layout, so its spares are placed afresh and none is
-used. The floorplan check on its routed DEF reports "0 spares used, 493 left",
-58 of each gate and 29 flops. Release 1.1's patch, with its list of used
+Release 1.3 is a new layout, so its spares are placed afresh and none is
+used. The floorplan check on its routed DEF reports "0 spares used, 349
+left", 41 of each gate and 21 flops, 0.99% of 35,407 cells, with every point
+of the standard-cell area within 14.8 um of a group. Release 1.1's patch, with its list of used
 spares and of those left, applies only to release 1.1's database, which
 ``make release-1.1`` rebuilds from commit 69e84d2 (run record Release 1.1
 patch).
@@ -851,25 +1041,25 @@ derates of the SDC, and the figures that rest on them are estimates.
      - scan_shift clock to output
    * - SS
      - 0.63 V, 100 C
-     - 587.2 ps
-     - 587.2 ps
-     - 624.4 ps
+     - 621.9 ps
+     - 621.9 ps
+     - 658.9 ps
    * - TT
      - 0.70 V, 25 C
-     - 425.0 ps
-     - 425.0 ps
+     - 442.5 ps
+     - 442.5 ps
      -
    * - FF
      - 0.77 V, 0 C
-     - 336.7 ps
-     - 336.7 ps
-     - 360.2 ps
+     - 341.3 ps
+     - 341.3 ps
+     - 364.4 ps
 
 The figures are the worst clock-to-output arc of each model at zero load, as
-the view check read it on release 1.2's views. The worst port is a scan chain
-output in every mode (``scan_out[8]`` at SS, ``scan_out[7]`` at TT and FF).
-These arcs are about 100 ps longer than release 1.1's. The cause was not
-looked into, since no functional path uses a scan output.
+the view check read it on release 1.3's views. The worst port is
+``scan_out[7]`` in every mode and corner. These arcs are 70 to 140 ps longer
+than release 1.1's, for the cause given under Scan output timing, and no
+functional path uses a scan output.
 
 The SPEF is extracted by the flow's final step from the routed layout with
 the platform's extraction rules. ASAP7 has one set of rules, with no minimum
@@ -928,29 +1118,28 @@ Where the figures come from
    * - Figures
      - Layout
      - Source
-   * - Pins, M7 straps, feed points, macros
-     - commit 04ffd04
-     - the routed database and DEF, read with the layout tool
-   * - Scan chains, spare cells
-     - release 1.2, commit 2fbde79
-     - the flow's chain file, and the floorplan check on the routed DEF
-   * - Clock arrivals, macro clock pins
-     - release 1.2, commit 2fbde79
-     - ``make clock-arrivals`` on the routed database with its SPEF, one
-       corner a session
+   * - Pins, M7 straps, feed points, macros, scan chains, spare cells
+     - release 1.3
+     - the routed DEF, the flow's chain file and the floorplan check on the
+       routed DEF
+   * - Clock arrivals, macro clock pins, clock gate enables
+     - release 1.3
+     - ``make clock-arrivals`` and ``make gate-enable-slack`` on the routed
+       database with its SPEF, one corner a session
+   * - Macro clock edges in shift
+     - release 1.3
+     - the scan shift run of ``make netsim`` on the routed netlist
    * - IR drop and block power
-     - release 1.2, commit 2fbde79
+     - release 1.3
      - the power and ir checks of sign-off, on the workload and on its
        full-traffic window
    * - Worst clock-to-output of the models
-     - release 1.2, commit 2fbde79
-     - the checks of ``make views``
+     - releases 1.1, 1.2 and 1.3
+     - the checks of ``make views`` and the committed models of each release
 
-Release 1.2 keeps the outline, pins, pin order and ports of releases 1.0 and
-1.1, and its abstract is byte for byte release 1.1's, so the pin figures hold
-for all three. The M7 straps and feed points in these notes were read from
-the earlier layout named above; release 1.2 has the same grid, and its feed
-points file is unchanged.
+Release 1.3's layout is the one that the flow builds from commit 01b70d8 and
+every later commit up to the release, whose flow files are the same. Releases
+1.0 to 1.2 had another outline and other pin places.
 
 Nothing in these notes has been checked in a chip. The two copies have not
 been placed, routed or timed together.

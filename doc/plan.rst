@@ -652,7 +652,9 @@ two straps of each net. Before this fix, the new outline left ``u_rf_2`` and
 ``u_rf_3`` with one, and an IR run of the macros alone at full-traffic power
 read 15.6 mV at ``u_rf_3``, over the limit. The floorplan check counts the
 straps across each register file's rails, and the sign-off's ir check judges
-both windows.
+both windows. Release 1.3's layout dropped 1.03% and 1.01% on the workload and
+1.16% and 1.14% at full traffic, still at ``u_egress/u_rf_3`` (run record
+Release 1.3).
 
 Clock trees
 -----------
@@ -704,7 +706,7 @@ shift path between +10 and +20 ps (run record Hold buffers). The macros ask
 50 ps of hold on every input, so the repair may add buffers up to 60% of the
 design.
 
-.. list-table:: Trees of release 1.2's routed layout
+.. list-table:: Trees of release 1.3's routed layout
    :header-rows: 1
 
    * - Tree
@@ -714,23 +716,23 @@ design.
      - Insertion delay (target)
      - Skew (target 80 ps)
    * - Core, behind the OR3
-     - 8,063, of which 12 macro clock pins and 29 spare flops
-     - 438
-     - 9 to 12
-     - 303.5 ps in func_g4 (380 ps)
-     - 48.5 ps in both modes
+     - 8,055, of which 12 macro clock pins and 21 spare flops
+     - 668
+     - 8 to 12
+     - 309.6 ps in func_g4 (380 ps)
+     - 70.3 ps in both modes
    * - clk_pcie
      - 2,164
-     - 158
+     - 189
      - 8
-     - 237.0 ps (350 ps)
-     - 7.6 ps
+     - 245.1 ps (350 ps)
+     - 8.8 ps
    * - clk_apb
      - 41
-     - 7
+     - 4
      - 5
      -
-     - 2.2 ps
+     - 3.4 ps
 
 Leaf buffers and levels are from the flow's clock tree log. Delays and skew
 are from ``make physical-targets`` on the routed database with its SPEF, at the
@@ -739,7 +741,10 @@ is the latest rising arrival at a sink, counted from the clock port through
 buffers and gates, and the skew is the spread of those arrivals over every
 sink, the macro clock pins included. The latest core sink is the read clock
 of ``u_egress/u_rf_0``, and its arrival rests on the register file's
-typical-only timing view, so it is an estimate.
+typical-only timing view, so it is an estimate. Release 1.2's core tree had 48.5 ps of skew.
+The earliest core sink in release 1.3 is the clock of ``u_replay/u_sram_2``,
+whose gate hangs on a net that arrives 42 ps before the mean of its launch
+registers at SS, which widens the spread to 70.3 ps.
 
 Scan
 ----
@@ -795,7 +800,7 @@ parted paths. In release 1.2 only 5% of chain neighbours shared a leaf, and
 the chains from 2,765 to 811 on release 1.2's placement, and the chain file is
 rewritten to match (run record Hold buffers).
 
-.. list-table:: Chains of release 1.2's routed layout
+.. list-table:: Chains of release 1.3's routed layout
    :header-rows: 1
 
    * - Chains
@@ -807,13 +812,13 @@ rewritten to match (run record Hold buffers).
      - core
      - the rate mux output
      - 1,145 (chains 2, 4 and 6: 1,146)
-     - a reset-cleared register, for example ``u_replay/sram_address[0][1]``
-       in chain 0
+     - a reset-cleared register of one load, for example
+       ``u_replay/sram_address[0][2]`` in chain 0
    * - 7, 8
      - pcie
      - clk_pcie
      - 1,080
-     - ``u_egress_fifo/rd_select[1][4]`` and ``[3][4]``
+     - ``u_egress_fifo/rd_select[1][3]`` and ``[2][4]``, 64 loads each
    * - 9
      - apb
      - clk_apb
@@ -823,7 +828,7 @@ rewritten to match (run record Hold buffers).
 A load of the longest chain takes 1,146 shift cycles, 11.5 us at the 100 MHz
 of scan_clk. Clock gates behind the rate mux or a test mux whose test enable
 is tied low would stop the shift clock, so the stitcher connects their test
-enable to scan_en: on release 1.2's netlist the 58 gates that synthesis
+enable to scan_en: on the gated netlist the 58 gates that synthesis
 inferred. The 56 FIFO gates take scan_en in the RTL.
 
 Derived sizes and margins
