@@ -443,8 +443,9 @@ showed the figure.
        routed utilization estimate rested on that halving.
      - Each class is fixed at its cause (run record Hold buffers), and
        routed utilization is derived again from the layout's own figures.
-     - Hold buffers per class on each layout (``scripts/hold_buffers.tcl``),
-       and the sign-off's slack check at +10 ps in every mode and corner.
+     - Hold buffers per class on each layout (``make hold-buffers``): 2,357
+       on release 1.3's layout. The sign-off's slack check and goals read the
+       worst hold at +10.3 ps (record run of release 1.3).
    * - D2
      - high
      - In the new outline register files 2 and 3 had one M5 strap of a net
@@ -456,7 +457,8 @@ showed the figure.
        net (``flow/floorplan.tcl``), and the plan says why.
      - The floorplan check counts the straps across every register file's
        rails, with a failing case (``regfile_moved``), and the sign-off's ir
-       check on the workload and the full-traffic window.
+       check: 1.03% and 1.01% on the workload, 1.16% and 1.14% at full
+       traffic on release 1.3's layout.
    * - D3
      - low
      - Of the spares' 13 by 5 grid, 16 points fell under a macro, not 20,

@@ -296,6 +296,53 @@ marked so, and a dash means the stage did not produce the figure.
      - 0
      - 6,893.4 um2 of cells (52.0% with the macros)
      - `Release 1.2 <release_1_2.rst>`_
+   * - Layout A of release 1.3, hold margin 10 ps, chains by leaf, a0f9e37
+     - routing, sign-off slack at 07:00
+     - +56.5 ps
+     - 0
+     - +11.9 ps
+     - 5 tracks
+     - 0
+     - not kept
+     - `Release 1.3 <release_1_3.rst>`_, `Hold buffers <hold_buffers.rst>`_
+   * - Layout B of release 1.3, hold margin 14 ps
+     - routing, sign-off slack at 07:00
+     - +44.0 ps
+     - 0
+     - +13.1 ps
+     - not kept
+     - 0
+     - not kept
+     - `Release 1.3 <release_1_3.rst>`_
+   * - Layout D of release 1.3, chain ends by load count, 01b70d8
+     - routing, views
+     - +12.3 ps (flow, after the tree)
+     - 0
+     - +10.0 ps (flow)
+     - 8 tracks
+     - 0
+     - 6,539.6 um2 of cells
+     - `Release 1.3 <release_1_3.rst>`_
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on layout D, 07:53, release 1.3
+     - SIGNOFF FAIL on rebuilt alone (views not yet committed), 30 passed,
+       figures recorded, own checks passed; 69.71 mW
+     - +62.5 ps
+     - 0
+     - +10.3 ps
+     - 8 tracks
+     - 0
+     - 6,539.6 um2 of cells (56.3% with taps and macros)
+     - `Release 1.3 <release_1_3.rst>`_
+   * - ``make release`` in a clean checkout of cef00bb, 08:43, release 1.3
+     - release 1.2 from its commit, fresh layout, views, SIGNOFF PASS at the
+       release bars (32 passed), own checks passed, RELEASE PASS; 69.71 mW
+     - +62.5 ps
+     - 0
+     - +10.3 ps
+     - 8 tracks
+     - 0
+     - 6,539.6 um2 of cells (51.9% starting utilization)
+     - `Release 1.3 <release_1_3.rst>`_
 
 The flow scripts were brought up on a development netlist before the full RTL
 was first synthesized. Those runs are left out, apart from the routing offset
