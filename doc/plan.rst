@@ -13,9 +13,9 @@ macro with its own LEF, Liberty and GDS.
 The block is one flat level, ``pta``, closed in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C) in three modes on one netlist and one layout: func_g4, func_g3 and
 scan_shift. Synthesis gives 27,616 standard cells and eight SRAM macros with
-the crossing FIFO depth at 7, the top of its range, and the routed layout holds
-about 40,000 cells (Derived sizes and margins). Ports and registers
-are listed in the interface specification (Nathdwara-PTA interface, all
+the crossing FIFO depth at 7, the top of its range, and release 1.3's routed
+layout holds 35,803 placed standard cells (Derived sizes and margins). Ports
+and registers are listed in the interface specification (Nathdwara-PTA interface, all
 sections). This document gives the formats, the link protocol, the rate change,
 the resets, the units, the floorplan and the clocking.
 
@@ -896,9 +896,12 @@ Budgets of release 1.3, set from release 1.2's routed layout (the release
 run of a155b36) before the first layout in the new outline:
 
 - Routed utilization. Release 1.2's placed cells took 6,893.4 um2, which with
-  the macros fills 57.6% of the new core. Halving the hold buffers (see
-  Clock trees) takes off about 300 um2, so we expect 56% to 57% after routing,
-  against 55.6% for release 1.0 in its own outline.
+  the macros fills 57.6% of the new core. Halving the hold buffers (Clock
+  trees and Scan give the measures, design review D1) takes off about
+  300 um2, so we expect 56% to 57% after routing, against 55.6% for release
+  1.0 in its own outline. Release 1.3's routed layout came to 56.3% (floorplan
+  check, cells, taps and macros), with 6,539.6 um2 of cells and 2,357 hold
+  buffers.
 - The macro band takes 42.0 um of the 96.39 um core height. Below it the full
   core width (194.94 um) is free for the data path, 54.4 um tall.
 - The south edge holds 1,037 pins at 188 nm (Pins).

@@ -29,7 +29,7 @@ on both parted paths, the library hold time and the uncertainty. Timing of a
 routed database reads its SPEF, a placed one is estimated from placement. On
 a DEF whose hold buffers were renamed (``tests/cases/hold_buffers``) the count
 reports zero and exits 2, and on a missing database it exits 1. Both were run
-through ``make hold-buffers-bad``, a target proposed with this change.
+through ``make hold-buffers-bad``.
 
 Each trial copied release 1.2's placed database (``3_place.odb``, scan chain
 file and synthesis results) into a folder of its own, made the stamps of the
