@@ -265,8 +265,18 @@ ran beside it::
   7 passed, 0 failed
   real	15m19.466s
 
-The commits from 01b70d8 to cef00bb do not touch the flow to global
-placement or the checks that CI runs; CI was not run again on cef00bb.
+``.ci/run`` in a clean clone of 1c5a6ae, the release records' commit, on an
+otherwise idle machine::
+
+  PASS flow              90 s
+  PASS equiv             62 s
+  PASS signoff-early    356 s
+  PASS floorplan          1 s
+  PASS floorplan-bad      5 s
+  PASS flow-bad           5 s
+  PASS signoff-bench    385 s
+  7 passed, 0 failed
+  real	15m8.746s
 
 Not run or open
 ---------------
