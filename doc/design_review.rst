@@ -16,7 +16,10 @@ through them. D1 to D4 come from a reviewer of release 1.3's floorplan, who
 had the requirements and the specification's floorplan sections with release
 1.2's routed layout and reports, before the first layout in the new outline.
 G1 to G5 come from a review of release 1.3's routed layout and run records,
-taken up with the faster speed grade in release 1.4. The last column names the testbench run (by its
+taken up with the faster speed grade in release 1.4. V1 to V5 come from a
+reviewer of the derivative part, who had the requirements and the changed
+specification (section Derivative part) before its RTL landed, and H1 to H3
+from a review of release 1.4, taken up in release 1.5. The last column names the testbench run (by its
 plusargs), the assertion or the flow run, and says whether it has run and
 passed. The bench runs are those of the release run (``make release`` at
 94c3a59, run record Release 1.0), where every bench run passes on the RTL and
@@ -543,3 +546,79 @@ showed the figure.
      - ``make equiv-bad`` ends NOT-EQUIVALENT, caught, and the no-gate case
        fails with ``FAIL no clock gate in``, both in the own checks of the
        record run (run record Release 1.4).
+   * - V1
+     - high
+     - The specification gave the derivative no floorplan, and the released
+       rules cannot place a 16.72 by 84.0 um SRAM: slice 1 puts
+       ``u_sram_1`` 121 um west of byte lane 31, the band's foot at
+       55.44 um puts its top above the die, and flush with the north edge it
+       leaves 10.36 um of core below it.
+     - The derivative has its own floorplan script,
+       ``flow/floorplan_derivative.tcl``, designed from the data flow and
+       chosen from two arrangements judged at placement and global route;
+       the floorplan check has a six-macro variant.
+     - Run record Derivative floorplan (the arrangements and their figures)
+       and ``make check-floorplan PART=derivative`` with its failing case.
+   * - V2
+     - medium
+     - The claim that cycle counts and both speed grades stand had no timing
+       behind it: each SRAM's read data now crosses half the south edge (up
+       to about 56 um more wire) and each ``read_late`` copy selects 128 bits,
+       and a register added there would move the NAK-to-replay count from 5
+       to 6, which the locked testbench rejects.
+     - The specification ties the claim to the derivative's own timing at
+       909.1 ps by path class at global placement, and to its sign-off.
+     - ``make path-classes PART=derivative`` at global placement (run record
+       Derivative floorplan), the derivative's sign-off setup at both speed
+       grades, and the locked testbench's NAK-to-replay count of 5 on the
+       derivative's RTL and netlists.
+   * - V3
+     - low
+     - The derivative's 8.0 mW a macro was not marked as an estimate, its
+       1.1 GHz figure and its power targets were not stated, and the clock
+       pin's capacitance was asserted without its source.
+     - The specification marks the figure as an estimate from the 4 mW a
+       256x64 for the same bits, gives 8.8 mW at 1.1 GHz, takes the pin
+       capacitance from the Liberty view, and states the targets (70.7 and
+       77.8 mW, 2% a rail).
+     - The derivative's sign-off power and IR-drop checks and
+       ``make speed-grade-power PART=derivative`` (run record Release 1.5).
+   * - V4
+     - low
+     - The specification said a macro is clocked in about half the shift
+       cycles, but its gate opens when either of two shifted access flops is
+       one, about three quarters of the cycles with random data.
+     - The figure is corrected in the specification (Power, Clock gating).
+     - No run measures the rate; the figure is derived.
+   * - V5
+     - low
+     - The specification did not say which checks run on the derivative, nor
+       where its memory test collar lies.
+     - Section Derivative part lists the checks that run on both parts and
+       states that the block holds no collar.
+     - ``make ci`` (both parts), ``make signoff`` and ``make release``, each
+       on both parts (run record Release 1.5).
+   * - H1
+     - low
+     - The README had grown to 1,031 lines, where the requirements ask for a
+       short one that opens with the design, one picture and the targets.
+     - Each release's history moved into the Release history document, and
+       the README keeps the design, the picture, the targets of both parts,
+       the make targets, how to build, test and sign off, and what is open.
+     - The README's line count (run record Release 1.5).
+   * - H2
+     - medium
+     - Scan capture had never been timed. In a capture cycle every domain
+       runs on scan_clk, so the paths between domains become timed paths,
+       with no constraint and no protocol behind them.
+     - The integration notes state the capture protocol, and the capture
+       mode has its own constraints (``constraints/scan_capture.sdc``).
+     - ``make capture-timing`` on both parts at SS and FF (run record Scan
+       capture).
+   * - H3
+     - medium
+     - CI took 32 minutes beside a whole sign-off run, and its wait for a
+       running sign-off missed that run.
+     - The wait's process pattern is fixed, and CI covers both parts, with
+       their flows, early sign-offs and equivalence side by side.
+     - ``.ci/run`` alone from a clean clone (run record First CI run).

@@ -1117,8 +1117,10 @@ of their banks. In scan shift scan_en opens every register bank's gate, so
 shift clocks every flop. The macros' gates keep their test enable low, since
 no macro is on a chain. Their enables come from access registers that are on
 the chains, so in shift a macro is clocked whenever the shifted bits ask for
-an access, about half the cycles (release 1.1 clocked it in every shift
-cycle). The macros hold no test state, so this only costs shift power.
+an access. Each gate opens when either of its two access flops holds a one,
+so with random shift data that is about three quarters of the cycles
+(release 1.1 clocked it in every shift cycle). The macros hold no test
+state, so this only costs shift power.
 
 Power at the faster speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1249,6 +1251,119 @@ new term at their data inputs contains it, so they keep their own value
 otherwise. After the patch, ``make eco`` runs incremental global routing and a
 detailed route of the touched nets, then the flow's final report and GDS merge,
 each stage saved in its own database.
+
+Derivative part
+---------------
+
+The router's second product takes a derivative of the block with fewer SRAM
+instances, since each instance in the chip carries its own test collar,
+repair and clock pin. The derivative keeps the replay buffer's 32 flits in two
+fakeram_256x128 single-port SRAMs (256 words of 128 bits, 16.72 by 84.0 um,
+every pin on the long west side on M4) in place of four fakeram_256x64. The
+hold buffer stays in four fakeregfile_128x64, so the derivative has six macros
+and the same bits. Function, ports, register map, ID (0x50544102), cycle counts
+and both speed grades are release 1.4's, and the chip takes it in release
+1.4's outline with the same pins and pin order. The released eight-SRAM part
+stays the default build.
+
+Both parts are built from one RTL and one flow. ``pta_replay`` takes the
+organization as its parameter ``SRAMS`` (4 or 2), and the derivative is
+synthesized and simulated with ``PTA_REPLAY_2X128`` defined, which sets it.
+The SRAM instances are chosen by that define rather than by a generate block,
+because a generate block puts them one scope deeper (``genblk1``), which
+renames the released part's macros and clock gates in the netlist and would
+move its routed layout. With the define absent, the released part's
+synthesized netlist is byte for byte release 1.4's.
+
+.. list-table:: Replay memory organization
+   :header-rows: 1
+
+   * - Part
+     - SRAMs
+     - Bits of a beat
+     - Bytes of a beat
+     - Address
+   * - Released
+     - ``u_replay/u_sram_0`` to ``u_sram_3``, fakeram_256x64
+     - ``64i`` to ``64i+63`` in SRAM ``i``
+     - ``8i`` to ``8i+7``
+     - ``{slot, beat}``
+   * - Derivative
+     - ``u_replay/u_sram_0`` and ``u_sram_1``, fakeram_256x128
+     - ``128i`` to ``128i+127`` in SRAM ``i``
+     - ``16i`` to ``16i+15``
+     - ``{slot, beat}``
+
+Slot ``s`` is at addresses ``8s`` to ``8s+7`` in every SRAM of both parts, so
+each access still reaches every SRAM at one address, and a beat is split only
+by bytes.
+
+What changes in the replay unit:
+
+- Two lanes instead of four. Each lane keeps its own copy of the access
+  registers (``sram_read``, ``sram_write``, ``sram_address``) and of
+  ``read_late``, so a register copy drives the pins of one SRAM only.
+- Each SRAM has its own clock gate (``pta_sram_256x128``), opened by its lane's
+  ``sram_read | sram_write`` exactly for the edge of an access, as in the
+  released part. One gate now clocks 128 bits of every word. The gate drives a
+  single macro clock pin of the same capacitance (0.025 pF in the Liberty
+  view) as a 256x64's, so its load does not change.
+- The derivative has ten macro clock pins (two SRAMs, four register files with
+  a write and a read clock each), against twelve.
+
+What does not change:
+
+- The access schedule. New beats are written and replayed beats read in the
+  address stage, at most one access a cycle, and the two kinds of access never
+  meet in one cycle (the same assertion holds on both parts). A single port
+  per SRAM therefore serves exactly as before.
+- The read path. The SRAM gives read data one cycle after the access, as the
+  256x64 does (the two Liberty views have the same timing tables), and the
+  same output mux takes either the SRAM's data or the new beat's delayed
+  copy. No pipeline stage is added or removed (only the two dropped lanes'
+  copies of the access registers go), so the NAK still reaches the first
+  replayed beat in 5 core cycles with the output idle and credited, and a
+  flit still takes 8 cycles. Each SRAM's read data now runs across half the
+  south edge instead of a quarter, so this rests on the derivative's own
+  timing at 909.1 ps, measured by path class at global placement and signed
+  off on its layout (run record Derivative floorplan).
+- ACKs, NAKs, the replay timer, the 32-slot window and the slot kinds, which
+  live in registers outside the SRAMs.
+
+The replay pipeline is therefore the one that the pipeline model of the
+Protocol model check section describes, stage for stage, and that model is
+not changed for the derivative. Only the width of each SRAM differs, which the
+model does not represent.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A 256x128 access moves the bits of two 256x64 accesses, so the derivative's
+SRAM is taken at 8.0 mW at 1.0 GHz for static IR drop, the specification's
+4 mW for a 256x64 for the same bits in each access. This is an estimate, as
+the 256x64 figure is, since the kit's SRAM views are abstracts with a
+typical corner only. The six macros then draw 26 mW, the same as the
+released part's eight (4 x 4 + 4 x 2.5 mW), and over the same SRAM area
+(2 x 16.72 x 84.0 um against 4 x 16.72 x 42.0 um), but in two places instead
+of four. At 1.1 GHz the figures scale to 8.8 and 2.75 mW. The derivative's
+sign-off configuration sets 8.0 mW for fakeram_256x128, and its power and
+IR-drop targets are the released part's (70.7 mW at 1.0 GHz, 77.8 mW at
+1.1 GHz, 2% a rail).
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check of the released part runs on the derivative as well, built with
+the same make targets and ``PART=derivative``: the locked testbench on its
+RTL and netlists (with ``PTA_REPLAY_2X128`` defined for the simulator), the
+replay unit testbench for both organizations with its mutants, equivalence of
+RTL and netlist, crossings, the four-state reset run, scan shift through every
+chain and the rate switch run, CI's flow through global placement with its
+early sign-off, and the whole sign-off in its own configuration, with the
+floorplan check's six-macro variant. The block holds no memory test collar in
+either part. Collars and repair belong to the chip's memory plan, which
+counts one for each SRAM instance, and that count is what the derivative
+cuts.
 
 Protocol model check
 --------------------
