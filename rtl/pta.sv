@@ -214,7 +214,16 @@ module pta (
   logic         tx_replay;
   logic         tx_timeout;
 
-  pta_replay u_replay (
+  // Replay memory organization (doc/plan.rst, Derivative part): four 256x64
+  // SRAMs in the released part, two 256x128 SRAMs in the derivative, which
+  // is built with PTA_REPLAY_2X128 defined.
+`ifdef PTA_REPLAY_2X128
+  localparam int ReplaySrams = 2;
+`else
+  localparam int ReplaySrams = 4;
+`endif
+
+  pta_replay #(.SRAMS(ReplaySrams)) u_replay (
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
     .next_read        (replay_read),

@@ -1,5 +1,9 @@
-// Replay buffer: 32 flit slots in four single-port SRAMs, with one access a cycle shared by new and replayed beats.
-module pta_replay (
+// Replay buffer: 32 flit slots in single-port SRAMs, with one access a cycle shared by new and replayed beats.
+// SRAMS sets the organization: four 256x64 SRAMs (the released part) or two
+// 256x128 SRAMs (the derivative part, built with PTA_REPLAY_2X128 defined).
+module pta_replay #(
+  parameter int SRAMS = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         next_read,          // access of the coming cycle
@@ -15,7 +19,8 @@ module pta_replay (
   output logic         kind_read_error
 );
 
-  localparam int SLICES = 4;
+  localparam int SLICES = SRAMS;
+  localparam int WIDTH  = 256 / SRAMS;           // bits of a beat in each SRAM
 
   // SLOT KINDS
   // Numbers follow from the slot and the window, so only the kind is kept.
@@ -31,13 +36,14 @@ module pta_replay (
   assign kind_read_error = slot_error[kind_read_slot];
 
   // SRAM LANES
-  // SRAM i holds bytes 8i to 8i+7 of every beat; slot s is at addresses 8s to 8s+7.
+  // SRAM i holds bytes WIDTH/8*i to WIDTH/8*(i+1)-1 of every beat (8i to 8i+7
+  // of four, 16i to 16i+15 of two); slot s is at addresses 8s to 8s+7.
   // A new beat takes the delay register while the SRAM read of a replayed beat
   // is in flight, so both reach the output register one cycle after the access.
   logic [SLICES-1:0] sram_read;                  // one copy a lane
   logic [SLICES-1:0] sram_write;
   logic [7:0]        sram_address [SLICES];
-  logic [63:0]       sram_rdata   [SLICES];
+  logic [WIDTH-1:0]  sram_rdata   [SLICES];
   logic [SLICES-1:0] read_late;
   logic [255:0]      delayed;
 
@@ -57,11 +63,40 @@ module pta_replay (
     end
 
     always_ff @(posedge clk)
-      delayed[64*s +: 64] <= write_data[64*s +: 64];
+      delayed[WIDTH*s +: WIDTH] <= write_data[WIDTH*s +: WIDTH];
 
-    assign beat_data[64*s +: 64] = read_late[s] ? sram_rdata[s] : delayed[64*s +: 64];
+    assign beat_data[WIDTH*s +: WIDTH] = read_late[s] ? sram_rdata[s] : delayed[WIDTH*s +: WIDTH];
   end
 
+  // SRAM INSTANCES
+  // The instances are chosen by the preprocessor, not by a generate block:
+  // a generate block puts them one scope deeper (genblk1/u_sram_0), which
+  // renames the released part's macros and clock gates in the netlist and
+  // so changes its routed layout. The define and SRAMS must agree, which
+  // the assertion after the instances checks in simulation.
+`ifdef PTA_REPLAY_2X128
+  pta_sram_256x128 u_sram_0 (
+    .clk          (clk),
+    .clock_enable (sram_read[0] | sram_write[0]),
+    .read         (sram_read[0]),
+    .write        (sram_write[0]),
+    .addr         (sram_address[0]),
+    .wdata        (write_data[127:0]),
+    .rdata        (sram_rdata[0])
+  );
+
+  pta_sram_256x128 u_sram_1 (
+    .clk          (clk),
+    .clock_enable (sram_read[1] | sram_write[1]),
+    .read         (sram_read[1]),
+    .write        (sram_write[1]),
+    .addr         (sram_address[1]),
+    .wdata        (write_data[255:128]),
+    .rdata        (sram_rdata[1])
+  );
+
+  organization_matches : assert property (@(posedge clk) SRAMS == 2);
+`else
   pta_sram_256x64 u_sram_0 (
     .clk          (clk),
     .clock_enable (sram_read[0] | sram_write[0]),
@@ -101,6 +136,9 @@ module pta_replay (
     .wdata        (write_data[255:192]),
     .rdata        (sram_rdata[3])
   );
+
+  organization_matches : assert property (@(posedge clk) SRAMS == 4);
+`endif
 
   one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(next_read && next_write));
