@@ -17,9 +17,11 @@ SYNTH_CELL_LIBS = $(foreach vt,RVT LVT SLVT, \
   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
-SYNTH_MACRO_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
+# The part's replay SRAM (REPLAY_RAM, set by PART in the Makefile) and the
+# egress register file.
+SYNTH_MACRO_LIBS = $(ASAP7_LIB)/$(REPLAY_RAM).lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 SYNTH_CELL_LEFS = $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
+  $(ASAP7_LEF)/$(REPLAY_RAM).lef $(ASAP7_LEF)/fakeregfile_128x64.lef
 SYNTH_TECH_LEF = $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 
 # The platform's list, less ICG*, so that one gate stays free for inferred
@@ -43,6 +45,7 @@ define run_synthesis
 	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 	SYNTH_TOP=pta \
 	SYNTH_SOURCES="$(RTL_SOURCES)" \
+	SYNTH_DEFINES="$(PART_DEFINES)" \
 	SYNTH_SDC="$(FLOW_SDC)" \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_REPORTS="$(2)" \

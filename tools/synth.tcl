@@ -40,7 +40,14 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8 -max_bits 64
 
 # DESIGN
 set_flatten_separator /
-read_rtl -top $::env(SYNTH_TOP) -ignore_assertions {*}$::env(SYNTH_SOURCES)
+# The part's defines (PTA_REPLAY_2X128 for the derivative)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top $::env(SYNTH_TOP) -ignore_assertions {*}$defines {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -effort high
