@@ -28,8 +28,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The replay SRAMs and hold register files have a typical view only.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x* */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x* */fakeregfile_128x64}]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -12,9 +12,23 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+# PART
+# PTA_PART (set by the project's Makefile) picks the replay SRAM: four
+# fakeram_256x64 in the default part, two fakeram_256x128 in the derivative,
+# which also has a floorplan of its own. Both have four fakeregfile_128x64.
+export PTA_PART ?= default
+ifeq ($(PTA_PART),derivative)
+REPLAY_RAM = fakeram_256x128
+PART_MACRO_PLACEMENT = $(FLOW_DIR)/floorplan_derivative.tcl
+else
+REPLAY_RAM = fakeram_256x64
+PART_MACRO_PLACEMENT = $(FLOW_DIR)/floorplan.tcl
+endif
+export PTA_MACRO_CELLS = $(REPLAY_RAM) fakeregfile_128x64
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/$(REPLAY_RAM).lef \
              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(REPLAY_RAM).lib \
              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 export ADDITIONAL_LEFS += $(MACRO_LEFS)
@@ -41,7 +55,7 @@ export CORE_AREA = 1.080 1.080 196.020 97.470
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dont_use.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PART_MACRO_PLACEMENT)
 export POST_TAPCELL_TCL    = $(FLOW_DIR)/short_rows.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/supply_check.tcl

@@ -24,8 +24,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MACRO GRID
+# PTA_MACRO_CELLS names the part's SRAM and register file (flow/config.mk).
 # The core M5 straps run over the macros, which block M1 to M4 only, and
 # drop onto their M4 supply rails.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(PTA_MACRO_CELLS) \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
