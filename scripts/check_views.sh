@@ -37,16 +37,24 @@ done
 VIEW_LEF=$views/pta.lef check lef $run scripts/check_lef_view.tcl
 
 # NETLIST AND MODE CONSTRAINTS
-# The first session also lists the ports that the models are held to.
+# Each entry of VIEW_MODES is mode:constraints:period, so that a 1.0 GHz mode
+# is held to its own constraints read at its own period. The first session
+# also lists the ports that the models are held to.
 ports=$work/ports.txt
 rm -f "$ports"
-for mode in $VIEW_MODES; do
+modes=""
+for entry in $VIEW_MODES; do
+  mode=${entry%%:*}
+  source=${entry#*:}
+  period=${source#*:}
+  source=${source%%:*}
+  modes="${modes:+$modes }$mode"
   if [ -f "$ports" ]; then
-    VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc VIEW_MODE_SDC=constraints/$mode.sdc \
-      check sdc_$mode $run scripts/check_netlist_view.tcl
+    PTA_PERIOD_PS=$period VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc \
+      VIEW_MODE_SDC=constraints/$source.sdc check sdc_$mode $run scripts/check_netlist_view.tcl
   else
-    VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc VIEW_MODE_SDC=constraints/$mode.sdc \
-      VIEW_PORTS=$ports check sdc_$mode $run scripts/check_netlist_view.tcl
+    PTA_PERIOD_PS=$period VIEW_CHECK=sdc_$mode VIEW_NETLIST=$views/pta.v VIEW_SDC=$views/pta_$mode.sdc \
+      VIEW_MODE_SDC=constraints/$source.sdc VIEW_PORTS=$ports check sdc_$mode $run scripts/check_netlist_view.tcl
   fi
 done
 
@@ -61,7 +69,7 @@ done
 # CORNER ORDER
 # Each mode's clock-to-output must fall from SS through TT to FF. A fast
 # view that shows the slow figure was written with the slow corner loaded.
-for mode in $VIEW_MODES; do
+for mode in $modes; do
   corners=""
   order=""
   for view in $VIEW_TIMING; do
