@@ -4,7 +4,7 @@
 # from being built. The target passes only when each script reports that
 # case as not caught because the bench was not built, and exits non-zero.
 
-NEGATIVE_BAD          ?= $(CURDIR)/build/negative-bad
+NEGATIVE_BAD          ?= $(PART_BUILD)/negative-bad
 NOT_CAUGHT_RULE       ?= tests/cases/protocol_rules/not_caught_syntax_error.patch
 NOT_CAUGHT_GATING     ?= tests/cases/gating/not_caught_syntax_error.patch
 NOT_CAUGHT_BENCH      ?= tests/cases/bench/not_caught_syntax_error.patch

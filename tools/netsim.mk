@@ -3,12 +3,14 @@
 # by NETSIM_STAGE: synth, global_place, place or route. The stitched stages
 # are written from their database by laypnr. route is the final layout
 # (FINAL_RESULTS), with the chain file of the database that it came from.
+# PART=derivative runs them on the derivative's netlists, in its own folder.
 
 NETSIM_STAGE ?= place
-NETSIM_DIR   ?= build/netsim/$(NETSIM_STAGE)
+NETSIM_ROOT  = $(patsubst $(CURDIR)/%,%,$(PART_BUILD))/netsim
+NETSIM_DIR   ?= $(NETSIM_ROOT)/$(NETSIM_STAGE)
 NETSIM_SEED  ?= 1
 NETSIM_PERIOD_PS ?= $(PTA_PERIOD_PS)
-NETSIM       = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) NETSIM_SEED=$(NETSIM_SEED) \
+NETSIM       = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) NETSIM_SEED=$(NETSIM_SEED) NETSIM_PART=$(PART) \
   NETSIM_PERIOD_PS=$(NETSIM_PERIOD_PS) NETSIM_FINAL=$(FINAL_RESULTS) NETSIM_FINAL_CHAINS=$(FINAL_CHAINS) \
   tools/netsim.sh
 
@@ -54,7 +56,7 @@ netsim-negative: netsim-netlist
 # phase.
 NETSIM_CORNER    ?= SS
 NETSIM_GRADES_PS ?= 909.1 1000
-NETSIM_SDF_ROOT  ?= build/netsim/sdf_rate
+NETSIM_SDF_ROOT  ?= $(NETSIM_ROOT)/sdf_rate
 NETSIM_TIMED     = $(NETSIM_SDF_ROOT)/$(NETSIM_CORNER)
 NETSIM_SDF_DIR   ?= $(NETSIM_SDF_ROOT)/$(NETSIM_PERIOD_PS)ps/$(NETSIM_CORNER)_seed$(NETSIM_SEED)
 NETSIM_TIMED_RUN = NETSIM_CORNER=$(NETSIM_CORNER) $(NETSIM)

@@ -10,6 +10,8 @@
 # unset) is the period of clk_g4 and clk_pcie in the rate runs, and
 # rate-sdf-all runs every period of NETSIM_PERIODS. Each check prints its
 # figures and exits 1 unless the simulator ran to the end and the bench passed.
+# NETSIM_PART (default or derivative) picks the replay SRAM's model and
+# Liberty view and the list of macro clock pins.
 set -u
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 flow_build=${FLOW_BUILD:-build/flow}
@@ -25,6 +27,24 @@ limit=${NETSIM_TIMEOUT:-1500}
 seed=${NETSIM_SEED:-1}
 corner=${NETSIM_CORNER:-SS}
 period_ps=${NETSIM_PERIOD_PS:-${PTA_PERIOD_PS:-}}
+
+# PART
+part=${NETSIM_PART:-${PTA_PART:-default}}
+case $part in
+  default)
+    replay_ram=fakeram_256x64
+    part_defines=""
+    macro_pins=tests/netsim/macro_clocks.txt
+    macro_count=8 ;;
+  derivative)
+    replay_ram=fakeram_256x128
+    part_defines=+define+PTA_REPLAY_2X128
+    macro_pins=tests/netsim/macro_clocks_derivative.txt
+    macro_count=6 ;;
+  *)
+    echo "FAIL: NETSIM_PART is default or derivative, not '$part'"
+    exit 1 ;;
+esac
 
 fail() {
   echo "FAIL: $*"
@@ -64,8 +84,13 @@ netlist() {
       echo "netlist $flow_build/synth/pta.v $(date -r $flow_build/synth/pta.v '+%F %T')" > $dir/source.txt
       cat $dir/source.txt
       return ;;
-    global_place) database=3_3_place_gp.odb ;;
-    place) database=3_place.odb ;;
+    global_place|place)
+      database=3_3_place_gp.odb
+      [ $stage = place ] && database=3_place.odb
+      # The clock tree stage reorders the chains in the chain file, and
+      # keeps the stitched order beside it, which these databases hold.
+      stitched=${chains%.txt}_stitched.txt
+      [ -f $stitched ] && chains=$stitched ;;
     route) database=6_final.odb; results=$final; chains=$final_chains ;;
     *) fail "unknown stage $stage" ;;
   esac
@@ -112,7 +137,8 @@ simulate() {
     || fail "cell aliases not written: $(cat $dir/aliases.log)"
   {
     for f in $cells/asap7sc7p5t_*.v $cells/empty.v $dir/aliases.v; do echo "-v $f"; done
-    echo models/fakeram_256x64.v
+    for d in $part_defines; do echo $d; done
+    echo models/$replay_ram.v
     echo models/fakeregfile_128x64.v
     echo $netlist
     for f in $sources; do echo $f; done
@@ -163,7 +189,7 @@ timed_netlist() {
   done
   macros=$flow_home/platforms/asap7/lib/NLDM
   {
-    for lib in $libraries $macros/fakeram_256x64.lib $macros/fakeregfile_128x64.lib; do
+    for lib in $libraries $macros/$replay_ram.lib $macros/fakeregfile_128x64.lib; do
       echo "read_liberty $lib"
     done
     echo "read_db $dir/design.odb"
@@ -294,7 +320,7 @@ case $command in
 
     # The macro clock pins are looked up before the simulation. A pin that is
     # found but not driven still goes to the bench, which reports it too.
-    pins=tests/netsim/macro_clocks.txt
+    pins=$macro_pins
     lookup=0
     rm -f $dir/macro_clocks.svh
     python3 tests/netsim/netlist.py clocks $netlist $pins $dir/macro_clocks.svh $cells/asap7sc7p5t_*.v \
@@ -386,7 +412,8 @@ case $command in
     fi
     {
       for f in $cells/asap7sc7p5t_*.v $cells/empty.v $timed/models.v; do echo "-v $f"; done
-      echo models/fakeram_256x64.v
+      for d in $part_defines; do echo $d; done
+      echo models/$replay_ram.v
       echo models/fakeregfile_128x64.v
       echo $netlist
       cat tb/files.f
@@ -453,7 +480,7 @@ case $command in
       || fail "cells not annotated"
     echo "$annotation" | grep -q ' 0 unresolved' || fail "interconnect not annotated"
     echo "$annotation" | grep -q 'parse errors 0' || fail "SDF parse errors"
-    echo "$annotation" | grep -q 'macro shells: 8/8 matched' || fail "macros not annotated"
+    echo "$annotation" | grep -q "macro shells: $macro_count/$macro_count matched" || fail "macros not annotated"
 
     # Flits lost, repeated or reordered
     grep -q '^BENCH PASS' $dir/sim.log || fail "rate switch bench, see $dir/sim.log"

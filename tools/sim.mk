@@ -5,7 +5,25 @@
 # subset.
 
 FLOW_HOME ?= /opt/orfs/flow
-TB_BUILD  ?= build/tb
+
+# PART picks the RTL of the released part (default) or of the derivative,
+# whose replay buffer is built with PTA_REPLAY_2X128 in two 256x128 SRAMs.
+# The top Makefile exports it as PTA_PART.
+PART ?= $(or $(PTA_PART),default)
+ifeq ($(PART),default)
+TB_BUILD     ?= build/tb
+TB_RTL_FILES  = rtl/files.f
+TB_DEFINES    =
+TB_MODELS     = models/fakeram_256x64.v models/fakeregfile_128x64.v
+else ifeq ($(PART),derivative)
+TB_BUILD     ?= build/derivative/tb
+TB_RTL_FILES  = rtl/files_derivative.f
+TB_DEFINES    = +define+PTA_REPLAY_2X128
+TB_MODELS     = models/fakeram_256x128.v models/fakeregfile_128x64.v
+else
+$(error PART is default or derivative, not '$(PART)')
+endif
+export PTA_PART = $(PART)
 
 TESTS ?= workload phase_250 phase_700 gen3 nak_latency errors replay rate_switch resets apb \
          backpressure resync test_mode
@@ -31,7 +49,8 @@ SEED ?= 1
 tb-poppy:
 	@mkdir -p $(TB_BUILD)/poppy
 	{ for f in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do echo "-v $$f"; done; \
-	  echo models/fakeram_256x64.v; echo models/fakeregfile_128x64.v; cat rtl/files.f tb/files.f; } \
+	  for d in $(TB_DEFINES); do echo $$d; done; \
+	  for m in $(TB_MODELS); do echo $$m; done; cat $(TB_RTL_FILES) tb/files.f; } \
 	  > $(TB_BUILD)/poppy/files.f
 	poppy sim -f $(TB_BUILD)/poppy/files.f --timescale 1ns/1ps --top pta_tb --seed $(SEED) \
 	  +test=$(TEST) +seed=$(SEED) +period_ns=1.0
@@ -59,8 +78,9 @@ tb-assert:
 	@rm -rf $(ASSERT_DIR)
 	@mkdir -p $(ASSERT_DIR)
 	@{ for f in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do echo "-v $$f"; done; \
-	  echo $(ASSERT_SOURCE)/models/fakeram_256x64.v; echo $(ASSERT_SOURCE)/models/fakeregfile_128x64.v; \
-	  sed 's|^|$(ASSERT_SOURCE)/|' $(ASSERT_SOURCE)/rtl/files.f $(ASSERT_SOURCE)/tb/files.f; } > $(ASSERT_DIR)/files.f
+	  for d in $(TB_DEFINES); do echo $$d; done; \
+	  for m in $(TB_MODELS); do echo $(ASSERT_SOURCE)/$$m; done; \
+	  sed 's|^|$(ASSERT_SOURCE)/|' $(ASSERT_SOURCE)/$(TB_RTL_FILES) $(ASSERT_SOURCE)/tb/files.f; } > $(ASSERT_DIR)/files.f
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f tools/sim.mk -j $(ASSERT_JOBS) -k tb-assert-runs \
 	  ASSERT_DIR=$(ASSERT_DIR) TB_BUILD=$(TB_BUILD) SEED=$(SEED) ASSERT_LIMIT=$(ASSERT_LIMIT) \
