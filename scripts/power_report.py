@@ -9,6 +9,7 @@ import sys
 FLOP_RE = re.compile(r'^(SDFH|DFFHQN|DFFASRHQN)x\d+_ASAP7_75t_(R|L|SL)$')
 MACRO_PINS = {
     'fakeram_256x64': [('clk', 'ce_in')],
+    'fakeram_256x128': [('clk', 'ce_in')],
     'fakeregfile_128x64': [('wclk', 'wen_in'), ('rclk', 'ren_in')],
 }
 # Macro internal power per clock pin, from the macros' Liberty: 1.345 pJ on

@@ -118,7 +118,7 @@ def command_aliases(arguments):
 def command_trace(arguments):
     cells = read_models(arguments.models)
     outputs = {cell: [port for port, kind in ports if kind == "output"] for cell, ports in cells.items()}
-    outputs.update({"fakeram_256x64": ["rd_out"], "fakeregfile_128x64": ["rdata_out"]})
+    outputs.update({"fakeram_256x64": ["rd_out"], "fakeram_256x128": ["rd_out"], "fakeregfile_128x64": ["rdata_out"]})
     netlist = Netlist(arguments.netlist)
     drivers = netlist.drivers(outputs)
     chains = read_chains(arguments.chains)
@@ -185,7 +185,7 @@ def command_trace(arguments):
 # the cell output that drives its net. Every listed instance that is in the
 # netlist goes into the include file, even with a pin that is cut, so that
 # the bench can still count the others and see the cut pin float.
-MACRO_CLOCKS = {"fakeram_256x64": ("clk",), "fakeregfile_128x64": ("wclk", "rclk")}
+MACRO_CLOCKS = {"fakeram_256x64": ("clk",), "fakeram_256x128": ("clk",), "fakeregfile_128x64": ("wclk", "rclk")}
 
 
 def command_clocks(arguments):

@@ -107,27 +107,37 @@ module netsim_rate_tb;
   end
 
   // GATED MACRO CLOCKS
-  // The twelve macro clock pins, each behind its own clock gate. A gate that
-  // opens or shuts in the wrong phase, or across a rate change, would cut a
-  // pulse here while the core clock stays clean.
-  wire [11:0] macro_clocks = {
+  // Every macro clock pin, each behind its own clock gate: twelve on the
+  // released part, ten on the derivative (PTA_REPLAY_2X128) with its two
+  // replay SRAMs. A gate that opens or shuts in the wrong phase, or across a
+  // rate change, would cut a pulse here while the core clock stays clean.
+`ifdef PTA_REPLAY_2X128
+  localparam int MACRO_PINS = 10;
+
+  wire [MACRO_PINS-1:0] macro_clocks = {
+    bench.dut.\u_replay/u_sram_0/u_macro .clk,  bench.dut.\u_replay/u_sram_1/u_macro .clk,
+`else
+  localparam int MACRO_PINS = 12;
+
+  wire [MACRO_PINS-1:0] macro_clocks = {
     bench.dut.\u_replay/u_sram_0/u_macro .clk,  bench.dut.\u_replay/u_sram_1/u_macro .clk,
     bench.dut.\u_replay/u_sram_2/u_macro .clk,  bench.dut.\u_replay/u_sram_3/u_macro .clk,
+`endif
     bench.dut.\u_egress/u_rf_0/u_macro .wclk,   bench.dut.\u_egress/u_rf_0/u_macro .rclk,
     bench.dut.\u_egress/u_rf_1/u_macro .wclk,   bench.dut.\u_egress/u_rf_1/u_macro .rclk,
     bench.dut.\u_egress/u_rf_2/u_macro .wclk,   bench.dut.\u_egress/u_rf_2/u_macro .rclk,
     bench.dut.\u_egress/u_rf_3/u_macro .wclk,   bench.dut.\u_egress/u_rf_3/u_macro .rclk
   };
 
-  realtime macro_last_edge [12];
-  logic    macro_last_level [12];
+  realtime macro_last_edge [MACRO_PINS];
+  logic    macro_last_level [MACRO_PINS];
   realtime macro_shortest_high = 1.0e9;
   realtime macro_shortest_low = 1.0e9;
   int      macro_high_phases = 0;
   int      macro_short_phases = 0;
   int      macro_unknown_edges = 0;
 
-  for (genvar i = 0; i < 12; i++) begin : g_macro_clock
+  for (genvar i = 0; i < MACRO_PINS; i++) begin : g_macro_clock
     initial begin
       macro_last_edge[i] = 0.0;
       macro_last_level[i] = 1'bx;

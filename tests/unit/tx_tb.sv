@@ -78,7 +78,15 @@ module tb;
     .event_cut      (event_cut)
   );
 
-  pta_replay u_replay (
+  // The derivative part's bench is built with PTA_REPLAY_2X128 defined,
+  // which puts the replay buffer into two 256x128 SRAMs
+`ifdef PTA_REPLAY_2X128
+  localparam int SRAMS = 2;
+`else
+  localparam int SRAMS = 4;
+`endif
+
+  pta_replay #(.SRAMS(SRAMS)) u_replay (
     .clk              (clk),
     .rst_n            (rst_n),
     .next_read        (next_read),
@@ -109,6 +117,67 @@ module tb;
     if (errors <= 30)
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
+
+  // SRAM PORTS AND CLOCK GATES
+  // Each SRAM sees one access a cycle at most, and its gated clock rises at
+  // exactly the edges where its wrapper makes an access.
+  wire [SRAMS-1:0] lane_read;
+  wire [SRAMS-1:0] lane_write;
+  wire [SRAMS-1:0] macro_clk;
+
+`ifdef PTA_REPLAY_2X128
+  assign lane_read    = {u_replay.u_sram_1.read, u_replay.u_sram_0.read};
+  assign lane_write   = {u_replay.u_sram_1.write, u_replay.u_sram_0.write};
+  assign macro_clk    = {u_replay.u_sram_1.u_macro.clk, u_replay.u_sram_0.u_macro.clk};
+`else
+  assign lane_read    = {u_replay.u_sram_3.read, u_replay.u_sram_2.read,
+                         u_replay.u_sram_1.read, u_replay.u_sram_0.read};
+  assign lane_write   = {u_replay.u_sram_3.write, u_replay.u_sram_2.write,
+                         u_replay.u_sram_1.write, u_replay.u_sram_0.write};
+  assign macro_clk    = {u_replay.u_sram_3.u_macro.clk, u_replay.u_sram_2.u_macro.clk,
+                         u_replay.u_sram_1.u_macro.clk, u_replay.u_sram_0.u_macro.clk};
+`endif
+
+  int sram_accesses = 0;
+  int sram_collisions = 0;
+  int gate_faults = 0;
+
+  for (genvar s = 0; s < SRAMS; s++) begin : g_sram_check
+    bit access_edge = 1'b0;
+    bit clock_edge = 1'b0;
+
+    always @(posedge clk)
+      access_edge = (lane_read[s] | lane_write[s]) === 1'b1;
+
+    always @(posedge macro_clk[s])
+      clock_edge = 1'b1;
+
+    // Sampled half a cycle after the edge, once the gate has answered it
+    always @(negedge clk) begin
+      if (rst_n === 1'b1 && cycle > 2) begin
+        if (access_edge && !clock_edge) begin
+          gate_faults++;
+          fail($sformatf("SRAM %0d access without a clock edge", s));
+        end
+        if (!access_edge && clock_edge) begin
+          gate_faults++;
+          fail($sformatf("SRAM %0d clock edge without an access", s));
+        end
+        if (lane_read[s] === 1'b1 && lane_write[s] === 1'b1) begin
+          sram_collisions++;
+          fail($sformatf("SRAM %0d read and written in one cycle", s));
+        end
+        if (s == 0)
+          sram_accesses += access_edge;
+      end
+      clock_edge = 1'b0;
+    end
+  end
+
+  // The scheduler's own access request, one port for both kinds
+  always @(posedge clk)
+    if (rst_n === 1'b1 && next_read === 1'b1 && next_write === 1'b1)
+      fail("replay read and new flit write requested in one cycle");
 
   // REFERENCE FUNCTIONS
   function automatic logic [63:0] crc_byte(input logic [63:0] remainder, input logic [7:0] value);
@@ -247,7 +316,7 @@ module tb;
 
   always @(negedge clk) begin
     if (!fifo_valid || accepted) begin
-      if (input_beats.size() != 0 && $urandom_range(99) >= gap_percent) begin
+      if (input_beats.size() != 0 && rst_n && $urandom_range(99) >= gap_percent) begin
         fifo_valid = 1'b1;
         fifo_data  = input_beats.pop_front();
       end else begin
@@ -327,6 +396,7 @@ module tb;
   end
 
   bit         inject_nak = 1'b0;
+  bit         inject_ack = 1'b0;
   int         bogus_permille = 0;
   bit         bogus_sent = 1'b0;
   logic [9:0] inject_seq;
@@ -340,6 +410,10 @@ module tb;
       rx_nak_valid = 1'b1;
       rx_ack_seq   = inject_seq;
       inject_nak   = 1'b0;
+    end else if (inject_ack) begin
+      rx_ack_valid = 1'b1;
+      rx_ack_seq   = inject_seq;
+      inject_ack   = 1'b0;
     end else if (rst_n && $urandom_range(999) < bogus_permille) begin
       // Replies that must be ignored: a stale echo, an ACK of the next new
       // number and, during a resync, a NAK of it
@@ -473,6 +547,19 @@ module tb;
   bit            ack_heard = 1'b0;      // an ACK or NAK has reached the scheduler
   logic [9:0]    ack_heard_seq;         // the last number it acknowledged
   int            rise_at [int];
+
+  typedef struct {
+    int         at;
+    logic [1:0] kind;
+    logic [9:0] number;
+  } start_t;
+
+  start_t        starts [$];            // the last packet starts, oldest first
+  int            nak_heard_at = -1;     // cycle of a NAK with the output idle and credited
+  logic [9:0]    nak_heard_number;
+  int            nak_latency_max = 0;
+  bit            after_core_reset = 1'b0;
+  int            core_release_at = 0;
   bit            heard_at [int];
   logic [9:0]    heard_seq_at [int];
 
@@ -553,6 +640,22 @@ module tb;
         fail("beat outside a packet");
       if (tp_tx_valid && tp_tx_sop) begin
         int decided;
+        starts.push_back('{cycle, tp_tx_data[1:0], tp_tx_data[13:4]});
+        if (starts.size() > 256)
+          void'(starts.pop_front());
+        if (nak_heard_at >= 0 && tp_tx_data[1:0] < 2'd2 && tp_tx_data[13:4] == nak_heard_number) begin
+          nak_latency_max = (cycle - nak_heard_at > nak_latency_max) ? cycle - nak_heard_at : nak_latency_max;
+          if (cycle - nak_heard_at > 8)
+            fail($sformatf("first replayed beat %0d cycles after the NAK, at most 8", cycle - nak_heard_at));
+          nak_heard_at = -1;
+        end
+        if (after_core_reset && tp_tx_data[1:0] != 2'd3)
+          fail($sformatf("packet of kind %0d before the resync request after a core reset", tp_tx_data[1:0]));
+        if (after_core_reset && tp_tx_data[1:0] == 2'd3) begin
+          after_core_reset = 1'b0;
+          if (cycle - core_release_at < replay_timeout)
+            fail($sformatf("resync request %0d cycles after a core reset", cycle - core_release_at));
+        end
         decided       = cycle - LATENCY;
         packet_header = tp_tx_data[31:0];
         packet_length = (tp_tx_data[1:0] >= 2'd2) ? 1 : 8;
@@ -601,7 +704,28 @@ module tb;
         && 10'(rx_ack_seq - u_tx.oldest) < 10'(u_tx.count)) begin
       nak_due_at = cycle + LATENCY;
       nak_number = rx_ack_seq;
+      nak_heard_at = cycle;
+      nak_heard_number = rx_ack_seq;
     end
+  end
+
+  // WINDOW LIMIT AND CORE RESET
+  // No port takes a transfer and no SRAM is accessed while the core is in
+  // reset, and a new flit never starts with 32 flits outstanding.
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    reset_edges = (rst_n === 1'b0) ? reset_edges + 1 : 0;
+    if (reset_edges > 1) begin
+      if (tp_tx_valid !== 1'b0 || flit_take !== 1'b0 || ack_taken !== 1'b0 || nak_taken !== 1'b0 || echo_taken !== 1'b0)
+        fail("transfer while the core is in reset");
+      if (next_read !== 1'b0 || next_write !== 1'b0 || lane_read !== '0 || lane_write !== '0)
+        fail("replay SRAM access while the core is in reset");
+    end
+    if (rst_n === 1'b1 && outstanding > 6'd32)
+      fail($sformatf("%0d flits outstanding", outstanding));
+    if (rst_n === 1'b1 && flit_take === 1'b1 && outstanding == 6'd32)
+      fail("new flit taken with 32 flits outstanding");
   end
 
   int corrupt_header = 0;
@@ -765,6 +889,66 @@ module tb;
       fail($sformatf("not drained: %0d framed, %0d outstanding", framed.size(), outstanding));
   endtask
 
+  // Frees every outstanding flit with one ACK of the newest
+  task automatic acknowledge_all();
+    while (!tx_idle)
+      @(negedge clk);
+    if (outstanding != 6'd0) begin
+      inject_seq = u_tx.oldest + 10'(outstanding) - 10'd1;
+      inject_ack = 1'b1;
+      repeat (3) @(negedge clk);
+    end
+    if (outstanding != 6'd0)
+      fail($sformatf("%0d flits outstanding after an ACK of the newest", outstanding));
+  endtask
+
+  // Input drained, nothing at the framer or on the output, and a given
+  // number of flits outstanding
+  task automatic wait_quiet(input int flits);
+    int waited;
+    waited = 0;
+    while ((input_beats.size() != 0 || flit_valid || !tx_idle || outstanding != 6'(flits)) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail($sformatf("not quiet with %0d flits out: %0d outstanding", flits, outstanding));
+  endtask
+
+  task automatic wait_replayed(input int limit);
+    int waited;
+    repeat (2) @(negedge clk);
+    waited = 0;
+    while ((u_tx.replay_left != 6'd0 || !tx_idle) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("replay not done after %0d cycles", limit));
+  endtask
+
+  // The crossbar's credit state is reset with the core, a packet cut on the
+  // output is dropped, and the framer starts again without an expected number
+  task automatic reset_model();
+    packet_beats         = 0;
+    packet_length        = 0;
+    credit_pool          = 128;
+    credit_return        = 0;
+    credit_granted       = 0;
+    beats_started        = 0;
+    model_expected_valid = 1'b0;
+    in_flit              = 1'b0;
+    ack_heard            = 1'b0;
+    nak_due_at           = -1;
+    nak_heard_at         = -1;
+  endtask
+
+  int collision_checks = 0;
+  int window_checks = 0;
+  int resets_checked = 0;
+  int ack_take_cycles = -1;
+  int nak_distances [6] = '{0, 31, 1, 30, 16, 15};
+
   initial begin
     int requests_before;
     repeat (4) @(negedge clk);
@@ -883,6 +1067,158 @@ module tb;
     loss_percent   = 0;
     drain(5000);
 
+    // The directed phases below keep the far end silent unless they say
+    // otherwise, and stop the timer, so that only their own ACKs and NAKs
+    // move the window.
+    replay_timeout  = 16'd0;
+    reverse_percent = 0;
+
+    // NEW FLIT WRITE AGAINST A NAK'S REPLAY READ
+    // A NAK that arrives while a new flit is being written into the replay
+    // SRAMs takes effect at the packet boundary, so the replay's reads start
+    // right behind the last write. It comes in each beat of the write and
+    // names the oldest flit or the flit being written, whose slot is then
+    // read in the cycle after its last beat was written.
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [9:0] written;
+      logic [9:0] named;
+      int         taken_at;
+      int         first;
+      acknowledge_all();
+      traffic(2, 1'b0);
+      wait_quiet(2);
+      traffic(1, 1'b0);
+      @(posedge clk iff flit_take === 1'b1);
+      written  = flit_seq;
+      taken_at = cycle;
+      repeat (offset % 8) @(negedge clk);
+      @(negedge clk);
+      named      = (offset < 8) ? u_tx.oldest : written;
+      inject_seq = named;
+      inject_nak = 1'b1;
+      wait_replayed(2000);
+      first = -1;
+      foreach (starts[i])
+        if (first < 0 && starts[i].at > taken_at && starts[i].number == written)
+          first = i;
+      if (first < 0 || first + 1 >= starts.size())
+        fail($sformatf("NAK %0d in beat %0d of the write of flit %0d: no replay seen", named, offset % 8, written));
+      else if (starts[first + 1].number != named || starts[first + 1].kind >= 2'd2
+               || starts[first + 1].at != starts[first].at + 8)
+        fail($sformatf("NAK %0d in beat %0d of the write of flit %0d: next packet %0d of kind %0d %0d cycles later",
+                       named, offset % 8, written, starts[first + 1].number, starts[first + 1].kind,
+                       starts[first + 1].at - starts[first].at));
+      else
+        collision_checks++;
+    end
+
+    // ACK AT THE 32-FLIT LIMIT
+    // With 32 flits outstanding the next one waits at the framer. An ACK of
+    // the oldest frees its slot alone, which the waiting flit then takes. An
+    // ACK behind the window frees nothing.
+    begin
+      logic [9:0] oldest;
+      int         acked_at;
+      int         waited;
+      acknowledge_all();
+      traffic(33, 1'b0);
+      while (outstanding != 6'd32 || !tx_idle || !flit_valid)
+        @(negedge clk);
+      repeat (40) @(negedge clk);
+      inject_seq = u_tx.oldest - 10'd1;
+      inject_ack = 1'b1;
+      repeat (20) @(negedge clk);
+      if (outstanding != 6'd32)
+        fail($sformatf("%0d flits outstanding after an ACK behind the window", outstanding));
+      oldest     = u_tx.oldest;
+      inject_seq = oldest;
+      inject_ack = 1'b1;
+      @(posedge clk);
+      acked_at = cycle;
+      waited = 0;
+      while (flit_take !== 1'b1 && waited < 20) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (flit_take !== 1'b1) begin
+        fail("no new flit after an ACK at the 32-flit limit");
+      end else begin
+        ack_take_cycles = cycle - acked_at;
+        if (flit_seq[4:0] != oldest[4:0])
+          fail($sformatf("flit %0d after the ACK of %0d takes slot %0d", flit_seq, oldest, flit_seq[4:0]));
+      end
+      @(negedge clk);
+      if (outstanding != 6'd32)
+        fail($sformatf("%0d flits outstanding after one was freed and one taken", outstanding));
+      while (!tx_idle)
+        @(negedge clk);
+
+      // The whole window replayed, the reused slot last
+      inject_seq = u_tx.oldest;
+      inject_nak = 1'b1;
+      wait_replayed(4000);
+      window_checks++;
+    end
+
+    // NAK TO FIRST REPLAYED BEAT WITH THE WINDOW FULL
+    // NAKs from the oldest to the newest of 32 outstanding flits, so that the
+    // replay starts at both ends of the SRAM address range
+    foreach (nak_distances[trial]) begin
+      traffic(32 - outstanding, 1'b0);
+      wait_quiet(32);
+      inject_seq = u_tx.oldest + 10'(nak_distances[trial]);
+      inject_nak = 1'b1;
+      wait_replayed(4000);
+    end
+
+    // CORE RESET IN MID-REPLAY
+    // The core alone is reset while the whole window is being replayed, with
+    // a packet on the output. Nothing may leave during the reset, no replay
+    // may go on after it, and the first packet after it is a resync request
+    // after REPLAY_TIMEOUT cycles. A credit and the first beat of a new flit
+    // arrive in the first cycle after the release and must both be taken.
+    begin
+      traffic(32 - outstanding, 1'b0);
+      wait_quiet(32);
+      inject_seq = u_tx.oldest;
+      inject_nak = 1'b1;
+      while (!(u_tx.replay_left != 6'd0 && u_tx.replay_left < 6'd29 && packet_beats == 3))
+        @(negedge clk);
+
+      // Reset and release 100 ps after a rising edge, away from the falling
+      // edge where the credit and switch-port models drive
+      @(posedge clk);
+      #100;
+      rst_n = 1'b0;
+      reset_model();
+      repeat (10) @(negedge clk);
+      replay_timeout = 16'd300;
+      push_flit(next_number, GOOD, 8);
+      next_number++;
+      @(posedge clk);
+      #100;
+      rst_n = 1'b1;
+      @(posedge clk);
+      #1;
+      core_release_at = cycle;
+      after_core_reset = 1'b1;
+      if (accepted !== 1'b1)
+        fail("first beat after the core reset not taken in the first cycle");
+      if (u_tx.credit != 8'd1)
+        fail($sformatf("%0d credits after the first cycle out of reset, 1 granted", u_tx.credit));
+      reverse_percent = 30;
+      drain(5000);
+      if (after_core_reset)
+        fail("no resync request after the core reset");
+      resets_checked++;
+    end
+
+    // Every credit granted is either used or still held
+    repeat (20) @(negedge clk);
+    if (u_tx.credit != 8'(credit_granted - beats_started))
+      fail($sformatf("%0d credits held, %0d granted and %0d used since the core reset",
+                     u_tx.credit, credit_granted, beats_started));
+
     repeat (20) @(negedge clk);
     if (count_crc_err != model_crc_err)
       fail($sformatf("%0d CRC errors counted, %0d made", count_crc_err, model_crc_err));
@@ -896,6 +1232,14 @@ module tb;
       fail($sformatf("NAK latency checked %0d times", nak_checks));
     if (count_timeout == 0)
       fail("no timer expiry seen");
+    if (collision_checks != 16)
+      fail($sformatf("NAK against a write checked %0d of 16 times", collision_checks));
+    if (window_checks != 1 || resets_checked != 1)
+      fail("32-flit limit or core reset phase did not finish");
+    if (nak_latency_max == 0)
+      fail("no NAK to replay time measured");
+    if (sram_accesses == 0)
+      fail("no replay SRAM access seen");
     if (first_request_at < 0 || first_request_at - release_at < 300)
       fail($sformatf("first resync request %0d cycles after the reset release", first_request_at - release_at));
 
@@ -906,6 +1250,10 @@ module tb;
     $display("ingress events: %0d CRC, %0d discontinuities, %0d cuts; %0d NAK latency checks; %0d errors",
              count_crc_err, count_seq_disc, count_cut, nak_checks, errors);
     $display("first resync request %0d cycles after the reset release", first_request_at - release_at);
+    $display("replay memory: %0d SRAMs, %0d accesses a lane, %0d gate faults, %0d collisions",
+             SRAMS, sram_accesses, gate_faults, sram_collisions);
+    $display("FIGURE unit_nak_replay_cycles_max %0d", nak_latency_max);
+    $display("FIGURE unit_ack_to_new_flit_cycles %0d", ack_take_cycles);
     if (errors == 0)
       $display("1 passed, 0 failed");
     else
