@@ -223,6 +223,7 @@ foreach domain $domains {
   }
   set placed [lsort -integer -index 1 $placed]
   set count [llength $placed]
+  set borrowed [dict create]
   for {set strip 0} {$strip < $chains($domain)} {incr strip} {
     set first [expr {$strip * $count / $chains($domain)}]
     set last [expr {($strip + 1) * $count / $chains($domain) - 1}]
@@ -235,6 +236,9 @@ foreach domain $domains {
     set group_count [dict create]
     foreach entry [lrange $placed $first $last] {
       lassign $entry inst x y
+      if {[dict exists $borrowed [$inst getName]]} {
+        continue
+      }
       set row_band [expr {$y / $band}]
       set along [expr {$row_band % 2 ? -$x : $x}]
       set clock_net [[$inst findITerm CLK] getNet]
@@ -285,6 +289,22 @@ foreach domain $domains {
         set fewest $loads
       }
       if {$loads <= 1} {
+        break
+      }
+    }
+    # A strip without such a flop borrows the nearest one from the strips
+    # east of it, so that scan_out is still known after reset.
+    if {$index < 0} {
+      foreach entry [lrange $placed [expr {$last + 1}] end] {
+        set inst [lindex $entry 0]
+        set name [$inst getName]
+        if {[dict exists $borrowed $name] || [dict exists $first_stages $name] || ![dict exists $reset_cleared $name]} {
+          continue
+        }
+        dict set borrowed $name 1
+        lappend order $inst
+        set index [expr {[llength $order] - 1}]
+        puts "chain $strip of $domain: no reset flop outside the synchronizer first stages, so it ends on $name of the next strip"
         break
       }
     }

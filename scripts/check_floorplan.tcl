@@ -45,10 +45,17 @@ foreach {key wanted} {MAX_ROUTING_LAYER M7 SCAN_CHAIN_COUNT 10} {
 }
 
 # DESIGN
+# PTA_PART picks the plan: the default part's eight macros or the
+# derivative's two fakeram_256x128 and four register files.
+set part [expr {[info exists ::env(PTA_PART)] ? $::env(PTA_PART) : "default"}]
+if {$part ni {default derivative}} {
+  fail "PTA_PART is $part, not default or derivative"
+}
+set replay_ram [expr {$part eq "derivative" ? "fakeram_256x128" : "fakeram_256x64"}]
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-             fakeram_256x64 fakeregfile_128x64} {
+foreach lef [list asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+             $replay_ram fakeregfile_128x64] {
   read_lef $platform/$lef.lef
 }
 read_def $::env(CHECK_DEF)
@@ -117,9 +124,22 @@ foreach {name box planned} [list die $die $planned_die core $core $planned_core]
 }
 
 # MACROS
-# Four fakeram_256x64 mirrored (pins east) and four fakeregfile_128x64
-# unmirrored, all against the north edge of the core, each with a 2 um halo.
-set wanted_orient {fakeram_256x64 MY fakeregfile_128x64 R0}
+# Default part: four fakeram_256x64 mirrored (pins east) and four
+# fakeregfile_128x64 unmirrored. Derivative: two fakeram_256x128, u_sram_0
+# mirrored against the west edge of the core and u_sram_1 unmirrored against
+# its east edge, so both pin columns face the logic, and the four register
+# files unmirrored. All stand against the north edge of the core, each with a
+# 2 um halo.
+if {$part eq "derivative"} {
+  set wanted_orient {fakeram_256x128 {} fakeregfile_128x64 R0}
+  set wanted_count {fakeram_256x128 2 fakeregfile_128x64 4}
+  set wanted_sides [list u_replay/u_sram_0/u_macro {MY west} u_replay/u_sram_1/u_macro {R0 east}]
+} else {
+  set wanted_orient {fakeram_256x64 MY fakeregfile_128x64 R0}
+  set wanted_count {fakeram_256x64 4 fakeregfile_128x64 4}
+  set wanted_sides {}
+}
+set found_sides {}
 set macros {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -132,8 +152,20 @@ foreach inst [$block getInsts] {
     fail "macro [$inst getName] is a $master_name, which the plan has not"
     continue
   }
-  if {[$inst getOrient] ne [dict get $wanted_orient $master_name]} {
-    fail "macro [$inst getName] ($master_name) is [$inst getOrient], the plan has [dict get $wanted_orient $master_name]"
+  set orient [dict get $wanted_orient $master_name]
+  set plain_name [string map {\\/ /} [$inst getName]]
+  if {[dict exists $wanted_sides $plain_name]} {
+    dict set found_sides $plain_name 1
+    lassign [dict get $wanted_sides $plain_name] orient side
+    set edge_gap [expr {$side eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+    if {$edge_gap < 0 || $edge_gap > 0.1 * $dbu} {
+      fail "macro [$inst getName] is not against the $side edge of the core"
+    } else {
+      pass "macro [$inst getName] against the $side edge of the core"
+    }
+  }
+  if {$orient ne "" && [$inst getOrient] ne $orient} {
+    fail "macro [$inst getName] ($master_name) is [$inst getOrient], the plan has $orient"
   }
   if {[$core yMax] - [$box yMax] > 0.1 * $dbu || [$box yMax] > [$core yMax]} {
     fail "macro [$inst getName] is not against the north edge of the core"
@@ -145,15 +177,20 @@ foreach inst [$block getInsts] {
     fail "macro [$inst getName] has a halo under 2 um"
   }
 }
-foreach master_name [dict keys $wanted_orient] {
+dict for {master_name wanted} $wanted_count {
   set count 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
       incr count
     }
   }
-  if {$count != 4} {
-    fail "$count instances of $master_name, the plan has 4"
+  if {$count != $wanted} {
+    fail "$count instances of $master_name, the plan has $wanted"
+  }
+}
+dict for {name expected} $wanted_sides {
+  if {![dict exists $found_sides $name]} {
+    fail "no macro $name"
   }
 }
 pass "[llength $macros] macros looked at"
@@ -202,8 +239,9 @@ foreach inst [$block getInsts] {
 }
 
 # CHANNEL BLOCKAGES
-# Every gap between two neighbouring macros of the band holds a soft
-# placement blockage, except the centre gap, which is left to the APB logic.
+# Default part: every gap between two neighbouring macros of the band holds a
+# soft placement blockage, except the centre gap, which is left to the APB
+# logic. Derivative: every gap narrower than 20 um holds one.
 set soft {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -217,7 +255,10 @@ set gaps 0
 for {set index 0} {$index < [llength $macros] - 1} {incr index} {
   lassign [lindex $macros $index] ax0 ay0 ax1 ay1 name_a
   lassign [lindex $macros [expr {$index + 1}]] bx0 by0 bx1 by1 name_b
-  if {$ax1 <= $centre && $bx0 >= $centre} {
+  if {$part eq "default" && $ax1 <= $centre && $bx0 >= $centre} {
+    continue
+  }
+  if {$part eq "derivative" && $bx0 - $ax1 >= 20 * $dbu} {
     continue
   }
   incr gaps
