@@ -248,3 +248,23 @@ After the tree the flow drops the placed constraints and reads ``flow.sdc``
 once more with the tree built, so that every port delay counts from the mean
 register arrival as in sign-off, and nothing from before the tree is left
 beside it. The tester's inputs then take sign-off's 30 ps minimum delay.
+
+Scan capture
+------------
+
+``scan_capture.sdc`` times the capture cycle of the scan protocol
+(Integration notes, Scan capture). It is not a sign-off mode. It holds
+test_mode at 1 and scan_en at 0, and like scan_shift it defines scan_clk
+alone at 10000 ps with 300 and 10 ps of uncertainty, holds the functional
+clocks low and the resets released, and gives the ports the tester's 4.5 ns.
+Every domain then runs on scan_clk, so the crossings of the functional
+modes are timed here as paths inside one clock. The SDC has no false or
+multicycle path between registers. Besides the case analysis, its only
+exception is the bound on ``rate_sel`` that scan_shift also carries.
+
+The capture check times the SDC in the router's timer, which passes scan_clk
+through the rate mux's scan gate with its enable held at 1, so the core
+registers are clocked there (unlike OpenSTA, see Modes). It splits the paths
+by the tree that clocks each end (core, switch-port side, APB side and the
+rate mux's two source sides). The SI pins of the scan flops keep their hold
+check with scan_en at 0, so shift paths are counted inside a domain too.

@@ -969,9 +969,51 @@ release 1.3's netlist the same run counted 17,456 edges in the 2,532 loaded
 cycles, and on release 1.2's 22,130; the count moves with the chain order,
 which each layout sets anew. No RTL change is made for it.
 
-Only shift is a timed mode. A capture cycle (``test_mode`` 1, ``scan_en`` 0)
-puts every domain on scan_clk, and its paths between the domains have not
-been timed.
+Scan capture
+~~~~~~~~~~~~
+
+A capture cycle is one scan_clk pulse with ``test_mode`` at 1 and
+``scan_en`` at 0, taken between the last shift of one load and the first
+shift of the next. The other ports stay as in shift: the functional clocks
+low, every reset released and ``rate_sel`` steady. The tester drives the
+functional inputs and samples the functional outputs against scan_clk with
+4.5 ns each way, as in shift.
+
+Every domain pulses in every capture cycle. test_mode puts scan_clk on the
+core tree through the scan gate of the rate mux, on the switch-port and APB
+trees through their test muxes, and on the rate mux's own synchronizers
+through theirs, and no domain has a capture enable of its own. A pattern
+therefore cannot clock one domain alone, and the paths between the domains
+(the crossing FIFOs' pointers into their synchronizers, the FIFO entries
+read by the other side, and the APB request, acknowledge and answer) become
+ordinary paths of scan_clk. They are timed in capture with the rest, at SS
+and FF, by ``make capture-timing`` (Timing constraints, Scan capture). On
+the layouts of both parts hold is met on all of them (run record Scan
+capture timing), so no flop is masked for timing. If a later layout misses
+hold on such a path, the flop at its end must be masked in every pattern
+until the layout is mended, because it may take the value launched in the
+same pulse.
+
+The pattern generator must treat the following as unknown or constant:
+
+- The macros (eight in the default part, six in the derivative) are in no
+  chain, and in shift they are clocked whenever the shifted bits ask for an
+  access, so their read data is unknown at capture. Their outputs are X
+  sources. A flop that captures macro read data must be masked in every
+  pattern in which its captured value depends on a macro. These are the 768
+  flops of ``u_egress/prefetch`` (read from the hold register files) and the
+  256 flops of ``u_tx/tp_tx_data`` (read from the replay SRAMs).
+- ``u_apb/u_core_active_sync`` is in no chain and has no test bypass. Its
+  input is a constant 1, so it holds 1 once ``rst_core_n`` has been high for
+  two scan_clk pulses, which the first load after reset gives. The 35 APB
+  flops that it reaches (``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and
+  ``request``) need no mask, but the generator must hold ``core_active`` at 1.
+- The other flops outside the chains reach no scan flop in capture. test_mode
+  bypasses the reset synchronizers and holds both enables of the rate mux
+  low, and the spare flops drive nothing.
+
+A capture pulse also writes a macro whenever the loaded state asks for a
+write. The macros hold no test state, so this needs no rule.
 
 Spare cells
 -----------
