@@ -10,8 +10,32 @@ all: place
 # ============================================================================
 
 FLOW_HOME   ?= /opt/orfs/flow
-FLOW_BUILD  := $(CURDIR)/build/flow
-RTL_SOURCES ?= $(addprefix $(CURDIR)/,$(shell cat rtl/files.f))
+
+# PARTS
+# One RTL and one flow build two parts. PART=default (the default) is the
+# released eight-SRAM part, laid out in build/flow. PART=derivative holds the
+# replay buffer in two 256x128 SRAMs instead of four 256x64 (PTA_REPLAY_2X128
+# defined, which sets the replay unit's SRAMS parameter to 2) and is laid out
+# in build/derivative/flow with its own floorplan, sign-off configuration,
+# views and run records.
+PART ?= default
+ifeq ($(PART),default)
+PART_BUILD   = $(CURDIR)/build
+PART_FILES   = rtl/files.f
+PART_DEFINES =
+REPLAY_RAM   = fakeram_256x64
+else ifeq ($(PART),derivative)
+PART_BUILD   = $(CURDIR)/build/derivative
+PART_FILES   = rtl/files_derivative.f
+PART_DEFINES = PTA_REPLAY_2X128
+REPLAY_RAM   = fakeram_256x128
+else
+$(error PART is default or derivative, not '$(PART)')
+endif
+export PTA_PART = $(PART)
+
+FLOW_BUILD  := $(PART_BUILD)/flow
+RTL_SOURCES ?= $(addprefix $(CURDIR)/,$(shell cat $(PART_FILES)))
 FLOW_SDC    ?= $(CURDIR)/constraints/flow.sdc
 
 # SPEED GRADE
@@ -75,7 +99,8 @@ synth: $(STAMPS)/synth.done
 # FLOORPLAN
 FROZEN_CORE := $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
 FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/dont_use.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-  flow/short_rows.tcl flow/pdn.tcl flow/supply_check.tcl flow/scan_domains.tcl
+  flow/short_rows.tcl flow/pdn.tcl flow/supply_check.tcl flow/scan_domains.tcl \
+  $(if $(filter derivative,$(PART)),flow/floorplan_derivative.tcl)
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done
 $(eval $(call content_key,floorplan,$(FLOW_BUILD)/synth/pta.v $(FLOW_SDC) $(FLOORPLAN_INPUTS)))
 
@@ -276,6 +301,37 @@ release-1.3: $(REL13_TREE)/commit.txt
 	@echo "$(REL13_DEF_SHA256)  $(REL13_RESULTS)/6_final.def" | sha256sum -c - \
 	  || { echo "release 1.3's rebuilt DEF differs from the one signed off"; exit 1; }
 
+# RELEASE 1.4
+# Release 1.4, the layout for the 1.1 GHz speed grade in release 1.3's
+# outline, is rebuilt from its own commit in a folder of its own. Its final
+# layout is the start that the derivative's frozen check holds outline, pins,
+# pin order and ports to, and its DEF must have the SHA-256 of the DEF that
+# release 1.4's release run signed off. The default part at this commit must
+# give the same DEF (make default-def-check).
+REL14_COMMIT     = c320092
+REL14_TREE       = $(CURDIR)/build/release-1.4
+REL14_RESULTS    = $(REL14_TREE)/build/flow/results/asap7/pta/base
+REL14_DEF_SHA256 ?= b7a0210be4330c90c5b0fdbcd63cb49743c908423046952b92325d688774e95c
+
+$(REL14_TREE)/commit.txt:
+	rm -rf $(REL14_TREE)
+	mkdir -p $(REL14_TREE)/build
+	git archive $(REL14_COMMIT) | tar -x -C $(REL14_TREE)
+	git rev-parse $(REL14_COMMIT) > $@
+
+.PHONY: release-1.4 default-def-check
+release-1.4: $(REL14_TREE)/commit.txt
+	$(BASE_ENV) -u PTA_PERIOD_PS -u PTA_PART -u PART GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL14_TREE) gds FLOW_THREADS=$(FLOW_THREADS)
+	@echo "$(REL14_DEF_SHA256)  $(REL14_RESULTS)/6_final.def" | sha256sum -c - \
+	  || { echo "release 1.4's rebuilt DEF differs from the one signed off"; exit 1; }
+
+# The default part's routed DEF at this commit must equal release 1.4's, so
+# that release 1.4's sign-off stands for it.
+default-def-check:
+	@$(MAKE) --no-print-directory gds PART=default
+	@echo "$(REL14_DEF_SHA256)  $(CURDIR)/build/flow/results/asap7/pta/base/6_final.def" | sha256sum -c - \
+	  || { echo "the default part's routed DEF differs from release 1.4's"; exit 1; }
+
 # RELEASE 1.1 PATCH
 # flow/eco.tcl connects spare cells of the base database and routes the
 # touched nets globally, flow/eco_route.tcl routes them in detail, and the
@@ -405,13 +461,23 @@ check-floorplan: $(CHECK_TARGET)
 	  status=$$?; grep '^ok\|^FAIL\|CHECK' $(FLOW_REPORTS)/check_floorplan.txt; \
 	  grep -q '^FLOORPLAN CHECK PASSED' $(FLOW_REPORTS)/check_floorplan.txt && exit $$status; exit 1
 
+# The first case flips a replay SRAM: the default part's first
+# fakeram_256x64 unmirrored, the derivative's east fakeram_256x128 mirrored.
+ifeq ($(PART),derivative)
+FLIPPED_CASE = sram_turned
+FLIPPED_SAYS = ^FAIL: macro .*u_sram_1.* (fakeram_256x128) is MY, the plan has R0
+else
+FLIPPED_CASE = macro_flipped
+FLIPPED_SAYS = ^FAIL: macro .*fakeram_256x64.* is R0, the plan has MY
+endif
+
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(CHECK_TARGET)
-	sh tests/cases/check_floorplan/macro_flipped.sh $(CHECK_DEF_FILE) $(FLOW_BUILD)/macro_flipped.def
-	@if CHECK_DEF=$(FLOW_BUILD)/macro_flipped.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/macro_flipped.log 2>&1; then \
+	sh tests/cases/check_floorplan/$(FLIPPED_CASE).sh $(CHECK_DEF_FILE) $(FLOW_BUILD)/$(FLIPPED_CASE).def
+	@if CHECK_DEF=$(FLOW_BUILD)/$(FLIPPED_CASE).def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/$(FLIPPED_CASE).log 2>&1; then \
 	  echo "check-floorplan passed a DEF with a flipped macro"; exit 1; fi
-	@grep '^FAIL' $(FLOW_BUILD)/macro_flipped.log
-	@grep -q '^FAIL: macro .*fakeram_256x64.* is R0, the plan has MY' $(FLOW_BUILD)/macro_flipped.log
+	@grep '^FAIL' $(FLOW_BUILD)/$(FLIPPED_CASE).log
+	@grep -q '$(FLIPPED_SAYS)' $(FLOW_BUILD)/$(FLIPPED_CASE).log
 	@echo "check-floorplan failed on the flipped macro, as it must"
 	sh tests/cases/check_floorplan/outline_changed.sh $(CHECK_DEF_FILE) $(FLOW_BUILD)/outline_changed.def
 	@if CHECK_DEF=$(FLOW_BUILD)/outline_changed.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/outline_changed.log 2>&1; then \
@@ -600,70 +666,170 @@ gate-enable-slack-bad:
 	done; \
 	exit $$status
 
+# SCAN CAPTURE TIMING
+# Worst setup and hold in scan capture (constraints/scan_capture.sdc) on the
+# part's final routed database with its SPEF, at SS and FF, inside each
+# domain, between domains and at the ports, with its failing cases (make
+# capture-timing-bad). PART=derivative times the derivative's layout. Starts
+# no flow step.
+CAPTURE_LOG  = $(PART_BUILD)/ci/capture_timing
+CAPTURE_DB   = $(FINAL_RESULTS)/6_final.odb
+CAPTURE_ENV  = CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SPEF=$(FINAL_RESULTS)/6_final.spef \
+  CAPTURE_SDC=constraints/scan_capture.sdc
+CAPTURE_RUN  = $(LAYOUT_EXE) -exit -no_init -threads 4
+
+.PHONY: capture-timing capture-timing-bad
+capture-timing:
+	@mkdir -p $(dir $(CAPTURE_LOG))
+	@status=0; $(foreach corner,SS FF, \
+	  CAPTURE_CORNER=$(corner) CAPTURE_LIBS="$(strip $(call view_libs,$(corner)))" $(CAPTURE_ENV) \
+	    $(CAPTURE_RUN) scripts/capture_timing.tcl > $(CAPTURE_LOG)_$(corner).log 2>&1 || status=1; \
+	  grep -q '^CAPTURE TIMING DONE' $(CAPTURE_LOG)_$(corner).log || status=1; \
+	  grep -E '^(domain|capture|xsource|FAIL|CAPTURE)' $(CAPTURE_LOG)_$(corner).log;) exit $$status
+
+# A missing database, constraints without a clock and constraints that ask
+# for 100 ps of hold margin must each fail with their own line
+# (tests/cases/capture_timing).
+CAPTURE_CASES = missing_database:'FAIL input' no_clock:'FAIL the constraints create no clock' \
+  hold_margin:'FAIL SS: hold between domains misses'
+
+capture-timing-bad:
+	@mkdir -p $(dir $(CAPTURE_LOG))
+	@status=0; for case in $(CAPTURE_CASES); do \
+	  name=$${case%%:*}; says=$${case#*:}; log=$(CAPTURE_LOG)_$$name.log; \
+	  CAPTURE_CORNER=SS CAPTURE_LIBS="$(strip $(call view_libs,SS))" $(CAPTURE_ENV) \
+	    env $$(cat tests/cases/capture_timing/$$name.env) $(CAPTURE_RUN) scripts/capture_timing.tcl > $$log 2>&1; \
+	  result=$$?; \
+	  grep -E '^FAIL|^CAPTURE' $$log | sed "s/^/$$name: /"; \
+	  if [ $$result -ne 0 ] && grep -q "^$$says" $$log; then \
+	    echo "$$name: the capture timing check failed, as it must"; \
+	  else echo "$$name: the capture timing check did not fail with '$$says'"; status=1; fi; \
+	done; \
+	exit $$status
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, SPEF, one SDC per mode and Liberty models of
-# each mode and corner, written into build/views/ from the last routed
-# database and checked there. make views-release copies the LEF, Liberty and
-# SDC views into views/ for the commit. make views-bad shows the checks fail
-# on damaged copies (tests/cases/views).
+# each mode and corner at both speed grades, written into the part's views
+# folder (build/views, build/derivative/views) from its last routed database
+# and checked there. make views-release copies the LEF, Liberty and SDC views
+# into views/ or views/derivative/ for the commit. make views-bad shows the
+# checks fail on damaged copies (tests/cases/views).
 include tools/views.mk
 
 # CI
-# Runs on every landing. Every step runs even when an earlier one has failed,
-# and its verdict, time and log (build/ci/STEP.log) are listed at the end. The
-# unit testbenches, the assertion runs and the failing cases of the testbench
-# run in make own-checks, outside CI.
-CI_STEPS = flow equiv signoff-early floorplan floorplan-bad flow-bad signoff-bench
-CI_LOGS  = $(CURDIR)/build/ci
-CI_LIMIT = 3600
-CI_CORES = 8
+# Runs on every landing. The default part and the derivative each run their
+# steps in their own build folder (PART_BUILD), side by side in one make.
+# Every step runs even when another has failed, and the verdict, time and log
+# of each (build/ci/PART-STEP.log) are listed at the end and kept in
+# build/ci/steps.txt. The unit testbenches, the assertion runs and the failing
+# cases of the testbench run in make own-checks, outside CI.
+CI_PARTS            = default derivative
+CI_STEPS            = flow equiv signoff-early floorplan floorplan-bad flow-bad signoff-bench
+CI_STEPS_default    = $(CI_STEPS)
+CI_STEPS_derivative = flow equiv signoff-early floorplan signoff-bench
+CI_BENCH_default    = lock,design,bench,mutants,coverage
+CI_BENCH_derivative = lock,design,bench
+CI_LOGS    = $(CURDIR)/build/ci
+CI_LIMIT   = 3600
+CI_CORES   = 8
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
+CI_OUT     = $(patsubst $(CURDIR)/%,%,$(PART_BUILD))
 
-# Sign-off runs one at a time on a machine, so a step waits for any other run
-# to end. The bracket keeps the pattern from matching this shell.
-SIGNOFF_WAIT = waited=0; while pgrep -f '[/]opt/signoff run' > /dev/null; do sleep 20; waited=$$((waited + 20)); done; \
-  echo "waited $$waited s for another sign-off run"
+# LANES
+# Each part's flow and early sign-off run, the longest chain, takes a lane of
+# three cores. The other steps run one after another in a third lane of two
+# cores, so CI never takes more than CI_CORES.
+CI_SLOTS                    = 3
+CI_STEP_CORES               = 2
+CI_STEP_CORES_flow          = 3
+CI_STEP_CORES_signoff-early = 3
+CI_LANE = $(filter $(addsuffix .%,$(CI_PARTS)), \
+  derivative.signoff-bench default.equiv derivative.equiv default.floorplan default.floorplan-bad \
+  default.flow-bad derivative.floorplan default.signoff-bench)
 
-.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
+# The steps after the flow take its placement as it stands, because they run
+# side by side and must not rewrite its stage keys at the same time.
+CI_PLACED = -o $(STAMPS)/synth.done -o $(STAMPS)/global_place.done
+
+# A whole sign-off run takes most of the machine, so a step waits until none
+# is running. Partial runs (--only, --early) are not waited for, so that the
+# two parts' sign-off steps can run side by side. The bracket keeps the
+# pattern from matching the shell of this line.
+SIGNOFF_WAIT = waited=0; \
+  while pgrep -af '[/]opt/signoff run' | grep -qv -e ' --only' -e ' --early'; do \
+    sleep 20; waited=$$((waited + 20)); done; \
+  echo "waited $$waited s for a whole sign-off run"
+
+# A step's make gets no job slots from the make that starts it, because the
+# flow's make would otherwise start its stages in parallel. Note that it gets
+# no -n either, so make -n ci runs the steps.
+CI_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+
+.PHONY: ci ci-all $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI_LOGS)
-	@rm -f $(CI_LOGS)/steps.txt
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if timeout $(CI_LIMIT) $(MAKE) --no-print-directory ci-step-$$step > $(CI_LOGS)/$$step.log 2>&1; \
-	  then verdict=PASS; else verdict=FAIL; fi; \
-	  printf "%s %-14s %5d s\n" $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(CI_LOGS)/steps.txt; \
-	  [ $$verdict = PASS ] || tail -5 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
-	done; \
+	@rm -f $(CI_LOGS)/steps.txt $(CI_LOGS)/*.result $(CI_LOGS)/*.pass
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_SLOTS) ci-all; \
+	{ $(foreach part,$(CI_PARTS),$(foreach step,$(CI_STEPS_$(part)), \
+	  cat $(CI_LOGS)/$(part).$(step).result 2> /dev/null \
+	    || printf "FAIL %-10s %-14s     - s  not run\n" $(part) $(step);)) } > $(CI_LOGS)/steps.txt; \
+	echo; cat $(CI_LOGS)/steps.txt; \
+	grep '^FAIL' $(CI_LOGS)/steps.txt | while read verdict part step rest; do \
+	  echo "$$part $$step:"; tail -5 $(CI_LOGS)/$$part-$$step.log 2> /dev/null | sed 's/^/    /'; done; \
 	passed=$$(grep -c '^PASS' $(CI_LOGS)/steps.txt); \
 	failed=$$(grep -c '^FAIL' $(CI_LOGS)/steps.txt); \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
-ci-step-signoff-bench:
-	@$(SIGNOFF_WAIT)
-	signoff run signoff/pta.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+ci-all: $(foreach part,$(CI_PARTS),$(addprefix ci-run-$(part).,$(CI_STEPS_$(part))))
+
+# Steps that read a part's placement wait for its flow, and each step of the
+# third lane waits for the one before it.
+$(foreach part,$(CI_PARTS),$(eval \
+  $(addprefix ci-run-$(part).,$(filter-out flow signoff-bench,$(CI_STEPS_$(part)))): ci-run-$(part).flow))
+$(foreach pair,$(join $(wordlist 2,$(words $(CI_LANE)),$(CI_LANE)),$(addprefix :,$(CI_LANE))), \
+  $(eval ci-run-$(subst :,: ci-run-,$(pair))))
+
+# A step whose part has no placement fails without running.
+CI_CORES_OF_STEP = $(or $(CI_STEP_CORES_$(patsubst .%,%,$(suffix $*))),$(CI_STEP_CORES))
+
+ci-run-%:
+	@part=$(basename $*); step=$(patsubst .%,%,$(suffix $*)); log=$(CI_LOGS)/$$part-$$step.log; \
+	start=$$(date +%s); \
+	if [ $$step != flow ] && [ $$step != signoff-bench ] && [ ! -f $(CI_LOGS)/$$part.flow.pass ]; then \
+	  echo "not run: the flow of part $$part failed" > $$log; verdict=FAIL; \
+	elif timeout $(CI_LIMIT) $(CI_ENV) $(MAKE) --no-print-directory ci-step-$$step PART=$$part \
+	    CI_STEP_CORES=$(CI_CORES_OF_STEP) FLOW_THREADS=$(CI_CORES_OF_STEP) > $$log 2>&1; then \
+	  verdict=PASS; touch $(CI_LOGS)/$*.pass; \
+	else verdict=FAIL; fi; \
+	printf "%s %-10s %-14s %5d s  build/ci/%s\n" $$verdict $$part $$step $$(( $$(date +%s) - start )) $$part-$$step.log \
+	  | tee $(CI_LOGS)/$*.result
 
 ci-step-flow:
 	$(MAKE) --no-print-directory ci-flow
 
 ci-step-equiv:
-	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv $(CI_PLACED)
 
 # The DEF is written by ci-flow's checks and must be from this placement.
 ci-step-signoff-early:
 	test $(PLACED_DEF) -nt $(FLOW_RESULTS)/3_3_place_gp.odb
 	@$(SIGNOFF_WAIT)
-	signoff run signoff/pta.toml -j $(CI_CORES) --early $(PLACED_DEF) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_STEP_CORES) --early $(PLACED_DEF) --out $(CI_OUT)/signoff-early
 
 ci-step-floorplan:
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place $(CI_PLACED)
 
 ci-step-floorplan-bad:
-	$(MAKE) --no-print-directory check-floorplan-bad CHECK_STAGE=global_place
+	$(MAKE) --no-print-directory check-floorplan-bad CHECK_STAGE=global_place $(CI_PLACED)
 
 ci-step-flow-bad:
-	$(MAKE) --no-print-directory ci-flow-bad
+	$(MAKE) --no-print-directory ci-flow-bad $(CI_PLACED)
+
+ci-step-signoff-bench:
+	@$(SIGNOFF_WAIT)
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_STEP_CORES) --only $(CI_BENCH_$(PART)) --out $(CI_OUT)/signoff-ci
 
 # PROTOCOL MODEL CHECK
 # Both Murphi models and their planted faults, outside CI (about nine minutes)
@@ -672,37 +838,59 @@ model:
 	$(MAKE) -C model check mutant
 
 # SIGN-OFF
-# Rebuilds the layout to GDS and the hand-off views, and runs the sign-off
-# command on them beside the project's own checks that the command does not
-# make.
+# make signoff rebuilds both parts to GDS with their hand-off views and runs
+# the sign-off command on each, one part after the other, beside the
+# project's own checks that the command does not make. make signoff-part
+# signs off the part that PART names.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
-SIGNOFF_OUT   = build/signoff/pta
+ifeq ($(PART),derivative)
+SIGNOFF_CONFIG = signoff/pta_derivative.toml
+SIGNOFF_OUT    = build/signoff/pta_derivative
+FROZEN_START   = release-1.4
+else
+SIGNOFF_CONFIG = signoff/pta.toml
+SIGNOFF_OUT    = build/signoff/pta
+FROZEN_START   = release-1.3
+endif
 SIGNOFF_FLAGS ?=
 
 # The planted faults run make in copies of the project, so this make's own
 # flags (a dry run or -k, say) must not reach them.
 SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 
-.PHONY: signoff own-checks
-signoff: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views release-1.3
+.PHONY: signoff signoff-part own-checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-part PART=default || status=1; \
+	$(MAKE) --no-print-directory signoff-part PART=derivative || status=1; \
+	exit $$status
+
+signoff-part: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views $(FROZEN_START)
 	@$(SIGNOFF_WAIT)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
-	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 	  > $(SIGNOFF_OUT).log 2>&1 & signoff_pid=$$!; \
+	if [ $(PART) = derivative ]; then \
+	  $(MAKE) --no-print-directory derivative-power > build/signoff/derivative_power.out 2>&1 & power_pid=$$!; fi; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory speed-grade-power POWER_RUN=$(SIGNOFF_OUT) || status=1; \
+	if [ $(PART) = derivative ]; then \
+	  wait $$power_pid || status=1; cat build/signoff/derivative_power.out; \
+	else $(MAKE) --no-print-directory speed-grade-power POWER_RUN=$(SIGNOFF_OUT) || status=1; fi; \
 	exit $$status
 
 # The unit testbenches with their failing cases, the top testbench's failing
 # cases and its assertion runs, scan shift, the four-state reset check and the
 # rate switch run on the routed netlist, the rate switch run with SS and FF
-# delays over three seeds at the period of each speed grade, the clock tree,
+# delays over three seeds at the period of each speed grade, scan capture
+# timing, the abstract's signal pins against release 1.4's, the clock tree,
 # outline and threshold figures of the routed database, and the floorplan and
 # spare check of the final layout. The equivalence proof of the placed
-# netlist must fail on a changed gate. For the release 1.1 patch the patch's
+# netlist must fail on a changed gate. For the default part its synthesized
+# netlist is proved equal to release 1.4's, and the same proof must fail on
+# a changed gate. For the release 1.1 patch the patch's
 # two proofs, the same failing proof on the patched netlist and the patch
 # stage's stops on a bad net and a used spare run instead. Every step runs,
 # and the target fails if any of them failed.
@@ -715,6 +903,8 @@ own-checks: $(FINAL_DONE)
 	$(MAKE) --no-print-directory netsim-rate-sdf-grades || status=1; \
 	$(MAKE) --no-print-directory negative-scripts-bad NETSIM_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory gate-enable-slack gate-enable-slack-bad || status=1; \
+	$(MAKE) --no-print-directory capture-timing capture-timing-bad || status=1; \
+	$(MAKE) --no-print-directory lef-pins-check || status=1; \
 	$(MAKE) --no-print-directory physical-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
 	  TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
@@ -729,29 +919,52 @@ own-checks: $(FINAL_DONE)
 	else \
 	  $(MAKE) --no-print-directory equiv-bad || status=1; \
 	fi; \
+	if [ $(PART) = default ]; then \
+	  $(MAKE) --no-print-directory equiv-release-1.4 equiv-release-1.4-bad || status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
 	exit $$status
 
 # RELEASE
-# From a clean checkout: release 1.3's layout from its commit (the start of
-# the frozen check), the layout to GDS, the views, the sign-off command with
+# From a clean checkout: release 1.3's and release 1.4's layouts from their
+# commits (the starts of the two parts' frozen checks), the default part to
+# GDS with its routed DEF held to release 1.4's SHA-256, the derivative laid
+# out afresh, both parts' views, and for each part the sign-off command with
 # the release bars (every check, the faults marked for release too, and no
-# open item), and beside it the project's own checks. The sign-off's output
-# is kept in a log and printed once both have ended.
+# open item) beside the project's own checks. The parts are signed off one
+# after the other, and each sign-off's output is kept in a log and printed
+# once its own checks have ended.
+ifeq ($(PART),derivative)
+RELEASE_OUT = build/signoff/release_derivative
+else
 RELEASE_OUT = build/signoff/release
+endif
 
-.PHONY: release
-release: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views release-1.3
+.PHONY: release release-part
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory release-1.3 release-1.4 || status=1; \
+	$(MAKE) --no-print-directory default-def-check || status=1; \
+	$(MAKE) --no-print-directory release-part PART=default || status=1; \
+	$(MAKE) --no-print-directory release-part PART=derivative || status=1; \
+	if [ $$status -eq 0 ]; then echo "RELEASE PASS"; else echo "RELEASE FAIL"; fi; \
+	exit $$status
+
+release-part: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views $(FROZEN_START)
 	@$(SIGNOFF_WAIT)
 	@mkdir -p $(dir $(RELEASE_OUT))
 	@status=0; \
-	$(SIGNOFF_ENV) signoff run signoff/pta.toml -j $(CI_CORES) --release --out $(RELEASE_OUT) \
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --release --out $(RELEASE_OUT) \
 	  > $(RELEASE_OUT).log 2>&1 & signoff_pid=$$!; \
+	if [ $(PART) = derivative ]; then \
+	  $(MAKE) --no-print-directory derivative-power > build/signoff/derivative_power.out 2>&1 & power_pid=$$!; fi; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(RELEASE_OUT).log; \
-	$(MAKE) --no-print-directory speed-grade-power POWER_RUN=$(RELEASE_OUT) || status=1; \
-	if [ $$status -eq 0 ]; then echo "RELEASE PASS"; else echo "RELEASE FAIL"; fi; \
+	if [ $(PART) = derivative ]; then \
+	  wait $$power_pid || status=1; cat build/signoff/derivative_power.out; \
+	else $(MAKE) --no-print-directory speed-grade-power POWER_RUN=$(RELEASE_OUT) || status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "RELEASE PART PASS $(PART)"; else echo "RELEASE PART FAIL $(PART)"; fi; \
 	exit $$status
 
 # POWER
@@ -799,10 +1012,49 @@ speed-grade-power-bad:
 	[ -n "$(SPEED_GRADE_CASES)" ] || { echo "FAIL no cases"; status=1; }; \
 	exit $$status
 
+# DERIVATIVE POWER AND IR DROP
+# The locked limits set power.macro_mw.fakeram_256x64, and the sign-off
+# command refuses a macro power for a macro that the layout lacks, so the
+# derivative's own configuration cannot run its power and ir checks
+# (signoff/pending). This target runs those two checks of the command on a
+# copy of the derivative's configuration whose copy of the locked limits
+# lacks that one key, for the workload and for the full-traffic window, and
+# scales both to the speed grade's clock. The copies are written into the
+# build folder and fail unless exactly that one line was left out.
+DPOWER = $(CURDIR)/build/derivative/power
+
+.PHONY: derivative-power
+derivative-power:
+	@mkdir -p $(DPOWER)
+	@grep -v '^macro_mw\.fakeram_256x64 ' signoff/pta.limits.toml > $(DPOWER)/pta.limits.toml
+	@test $$(diff signoff/pta.limits.toml $(DPOWER)/pta.limits.toml | grep -c '^<') = 1 \
+	  || { echo "FAIL the copy of the locked limits does not lack exactly one line"; exit 1; }
+	@sed 's|"signoff/pta.limits.toml"|"build/derivative/power/pta.limits.toml"|' signoff/pta_derivative.toml \
+	  > $(DPOWER)/pta_derivative_power.toml
+	@grep -q 'build/derivative/power/pta.limits.toml' $(DPOWER)/pta_derivative_power.toml \
+	  || { echo "FAIL the derivative's configuration does not include the locked limits"; exit 1; }
+	@{ echo 'include = ["build/derivative/power/pta_derivative_power.toml"]'; \
+	  sed -n '/^\[power\]/,$$p' signoff/pta_full_traffic.toml; } > $(DPOWER)/pta_derivative_full_traffic.toml
+	@mkdir -p build/signoff
+	@status=0; \
+	$(SIGNOFF_ENV) signoff run build/derivative/power/pta_derivative_power.toml -j 2 --only power,ir \
+	  --out build/signoff/derivative_power > build/signoff/derivative_power.log 2>&1 & workload=$$!; \
+	$(SIGNOFF_ENV) signoff run build/derivative/power/pta_derivative_full_traffic.toml -j 2 --only power,ir \
+	  --out build/signoff/derivative_full_traffic > build/signoff/derivative_full_traffic.log 2>&1 & window=$$!; \
+	wait $$workload || status=1; wait $$window || status=1; \
+	for run in derivative_power derivative_full_traffic; do \
+	  echo "$$run:"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|error run' build/signoff/$$run.log; done; \
+	$(SPEED_GRADE_POWER) --power-max 77.8 build/signoff/derivative_power/report.json || status=1; \
+	$(SPEED_GRADE_POWER) build/signoff/derivative_full_traffic/report.json || status=1; \
+	exit $$status
+
 # IR-DROP FEED POINTS
-# signoff/power_sources.toml is generated from the routed DEF: the chip's M8
-# straps every 12 um for each net cross the block's M7 straps.
+# signoff/power_sources.toml (signoff/power_sources_derivative.toml for the
+# derivative) is generated from the part's routed DEF: the chip's M8 straps
+# every 12 um for each net cross the block's M7 straps.
+POWER_SOURCES = signoff/power_sources$(if $(filter derivative,$(PART)),_derivative).toml
+
 .PHONY: power-sources
 power-sources: $(FINAL_DONE)
 	python3 scripts/power_sources.py $(FINAL_RESULTS)/6_final.def --pitch 12 --first 6 \
-	  --output signoff/power_sources.toml
+	  --output $(POWER_SOURCES)

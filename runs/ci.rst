@@ -27,7 +27,7 @@ steps waited for them first. The times below leave that wait out.
    * - floorplan
      - pass
      - 1
-     - FLOORPLAN CHECK PASSED
+     - FLOORPLAN CHECK 12
    * - floorplan-bad
      - pass
      - 2
@@ -181,3 +181,147 @@ M1. After the check was corrected (commit cdbe093) both ``make
 ci-step-floorplan`` and ``make ci-step-floorplan-bad`` ran again on the same
 global placement: the first passes and the second fails on the flipped macro,
 as it must. The whole ``make ci`` was not run again after that commit.
+
+Two parts side by side
+----------------------
+
+The last CI run before this change, in a clean clone of b199e3a beside the
+record run, took 32 minutes 19 seconds. Release 1.4's record says that the
+sign-off wait missed the record run. The step logs of that run show
+otherwise::
+
+  default signoff-early: waited 460 s for another sign-off run
+  default signoff-bench: waited 0 s for another sign-off run
+
+The record run's log ended at 13:58:37 and the early step's wait ended 28 s
+later, at its next poll, so the wait saw that run. The record put the 460 s
+down to the bench step. The early step's own 838 s then ran beside a
+``--only faults`` run and other work.
+
+We still found a fault in the wait. A sign-off run shows in the process table
+as the sign-off's Python with the command after it::
+
+  6092 /opt/eda/bin/python3 -I -B -c import sys; ... sys.exit(main()) /opt/signoff run signoff/pta.toml --only lock,design --out build/ci-probe
+
+The old pattern ``[/]opt/signoff run`` matches every run, partial or whole.
+CI's steps therefore waited for other engineers' ``--only`` runs (one probe
+of the old wait held for 200 s while partial runs of other work went on, a
+``--only crossings`` run of the derivative among them), and with two parts
+the two early runs would have waited for each other. Only whole runs are limited to one at a time, so the wait now
+skips lines with ``--only`` or ``--early``. The bracket still keeps the
+pattern off the shell that runs it. We checked it on the work tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs on the machine
+     - Wait
+   * - none
+     - ``waited 0 s for a whole sign-off run``
+   * - two partial runs (``--only power,ir`` of the derivative, ``--only lock,design``)
+     - ``waited 0 s``
+   * - a whole run (``signoff run signoff/pta.toml -j 1``, stopped after 45 s)
+     - ``waited 60 s``, ended at the first poll after the run stopped
+
+CI now runs both parts. Each part builds in its own folder (``build`` or
+``build/derivative``) and runs the flow through global placement with its
+checks, equivalence, the early sign-off run and the floorplan check. The
+default part also runs the two failing cases and lock, design, bench,
+mutants and coverage. The derivative runs lock, design and bench. The steps
+run in three lanes within the 8 cores:
+
+- each part's flow (3 threads) and then its early run (``-j 3``), which is
+  the longest chain
+- every other step one after another on 2 cores, the derivative's bench
+  first and the default part's bench last
+
+The steps after the flow take its placement with ``-o`` on the stage stamps,
+so that steps running at once never rewrite the same stage keys.
+
+Where the time goes
+-------------------
+
+The early run is the long step. It times five modes at three corners, then
+audits the SDC of each mode at SS, and its own scheduler ran two to four of
+these jobs at once. On the default part at ``-j 4`` the 15 timing jobs took
+7 minutes 16 seconds alone and the five audits about 5 minutes each. The
+bench step's mutants take most of its time (374 of 377 s at ``-j 8``).
+
+.. list-table:: Step times (s)
+   :header-rows: 1
+
+   * - Step
+     - b199e3a, serial, beside the record run
+     - Alone, 8 cores
+     - Both parts in lanes, default
+     - Both parts in lanes, derivative
+   * - flow
+     - 126
+     - 81
+     - 125
+     - 129
+   * - equiv
+     - 81
+     - not measured
+     - 86
+     - 80
+   * - signoff-early
+     - 1,298 (460 of them waiting)
+     - not measured (timing jobs 436 at ``-j 4``)
+     - 1,517
+     - 1,516
+   * - floorplan
+     - 2
+     - not measured
+     - 2
+     - 2
+   * - floorplan-bad
+     - 5
+     - not measured
+     - 6
+     - not run
+   * - flow-bad
+     - 6
+     - not measured
+     - 7
+     - not run
+   * - signoff-bench
+     - 416
+     - 377
+     - 823
+     - 139
+   * - CI
+     - 32 min 19 s
+     -
+     - 27 min 29 s
+     -
+
+CI alone, from a clean copy of 372f57b with the work tree's changes, an empty
+HOME and a fresh build folder, ran ``.ci/run`` in 27 minutes 29 seconds, with
+``12 passed, 0 failed``. Other engineers' layouts and partial
+sign-off runs went on beside it, so the times are not those of an idle
+machine.
+
+Not run or open
+---------------
+
+- The alone figures of equivalence, the floorplan checks and the early
+  run's audits were lost.
+  ``make -n ci`` (and later ``make -p -n -q ci-all``) ran the steps for real
+  in the work tree, because each step's make starts without the caller's
+  flags, and those runs went on beside the serial measurement from 19:00 and
+  beside the first run in lanes from 19:40. Both were discarded. The second
+  one also wrote CI's own sign-off folders and the flow checks' DEF in
+  ``build/`` and ``build/derivative/`` of the work tree.
+- The first run with both parts, with make free to pick the order, started
+  the two early runs 2 minutes 40 seconds after the flows ended, behind
+  equivalence and the floorplan checks. The lanes fix that order.
+- CI alone still misses the 20 minute aim. Each early run took 25 minutes
+  at ``-j 3`` (it took 14 at ``-j 8`` in b199e3a's run), and it waits on the
+  flow, so the chain of flow and early run sets CI's time. The first run
+  with both parts used 112 core-minutes of user time, so on 8 cores CI can't
+  go under 14 minutes without dropping a check. More cores for the early
+  runs (and fewer for the default part's bench, which ended 4 minutes before
+  them) were not tried.
+- The derivative runs no mutants or coverage, and neither floorplan check
+  failing case is run on it.
