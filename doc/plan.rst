@@ -1335,6 +1335,46 @@ Protocol model check section describes, stage for stage, and that model is
 not changed for the derivative. Only the width of each SRAM differs, which the
 model does not represent.
 
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the released part's outline, pins and core, and six
+macros, which ``flow/floorplan_derivative.tcl`` places by cell name.
+
+- ``u_replay/u_sram_0`` (bytes 0 to 15) stands against the west edge of the
+  core, mirrored so that its pin column faces east, and ``u_sram_1`` (bytes
+  16 to 31) against the east edge, unmirrored, with its pins facing west.
+  Each faces the half of the south edge whose byte lanes it holds. Their
+  lower left corners are at x 1.112 and 179.280 um, which centres each pin
+  column on an M5 track.
+- Both stand flush with the north edge of the core (y 13.44 to 97.44 um), so
+  about 10 um of rows under each SRAM's halo stay open to standard cells.
+  The read data pins are the lowest of the pin column (y 13.4 to 50.0 um),
+  nearest the south edge.
+- Register file ``i`` is centred on quarter ``i`` of the core and moved onto
+  its supply window and out of an SRAM's pin channel where needed (x 27.928,
+  70.120, 118.792 and 160.840 um, y 63.84 um, all R0).
+- A gap under 20 um between two macros holds a soft placement blockage from
+  the foot of the register file to the top of the core.
+- The eight registers of ``u_tx/credit`` are kept in a placement region of
+  x 147.28 to 169.28 um and y 1.08 to 25.0 um, beside the ``tp_tx_credit``
+  pin. That input arrives 550 ps into the cycle at the east end of the south
+  edge, and SRAM 1 covers the area north of that end, so unguided placement
+  put the counter 83 um from the pin and missed setup by 20.3 ps at SS.
+
+The SRAMs stand at the ends of the core because in the middle of each half,
+or back to back at the centre, each became a wall inside the standard-cell
+area, and the traffic between its two sides overflowed the global routes in
+the 10 um strip under it (run record Derivative floorplan). Two
+fakeram_256x128 cover the same area as four fakeram_256x64, so the starting
+utilization stays at the released part's.
+
+The derivative uses the released part's power grid, with fakeram_256x128 in
+the macro grid in place of fakeram_256x64. The M5 straps cross each SRAM
+every 5.4 um and drop onto its M4 rails, three straps of each net across its
+width, and the M7 straps, and so the feed points where the chip's M8 straps
+cross them, are the released part's.
+
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
