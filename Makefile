@@ -512,12 +512,15 @@ picture: $(STAMPS)/place.done
 	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_FILE=$(CURDIR)/doc/figures/placed.png \
 	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
-# doc/figures/routed.png is made by this target from the routed DEF. At 500
-# pixels wide the drawn wires keep the file under 300 KB for the README.
+# doc/figures/routed.png (routed_derivative.png for the derivative) is made
+# by this target from the routed DEF. At 500 pixels wide the drawn wires keep
+# the file under 300 KB for the README.
+ROUTED_PICTURE = doc/figures/routed$(if $(filter derivative,$(PART)),_derivative).png
+
 .PHONY: picture-routed
 picture-routed: $(FINAL_DONE)
 	mkdir -p doc/figures
-	PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/doc/figures/routed.png PICTURE_WIDTH=500 \
+	PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$(ROUTED_PICTURE) PICTURE_WIDTH=500 \
 	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1
 
 .PHONY: flow-versions

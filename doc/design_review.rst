@@ -557,8 +557,10 @@ showed the figure.
        ``flow/floorplan_derivative.tcl``, designed from the data flow and
        chosen from two arrangements judged at placement and global route;
        the floorplan check has a six-macro variant.
-     - Run record Derivative floorplan (the arrangements and their figures)
-       and ``make check-floorplan PART=derivative`` with its failing case.
+     - Run record Derivative floorplan: of three arrangements only the SRAMs
+       at the core's edges kept the global routes free of overflow (0, 12
+       and 33 tracks). ``make check-floorplan PART=derivative`` passes on
+       layout L3 and fails on a copy with ``u_sram_1`` mirrored; both ran.
    * - V2
      - medium
      - The claim that cycle counts and both speed grades stand had no timing
@@ -568,10 +570,12 @@ showed the figure.
        to 6, which the locked testbench rejects.
      - The specification ties the claim to the derivative's own timing at
        909.1 ps by path class at global placement, and to its sign-off.
-     - ``make path-classes PART=derivative`` at global placement (run record
-       Derivative floorplan), the derivative's sign-off setup at both speed
-       grades, and the locked testbench's NAK-to-replay count of 5 on the
-       derivative's RTL and netlists.
+     - ``make path-classes PART=derivative``: no macro path within 50 ps of
+       failing at global placement in any arrangement; the transport credit
+       input failed instead (-76.9 ps), which a placement region closed.
+       Sign-off setup on L3 +12.7 ps at 1.1 GHz and +103.6 ps at 1.0 GHz;
+       the locked testbench counts 5 cycles from NAK to replay on the
+       derivative's RTL and netlists (run record Release 1.5).
    * - V3
      - low
      - The derivative's 8.0 mW a macro was not marked as an estimate, its
@@ -581,8 +585,10 @@ showed the figure.
        256x64 for the same bits, gives 8.8 mW at 1.1 GHz, takes the pin
        capacitance from the Liberty view, and states the targets (70.7 and
        77.8 mW, 2% a rail).
-     - The derivative's sign-off power and IR-drop checks and
-       ``make speed-grade-power PART=derivative`` (run record Release 1.5).
+     - ``make derivative-power`` (the command's power and ir checks, which
+       its own configuration cannot run): 66.91 mW at 1.0 GHz, 73.52 mW
+       scaled, IR drop 1.03% and 1.01%, 1.16% and 1.13% at full traffic
+       (run record Release 1.5).
    * - V4
      - low
      - The specification said a macro is clocked in about half the shift
@@ -613,12 +619,19 @@ showed the figure.
        with no constraint and no protocol behind them.
      - The integration notes state the capture protocol, and the capture
        mode has its own constraints (``constraints/scan_capture.sdc``).
-     - ``make capture-timing`` on both parts at SS and FF (run record Scan
-       capture).
+     - ``make capture-timing`` at SS and FF: hold between domains +20.0 ps
+       (default) and +20.1 ps (derivative's first layout) at FF, so no flop
+       is masked for timing; it fails on a missing database, a clock-less
+       SDC and 100 ps of hold margin (run record Scan capture).
    * - H3
      - medium
      - CI took 32 minutes beside a whole sign-off run, and its wait for a
        running sign-off missed that run.
-     - The wait's process pattern is fixed, and CI covers both parts, with
-       their flows, early sign-offs and equivalence side by side.
-     - ``.ci/run`` alone from a clean clone (run record First CI run).
+     - The logs showed the wait had seen the record run (460 s), but the
+       pattern also held CI for other partial runs, and would have held the
+       two parts' early runs for each other, so it now waits only for whole
+       runs. CI covers both parts, their flows, early sign-offs and
+       equivalence side by side.
+     - ``.ci/run`` from a clean copy: 12 steps passed in 27 min 29 s, beside
+       other work, over the 20-minute aim; the two early sign-off runs set
+       its length (run record First CI run).

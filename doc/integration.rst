@@ -1223,6 +1223,129 @@ and the 21 APB input bits that no logic reads (``apb_paddr[1:0]``,
 view is damaged (a LEF and a Liberty file cut off, a clock period changed, a
 port delay removed), and passes only when each copy fails its own check.
 
+Derivative part
+---------------
+
+The derivative holds the replay buffer in two fakeram_256x128 instead of four
+fakeram_256x64, so it has six macros and ten macro clock pins. The chip takes
+it in release 1.4's place with no change: outline, pins, pin order, ports,
+supply straps and feed points are release 1.4's, its abstract LEF is byte
+for byte release 1.4's (``make lef-pins-check PART=derivative`` holds the
+1,156 signal pins to it), and its timing models have the same ports and arcs
+as the released part's. Only the delays in the models differ. Function,
+registers, cycle counts, both speed grades and every rule of these notes are
+the released part's. The figures below were read from the derivative's
+layout L3 (DEF SHA-256 c2135546...), built by ``make gds PART=derivative``.
+
+.. list-table:: Macros of the derivative (lower left corner, um)
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Place
+     - Bytes or lanes
+   * - ``u_replay/u_sram_0/u_macro``
+     - fakeram_256x128, MY
+     - 1.112, 13.440
+     - bytes 0 to 15 of every beat
+   * - ``u_replay/u_sram_1/u_macro``
+     - fakeram_256x128, R0
+     - 179.280, 13.440
+     - bytes 16 to 31
+   * - ``u_egress/u_rf_0`` to ``u_rf_3``
+     - fakeregfile_128x64, R0
+     - x 27.928, 70.120, 118.792, 160.840; y 63.840
+     - lanes 8i to 8i+7
+
+.. list-table:: Clock arrivals of the derivative (``make clock-arrivals PART=derivative``)
+   :header-rows: 1
+
+   * - Clock at the pin
+     - Tree
+     - Mode
+     - Sinks
+     - SS earliest, mean, latest (ps)
+     - FF earliest, mean, latest (ps)
+   * - clk_g4
+     - core
+     - func_g4
+     - 8,035
+     - 224.6, 252.8, 291.4
+     - 129.7, 150.4, 174.6
+   * - clk_g3
+     - core
+     - func_g3
+     - 8,035
+     - 223.4, 251.0, 289.1
+     - 129.7, 150.1, 174.0
+   * - clk_pcie
+     - switch-port side
+     - func_g4, func_g3
+     - 2,164
+     - 203.4, 224.3, 247.2
+     - 124.3, 137.4, 152.0
+   * - clk_apb
+     - APB side
+     - func_g4, func_g3
+     - 41
+     - 123.3, 133.9, 146.3
+     - 78.6, 84.9, 91.5
+   * - scan_clk
+     - core
+     - scan_shift
+     - 8,035
+     - 226.3, 254.2, 292.4
+     - 130.9, 151.3, 175.3
+
+The mean core arrival is within 2 ps of the released part's, so a chip that
+balances its port registers to one part suits the other. The derivative has
+127 clock gates (the released part 129). Their enables are met in every
+mode (``make gate-enable-slack PART=derivative``): in func_g4 setup +178.2 ps
+at SS and +486.3 ps at FF at 1.1 GHz, +269.1 and +577.2 ps at 1.0 GHz, and
+hold +201.3 ps at SS and +99.6 ps at FF at either clock.
+
+.. list-table:: Power and static IR drop of the derivative (typical corner)
+   :header-rows: 1
+
+   * - Window
+     - Power, 1.0 GHz
+     - Power, 1.1 GHz (scaled)
+     - IR drop VDD, VSS at 1.0 GHz
+     - IR drop VDD, VSS at 1.1 GHz (bound)
+   * - Sign-off workload
+     - 66.91 mW
+     - 73.52 mW
+     - 1.03%, 1.01%
+     - 1.13%, 1.11%
+   * - Full traffic
+     - 79.84 mW
+     - 87.74 mW
+     - 1.16%, 1.13%
+     - 1.27%, 1.25%
+
+At the two SRAMs' supply pins the drop is 0.44 to 0.46% on VDD and 0.41 to
+0.43% on VSS on the workload, and at most 0.54% at full traffic, so the
+worst point of either rail stays at a register file (``u_egress/u_rf_2``).
+The power and IR-drop figures come from ``make derivative-power``, which runs
+the sign-off command's power and ir checks with 8.0 mW in each
+fakeram_256x128 and 2.5 mW in each register file, because the derivative's
+own sign-off configuration cannot run them (README, Open). The 1.1 GHz
+figures are scaled and bounded as for the released part. The macro figures
+are estimates, so the drops are too. The chip's grid may therefore drop
+0.73% of the supply on VDD and 0.75% on VSS at full traffic in the 1.1 GHz
+derivative.
+
+The derivative's ten scan chains are stitched by the same rules: seven core
+chains of 1,141 to 1,143 flops, two switch-port chains of 1,080 and the APB
+chain of 37. The first core chain, whose strip holds no flop that a
+synchronous reset clears, ends on ``u_replay/sram_address[0][1]``, borrowed
+from the next strip, so that ``scan_out[0]`` is known after reset. Shift and
+capture timing, the capture protocol and the macro clocks in shift are as
+for the released part, with ten macro clock pins in place of twelve. The
+derivative carries 417 spare cells in 49 groups (the released part 349 in
+41), because more of its core is open to standard cells, with the same mix,
+names and rules.
+
 Where the figures come from
 ---------------------------
 

@@ -457,6 +457,51 @@ marked so, and a dash means the stage did not produce the figure.
      - 0
      - 6,499.3 um2 of cells (51.7% starting utilization)
      - `Release 1.4 <release_1_4.rst>`_
+   * - Default part at HEAD of release 1.5 (``make default-def-check``), 20:17
+     - GDS; routed DEF equal to release 1.4's (SHA-256 b7a0210b...95c)
+     - +26.0 ps (release 1.4's sign-off)
+     - 0
+     - +13.4 ps
+     - 0
+     - 0
+     - 6,499.3 um2 of cells
+     - `Release 1.5 <release_1_5.rst>`_
+   * - Derivative trials A, B and C (edges, halves, centre), 4 threads
+     - global route; B and C stopped at the overflow check
+     - A -0.5 ps, B +12.7 ps, C -1.8 ps (flow, after placement repair)
+     - \-
+     - \-
+     - A 0, B 12, C 33 tracks
+     - \-
+     - \-
+     - `Derivative floorplan <derivative_floorplan.rst>`_
+   * - Derivative L1 (arrangement A), 18:29, ``--only slack,electrical``
+     - GDS
+     - -20.3 ps (``tp_tx_credit`` to ``u_tx/credit[7]``)
+     - -20.3 ps
+     - +12.6 ps
+     - 0
+     - 0
+     - \-
+     - `Derivative floorplan <derivative_floorplan.rst>`_
+   * - Derivative L2, credit registers in a region, 19:01
+     - GDS; four-state reset run failed (chain 0 ended on a data flop)
+     - +28.2 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - \-
+     - `Derivative floorplan <derivative_floorplan.rst>`_
+   * - Derivative L3, scan stitch borrows a reset flop, 19:47, 8 threads
+     - GDS, sign-off except power, ir and the clock checks (20:27)
+     - +12.7 ps
+     - 0
+     - +12.9 ps
+     - 0
+     - 0
+     - 6,497.0 um2 of cells (51.8% starting utilization)
+     - `Release 1.5 <release_1_5.rst>`_
 
 The flow scripts were brought up on a development netlist before the full RTL
 was first synthesized. Those runs are left out, apart from the routing offset
