@@ -250,4 +250,16 @@ Verification of the derivative
   the derivative ``EQUIVALENT``; the sign-off's equiv 6 of 6 and rtl 7 of 7.
 - Crossings 18 of 18, the four-state reset run ``RESET X PASS``, scan shift
   through all ten chains with ten macro clock pins ``SCAN SHIFT PASS``.
-- Scan capture on both parts, at SS and FF (run record Scan capture).
+- Scan capture on L3 at SS and FF: no endpoint misses, worst hold between
+  domains +20.6 ps and inside a domain +13.7 ps at FF (run record Scan
+  capture).
+- The rate switch netlist run on L3 with SS and FF delays, three seeds, 40
+  switches each way under traffic, at both periods (``RATE SWITCH SDF PASS
+  12 of 12 runs``): shortest phase at the mux output 429 ps at SS and
+  442 ps at FF at 909.1 ps (floor 409 ps), 475 and 488 ps at 1,000 ps
+  (floor 450 ps); at the gated macro clock pins 424 and 436 ps, and 470 and
+  482 ps; no flit lost, repeated or reordered.
+- ``make own-checks PART=derivative`` on L3 ended ``OWN CHECKS PASS``,
+  among them the physical targets above, ``hold buffers 2179, at most
+  3351``, ``FLOORPLAN CHECK PASSED``, ``lef-pins`` (1,156 signal pins equal
+  to release 1.4's) and the failing cases of each check.

@@ -63,6 +63,20 @@ paths at FF:
      - +20.1
      - +909.7
      - +12.7
+   * - Derivative L3, SS
+     - +8,852.3
+     - +35.5
+     - +8,855.1
+     - +59.5
+     - +811.0
+     - +18.8
+   * - Derivative L3, FF
+     - +9,227.2
+     - +13.7
+     - +9,273.8
+     - +20.6
+     - +911.2
+     - +15.1
 
 No endpoint misses at either corner. Setup is far from binding at 100 MHz.
 
@@ -160,8 +174,11 @@ each failed with its own line:
 Not checked
 -----------
 
-- The derivative was timed on its first routed database only. A later
-  layout of it needs ``make capture-timing PART=derivative`` again.
+- The derivative rows above come from its first routed database. Its
+  final layout L3 was timed again by the derivative's own checks (``make
+  own-checks PART=derivative``), rows "Derivative L3": no endpoint misses,
+  worst hold between domains +20.6 ps at FF, again inside the rate mux
+  (``g4_enable`` to ``g3_other_meta``).
 - Capture is timed at SS and FF only, not at TT, and not by the sign-off
   command, which has no capture mode.
 - No pattern was generated and no capture cycle was simulated, so the mask
