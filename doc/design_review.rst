@@ -611,7 +611,8 @@ showed the figure.
      - Each release's history moved into the Release history document, and
        the README keeps the design, the picture, the targets of both parts,
        the make targets, how to build, test and sign off, and what is open.
-     - The README's line count (run record Release 1.5).
+     - The README has 306 lines (1,031 before); the history is in the
+       Release history document.
    * - H2
      - medium
      - Scan capture had never been timed. In a capture cycle every domain

@@ -263,3 +263,84 @@ Verification of the derivative
   among them the physical targets above, ``hold buffers 2179, at most
   3351``, ``FLOORPLAN CHECK PASSED``, ``lef-pins`` (1,156 signal pins equal
   to release 1.4's) and the failing cases of each check.
+
+Release run
+-----------
+
+``make release FLOW_THREADS=8 CI_CORES=10`` ran in a clean clone of 65139a7
+under ``/var/cache`` from 21:01. It rebuilt release 1.3 and release 1.4 from
+their commits (both DEFs equal to their signed-off hashes), built the default
+part and held its DEF to release 1.4's (``OK``), laid out the derivative
+afresh (DEF c2135546..., the same as L3), wrote both parts' views and ran the
+sign-off command with the release bars on each part, one after the other,
+beside its own checks. No lock folder lies beside that clone, so both runs
+give lock as not applicable; ``signoff run --only lock`` in the work tree at
+084fb19 passed on both configurations (3 of 3 and 2 of 2).
+
+Default part::
+
+  PASS  frozen       4 of 4 items passed, 368 s
+  PASS  power        7 of 7 items passed, 1455 s
+  PASS  slack        102 of 102 items passed, 1468 s
+  PASS  ir           2 of 2 items passed, 1664 s
+  PASS  clocks       49 of 49 items passed, 3300 s
+  PASS  faults       6 of 6 items passed, 690 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS pta: 31 passed; not applicable: lock, antenna, levels
+  power 70.01 mW at 1000 ps, 76.90 mW at 909.1 ps (at most 77.8): pass
+  IR drop VDD 1.03 % at 1000 ps, at most 1.13 % at 909.1 ps (at most 2): pass
+  IR drop VSS 1.01 % at 1000 ps, at most 1.11 % at 909.1 ps (at most 2): pass
+  SPEED GRADE POWER PASS
+  RELEASE PART PASS default
+
+Its own checks ended ``OWN CHECKS PASS``, with ``equivalence of pta.v and
+pta.v: exit 0, EQUIVALENT`` (the default part's synthesized netlist against
+release 1.4's) and its failing case ``NOT-EQUIVALENT (exit 1)``.
+
+Derivative part::
+
+  PASS  frozen       4 of 4 items passed, 290 s
+  PASS  rebuilt      20 of 20 items passed, 189 s
+  PASS  slack        102 of 102 items passed, 807 s
+  ERROR power        0 of 1 items passed, 1528 s
+          error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero [open: tool: ...]
+  ERROR ir           0 of 1 items passed, 1528 s
+  PASS  clocks       49 of 49 items passed, 2548 s
+  ERROR goals        8 of 9 items passed, 0 s
+          error power_mw: this run measured no figure power_mw; ...
+  PASS  faults       1 of 1 items passed, 259 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for pta_derivative: run once with --record, and commit it
+  SIGNOFF FAIL pta_derivative (not signed off): 27 passed; failed: power, ir, goals, record; not applicable: lock, antenna, levels
+  OWN CHECKS PASS
+  derivative_power: PASS power 7 of 7, PASS ir 2 of 2
+  derivative_full_traffic: PASS power 7 of 7, PASS ir 2 of 2
+  power 66.91 mW at 1000 ps, 73.52 mW at 909.1 ps (at most 77.8): pass
+  IR drop VDD 1.03 % at 1000 ps, at most 1.13 % at 909.1 ps (at most 2): pass
+  IR drop VSS 1.01 % at 1000 ps, at most 1.11 % at 909.1 ps (at most 2): pass
+  SPEED GRADE POWER PASS
+  RELEASE PART FAIL derivative
+  RELEASE FAIL
+
+The run took 2 h 27 min 51 s. Both parts' own checks passed, among them the
+rate switch with delays (12 of 12 runs on each part, the same shortest
+phases as in the work tree to within 1 ps), scan capture, the abstract pins,
+the floorplan check and the hold buffer counts (1,741 and 2,179).
+
+Every other check of the derivative passed (placement, grid, size,
+structure, design, equiv, lvs, crossings, macros, rtl, parasitics,
+electrical, corners, coverage, routing, bench, gatesim, drc, mutants,
+constrained, exceptions and sdc). Power, ir and the power goal fail only on
+the open rows whose reasons start with ``tool:``; the release bars take an
+open row as a failure. The record check failed because runs/signoff.csv at
+65139a7 had no row for the derivative. Its rows were written by a run with
+``--record`` of its own (bench, size, placement, routing, slack, constrained
+and exceptions on L3, 22:24) and committed in 084fb19, after the clone was
+made.
+
+So the default part is released as release 1.4's layout, signed off again at
+the release bars, and the derivative is laid out and checked to every target
+but stays open on the three rows that the sign-off command cannot run for it
+(README, Open). A release run at a later commit would pass the derivative's
+record check, but not its power rows while the locked limits name
+fakeram_256x64.

@@ -502,6 +502,18 @@ marked so, and a dash means the stage did not produce the figure.
      - 0
      - 6,497.0 um2 of cells (51.8% starting utilization)
      - `Release 1.5 <release_1_5.rst>`_
+   * - ``make release`` in a clean clone of 65139a7, 21:01, release 1.5
+     - releases 1.3 and 1.4 from their commits, default part equal to
+       release 1.4 (SIGNOFF PASS, 31 passed, RELEASE PART PASS), derivative
+       L3 afresh (SIGNOFF FAIL on power, ir, goals and record), own checks
+       passed on both, RELEASE FAIL
+     - +26.0 ps, +12.7 ps
+     - 0
+     - +13.4 ps, +12.9 ps
+     - 0
+     - 0
+     - 6,499.3 and 6,497.0 um2 of cells
+     - `Release 1.5 <release_1_5.rst>`_
 
 The flow scripts were brought up on a development netlist before the full RTL
 was first synthesized. Those runs are left out, apart from the routing offset
