@@ -633,6 +633,7 @@ showed the figure.
        two parts' early runs for each other, so it now waits only for whole
        runs. CI covers both parts, their flows, early sign-offs and
        equivalence side by side.
-     - ``.ci/run`` from a clean copy: 12 steps passed in 27 min 29 s, beside
-       other work, over the 20-minute aim; the two early sign-off runs set
-       its length (run record First CI run).
+     - ``.ci/run`` alone from a clean clone of b9b0973: 12 steps passed in
+       22 min 4 s (27 min 29 s beside other work), over the 20-minute aim;
+       the two early sign-off runs set its length (run record First CI
+       run).

@@ -302,6 +302,38 @@ HOME and a fresh build folder, ran ``.ci/run`` in 27 minutes 29 seconds, with
 sign-off runs went on beside it, so the times are not those of an idle
 machine.
 
+CI alone, on an idle machine
+----------------------------
+
+After the release run, ``.ci/run`` ran once more in a clean clone of
+b9b0973 (``git clone`` of the repository, an empty HOME, a fresh build
+folder) with nothing else on the machine: ``12 passed, 0 failed in 1320 s``,
+22 minutes in all with the package step.
+
+.. list-table:: Step times alone (s)
+   :header-rows: 1
+
+   * - Step
+     - Default part
+     - Derivative
+   * - flow
+     - 76
+     - 77
+   * - equiv
+     - 63
+     - 67
+   * - signoff-early
+     - 1,244
+     - 1,233
+   * - floorplan, floorplan-bad, flow-bad
+     - 1, 5, 6
+     - 1, not run
+   * - signoff-bench
+     - 746
+     - 83
+
+The early runs still set CI's length, about two minutes over the aim.
+
 Not run or open
 ---------------
 
