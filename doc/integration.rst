@@ -340,8 +340,13 @@ The host router must keep these rules for the clocks:
 - clk_g4 and clk_g3 must both run whenever ``rst_core_n`` is released and
   whenever the rate may change. Each side of the mux opens only after its own
   synchronizer has seen the other side's enable drop.
-- After ``rst_core_n`` the mux selects clk_g4, so clk_g4 must run at every
-  core reset release, even for a port that comes up in Gen3.
+- During ``rst_core_n`` the mux selects clk_g4, so clk_g4 must run while
+  ``rst_core_n`` is asserted and at every release, even for a port that comes
+  up in Gen3.
+- clk_pcie must run while ``rst_core_n`` is asserted, because the switch-port
+  half of each crossing FIFO takes that reset on a clk_pcie edge.
+- At other times the clock of the rate not in use may stop, and clk_apb may
+  stop between APB accesses.
 - In functional operation ``test_mode``, ``scan_en`` and ``scan_clk`` are
   held low.
 - In shift the tester holds clk_g4, clk_g3, clk_pcie and clk_apb low.
@@ -645,11 +650,12 @@ check read +191.1 and +173.1 ps at SS.
 Resets
 ------
 
-The block has one asynchronous active-low reset for each domain. Each is
-asserted at once and released through a synchronizer on its own clock, so the
-clock must run for the release to take effect. ``test_mode`` bypasses every
-reset synchronizer. What each reset does alone is given in the specification
-(Nathdwara-PTA specification, Resets).
+The block has one asynchronous active-low reset for each domain. Each passes a
+synchronizer on its own clock, and the registers behind it take the reset, as
+well as its release, on an edge of that clock, so the clock must run for either
+to take effect. ``test_mode`` bypasses every reset synchronizer. What each
+reset does alone is given in the specification (Nathdwara-PTA specification,
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -718,9 +724,9 @@ Link
 
 The far adapter must follow the link protocol of the specification, with the
 same header, CRC and resync handshake. REPLAY_TIMEOUT must exceed the round
-trip of the link at both ends, from a flit leaving on ``tp_tx`` to its ACK
-arriving on ``tp_rx``. The reset value of 512 core cycles leaves room for a
-crossbar latency of about 200 cycles each way.
+trip of the link at both ends, as its row in the register map states
+(Nathdwara-PTA interface, Registers). The reset value of 512 core cycles
+leaves room for a crossbar latency of about 200 cycles each way.
 
 Switch port
 ~~~~~~~~~~~

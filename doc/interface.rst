@@ -184,10 +184,17 @@ nothing. Writes to read-only registers are ignored without an error.
      - REPLAY_TIMEOUT
      - RW
      - 0x00000200
-     - bits 15:0, replay timer limit in core cycles, 0 stops the timer. It
-       also releases the receiver's NAK lock and delays the first resync
-       request after a core reset, so it must exceed the round trip of the
-       link (a flit out on ``tp_tx`` to its ACK back on ``tp_rx``).
+     - bits 15:0, the limit in core cycles of the replay timer, which also
+       paces the resync requests, and of the receiver's NAK lock. 0 stops
+       them. Its reset value also sets the wait before the first resync
+       request after a core reset (Nathdwara-PTA specification, Transmit
+       scheduling). A write takes effect when a count next restarts, for the
+       replay timer, the resync requests and the NAK lock alike. A write of 0
+       stops the replay timer and the resync requests at once, but a NAK lock
+       that is counting is still released at the end of its count. A write to
+       a stopped count starts it at once. The value must exceed the round
+       trip of the link by at least 5 core cycles, counted from the first
+       beat of a flit on ``tp_tx`` to its ACK on ``tp_rx``.
    * - 0x008
      - STATUS
      - RO
@@ -197,12 +204,14 @@ nothing. Writes to read-only registers are ignored without an error.
      - ING_CRC_ERR
      - RC
      - 0
-     - flits from the switch port with a bad CRC
+     - flits from the switch port with a bad CRC, counted when the framer's
+       check of the flit ends
    * - 0x014
      - ING_SEQ_DISC
      - RC
      - 0
-     - sequence discontinuities from the switch port
+     - sequence discontinuities from the switch port, counted when the framer
+       has checked the flit, before the resync that the flit starts
    * - 0x018
      - ING_CUT
      - RC
@@ -213,7 +222,7 @@ nothing. Writes to read-only registers are ignored without an error.
      - RC
      - 0
      - NAKs taken by the transmitter that name an outstanding flit or the
-       next new number
+       next new number, which is 0 until the first flit after a core reset
    * - 0x020
      - TX_REPLAY
      - RC
@@ -258,7 +267,7 @@ nothing. Writes to read-only registers are ignored without an error.
      - RATE_SWITCH
      - RC
      - 0
-     - rate changes completed
+     - rate changes completed, the switch to Gen3 after a core reset included
    * - 0x044
      - CONTROL
      - RW
@@ -267,7 +276,10 @@ nothing. Writes to read-only registers are ignored without an error.
        ``tp_tx`` while it is 1. Other bits read zero and ignore writes.
 
 Counters (RC) are 16 bits wide in bits 15:0 and read zero above. They saturate
-at 0xFFFF. A write with any strobe set clears a counter.
+at 0xFFFF. A write with any strobe set clears a counter. The framer ends the
+check of a flit only after the flit ahead of it has been passed on to the
+transmitter or dropped, so ING_CRC_ERR and ING_SEQ_DISC count a flit that
+queues behind a resync only after that resync.
 
 STATUS holds the rate in force (bit 0, equal to ``tp_rate_gen4``), a rate change
 in progress (bit 1), a resync waiting for its echo (bit 2), the receiver's
@@ -340,7 +352,9 @@ Where requests meet
      - A header has one ack code. A NAK ``n`` also acknowledges every flit
        before ``n``. When an echo and a NAK are both due, the echo goes first.
    * - ACK or NAK during a resync
-     - Ignored until the echo arrives.
+     - Ignored until the echo arrives. A far end sends a NAK only in answer to
+       a flit, so none arrives between the echo and the flit that the request
+       numbers. The answer to one there is not specified.
    * - NAK outside the window during a packet
      - The packet completes. Every outstanding flit is dropped at once, a new
        flit picked in the NAK's cycle included, and the next flit starts a

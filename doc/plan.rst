@@ -20,7 +20,10 @@ sections). This document gives the formats, the link protocol, the rate change,
 the resets, the units, the floorplan and the clocking.
 
 Throughput is one flit every 8 core cycles in each direction, so 250 Gb/s of
-flits in Gen4 mode (1.0 GHz core clock) and 125 Gb/s in Gen3 mode (500 MHz).
+flits in Gen4 mode (1.0 GHz core clock) and 125 Gb/s in Gen3 mode (500 MHz),
+while the ACK of each flit arrives on ``tp_rx`` within 250 core cycles of the
+flit's first beat on ``tp_tx``. Over a longer round trip of R core cycles the
+window of 32 flits allows at most 32 flits every R + 6 cycles.
 
 Clocks and modes
 ----------------
@@ -131,7 +134,9 @@ Transport packet
 A flit packet is 8 beats of 32 bytes, with ``tp_*_sop`` on beat 0. Packet bytes
 0 to 3 are the header, packet byte ``j+4`` is flit byte ``j`` (j = 0 to 249),
 and packet bytes 254 and 255 are zero. A control packet and a resync request
-are one beat: the header in bytes 0 to 3 and zero in bytes 4 to 31.
+are one beat: the header in bytes 0 to 3 and zero in bytes 4 to 31. The
+receiver ignores bytes 254 and 255 of a flit packet and bytes 4 to 31 of a
+one-beat packet.
 
 The header is the 32-bit word in ``data[31:0]`` of beat 0.
 
@@ -201,8 +206,9 @@ Transmit scheduling
 
 At every packet boundary the scheduler picks, in this order:
 
-1. a resync request, when one is due (after a core reset, not before
-   REPLAY_TIMEOUT core cycles have passed since the release);
+1. a resync request, when one is due (after a core reset, no earlier than 512
+   core cycles after the release, or at once after a write of 0 to
+   REPLAY_TIMEOUT);
 2. the next beat of a replay, when a replay is running;
 3. the next new flit, when the replay buffer has a free slot and no resync is
    pending;
@@ -238,13 +244,17 @@ order, each with its original kind and number, and new flits follow it.
 A NAK whose number is neither outstanding nor the next new number can only come
 from a far receiver that restarted behind the window, and no replay can serve
 it. The transmitter drops every outstanding flit at once (with any replay), and
-its next flit starts a resync as after a core reset.
+its next flit starts a resync as after a core reset, but without the wait that
+follows one.
 
-The replay timer counts core cycles while at least one flit is outstanding. It
-restarts when an ACK or NAK frees a flit and when a replay starts. When it
-reaches the value of REPLAY_TIMEOUT, a replay of every outstanding flit starts
-and TX_TIMEOUT counts. A REPLAY_TIMEOUT of zero stops the timer. The same timer
-paces the resync requests and the wait after a core reset (Resync below).
+The replay timer counts core cycles while at least one flit is outstanding and
+no packet of a replay is left to start. It restarts when an ACK or NAK frees a
+flit and when the last packet of a replay starts. When it reaches the value of
+REPLAY_TIMEOUT, a replay of every outstanding flit starts and TX_TIMEOUT counts.
+With k flits outstanding and the output credited, replays on the timer start
+REPLAY_TIMEOUT + 8(k - 1) + 1 core cycles apart. A REPLAY_TIMEOUT of zero stops
+the timer. The same timer paces the resync requests and the wait after a core
+reset (Resync below).
 
 The first replayed beat leaves on ``tp_tx`` at most 8 core cycles after the NAK
 beat is on ``tp_rx``, when the output is idle and credited.
@@ -262,14 +272,14 @@ arrives with a good HEC. That flit is then handled as numbered ``E``.
 - A flit numbered ``E`` with a bad CRC (EG_CRC_ERR), or a flit ahead of ``E``
   (EG_SEQ_ERR), is dropped. The receiver sends one NAK ``E`` and then drops every
   flit until ``E`` arrives. The next commit or resync request allows a new NAK,
-  and so do REPLAY_TIMEOUT core cycles without a commit, so a lost NAK is made
-  again by the next flit ahead of ``E`` or with a bad CRC. With a REPLAY_TIMEOUT
-  of zero the lock is never released by time.
+  and so do REPLAY_TIMEOUT core cycles after the NAK without a commit, so a
+  lost NAK is made again by the next flit ahead of ``E`` or with a bad CRC.
+  With a REPLAY_TIMEOUT of zero the lock is never released by time.
 - A flit behind ``E`` is a duplicate (EG_DUP). It is dropped and an ACK is sent
   again.
 - A resync request numbered ``r`` sets ``E`` to ``r``, clears the NAK state and
-  makes an echo of ``r`` due. A request that moves a valid ``E`` is counted
-  (EG_RESYNC).
+  a due ACK, and makes an echo of ``r`` due. A request that moves a valid ``E``
+  is counted (EG_RESYNC).
 - An ACK of ``E - 1`` is due after every commit and every duplicate.
 
 Committed flits are held in the hold buffer (16 flits) and delivered to the
@@ -289,14 +299,14 @@ letting a lost or corrupted packet drop or repeat flits.
 3. The flit then goes out as an ordinary kind 0 flit numbered ``r``.
 
 The first flit after a core reset always starts a resync, and so does the next
-flit after a NAK outside the window (Replay buffer). After a core reset the
-first request leaves no earlier than REPLAY_TIMEOUT core cycles after the
-release. Every packet in flight and every echo already due from before the
-reset has then arrived, so a stale echo of the same number cannot answer the
-new request. This holds only when REPLAY_TIMEOUT exceeds the round trip of the
-link, which the integration notes require. With a REPLAY_TIMEOUT of zero the
-request does not wait. Flits lost or repeated across a core reset show at the
-far end as a resync that moves ``E``, and are left to the PCIe link layer.
+flit after a NAK outside the window (Replay buffer). The wait before the first
+request after a core reset (Transmit scheduling) is the reset value of
+REPLAY_TIMEOUT, and a nonzero write during the wait does not change it. Every
+packet in flight and every echo already due from before the reset has then
+arrived, so a stale echo of the same number cannot answer the new request. This
+holds only when the round trip of the link is below 512 core cycles. Flits lost
+or repeated across a core reset show at the far end as a resync that moves
+``E``, and are left to the PCIe link layer.
 
 Transport credits
 ~~~~~~~~~~~~~~~~~
@@ -358,8 +368,10 @@ rate mux takes the raw reset on both source clocks, and a shorter pulse in Gen3
 can end before its clk_g4 side has seen the reset, so the core clock may stop
 or run on clk_g3 for a few cycles after the release.
 
-Either of ``rst_core_n`` and ``rst_pcie_n`` resets both crossing FIFOs, on both
-sides, and each side is released in its own clock. A side's ready and valid
+Either of ``rst_core_n`` and ``rst_pcie_n`` resets both crossing FIFOs on both
+sides. Each side takes the reset, as well as its release, on its own clock, so
+the switch-port side of a FIFO is reset only while clk_pcie runs (integration
+notes, Clocks). A side's ready and valid
 stay low while it is in reset, so no port accepts a transfer while the logic
 behind it is in reset.
 
@@ -372,9 +384,11 @@ behind it is in reset.
      - A link restart. Framer, replay buffer, scheduler, receiver, registers and
        counters are cleared, and both FIFOs are flushed. The first flit after it
        starts a resync, and the receiver takes its expected number from the
-       first flit with a good HEC. A flit cut on ``pcie_tx`` is completed with
-       zero beats, which fail the CRC. The crossbar's credit state for this port
-       must be reset with ``rst_core_n``.
+       first flit with a good HEC. A flit cut on ``pcie_tx`` is completed at
+       once with zero beats, which fail the CRC. They leave as fast as
+       ``pcie_tx_ready`` takes them, whether or not ``rst_core_n`` has been
+       released by then. The crossbar's credit state for this port must be
+       reset with ``rst_core_n``.
    * - ``rst_pcie_n``
      - Both FIFOs are flushed. A flit cut on ``pcie_rx`` is dropped and counted
        (ING_CUT). After the release, ``pcie_tx`` delivery restarts at a flit
@@ -1593,12 +1607,12 @@ without them:
   serve it. The transmitter drops every outstanding flit, and its next flit
   starts a resync as after a core reset.
 - The receiver's NAK lock is released when REPLAY_TIMEOUT core cycles pass
-  without a commit, so the next flit ahead of ``E`` or with a bad CRC makes a
-  new NAK.
-- After a core reset, the first resync request leaves no earlier than
-  REPLAY_TIMEOUT core cycles after the release, and REPLAY_TIMEOUT must exceed
-  the round trip of the link. Every packet in flight and every echo already
-  due has then arrived.
+  after the NAK without a commit, so the next flit ahead of ``E`` or with a bad
+  CRC makes a new NAK.
+- After a core reset, the first resync request leaves no earlier than 512 core
+  cycles after the release (the reset value of REPLAY_TIMEOUT), which must
+  exceed the round trip of the link. Every packet in flight and every echo
+  already due has then arrived.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
