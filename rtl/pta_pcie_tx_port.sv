@@ -24,8 +24,11 @@ module pta_pcie_tx_port (
   assign filling    = hunting && (position != 3'd0);
   assign fifo_ready = advance && !filling;
   assign take_beat  = fifo_valid && fifo_ready;
-  assign load_beat  = take_beat && (!hunting || fifo_data[256]);
   assign load_zero  = advance && filling;
+
+  // The FIFO still offers its head beat at the first edge of a reset, where
+  // valid is cleared, so no beat is loaded in reset
+  assign load_beat  = take_beat && rst_n && (!hunting || fifo_data[256]);
 
   // CONTROL
   always_ff @(posedge clk) begin

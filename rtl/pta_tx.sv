@@ -295,9 +295,6 @@ module pta_tx (
   assign kind_write_error = flit_error;
 
   // OUTPUT REGISTER
-  // Beats that carry no flit bytes arrive here as zero, because the framer
-  // drives zero while it is not read and the replay buffer then passes its
-  // delayed copy, so only the header needs a select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tp_tx_valid <= 1'b0;
@@ -308,9 +305,30 @@ module pta_tx (
     end
   end
 
+  // The replay buffer's read pipeline is not reset and still passes beats
+  // when a reset cuts a packet, so every load of the data is qualified with
+  // the valid bit and the reset. Both are early, so this costs one gate behind
+  // the SRAM read data and the header check. Bytes 4 to 31 of a one-beat
+  // packet arrive as zero, because the framer drives zero while it is not read.
+  logic send;                                    // a beat leaves in the next cycle
+  logic header_load;
+
+  assign send        = rst_n & sram_beat.valid;
+  assign header_load = send & sram_beat.sop;
+
+  // The check is linear in the header, so the error bit of a new flit's kind,
+  // which arrives last from the CRC engine, is added after the rest of the
+  // check is formed. Synthesis otherwise puts it at the start of the XOR tree,
+  // and the gate above then costs that path its setup margin.
+  localparam logic [7:0] ERROR_CHECK = header_check(24'd1) ^ header_check(24'd0);
+
+  logic [7:0] check;
+
+  assign check = header_check({header[23:1], 1'b0}) ^ (header_kind[0] ? ERROR_CHECK : 8'h00);
+
   always_ff @(posedge clk) begin
-    tp_tx_data[31:0]   <= header_start ? {header_check(header), header} : beat_data[31:0];
-    tp_tx_data[255:32] <= beat_data[255:32];
+    tp_tx_data[31:0]   <= header_load ? {check, header} : send ? beat_data[31:0] : 32'd0;
+    tp_tx_data[255:32] <= send ? beat_data[255:32] : 224'd0;
   end
 
   assign tx_idle = ~access.valid & ~sram_beat.valid & ~tp_tx_valid;
@@ -395,6 +413,9 @@ module pta_tx (
   end
 
   // RESYNC HANDSHAKE
+  // The echo wins over a repeat picked in its cycle. The repeat carries the
+  // same number, since the framer keeps its flit until it is taken, so it
+  // still goes out and flit r follows it.
   logic echo_match;
 
   assign echo_match = rx_echo_valid & resync_pending & (rx_ack_seq == resync_number);
@@ -407,13 +428,13 @@ module pta_tx (
       repeat_due     <= 1'b0;
       resync_number  <= 10'd0;
     end else begin
-      if (start_resync) begin
-        resync_pending <= 1'b1;
-        resync_number  <= flit_seq;
-        repeat_due     <= 1'b0;
-      end else if (echo_match) begin
+      if (echo_match) begin
         resync_pending <= 1'b0;
         resync_echoed  <= 1'b1;
+        repeat_due     <= 1'b0;
+      end else if (start_resync) begin
+        resync_pending <= 1'b1;
+        resync_number  <= flit_seq;
         repeat_due     <= 1'b0;
       end else if (expire && resync_pending) begin
         repeat_due <= 1'b1;
@@ -467,6 +488,9 @@ module pta_tx (
 
   empty_during_resync : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     resync_pending |-> (count == 6'd0));
+
+  repeat_same_number : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (start_resync && resync_pending) |-> (flit_seq == resync_number));
 
   window_size : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count <= 6'd32);

@@ -115,14 +115,20 @@ module tb;
   bit  stalled = 1'b0;
   logic [256:0] stalled_beat;
   bit  allow_gap = 1'b1;
+  bit  zero_check = 1'b0;     // from the end of the first reset on
+  int  idle_data_cycles = 0;
 
   always @(posedge clk_pcie) begin
+    // Zero while valid is low in every cycle, in a reset too
+    if (zero_check && pcie_tx_valid === 1'b0 && (pcie_tx_sof !== 1'b0 || pcie_tx_data !== '0)) begin
+      idle_data_cycles++;
+      fail($sformatf("pcie_tx data or sof not zero while valid is low, %0s",
+                     rst_pcie_sync_n === 1'b1 ? "out of reset" : "in reset"));
+    end
     if (rst_pcie_sync_n !== 1'b1) begin
       rx_beat  = 0;
       stalled  = 1'b0;
     end else begin
-      if (!pcie_tx_valid && (pcie_tx_sof !== 1'b0 || pcie_tx_data !== '0))
-        fail("pcie_tx data or sof not zero while valid is low");
       if (stalled && (!pcie_tx_valid || {pcie_tx_sof, pcie_tx_data} !== stalled_beat))
         fail("pcie_tx changed while stalled");
       stalled = pcie_tx_valid && !pcie_tx_ready;
@@ -165,10 +171,13 @@ module tb;
     allow_gap = 1'b1;
 
   // STIMULUS
+  int load_resets = 0;
+
   initial begin
     #20000;
     rst_core_n = 1'b1;
     rst_pcie_n = 1'b1;
+    zero_check = 1'b1;
 
     // Full rate with the switch port always ready
     ready_percent = 100;
@@ -202,11 +211,43 @@ module tb;
     end
     #200000;
 
+    // Switch-port reset asserted in the cycle that loads beat b of a flit,
+    // three times for each beat. The FIFO still offers that beat at the first
+    // edge of the reset, where valid is cleared.
+    for (int trial = 0; trial < 24; trial++) begin
+      int beat;
+      int waited;
+      beat   = trial % 8;
+      waited = 0;
+      do begin
+        @(negedge clk_pcie);
+        waited++;
+      end while (!(rst_pcie_sync_n === 1'b1 && u_pcie_tx_port.load_beat === 1'b1
+                   && (fifo_data[256] ? 0 : int'(u_pcie_tx_port.position)) == beat) && waited < 100000);
+      if (waited >= 100000)
+        fail($sformatf("beat %0d of a flit never loaded", beat));
+      rst_pcie_n = 1'b0;
+      @(posedge clk_pcie);
+      if (u_pcie_tx_port.take_beat === 1'b1 && (u_pcie_tx_port.hunting === 1'b0 || fifo_data[256] === 1'b1))
+        load_resets++;
+      #1;
+      if (pcie_tx_valid !== 1'b0)
+        fail("pcie_tx_valid not cleared at the first edge of the reset");
+      #($urandom_range(5000) + 2000);
+      rst_pcie_n = 1'b1;
+      #($urandom_range(20000) + 10000);
+    end
+    #200000;
+
     $display("FIGURE tx_port_flits %0d", flits_seen);
     $display("FIGURE tx_port_cut_flits_completed %0d", cut_flits);
     $display("FIGURE tx_port_flits_lost_to_resets %0d", lost_flits);
+    $display("switch-port resets at a beat offered for loading: %0d; cycles with data while valid is low: %0d",
+             load_resets, idle_data_cycles);
     if (flits_seen < 150 || cut_flits == 0)
       fail("too little traffic or no flit cut");
+    if (load_resets != 24)
+      fail($sformatf("%0d of 24 switch-port resets met a beat offered for loading", load_resets));
     if (errors == 0)
       $display("1 passed, 0 failed");
     else

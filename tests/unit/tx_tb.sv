@@ -397,6 +397,7 @@ module tb;
 
   bit         inject_nak = 1'b0;
   bit         inject_ack = 1'b0;
+  bit         inject_echo = 1'b0;
   int         bogus_permille = 0;
   bit         bogus_sent = 1'b0;
   logic [9:0] inject_seq;
@@ -414,6 +415,10 @@ module tb;
       rx_ack_valid = 1'b1;
       rx_ack_seq   = inject_seq;
       inject_ack   = 1'b0;
+    end else if (inject_echo) begin
+      rx_echo_valid = 1'b1;
+      rx_ack_seq    = inject_seq;
+      inject_echo   = 1'b0;
     end else if (rst_n && $urandom_range(999) < bogus_permille) begin
       // Replies that must be ignored: a stale echo, an ACK of the next new
       // number and, during a resync, a NAK of it
@@ -558,6 +563,8 @@ module tb;
   int            nak_heard_at = -1;     // cycle of a NAK with the output idle and credited
   logic [9:0]    nak_heard_number;
   int            nak_latency_max = 0;
+  int            echo_good_at = -1;     // cycle of the last echo of last_request
+  logic [9:0]    last_request = '0;
   bit            after_core_reset = 1'b0;
   int            core_release_at = 0;
   bit            heard_at [int];
@@ -630,8 +637,8 @@ module tb;
 
   always @(posedge clk) begin
     if (rst_n && cycle > LATENCY + 1) begin
-      if (!tp_tx_valid && (tp_tx_sop !== 1'b0 || tp_tx_data !== '0))
-        fail("sop or data while valid is low");
+      if (!tp_tx_valid && tp_tx_sop !== 1'b0)
+        fail("sop while valid is low");
       if (tp_tx_valid && packet_beats != 0 && packet_beats < packet_length && tp_tx_sop)
         fail("sop inside a packet");
       if (!tp_tx_valid && packet_beats != 0 && packet_beats < packet_length)
@@ -698,6 +705,16 @@ module tb;
     end
   end
 
+  // Data is zero whenever valid is low, in and after a core reset too
+  int idle_data_cycles = 0;
+
+  always @(posedge clk) begin
+    if (cycle > LATENCY + 1 && tp_tx_valid === 1'b0 && tp_tx_data !== '0) begin
+      idle_data_cycles++;
+      fail($sformatf("data while valid is low, %0s", rst_n ? "out of reset" : "in reset"));
+    end
+  end
+
   // Idle and credited with flits to replay: the replay leaves three cycles after the NAK
   always @(posedge clk) begin
     if (rst_n && rx_nak_valid && tx_idle && strobe_enable && !resync_pending && u_tx.credit >= 8
@@ -747,8 +764,10 @@ module tb;
         resync_requests++;
         if (first_request_at < 0)
           first_request_at = cycle;
+        // An echo in the cycle of a repeat's pick or later still answers it
+        if (number != last_request || echo_good_at < cycle - LATENCY)
+          echo_good_at = -1;
         last_request = number;
-        echo_good_at = -1;
         if (framed.size() == 0 || !framed[0].resync || framed[0].number != number)
           fail($sformatf("resync request %0d not for the next framed flit", number));
       end else begin
@@ -816,6 +835,20 @@ module tb;
     far_receive(packet_header, packet_data);
   endtask
 
+  // RESYNC ECHO AGAINST A REPEAT
+  // An echo that meets the pick of a repeat of its request, and the cycle in
+  // which a watched flit is taken
+  int         echo_meetings = 0;
+  int         watch_taken_at = -1;
+  logic [9:0] watch_number = '0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && u_tx.start_resync === 1'b1 && rx_echo_valid && rx_ack_seq == u_tx.resync_number)
+      echo_meetings++;
+    if (rst_n === 1'b1 && flit_take === 1'b1 && flit_seq == watch_number && watch_taken_at < 0)
+      watch_taken_at = cycle;
+  end
+
   // EVENT COUNTS
   int count_crc_err = 0;
   int count_seq_disc = 0;
@@ -826,8 +859,6 @@ module tb;
 
   int timeouts [$];
   int naks_in_window = 0;
-  int echo_good_at = -1;
-  logic [9:0] last_request = '0;
 
   always @(posedge clk) begin
     if (rx_nak_valid && !resync_pending && 10'(rx_ack_seq - u_tx.oldest) <= 10'(u_tx.count))
@@ -927,6 +958,14 @@ module tb;
       fail($sformatf("replay not done after %0d cycles", limit));
   endtask
 
+  // Returns just after the rising edge that starts cycle n
+  task automatic wait_cycle(input int n);
+    while (cycle < n) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
   // The crossbar's credit state is reset with the core, a packet cut on the
   // output is dropped, and the framer starts again without an expected number
   task automatic reset_model();
@@ -946,6 +985,8 @@ module tb;
   int collision_checks = 0;
   int window_checks = 0;
   int resets_checked = 0;
+  int beat_resets = 0;
+  int echo_checks = 0;
   int ack_take_cycles = -1;
   int nak_distances [6] = '{0, 31, 1, 30, 16, 15};
 
@@ -1213,6 +1254,125 @@ module tb;
       resets_checked++;
     end
 
+    // CORE RESET IN EACH BEAT
+    // The core is reset while beat k of a new flit, then of a replayed one,
+    // is on the output. Valid falls at the first edge of the reset and the
+    // data must be zero from that edge on, while the replay buffer's read
+    // pipeline still holds the next beats. A new flit cut this way is lost.
+    replay_timeout = 16'd0;
+    for (int trial = 0; trial < 16; trial++) begin
+      bit replayed;
+      int beat;
+      int index;
+      int waited;
+      replayed = (trial >= 8);
+      beat     = trial % 8;
+
+      // One flit through the resync, so that the next one leaves at once
+      reverse_percent = 30;
+      traffic(1, 1'b0);
+      drain(5000);
+      reverse_percent = 0;
+
+      traffic(1, 1'b0);
+      if (replayed) begin
+        wait_quiet(1);
+        inject_seq = u_tx.oldest;
+        inject_nak = 1'b1;
+      end
+      index  = -1;
+      waited = 0;
+      while (index != beat && waited < 2000) begin
+        @(posedge clk);
+        #100;
+        if (!tp_tx_valid || (tp_tx_sop && tp_tx_data[1]))
+          index = -1;
+        else if (tp_tx_sop)
+          index = 0;
+        else if (index >= 0)
+          index++;
+        waited++;
+      end
+      if (index != beat)
+        fail($sformatf("beat %0d of a %0s flit not seen on the output", beat, replayed ? "replayed" : "new"));
+
+      rst_n = 1'b0;
+      reset_model();
+      framed.delete();
+      repeat (4) @(negedge clk);
+      @(posedge clk);
+      #100;
+      rst_n = 1'b1;
+      @(posedge clk);
+      #1;
+      core_release_at  = cycle;
+      after_core_reset = 1'b1;
+      beat_resets++;
+    end
+    reverse_percent = 30;
+    traffic(1, 1'b0);
+    drain(5000);
+
+    // ECHO MEETING A REPEAT
+    // A jump in the numbering makes flit r need a resync, and the echo of its
+    // request is held back. Its first beat reaches the transport input 0 to 8
+    // cycles before the repeat is picked, so rx_echo_valid comes two cycles
+    // later. The repeat is picked one cycle after the timer expires, or under
+    // TX_HOLD at the release. The echo ends the wait in every case, and flit r
+    // is taken in the next cycle, or at the release.
+    replay_timeout = 16'd200;
+    for (int trial = 0; trial < 18; trial++) begin
+      bit         held;
+      int         lead;
+      int         requested;
+      int         pick;
+      int         echo_at;
+      int         expected;
+      logic [9:0] number;
+      held = (trial >= 9);
+      lead = trial % 9;
+
+      reverse_percent = 0;
+      next_number = next_number + 10'd17;
+      push_flit(next_number, GOOD, 8);
+      number = next_number;
+      next_number++;
+      watch_number   = number;
+      watch_taken_at = -1;
+      @(posedge clk iff u_tx.start_resync === 1'b1);
+      requested = cycle;
+      pick      = held ? requested + 240 : requested + int'(replay_timeout) + 1;
+      echo_at   = pick + 2 - lead;
+      expected  = (held && pick > echo_at + 1) ? pick : echo_at + 1;
+
+      for (int at = requested + 20; at <= pick || at <= echo_at; at++) begin
+        wait_cycle(at);
+        if (held && at == requested + 20)
+          tx_hold = 1'b1;
+        if (at == echo_at) begin
+          inject_seq   = number;
+          inject_echo  = 1'b1;
+          far_echo_due = 1'b0;
+        end
+        if (held && at == pick)
+          tx_hold = 1'b0;
+      end
+
+      // Replies resume after the expected take, so a lost echo is answered
+      // again at the next repeat
+      wait_cycle(expected + 8);
+      reverse_percent = 30;
+      while (watch_taken_at < 0 && cycle < expected + 1000)
+        @(negedge clk);
+      if (watch_taken_at != expected)
+        fail($sformatf("echo %0d cycles ahead of the repeat %0s: flit %0d taken %0d cycles after the echo, expected %0d",
+                       lead, held ? "at the TX_HOLD release" : "after the timer", number,
+                       watch_taken_at < 0 ? -1 : watch_taken_at - echo_at, expected - echo_at));
+      drain(5000);
+      echo_checks++;
+    end
+    replay_timeout = 16'd300;
+
     // Every credit granted is either used or still held
     repeat (20) @(negedge clk);
     if (u_tx.credit != 8'(credit_granted - beats_started))
@@ -1236,6 +1396,10 @@ module tb;
       fail($sformatf("NAK against a write checked %0d of 16 times", collision_checks));
     if (window_checks != 1 || resets_checked != 1)
       fail("32-flit limit or core reset phase did not finish");
+    if (beat_resets != 16 || echo_checks != 18)
+      fail($sformatf("%0d of 16 resets in a beat, %0d of 18 echo trials", beat_resets, echo_checks));
+    if (echo_meetings != 2)
+      fail($sformatf("an echo met the pick of a repeat %0d times, 2 planned", echo_meetings));
     if (nak_latency_max == 0)
       fail("no NAK to replay time measured");
     if (sram_accesses == 0)
@@ -1252,6 +1416,8 @@ module tb;
     $display("first resync request %0d cycles after the reset release", first_request_at - release_at);
     $display("replay memory: %0d SRAMs, %0d accesses a lane, %0d gate faults, %0d collisions",
              SRAMS, sram_accesses, gate_faults, sram_collisions);
+    $display("core resets in a beat: %0d; cycles with data while valid is low: %0d; echo trials: %0d, %0d meeting a repeat",
+             beat_resets, idle_data_cycles, echo_checks, echo_meetings);
     $display("FIGURE unit_nak_replay_cycles_max %0d", nak_latency_max);
     $display("FIGURE unit_ack_to_new_flit_cycles %0d", ack_take_cycles);
     if (errors == 0)
