@@ -117,6 +117,8 @@ module tb;
   bit          in_access = 1'b0;    // an APB access is under way
   bit          late_access = 1'b0;  // an access cut by an APB reset may still reach the core
   bit          effect = 1'b0;       // the current access reached the core and no core reset followed
+  bit          reached = 1'b0;      // the current access reached the core
+  int          core_reset_edges = 1000;   // clk_apb edges since the last core reset started
   int          core_accesses = 0;
   bit          cur_write;
   logic [11:0] cur_addr;
@@ -139,12 +141,23 @@ module tb;
   endfunction
 
   bit effect_at_ready;   // effect when the slave decided the response
+  bit reached_at_ready;
+  int core_reset_edges_at_ready;
 
-  always @(negedge rst_core_sync_n)
+  always @(negedge rst_core_sync_n) begin
     effect = 1'b0;
+    core_reset_edges = 0;
+  end
 
-  always @(posedge pready)
+  always @(posedge clk_apb)
+    if (core_reset_edges < 1000)
+      core_reset_edges++;
+
+  always @(posedge pready) begin
     effect_at_ready = effect;
+    reached_at_ready = reached;
+    core_reset_edges_at_ready = core_reset_edges;
+  end
 
   always @(posedge clk_core) begin
     if (rst_core_sync_n !== 1'b1) begin
@@ -166,6 +179,7 @@ module tb;
                           (cur_write && reg_wdata !== cur_wdata)))
           fail("core access differs from the APB access");
         answers.push_back(model_read(reg_addr));
+        reached = 1'b1;
         if (!model_read(reg_addr)[32])
           effect = 1'b1;
       end
@@ -212,6 +226,7 @@ module tb;
     cur_strb  = strb;
     answers.delete();
     effect = 1'b0;
+    reached = 1'b0;
     @(posedge clk_apb);
     #1;
     in_access = 1'b1;
@@ -254,18 +269,24 @@ module tb;
       return;
     end
 
-    // One core access for every access that ends without error, none that survives otherwise
+    // One core access for every access that ends without error, none that survives otherwise.
+    // The APB side sees a core reset at the third clk_apb edge after it starts, so an
+    // access that the core served before the reset may still end without error at the
+    // first two.
     if (last_error && effect_at_ready)
       fail($sformatf("access to %03h ended with an error but reached the registers", addr));
     if (last_error && last_rdata !== 32'd0)
       fail("access ended with an error but read data is not zero");
     if (!last_error) begin
-      if (!effect_at_ready || answers.size() == 0) begin
+      if (!reached_at_ready || answers.size() == 0) begin
         fail($sformatf("access to %03h ended without error but never reached the core", addr));
       end else begin
         answer = answers[answers.size() - 1];
         if (answer[32])
           fail($sformatf("unmapped address %03h ended without error", addr));
+        else if (!effect_at_ready && core_reset_edges_at_ready > 2)
+          fail($sformatf("access to %03h ended without error %0d clk_apb edges after a core reset started",
+                         addr, core_reset_edges_at_ready));
         if (!write && last_rdata !== answer[31:0])
           fail($sformatf("read of %03h gave %08h, expected %08h", addr, last_rdata, answer[31:0]));
       end
@@ -297,7 +318,56 @@ module tb;
       apb_access(1'($urandom), random_address(), $urandom, 4'($urandom));
   endtask
 
+  // Write cut by an APB reset offset ps after the edge that raises the request. The
+  // master is reset with the slave, so it drops psel at once and drives other values:
+  // pwdata zero (variant 0), pstrb 0001 (variant 1), or the address of CONTROL with
+  // pwdata all ones (variant 2).
+  task automatic cut_write(input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+                           input int offset, input int variant);
+    cur_write = 1'b1;
+    cur_addr  = addr;
+    cur_wdata = wdata;
+    cur_strb  = strb;
+    @(posedge clk_apb);
+    #1;
+    in_access = 1'b1;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b1;
+    paddr   = addr;
+    pwdata  = wdata;
+    pstrb   = strb;
+    @(posedge clk_apb);
+    #1;
+    penable = 1'b1;
+    @(posedge clk_apb);
+    #1;
+    if (u_apb.request !== 1'b1)
+      fail("cut write raised no request");
+    #(offset - 1);
+    rst_apb_n   = 1'b0;
+    in_access   = 1'b0;
+    late_access = 1'b1;
+    psel    = 1'b0;
+    penable = 1'b0;
+    case (variant)
+      0: pwdata = 32'd0;
+      1: pstrb = 4'b0001;
+      default: begin
+        paddr  = 12'h044;
+        pwdata = 32'hFFFF_FFFF;
+      end
+    endcase
+    repeat (3) @(posedge clk_apb);
+    #1;
+    rst_apb_n = 1'b1;
+    @(posedge rst_apb_sync_n);
+  endtask
+
   int access_cycles;
+  logic [31:0] prdata_before;
+  logic [15:0] kept;
+  logic [15:0] written;
 
   // TESTS
   initial begin
@@ -431,6 +501,131 @@ module tb;
       if (last_error) fail("access after an APB reset ended with an error");
       random_accesses(2);
     end
+
+    // Writes cut by an APB reset, swept over two core periods after the edge that
+    // raises the request. REPLAY_TIMEOUT must keep the old value or take the new one,
+    // and CONTROL must not change.
+    for (int gen3 = 0; gen3 < 2; gen3++) begin
+      core_half = gen3 ? 1000 : 500;
+      for (int offset = 100; offset < 4 * core_half; offset += 250) begin
+        for (int variant = 0; variant < 3; variant++) begin
+          kept    = (variant == 1) ? 16'hF69C : 16'h0384;
+          written = (variant == 1) ? 16'h331E : 16'hAB9F;
+          apb_access(1'b1, 12'h004, {16'd0, kept}, 4'b0011);
+          apb_access(1'b1, 12'h044, 32'd0, 4'b1111);
+          cut_write(12'h004, {16'h5A5A, written}, 4'b0011, offset, variant);
+          apb_access(1'b0, 12'h004, 32'd0, 4'd0);
+          if (last_error || (last_rdata !== {16'd0, kept} && last_rdata !== {16'd0, written}))
+            fail($sformatf("write of %04h over %04h cut %0d ps after the request (variant %0d) left %08h",
+                           written, kept, offset, variant, last_rdata));
+          read_expect(12'h044, 32'd0);
+        end
+      end
+    end
+    core_half = 500;
+
+    // Core reset just before a clk_apb edge, with a request waiting for the
+    // acknowledge or with the access phase first seen at that edge. No answer flop
+    // may take the fall of the core-active flag at that edge, so request, pready,
+    // pslverr and prdata must show what they would without the reset.
+    for (int trial = 0; trial < 4; trial++) begin
+      automatic bit waiting = trial[0];
+      automatic int lead = trial[1] ? 20 : 300;
+      read_expect(12'h000, 32'h5054_4102);
+      prdata_before = prdata;
+      fork
+        apb_access(1'b0, 12'h008, 32'd0, 4'd0);
+        begin
+          if (waiting) begin
+            @(posedge u_apb.request);
+            #(10000 - lead);
+          end else begin
+            @(posedge penable);
+            #(10000 - 1 - lead);
+          end
+          rst_core_n = 1'b0;
+          #(lead + 1);
+          if (u_apb.request !== 1'b1 || pready !== 1'b0 || pslverr !== 1'b0 || prdata !== prdata_before)
+            fail($sformatf("core reset %0d ps before an edge (%s) reached the answer at that edge: %s",
+                           lead, waiting ? "request waiting" : "access phase",
+                           $sformatf("request %b, pready %b, pslverr %b, prdata %08h",
+                                     u_apb.request, pready, pslverr, prdata)));
+          #20000;
+          rst_core_n = 1'b1;
+        end
+      join
+      if (!last_error)
+        fail("access cut by a core reset ended without error");
+      #100000;
+    end
+
+    // Access phase first seen at the second clk_apb edge after a core reset of 8 ns
+    // starts. The APB side still raises the request, which reaches the core after the
+    // release. The core must not serve it, because the APB side answers with an error.
+    for (int trial = 0; trial < 4; trial++) begin
+      automatic int lead = 10000 + 50 + 400 * trial;
+      fork
+        apb_access(1'b1, 12'h004, 32'h0000_4321, 4'b1111);
+        begin
+          @(posedge psel);
+          #(20000 - 1 - lead);
+          rst_core_n = 1'b0;
+          #8000;
+          rst_core_n = 1'b1;
+        end
+      join
+      if (!last_error)
+        fail("write that started in a core reset ended without error");
+      #100000;
+      read_expect(12'h004, 32'h0000_0200);
+    end
+
+    // Second core reset of 2 ns, starting just before the core-active flag rises after a
+    // first one. The flag is then high at one clk_apb edge only, and an access phase seen
+    // at that edge must end with an error and change nothing.
+    for (int trial = 0; trial < 2; trial++) begin
+      rst_core_n = 1'b0;
+      #20000;
+      rst_core_n = 1'b1;
+      @(posedge rst_core_sync_n);
+      repeat (2) @(posedge clk_apb);
+      #2;
+      fork
+        apb_access(1'b1, 12'h004, 32'h0000_1357, 4'b1111);
+        begin
+          @(posedge clk_apb);
+          #(200 + 4000 * trial);
+          rst_core_n = 1'b0;
+          #2000;
+          rst_core_n = 1'b1;
+        end
+      join
+      if (!last_error)
+        fail("write at the edge of a short core-active pulse ended without error");
+      #100000;
+      read_expect(12'h004, 32'h0000_0200);
+    end
+
+    // Read answered at the last clk_apb edge before the APB side sees a core reset,
+    // then a read in the reset. The second read must end with an error and zero, not
+    // with the data of the first.
+    for (int trial = 0; trial < 2; trial++) begin
+      fork
+        apb_access(1'b0, trial ? 12'h004 : 12'h000, 32'd0, 4'd0);
+        begin
+          @(posedge u_apb.acknowledge);
+          @(posedge clk_apb);
+          #1000;
+          rst_core_n = 1'b0;
+        end
+      join
+      apb_access(1'b0, 12'h000, 32'd0, 4'd0);
+      if (!last_error || last_rdata !== 32'd0)
+        fail($sformatf("read in a core reset after an answer gave %08h (error %b)", last_rdata, last_error));
+      rst_core_n = 1'b1;
+      #100000;
+    end
+    read_expect(12'h000, 32'h5054_4102);
 
     random_accesses(100);
 
