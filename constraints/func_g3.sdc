@@ -56,10 +56,9 @@ set_input_delay {*}$core_clock -min 30 $tp_inputs
 set_output_delay {*}$core_clock -max 1100 $tp_outputs
 set_output_delay {*}$core_clock -min 0 $tp_outputs
 
-# APB4. Address, write data and strobes only reach the core domain and are
-# bounded below as held data.
+# APB4
 set apb_clock [at_mean_arrival clk_apb]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pprot*}]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
 set apb_outputs [get_ports -filter "direction == output" apb_*]
 set_input_delay {*}$apb_clock -max 4500 $apb_inputs
 set_input_delay {*}$apb_clock -min 30 $apb_inputs
@@ -125,10 +124,20 @@ set_false_path -hold -from [get_clocks clk_g3] -to [get_pins u_apb/u_acknowledge
 set_max_delay $fast_period -ignore_clock_latency -from [get_clocks clk_g3] -to [get_cells u_apb/u_core_active_sync/*]
 set_false_path -hold -from [get_clocks clk_g3] -to [get_cells u_apb/u_core_active_sync/*]
 
-# The master holds address, write data and strobes for the whole access, and
-# the core copies them two core cycles after the request is synchronized.
-set_max_delay $fast_period -ignore_clock_latency -from [get_ports {apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
-set_false_path -hold -from [get_ports {apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
+# The access is held in clk_apb flops that load only as the request rises and
+# keep their value until the acknowledge has dropped. The core copies them at
+# the edge after its synchronizer shows the request, at least two core cycles
+# after they load, so a bound of one period keeps the copy settled. The bound
+# names the copies, which clk_apb reaches only from the held flops, because
+# scan replaces the held flops after the floorplan and an exception on them
+# is lost there.
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_pins {u_apb/reg_write*/D u_apb/reg_addr*/D u_apb/reg_wdata*/D u_apb/reg_strb*/D}]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_pins {u_apb/reg_write*/D u_apb/reg_addr*/D u_apb/reg_wdata*/D u_apb/reg_strb*/D}]
+
+# The APB side's view of the core reset returns to the core through a two-flop
+# synchronizer, which holds off a request raised before that view fell.
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_pins u_apb/u_apb_side_active_sync/sync_meta*/D]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_pins u_apb/u_apb_side_active_sync/sync_meta*/D]
 
 # The core's answer is held from the acknowledge until the next request, and
 # the APB side takes it once the acknowledge is synchronized.

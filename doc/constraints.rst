@@ -191,11 +191,18 @@ group and no full false path between clocks.
    * - APB request and acknowledge, core reset into the APB side
      - func_g4, func_g3
      - Four-phase handshake through two-flop synchronizers.
-   * - ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb`` bounded
+   * - The APB side's core-active flag into ``u_apb/u_apb_side_active_sync``
      - func_g4, func_g3
-     - Only the core domain reads them. The master holds them for the whole
-       access, and the core copies them after its synchronized request rises,
-       so they are bounded like held data and not timed against clk_apb.
+     - A level into a two-flop synchronizer, bounded like the request and
+       acknowledge.
+   * - clk_apb to the D pins of ``u_apb/reg_write``, ``reg_addr``,
+       ``reg_wdata`` and ``reg_strb`` bounded, no hold check
+     - func_g4, func_g3
+     - These are the core's copies of the held access. The held flops load
+       only as the request rises and keep their value until the acknowledge
+       drops, and the core copies them at least two core cycles after they
+       load. The bound names the copies' D pins because scan replaces the held
+       flops after the floorplan, and an exception on them would be lost.
    * - ``u_apb/answer_*`` to clk_apb
      - func_g4, func_g3
      - Held from the acknowledge to the next request, taken once the
@@ -238,11 +245,10 @@ Two clock groups tell the flow what the muxes guarantee:
 The flow counts an endpoint as constrained only when its start has a clock,
 so the asynchronous inputs get a zero input delay on scan_clk, which the
 tester drives them against. Their one-period bounds then apply as in the modes.
-Two bounds of the modes are not seen by the flow: the rate mux's crossings
-between clk_g4 and clk_g3, which the group hides and which stay inside the
-mux at the west end, and the APB address and data ports into the core, which
-the flow times against scan_clk only. Both paths are short by placement, and
-sign-off checks them in both functional modes.
+One bound of the modes is not seen by the flow: the rate mux's crossings
+between clk_g4 and clk_g3, which the group hides. They stay inside the mux at
+the west end, so they are short by placement, and sign-off checks them in both
+functional modes.
 
 After the tree the flow drops the placed constraints and reads ``flow.sdc``
 once more with the tree built, so that every port delay counts from the mean

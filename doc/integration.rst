@@ -679,7 +679,7 @@ Resets).
 
 While a side is in reset its ready and valid stay low, so no port takes a
 transfer then. An APB access during a core reset ends with ``apb_pslverr``
-(Nathdwara-PTA interface, Where requests meet).
+once the APB side has seen the reset (Nathdwara-PTA interface, Registers).
 
 Transport interface
 -------------------
@@ -1011,9 +1011,10 @@ The pattern generator must treat the following as unknown or constant:
   256 flops of ``u_tx/tp_tx_data`` (read from the replay SRAMs).
 - ``u_apb/u_core_active_sync`` is in no chain and has no test bypass. Its
   input is a constant 1, so it holds 1 once ``rst_core_n`` has been high for
-  two scan_clk pulses, which the first load after reset gives. The 35 APB
-  flops that it reaches (``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and
-  ``request``) need no mask, but the generator must hold ``core_active`` at 1.
+  two scan_clk pulses, which the first load after reset gives. It feeds only
+  the first stage of ``u_apb/u_core_active_resync``, which is on the APB
+  chain. The generator must take the synchronizer's output as a constant 1,
+  and no flop needs a mask for it.
 - The other flops outside the chains reach no scan flop in capture. test_mode
   bypasses the reset synchronizers and holds both enables of the rate mux
   low, and the spare flops drive nothing.

@@ -163,9 +163,25 @@ Registers
 
 The registers live in the core domain and are reached from APB through a
 request and acknowledge handshake, so ``apb_pready`` stays low for a few cycles
-of both clocks. An access to an address not listed, or any access while the core
-domain is in reset, ends with ``apb_pslverr`` high, reads zero and changes
-nothing. Writes to read-only registers are ignored without an error.
+of both clocks. An access to an address not listed ends with ``apb_pslverr``
+high, reads zero and changes nothing. Writes to read-only registers are
+ignored without an error.
+
+The APB side sees a core reset through synchronizers on clk_apb, so an access
+near a core reset ends as follows:
+
+- At the first two clk_apb edges after ``rst_core_n`` is asserted, an access
+  that the core served before the reset can still end without error. From the
+  third edge on (the fourth when the assertion falls within the capture window
+  of the first edge), every access ends with ``apb_pslverr`` high, reads zero
+  and changes nothing.
+- After the release, clk_apb edges are counted from the release of the
+  synchronized core reset, two core clock edges after ``rst_core_n`` rises
+  (one edge later when that release falls within the capture window of the
+  first edge). An access phase first seen at edges 1 to 4 ends with
+  ``apb_pslverr`` high, reads zero and changes nothing. One first seen at
+  edge 5 is served one clk_apb cycle late, and from edge 6 on accesses are
+  served with the usual latency.
 
 .. list-table::
    :header-rows: 1
@@ -364,10 +380,11 @@ Where requests meet
    * - APB read of a counter in the cycle it counts
      - The read returns the value before the event.
    * - APB access during a core reset
-     - Ends with ``apb_pslverr``, reads zero and has no effect.
+     - Ends with ``apb_pslverr``, reads zero and has no effect, once the APB
+       side has seen the reset (Registers).
    * - APB access in the first cycle after a core reset ends
-     - Served normally once the release has reached the APB side; before that it
-       ends with ``apb_pslverr``.
+     - Ends with ``apb_pslverr``, reads zero and has no effect. Accesses are
+       served again once the release has reached the APB side (Registers).
    * - rate_sel changes during ``rst_core_n``
      - The synchronized value after the release decides. The rate change, if
        any, runs before the first strobe.
@@ -377,6 +394,10 @@ Where requests meet
    * - Resync request and flits after it
      - The request is a separate one-beat packet, and the flit numbered by it
        follows only after the echo.
+   * - Echo in the cycle that a repeat of its request is picked
+     - The echo ends the wait. The repeat already picked still goes out, and
+       the flit numbered by the request follows it. This holds for a repeat
+       after a timer expiry and for one picked at the release of TX_HOLD.
    * - TX_HOLD set while a flit or replay packet is being sent
      - The packet completes, with all its beats on consecutive cycles. No
        packet but a control packet starts after it, and TX_HELD rises in the
@@ -413,9 +434,11 @@ Where requests meet
    * - Core reset under TX_HOLD
      - TX_HOLD is cleared with every other register. The first flit after the
        reset starts a resync, as after any core reset.
-   * - ``rst_apb_n`` during a write to CONTROL
+   * - ``rst_apb_n`` during a write to any register
      - The write may or may not take effect, because the core side can serve
-       it before the APB side is cleared. The router reads CONTROL back.
+       it before the APB side is cleared. When it does, it writes exactly the
+       address, data and strobes that the master issued, and no other register
+       changes. The router reads the register back.
    * - ``rst_pcie_n`` under TX_HOLD
      - As without the hold: both FIFOs are flushed. A flit that was partly
        in the ingress FIFO is cut and counted in ING_CUT when the framer

@@ -296,6 +296,8 @@ letting a lost or corrupted packet drop or repeat flits.
 2. The transmitter then sends a resync request with the flit's number ``r``,
    and repeats it every REPLAY_TIMEOUT cycles until a header arrives with ack
    code 3 and ack sequence ``r``. While it waits, it ignores every ACK and NAK.
+   An echo that arrives in the cycle in which a repeat is picked also ends the
+   wait, and that repeat still goes out ahead of the flit.
 3. The flit then goes out as an ordinary kind 0 flit numbered ``r``.
 
 The first flit after a core reset always starts a resync, and so does the next
@@ -359,9 +361,11 @@ Resets
 
 Each domain has an asynchronous active-low reset (``rst_core_n``,
 ``rst_pcie_n``, ``rst_apb_n``), synchronized with asynchronous assertion and
-synchronous release. Datapath registers have no reset. Control registers take
-the synchronized reset synchronously. Only the reset synchronizers and the rate
-mux use asynchronous resets, and test_mode bypasses every reset synchronizer.
+synchronous release. Datapath registers have no reset, apart from the output
+data registers of ``tp_tx`` and ``pcie_tx``, which load zero in reset
+(Nathdwara-PTA interface, Ports). Control registers take the synchronized reset
+synchronously. Only the reset synchronizers and the rate mux use asynchronous
+resets, and test_mode bypasses every reset synchronizer.
 
 ``rst_core_n`` must stay asserted for at least 8 cycles of clk_g4 (8 ns). The
 rate mux takes the raw reset on both source clocks, and a shorter pulse in Gen3
@@ -374,6 +378,20 @@ the switch-port side of a FIFO is reset only while clk_pcie runs (integration
 notes, Clocks). A side's ready and valid
 stay low while it is in reset, so no port accepts a transfer while the logic
 behind it is in reset.
+
+The APB slave holds each access in clk_apb flops from the edge that raises its
+request, and the core side copies those flops rather than the ports. The APB
+side sees the core reset as a flag, through the reset synchronizer
+``u_apb/u_core_active_sync`` and two more flops (``u_apb/u_core_active_resync``),
+so every flop of its answer takes the flag's fall at one edge. It raises a
+request only when the flag has been high at two clk_apb edges in a row. The core side
+leaves a request that is pending at its reset unserved, and after the reset it
+serves no request until it has seen the flag low through a two-flop
+synchronizer (``u_apb/u_apb_side_active_sync``). A request that the core has
+not served when its reset starts is therefore never served, and the APB side
+answers it with an error. The clk_apb edges at which accesses near a core
+reset end are given in the interface specification (Nathdwara-PTA interface,
+Registers).
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +412,11 @@ behind it is in reset.
        (ING_CUT). After the release, ``pcie_tx`` delivery restarts at a flit
        boundary. The link and its sequence numbers carry on.
    * - ``rst_apb_n``
-     - The APB slave is cleared. The registers keep their values, because they
-       live in the core domain.
+     - The APB slave drops its request and its answer. The registers keep their
+       values, because they live in the core domain. The held access is not
+       cleared, so a write that the reset cuts reaches the registers with the
+       values that the master issued or not at all (Nathdwara-PTA interface,
+       Where requests meet).
 
 The switch port therefore only ever receives whole flits that start with
 ``sof``.
@@ -1585,8 +1606,10 @@ The models follow these rules, which the RTL and the testbench must share.
   oldest flit still outstanding, so a freed slot is never replayed. A replay
   packet that has started finishes from its slot, which cannot be rewritten
   before the access stage moves on.
-- The replay timer runs while a resync waits for the buffer to empty, and not
-  while the request waits for its echo, because the buffer is then empty.
+- The replay timer runs while a resync waits for the buffer to empty and
+  while the request waits for its echo. While the request waits, the buffer is
+  empty, so an expiry replays nothing and only makes a repeat of the request
+  due.
 - A receiver with no expected number takes it from the first flit with a good
   HEC and then handles that flit as numbered ``E``, so a bad CRC gives NAK
   ``E``.

@@ -253,7 +253,8 @@ reason = "domain resets from outside, asserted asynchronously and released throu
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.sync_out"]
-reason = "the synchronized core reset asserts the APB side's reset synchronizer at once, so an access during a core reset ends with an error"
+to = ["u_apb.u_core_active_sync.*"]
+reason = "the synchronized core reset clears the APB side's reset synchronizer at once, and its output reaches the APB side's answer logic only through a two-flop synchronizer, so an access during a core reset ends with an error"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -271,10 +272,14 @@ from = ["u_apb.request", "u_apb.acknowledge"]
 reason = "four-phase request and acknowledge between the APB side and the core, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_core_active_resync.sync_out"]
+reason = "the APB side's view of the core reset, a level, returns to the core through a two-flop synchronizer, so that the core serves no request raised before that view fell"
+
+[[crossing]]
 scheme = "qualified"
-from = ["apb_pwrite", "apb_paddr", "apb_pwdata", "apb_pstrb"]
-modes = ["func_g4", "func_g3", "func_g4_1g0", "func_g3_1g0"]
-reason = "held by the APB master for the whole access and copied into the core only when the synchronized request rises"
+from = ["u_apb.held_write", "u_apb.held_addr", "u_apb.held_wdata", "u_apb.held_strb"]
+reason = "the access held in clk_apb flops, loaded only as the request rises and kept until the acknowledge has dropped, and copied into the core only when the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
