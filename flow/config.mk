@@ -75,7 +75,14 @@ export IO_PLACER_V           = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/crc_padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/crc_padding.tcl
+# The default part's CRC clouds take two sites a side: with one, its ingress
+# cloud left one track of global-route overflow at 909.1 ps once the credit
+# counter stood at the south-east corner. The derivative routes with one.
+ifeq ($(PTA_PART),derivative)
 export CRC_PADDING_SITES            ?= 1
+else
+export CRC_PADDING_SITES            ?= 2
+endif
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 # The CRC clouds sit across M5 strap columns, whose M2 to M5 via stacks at

@@ -140,3 +140,26 @@ for {set index 0} {$index < [llength $boxes] - 1} {incr index} {
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   $blockage setSoft
 }
+
+# TRANSPORT CREDIT COUNTER
+# tp_tx_credit arrives 550 ps into the cycle at the east end of the south
+# edge. Left to global placement, the counter that it feeds (u_tx/credit)
+# stood 130 um west of the pin and missed setup at SS by 27 ps at 909.1 ps.
+# Its registers are therefore held in a region at the south-east corner of
+# the core, next to the pin, of the size that served the derivative. The
+# counter's outputs have the whole cycle to reach the scheduler.
+set region [odb::dbRegion_create $block credit_counter]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($core_x1 - 22.0) * $dbu)}] [$core yMin] \
+  [$core xMax] [expr {round(25.0 * $dbu)}]
+set group [odb::dbGroup_create $region credit_counter]
+set counter_registers 0
+foreach inst [$block getInsts] {
+  if {[string match {u_tx/credit\[*} [string map {\\ {}} [$inst getName]]]} {
+    $group addInst $inst
+    incr counter_registers
+  }
+}
+if {$counter_registers != 8} {
+  error "expected eight u_tx/credit registers, found $counter_registers"
+}
