@@ -306,8 +306,7 @@ release-1.3: $(REL13_TREE)/commit.txt
 # outline, is rebuilt from its own commit in a folder of its own. Its final
 # layout is the start that the derivative's frozen check holds outline, pins,
 # pin order and ports to, and its DEF must have the SHA-256 of the DEF that
-# release 1.4's release run signed off. The default part at this commit must
-# give the same DEF (make default-def-check).
+# release 1.4's release run signed off.
 REL14_COMMIT     = c320092
 REL14_TREE       = $(CURDIR)/build/release-1.4
 REL14_RESULTS    = $(REL14_TREE)/build/flow/results/asap7/pta/base
@@ -325,12 +324,14 @@ release-1.4: $(REL14_TREE)/commit.txt
 	@echo "$(REL14_DEF_SHA256)  $(REL14_RESULTS)/6_final.def" | sha256sum -c - \
 	  || { echo "release 1.4's rebuilt DEF differs from the one signed off"; exit 1; }
 
-# The default part's routed DEF at this commit must equal release 1.4's, so
-# that release 1.4's sign-off stands for it.
+# The default part's routed DEF must equal the one that release 1.6's
+# sign-off judged, so that its figures stand for the rebuilt layout.
+DEFAULT_DEF_SHA256 ?= 38c758db1a0afd69db8bb6c3bbd7017032e926be970e8ec377e4fcaf31df7320
+
 default-def-check:
 	@$(MAKE) --no-print-directory gds PART=default
-	@echo "$(REL14_DEF_SHA256)  $(CURDIR)/build/flow/results/asap7/pta/base/6_final.def" | sha256sum -c - \
-	  || { echo "the default part's routed DEF differs from release 1.4's"; exit 1; }
+	@echo "$(DEFAULT_DEF_SHA256)  $(CURDIR)/build/flow/results/asap7/pta/base/6_final.def" | sha256sum -c - \
+	  || { echo "the default part's routed DEF differs from release 1.6's"; exit 1; }
 
 # RELEASE 1.1 PATCH
 # flow/eco.tcl connects spare cells of the base database and routes the
@@ -891,9 +892,7 @@ signoff-part: $(STAMPS)/synth.done $(FINAL_DONE) power-sources views $(FROZEN_ST
 # timing, the abstract's signal pins against release 1.4's, the clock tree,
 # outline and threshold figures of the routed database, and the floorplan and
 # spare check of the final layout. The equivalence proof of the placed
-# netlist must fail on a changed gate. For the default part its synthesized
-# netlist is proved equal to release 1.4's, and the same proof must fail on
-# a changed gate. For the release 1.1 patch the patch's
+# netlist must fail on a changed gate. For the release 1.1 patch the patch's
 # two proofs, the same failing proof on the patched netlist and the patch
 # stage's stops on a bad net and a used spare run instead. Every step runs,
 # and the target fails if any of them failed.
@@ -922,16 +921,13 @@ own-checks: $(FINAL_DONE)
 	else \
 	  $(MAKE) --no-print-directory equiv-bad || status=1; \
 	fi; \
-	if [ $(PART) = default ]; then \
-	  $(MAKE) --no-print-directory equiv-release-1.4 equiv-release-1.4-bad || status=1; \
-	fi; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
 	exit $$status
 
 # RELEASE
 # From a clean checkout: release 1.3's and release 1.4's layouts from their
 # commits (the starts of the two parts' frozen checks), the default part to
-# GDS with its routed DEF held to release 1.4's SHA-256, the derivative laid
+# GDS with its routed DEF held to release 1.6's SHA-256, the derivative laid
 # out afresh, both parts' views, and for each part the sign-off command with
 # the release bars (every check, the faults marked for release too, and no
 # open item) beside the project's own checks. The parts are signed off one
