@@ -76,6 +76,33 @@ proc blocked_at { x y } {
 }
 set ::spare_blocked $blocked
 
+# REGIONS
+# Detailed placement keeps every cell that is not a member out of a region,
+# so a group whose point falls in one joins the region's group. Otherwise
+# legalization moves it out, and the corner beside the credit counter was left
+# 22.4 um from the nearest spares.
+set fenced {}
+foreach fence [$block getGroups] {
+  set region [$fence getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    lappend fenced [list $fence [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc fence_at { x y } {
+  foreach entry $::spare_fenced {
+    lassign $entry fence x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $fence
+    }
+  }
+  return NULL
+}
+set ::spare_fenced $fenced
+
 # PLACEMENT OF THE GROUPS
 # Points stand at the centres of a 13 x 5 grid of the core. A group's cells
 # go side by side on the row of its point, and detailed placement makes them
@@ -97,12 +124,16 @@ for {set row 0} {$row < $rows} {incr row} {
     if {$group % 2 == 0} {
       lappend cells $flop_cell
     }
+    set fence [fence_at $x $y]
     set tie [odb::dbInst_create $block [$db findMaster $tie_cell] spare_${group}_tie]
     set tie_net [odb::dbNet_create $block spare_${group}_low]
     [$tie findITerm L] connect $tie_net
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
     $tie setDoNotTouch 1
+    if {$fence ne "NULL"} {
+      $fence addInst $tie
+    }
     set cursor [expr {$x + [[$tie getMaster] getWidth]}]
 
     set index 0
@@ -123,6 +154,9 @@ for {set row 0} {$row < $rows} {incr row} {
       $inst setPlacementStatus PLACED
       if {![$master isSequential]} {
         $inst setDoNotTouch 1
+      }
+      if {$fence ne "NULL"} {
+        $fence addInst $inst
       }
       set cursor [expr {$cursor + [$master getWidth]}]
       incr index
