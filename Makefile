@@ -326,7 +326,7 @@ release-1.4: $(REL14_TREE)/commit.txt
 
 # The default part's routed DEF must equal the one that release 1.6's
 # sign-off judged, so that its figures stand for the rebuilt layout.
-DEFAULT_DEF_SHA256 ?= 38c758db1a0afd69db8bb6c3bbd7017032e926be970e8ec377e4fcaf31df7320
+DEFAULT_DEF_SHA256 ?= 0b435d6283f9636a9c4acbe390bbf1788f88959c2749997f5cbd36e65917b48a
 
 default-def-check:
 	@$(MAKE) --no-print-directory gds PART=default

@@ -111,6 +111,15 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # is repaired to 14 ps and setup to zero.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 14
+
+# The default part's macro inputs are repaired to 5 ps more hold than the
+# rest (flow/cts_repair.tcl), since sign-off left one at +9.8 ps. The
+# derivative's met +10 ps without it.
+ifeq ($(PTA_PART),derivative)
+export MACRO_HOLD_MARGIN  ?= 0
+else
+export MACRO_HOLD_MARGIN  ?= 5
+endif
 export TNS_END_PERCENT    = 100
 
 # Repair may otherwise remove the buffer that placement put on a port, and

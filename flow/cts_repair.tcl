@@ -249,6 +249,30 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
 
+# HOLD AT THE MACRO INPUTS
+# Sign-off has read hold at the macros' inputs up to 4.6 ps worse than this
+# repair (run record Release 1.4), and the default part's first layout with
+# its spares in the credit region left a register file address at +9.8 ps.
+# The macros' clock pins therefore take MACRO_HOLD_MARGIN ps of hold
+# uncertainty above the SDC's 10 ps, which the repair then leaves at their
+# inputs.
+set macro_margin $::env(MACRO_HOLD_MARGIN)
+if {$macro_margin > 0} {
+  set macro_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend macro_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {10 + $macro_margin}] $macro_clock_pins
+  puts "macro clock pins with [expr {10 + $macro_margin}] ps of hold uncertainty: [llength $macro_clock_pins]"
+}
+
 # The macros' inputs need about five hold buffers each at the fast corner,
 # more than the default cap on hold buffers allows.
 repair_timing_helper -hold -max_buffer_percent 60
