@@ -6,19 +6,19 @@ pta,bench_ingress_cycles_per_flit,8
 pta,bench_nak_replay_cycles,5
 pta,bench_phase_egress_cycles_per_flit,8
 pta,bench_phase_ingress_cycles_per_flit,8
-pta,cell_area_um2,6499.25
+pta,cell_area_um2,6654.34
 pta,core_area_um2,18790.3
 pta,die_area_um2,19424.2
-pta,excepted_endpoints,7570
-pta,exceptions,63
-pta,hold_slack_ns,0.013428
+pta,excepted_endpoints,7578
+pta,exceptions,67
+pta,hold_slack_ns,0.01172
 pta,max_delays_ns,1.9091
 pta,period_ns,0.9091
-pta,power_mw,70.0108
-pta,setup_slack_ns,0.026031
-pta,synth_cells,27402
-pta,timed_endpoints,108819
-pta,wire_length_um,319567
+pta,power_mw,70.172
+pta,setup_slack_ns,0.036507
+pta,synth_cells,27891
+pta,timed_endpoints,109189
+pta,wire_length_um,316328
 pta_derivative,bench_egress_cycles_per_flit,8
 pta_derivative,bench_g3_egress_cycles_per_flit,8
 pta_derivative,bench_g3_ingress_cycles_per_flit,8
