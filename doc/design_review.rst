@@ -19,7 +19,10 @@ G1 to G5 come from a review of release 1.3's routed layout and run records,
 taken up with the faster speed grade in release 1.4. V1 to V5 come from a
 reviewer of the derivative part, who had the requirements and the changed
 specification (section Derivative part) before its RTL landed, and H1 to H3
-from a review of release 1.4, taken up in release 1.5. The last column names the testbench run (by its
+from a review of release 1.4, taken up in release 1.5. K1 to K5 are faults of
+release 1.5's RTL, each shown with a failing case, and K6 a hazard that the
+mend of K2 opened, found by its unit tests; all six are mended in release 1.6.
+The last column names the testbench run (by its
 plusargs), the assertion or the flow run, and says whether it has run and
 passed. The bench runs are those of the release run (``make release`` at
 94c3a59, run record Release 1.0), where every bench run passes on the RTL and
@@ -637,3 +640,63 @@ showed the figure.
        22 min 4 s (27 min 29 s beside other work), over the 20-minute aim;
        the two early sign-off runs set its length (run record First CI
        run).
+   * - K1
+     - high
+     - A write cut by ``rst_apb_n`` 0.1 to 2.4 ns after the edge that raised
+       the request could land a value that the master never issued (0x0000
+       or a mix of old and new bytes in REPLAY_TIMEOUT), or land in another
+       register, because the core copied address, data and strobes from the
+       ports two to three core cycles later.
+     - The APB side holds the access in clk_apb flops that ``rst_apb_n``
+       does not clear, loaded at the edge that raises the request, and the
+       core copies those. The ports are timed on clk_apb, the copy is
+       bounded by one period.
+     - APB unit bench, writes cut in 250 ps steps over two core periods in
+       Gen4 and Gen3 with three ways of changing the bus; on the old RTL
+       72 of the cut writes left a wrong value (run record Release 1.6).
+   * - K2
+     - medium
+     - The asynchronous fall of the core-active flag was data in the
+       request, pready, pslverr and prdata flops, so flops that resolved
+       differently could give an OKAY with stale data or a second answer.
+     - The flag passes a two-flop synchronizer before any answer flop
+       takes it.
+     - APB unit bench, a core reset 300 and 20 ps before an answer edge,
+       with the four answer flops compared against their values without the
+       reset; fails on the old RTL.
+   * - K3
+     - medium
+     - ``tp_tx_data`` showed the next beats of a packet for one or two
+       cycles with ``tp_tx_valid`` low after ``rst_core_n`` cut it.
+     - The output register loads a beat only when one leaves, qualified by
+       the registered valid and the reset.
+     - Transmit unit bench, zero data in every cycle with valid low and a
+       core reset in each beat of new and replayed flits; failing cases
+       data_after_core_reset and data_clear_without_reset.
+   * - K4
+     - medium
+     - ``pcie_tx_data`` held a beat for one clk_pcie cycle with
+       ``pcie_tx_valid`` low when ``rst_pcie_n`` met a flit's first beat.
+     - The port stage qualifies its beat load with the reset.
+     - Port unit bench, ``rst_pcie_n`` in the cycle that loads each beat;
+       46 to 50 bad cycles on the old RTL, none after the mend.
+   * - K5
+     - medium
+     - An echo that arrived in the cycle in which the repeat of its request
+       was picked was dropped, so flit r waited another REPLAY_TIMEOUT.
+     - The echo takes priority over the repeat, which still goes out, and an
+       assertion holds that a repeat carries the pending number.
+     - Transmit unit bench, the echo 0 to 8 cycles ahead of the repeat after
+       the timer and at the TX_HOLD release; failing case
+       echo_lost_to_repeat.
+   * - K6
+     - high
+     - With the flag of K2 two clk_apb edges late, a request raised in that
+       lag before a short core reset reached the core after its release,
+       which served the write while the APB side answered with an error.
+     - The core serves no request until it has seen the APB side's flag low
+       after its reset, through a two-flop synchronizer, and a request needs
+       the flag high at two edges in a row.
+     - APB unit bench, an access at the second edge after an 8 ns core reset
+       and a second 2 ns reset just before the flag rises; the mend without
+       either part fails (34 and 6 errors).

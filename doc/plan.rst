@@ -529,6 +529,13 @@ the slice from the index in the instance name.
   offset).
 - Rows cut short by a macro get no tap from the tap step, so
   ``flow/short_rows.tcl`` adds one at the west end of each such row.
+- The transport credit counter (``u_tx/credit``) is held in a 22 by 24 um
+  region at the south-east corner of the core, beside ``tp_tx_credit``,
+  which arrives 550 ps into the cycle. Left to global placement, the counter
+  stood 130 um west of the pin and missed setup by 27 ps at 909.1 ps.
+- The cells of the CRC trees' fan-in cones take two sites of padding on each
+  side (one in the derivative), because with one the ingress CRC cloud left
+  a track of global-route overflow.
 
 The logic of all four slices lies below the band, in the full width of the
 core, where the crossing FIFOs, CRC trees, framer and deframer draw their
@@ -573,6 +580,8 @@ detailed placement then makes it legal.
   their data pins on the tie, so an ECO can use a spare flop in the core domain
   without a new clock wire.
 
+A group whose grid point falls in a placement region joins that region's
+group, because detailed placement keeps every other cell out of a region.
 The floorplan check counts the spares, their mix and ties, and bounds their
 spread at 20 um from any point of the standard-cell area outside the macros,
 their halos and the channel blockages.
@@ -768,7 +777,11 @@ the last repair the flow read hold up to 3.7 ps better than sign-off on the
 same flop endpoints (run record Release 1.4, G4). Release 1.2 repaired with
 20 ps, which buffered every shift path between +10 and +20 ps (run record
 Hold buffers). The macros ask 50 ps of hold on every input, so the repair
-may add buffers up to 60% of the design.
+may add buffers up to 60% of the design. In the default part the macro
+clock pins take 5 ps more hold uncertainty in that repair, so the macro
+inputs are repaired to 19 ps, because sign-off reads hold at macro inputs
+up to 4.6 ps worse than the flow and left one register file address at
++9.8 ps with 14 ps (run record Release 1.6).
 
 .. list-table:: Trees of release 1.4's routed layout
    :header-rows: 1
