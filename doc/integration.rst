@@ -12,14 +12,18 @@ the transport ports. The port budgets are those of the timing constraints
 (Timing constraints, Budgets), counted from the mean clock arrival of the
 block's registers, which is given under Clocks.
 
-These notes are for release 1.4, the faster speed grade: a new layout of
-release 1.3's RTL in release 1.3's outline (197.10 by 98.55 um), with the
-same pin places, pin order, ports and abstract LEF, closed with clk_g4 and
-clk_pcie at 1.1 GHz (909.1 ps) and clk_g3 at 550 MHz (1,818.2 ps), and
-signed off again at 1.0 GHz on the same layout. clk_apb and scan_clk stay at
-100 MHz. The clock, scan, power, IR-drop and view figures were read from
-release 1.4's routed layout, as the table under Where the figures come from
-names; pins, straps and feed points are release 1.3's and did not change.
+These notes are for release 1.6, a new layout of the mended RTL in release
+1.3's outline (197.10 by 98.55 um), with the same pin places, pin order,
+ports and abstract LEF, closed with clk_g4 and clk_pcie at 1.1 GHz
+(909.1 ps) and clk_g3 at 550 MHz (1,818.2 ps), and signed off again at
+1.0 GHz on the same layout. clk_apb and scan_clk stay at 100 MHz. Pins,
+straps and feed points are release 1.3's and did not change. The clock,
+scan, power, IR-drop and view figures below were read from release 1.4's
+routed layout, as the table under Where the figures come from names, and
+were not all measured again on release 1.6's. The run record Release 1.6
+gives those that were (for example core skew 34.0 ps, core insertion
+291.5 ps, clk_pcie insertion 236.4 ps, power 70.17 mW and IR drop 1.03% on
+the sign-off workload, scan capture hold between domains +14.6 ps at FF).
 
 Placement
 ---------
