@@ -26,15 +26,15 @@ pta_derivative,bench_ingress_cycles_per_flit,8
 pta_derivative,bench_nak_replay_cycles,5
 pta_derivative,bench_phase_egress_cycles_per_flit,8
 pta_derivative,bench_phase_ingress_cycles_per_flit,8
-pta_derivative,cell_area_um2,6497.04
+pta_derivative,cell_area_um2,6571.86
 pta_derivative,core_area_um2,18790.3
 pta_derivative,die_area_um2,19424.2
-pta_derivative,excepted_endpoints,7570
-pta_derivative,exceptions,63
-pta_derivative,hold_slack_ns,0.012872
+pta_derivative,excepted_endpoints,7578
+pta_derivative,exceptions,67
+pta_derivative,hold_slack_ns,0.011246
 pta_derivative,max_delays_ns,1.9091
 pta_derivative,period_ns,0.9091
-pta_derivative,setup_slack_ns,0.012708
-pta_derivative,synth_cells,27593
-pta_derivative,timed_endpoints,108489
-pta_derivative,wire_length_um,311164
+pta_derivative,setup_slack_ns,0.038403
+pta_derivative,synth_cells,27792
+pta_derivative,timed_endpoints,108859
+pta_derivative,wire_length_um,307780
