@@ -17,6 +17,14 @@ to each release and the figures before and after.
      - Rate switch with delays
      - Time
      - Run record
+   * - 1.6
+     - see Release 1.6
+     - default part SIGNOFF PASS, 31 passed, antenna, levels and record
+       not applicable; derivative SIGNOFF OPEN, 28 passed, power, ir and
+       goals open (make signoff-part in the work tree)
+     - 12 of 12 runs on each part
+     - not run as a release
+     - Release 1.6
    * - 1.5
      - 65139a7
      - default part 31 passed, lock, antenna and levels not applicable;
@@ -65,6 +73,35 @@ The RTL was frozen for release 1.0 and has changed twice since, for release
 1.1 (the transmit hold) and for release 1.2 (clock gates, with release 1.1's
 power report as the reason). An RTL change needs a reason from a report, a
 review or a failing test (specification, RTL freeze and changes).
+
+Release 1.6
+-----------
+
+Release 1.6 mends five faults of release 1.5's RTL (design review rows K1 to
+K6): a write cut by ``rst_apb_n`` could land a value that the master never
+issued, the asynchronous fall of the core-active flag was data in the APB
+answer flops, ``tp_tx_data`` and ``pcie_tx_data`` were not zero at a reset
+with valid low, and an echo that met the repeat of its request was lost.
+Each has a unit test that fails on release 1.5's RTL. The documents gained
+the rules of the replay timer, the core reset's clocks, the register
+accesses around a reset and the other gaps that a reading of the
+specification found.
+
+Both parts were laid out again in release 1.4's footprint. The default part
+holds its transport credit counter in a region beside ``tp_tx_credit``, pads
+its CRC clouds by two sites and repairs its macro inputs to 5 ps more hold,
+and spare groups join the region that their grid point falls in. The frozen
+check holds each part's outline, pins, pin order and ports to its earlier
+release as before.
+
+Release 1.6 was signed off by ``make signoff-part`` on each part in the
+work tree (run record Release 1.6), not by ``make release`` in a clean
+clone. The planted fault ``read_data_held_in_core_reset`` is no longer caught
+by the locked top-level bench, so the own checks fail on it (it is listed in
+``signoff/pending``), and the derivative keeps its three tool rows. The
+default part's run ended ``SIGNOFF PASS pta: 31 passed`` and the
+derivative's ``SIGNOFF OPEN pta_derivative: 28 passed; open: power, ir,
+goals``.
 
 Release 1.5
 -----------

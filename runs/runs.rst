@@ -514,6 +514,61 @@ marked so, and a dash means the stage did not produce the figure.
      - 0
      - 6,499.3 and 6,497.0 um2 of cells
      - `Release 1.5 <release_1_5.rst>`_
+   * - Release 1.6 L1, mended RTL, both parts, GDS at 21:42, 8 threads
+     - GDS, sign-off slack
+     - -27.1 ps (default), met (derivative)
+     - 4 endpoints (default)
+     - not kept
+     - 0
+     - 0
+     - \-
+     - `Release 1.6 <release_1_6.rst>`_
+   * - Release 1.6 L3, credit counter region, stopped at 22:46, 8 threads
+     - global route (stopped on overflow)
+     - \-
+     - \-
+     - \-
+     - 1 track
+     - \-
+     - \-
+     - `Release 1.6 <release_1_6.rst>`_
+   * - Release 1.6 L4a and L4c, without and with the region, GDS at 23:00, 8 threads
+     - GDS, sign-off slack
+     - +26.8 ps, +26.3 ps
+     - 0
+     - +7.0 ps, +12.5 ps
+     - 0
+     - 0
+     - \-
+     - `Release 1.6 <release_1_6.rst>`_
+   * - Release 1.6 L4c whole sign-off, started 23:31
+     - sign-off (SIGNOFF FAIL on the clean floorplan check of a fault)
+     - +26.3 ps
+     - 0
+     - +12.5 ps
+     - 0
+     - 0
+     - not kept
+     - `Release 1.6 <release_1_6.rst>`_
+   * - Release 1.6 L5, spares join the region, GDS at 00:07, 8 threads
+     - GDS, sign-off slack
+     - +34.3 ps (default), +38.4 ps (derivative)
+     - 0
+     - +9.8 ps, +11.2 ps
+     - 0
+     - 0
+     - \-
+     - `Release 1.6 <release_1_6.rst>`_
+   * - Release 1.6 L6, 5 ps more hold at the default part's macro inputs,
+       GDS at 00:22, 8 threads
+     - GDS, whole sign-off of each part
+     - +36.5 ps (default), +38.4 ps (derivative)
+     - 0
+     - +11.7 ps, +11.2 ps
+     - 0
+     - 0
+     - 6,654.3 and 6,571.9 um2 of cells
+     - `Release 1.6 <release_1_6.rst>`_
 
 The flow scripts were brought up on a development netlist before the full RTL
 was first synthesized. Those runs are left out, apart from the routing offset
